@@ -1,0 +1,173 @@
+Ray write-back compactor: design review
+=======================================
+
+The compactor's architecture was reviewed before design work by engineers
+who had no part in it and who worked concrete cases through it step by step:
+ordinary operation, limits, errors and mode changes, and the budgets of
+area, pins, timing, clocks and power. Each case below failed on the
+architecture as it then stood, and each fix is part of
+*Ray write-back compactor: specification* and
+*Ray write-back compactor: interface*. R12 and R13 were found in a second
+pass over the fixed architecture.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 28 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - Wave 3 is opened at edge c and its first data record follows at c+1.
+       The open state was written at edge 2, so the data record, judged at
+       edge 1, found the wave idle and was dropped, and every later byte of
+       the wave landed 32 bytes low. An open followed at once by a close
+       lost the close, and the wave never retired.
+     - The wave state is a second one-cycle loop, read, judged and written
+       at edge 1 with a same-wave bypass.
+     - ``+test=wave_protocol``; the wave protocol model
+   * - R2
+     - serious
+     - The 34-bit line address spans both tag words of a line in the write
+       buffer. The address waited for the second tag word, which was read
+       only after the first W beat was accepted. An interconnect that holds
+       ``m_axi_wready`` low until it sees an address, as AXI4 allows, then
+       hangs the master.
+     - Both tag words are read, and beat 0 is held in the output stage,
+       before ``m_axi_awvalid`` rises. Neither channel waits for a handshake
+       on the other.
+     - ``+test=wready_after_aw``
+   * - R3
+     - serious
+     - ``lite_rst_n`` clears the descriptor table while wave 3 is open. Its
+       data records meet invalid descriptors and are dropped into a global
+       count only, so wave 3 retires short with no error.
+     - Every record dropped in the open or closed state sets its wave's
+       error bit, which ``retire_error`` reports.
+     - ``+test=lite_reset``; kind 3 in an open wave in
+       ``+test=wave_protocol``
+   * - R4
+     - serious
+     - A slot's valid bit and wave set sit behind a clock gate enabled only
+       by their loads. A core reset in mid-traffic, with no records
+       arriving, never clocks them, so a stale line survives the reset and
+       later drains old data.
+     - ``clock_gate`` opens while its domain's registered reset is
+       asserted, and the minimum reset length covers the gate's latch.
+     - ``+test=core_reset`` (no byte from before the reset is written
+       after it); every run on netlists from random start states
+   * - R5
+     - serious
+     - ``ray_ready`` is a register loaded with 1 at the edge that samples
+       ``rst_n`` low, so it stays high one more cycle. A record taken then
+       enters a register that is being cleared and is lost. The same holds
+       for ``m_axi_bready`` and the AXI4-Lite ready outputs.
+     - Every ready output is ANDed with the inverse of its domain's first
+       reset stage. A handshake at the edge that samples the reset is void,
+       as the interface states.
+     - ``+test=reset_every_cycle``; the first-cycle accesses in
+       ``+test=core_reset`` and ``+test=lite_reset``
+   * - R6
+     - serious
+     - About 1,510 wires cross a cut near the band's centre (the compacted
+       record, the broadcast trunk, the west banks' masks and tags, both
+       west drain buses, scan and status), against 1,820 M4 and M6 tracks
+       in a band of 50 um. M2 is taken by cells and M7 runs north-south.
+     - Each side's two drain buses are merged 2:1 next to their ports. The
+       band's height is derived from the crossing wires: about 1,110 wires
+       on the 2,550 tracks of a 70 um band.
+     - the top's global route, with the crossing count and congestion map
+       in its run record
+   * - R7
+     - serious
+     - About 320 pins on the south edge (105 scan inputs, 105 scan outputs,
+       AXI4-Lite, clocks and resets) in the 12 um channel use about 91% of
+       its pin places, and the wires then climb 114 um on the same tracks.
+     - The scan pins stand on free M7 tracks over the south banks and run
+       north over them on M7. The channel keeps 111 pins.
+     - the floorplan check (pin sides, layers, M7 reservation); the top's
+       global route
+   * - R8
+     - minor
+     - With 64 lines awaiting responses and a write-response latency of
+       160 cycles, issue stops for 32 cycles in every 160, giving 25.6
+       bytes a cycle against 32.
+     - The response FIFO is 128 lines deep and covers a latency of 256
+       cycles at full rate. The interface states that latency, and the
+       workload's L2 model uses it.
+     - throughput figures of ``+test=workload``
+   * - R9
+     - minor
+     - A hold request held as a level costs about eight input cycles
+       instead of one, and full lines wait behind the partial line
+       meanwhile.
+     - The request lasts one cycle, the top leaves exactly one input cycle
+       empty, and the bank asks again only after that cycle has passed its
+       edge 5. The picker drains full lines while a partial line waits.
+     - ``+test=one_bank_partial`` and its throughput figure
+   * - R10
+     - minor
+     - Hold buffers at 41 macros (about five per input), scan hold and the
+       clock tree add 6,000 to 9,000 cells to a bank, which neither the
+       cell estimate nor a core sized at exactly 50% allowed for.
+     - Estimates are as placed and are corrected from the counts at
+       synthesis and placement. The bank core is sized with the layout's
+       cells (about 120 um square). Macro clock pins join the register
+       tree after it is built, and hold-delay cells are allowed.
+     - cell counts at synthesis and placement in the run records; the
+       utilization check
+   * - R11
+     - minor
+     - ``lite_clk`` drives about 750 registers and reaches them 60 to
+       100 ps before the top's ``clk`` registers. The descriptor read into
+       the edge-1 registers fails hold on every bit.
+     - ``lite_clk`` gets a root delay that brings it to the top's ``clk``
+       register latency at each corner. Hold repair on the crossing paths
+       is the fallback.
+     - flat timing at the fast corner; the top's sign-off slack check
+   * - R12
+     - serious
+     - Waves 0 and 1 are open at one line-aligned base, which nothing
+       forbids. For each line, 32-byte records arrive as wave 0 low half,
+       wave 1 low half, wave 0 high half, a few idle cycles, wave 1 high
+       half. The third record fills the line, which drains. The fourth
+       takes a fresh slot that stays half full, because wave 1 moves on.
+       Within 512 lines (32 KB) a bank has fewer than
+       ``ADMIT_FREE_SLOTS`` free slots, no line is full and no wave is
+       closed. ``ray_ready`` stays low, the close records that would free
+       the slots cannot enter, and only a reset recovers.
+     - When a bank has fewer than ``ADMIT_FREE_SLOTS`` free slots and no
+       slot is eligible or draining, the lowest-numbered valid slot is
+       forced eligible and drained under its strobes. The bound of two
+       partial lines a wave is stated to hold only for waves whose outputs
+       do not overlap.
+     - ``+test=overlapping_waves``
+   * - R13
+     - serious
+     - Wave 0 writes bytes 0 to 31 of line L and closes, so its slot is
+       eligible but needs the mask port. Wave 1, based at L, then writes
+       all 64 bytes into a fresh slot, which becomes full. Short records of
+       wave 2 to another line of the bank keep the mask port busy, so the
+       picker drains wave 1's full line first and wave 0's partial line
+       after the hold bubble. Memory ends with wave 0's bytes in 0 to 31,
+       although wave 1 wrote them later, and both waves retire without
+       error.
+     - Slots of one tag drain in allocation order: a slot allocated while
+       older slots hold its tag waits, through a predecessor link, until
+       the youngest of them has left the bank. The later accepted record's
+       bytes win, as the interface states.
+     - ``+test=same_line_order``
+
+The review also worked these parts through and found them sound: byte
+placement with one rotate amount for both banks of a record, the
+carry-select split of the pointer add, one level of mask forwarding, the
+race between a close marker and a line's eligibility (eligibility masks the
+tag match), the handover of a line from a bank's report to the wave counts,
+the bound of 24 partial slots against admission for waves whose outputs do
+not overlap, the steady-state throughput of long waves, the pipeline timing
+estimates (pointer loop about 0.45 ns, tag match to the macro address about
+0.7 ns, mask read to full test about 0.5 ns), the split of the IR-drop limit
+and the room for the bank's ports on M3 and M5.
