@@ -1,0 +1,492 @@
+package compactor_model_pkg;
+
+  import compactor_pkg::*;
+
+  typedef enum int {WAVE_IDLE, WAVE_OPEN, WAVE_CLOSED} wave_state_t;
+
+  // xorshift64*, so every simulator draws the same stimulus from one seed
+  class random_source;
+    longint unsigned state;
+
+    function new(longint unsigned seed);
+      state = seed * 64'h9E3779B97F4A7C15 + 64'h2545F4914F6CDD1D;
+      if (state == 0)
+        state = 1;
+    endfunction
+
+    function longint unsigned next64();
+      state = state ^ (state >> 12);
+      state = state ^ (state << 25);
+      state = state ^ (state >> 27);
+      return state * 64'h2545F4914F6CDD1D;
+    endfunction
+
+    function int unsigned below(int unsigned bound);
+      longint unsigned draw;
+      if (bound == 0)
+        return 0;
+      draw = next64() >> 32;
+      return int'(draw % bound);
+    endfunction
+
+    function int unsigned range(int unsigned low, int unsigned high);
+      return low + below(high - low + 1);
+    endfunction
+
+    function bit chance(int unsigned percent);
+      return below(100) < percent;
+    endfunction
+  endclass
+
+  function automatic logic [7:0] payload_byte(longint unsigned serial, int index);
+    longint unsigned mixed;
+    mixed = serial * 64'h9E3779B97F4A7C15 + longint'(index) * 64'hBF58476D1CE4E5B9;
+    mixed = mixed ^ (mixed >> 31);
+    mixed = mixed * 64'h94D049BB133111EB;
+    mixed = mixed ^ (mixed >> 29);
+    return mixed[7:0];
+  endfunction
+
+  function automatic logic [RECORD_BITS-1:0] make_record(logic [1:0] kind, int wave, int layout,
+                                                         logic [PAYLOAD_BITS-1:0] payload);
+    logic [RECORD_BITS-1:0] record;
+    record = '0;
+    record[PAYLOAD_BITS-1:0] = payload;
+    record[KIND_LSB +: 2] = kind;
+    record[WAVE_LSB +: 4] = 4'(wave);
+    record[LAYOUT_LSB +: 4] = 4'(layout);
+    return record;
+  endfunction
+
+  function automatic logic [RECORD_BITS-1:0] open_record(int wave, longint unsigned base);
+    logic [PAYLOAD_BITS-1:0] payload;
+    payload = '0;
+    payload[ADDRESS_BITS-1:0] = base[ADDRESS_BITS-1:0];
+    return make_record(KIND_OPEN, wave, 0, payload);
+  endfunction
+
+  function automatic logic [RECORD_BITS-1:0] data_record(int wave, int layout, longint unsigned serial);
+    logic [PAYLOAD_BITS-1:0] payload;
+    for (int j = 0; j < PAYLOAD_BYTES; j++)
+      payload[8*j +: 8] = payload_byte(serial, j);
+    return make_record(KIND_DATA, wave, layout, payload);
+  endfunction
+
+  function automatic logic [RECORD_BITS-1:0] close_record(int wave);
+    return make_record(KIND_CLOSE, wave, 0, '0);
+  endfunction
+
+  function automatic int count_ones(logic [63:0] value);
+    int total;
+    total = 0;
+    for (int i = 0; i < 64; i++)
+      total += int'(value[i]);
+    return total;
+  endfunction
+
+  typedef struct {
+    longint      serial;
+    int          incarnation;
+    logic [7:0]  value;
+  } byte_write_t;
+
+  class byte_history;
+    byte_write_t writes[$];
+  endclass
+
+  class incarnation_list;
+    int items[$];
+  endclass
+
+  // bytes that one record puts into one bank
+  typedef struct {
+    longint       serial;
+    longint       capture_cycle;
+    logic [63:0]  positions;
+    logic [511:0] values;
+  } bank_write_t;
+
+  class compactor_model;
+
+    // descriptors as the core sees them
+    logic [31:0] layout_mask [LAYOUTS];
+    bit          layout_mask_known [LAYOUTS];
+    logic [15:0] layout_valid;
+
+    // wave table
+    wave_state_t     wave_state [16];
+    longint unsigned wave_pointer [16];
+    longint unsigned wave_base [16];
+    int unsigned     wave_bytes [16];
+    bit              wave_error [16];
+    int              wave_incarnation [16];
+    int              next_incarnation;
+    bit              incarnation_live [int];
+    bit              response_error_must [int];
+    bit              response_error_may [int];
+
+    int unsigned dropped;
+    longint      serial;
+    int          core_resets;
+
+    // expected bytes, every writer since the last core reset
+    byte_history     history [longint];
+    incarnation_list line_writers [longint];
+
+    // L2 image as written by the bursts
+    logic [7:0] l2_value [longint];
+    longint     l2_serial [longint];
+    int         l2_burst [longint];
+    int         bursts_responded;
+
+    bank_write_t bank_queue [BANKS][$];
+
+    // statistics
+    int opens_accepted;
+    int data_accepted;
+    int closes_accepted;
+    int retires_seen;
+    int retires_with_error;
+    int bytes_checked_at_retire;
+    longint bytes_written;
+    longint data_bytes;
+
+    function new();
+      for (int i = 0; i < LAYOUTS; i++) begin
+        layout_mask[i] = '0;
+        layout_mask_known[i] = 0;
+      end
+      layout_valid = '0;
+      for (int w = 0; w < 16; w++) begin
+        wave_state[w] = WAVE_IDLE;
+        wave_pointer[w] = 0;
+        wave_base[w] = 0;
+        wave_bytes[w] = 0;
+        wave_error[w] = 0;
+        wave_incarnation[w] = -1;
+      end
+      next_incarnation = 0;
+      dropped = 0;
+      serial = 0;
+      core_resets = 0;
+      bursts_responded = 0;
+    endfunction
+
+    // register file
+    function void write_register(logic [11:0] address, logic [31:0] data, logic [3:0] strobe);
+      int index;
+      if (address < 12'h040 && address[1:0] == 2'b00) begin
+        index = int'(address >> 2);
+        for (int b = 0; b < 4; b++)
+          if (strobe[b])
+            layout_mask[index][8*b +: 8] = data[8*b +: 8];
+        if (strobe == 4'hF)
+          layout_mask_known[index] = 1;
+      end else if (address == 12'h040) begin
+        if (strobe[0])
+          layout_valid[7:0] = data[7:0];
+        if (strobe[1])
+          layout_valid[15:8] = data[15:8];
+      end
+    endfunction
+
+    function bit register_writable(logic [11:0] address);
+      return (address < 12'h040 && address[1:0] == 2'b00) || address == 12'h040;
+    endfunction
+
+    function bit register_readable(logic [11:0] address);
+      return register_writable(address) || address == 12'h044;
+    endfunction
+
+    // expected read data and whether it can be judged
+    function bit read_register(logic [11:0] address, output logic [31:0] data);
+      data = '0;
+      if (address < 12'h040 && address[1:0] == 2'b00) begin
+        data = layout_mask[address >> 2];
+        return layout_mask_known[address >> 2];
+      end
+      if (address == 12'h040) begin
+        data = {16'h0, layout_valid};
+        return 1;
+      end
+      if (address == 12'h044) begin
+        data = dropped;
+        return 1;
+      end
+      return 1;
+    endfunction
+
+    function void lite_reset();
+      layout_valid = '0;
+      for (int i = 0; i < LAYOUTS; i++)
+        layout_mask_known[i] = 0;
+    endfunction
+
+    function void core_reset();
+      for (int w = 0; w < 16; w++) begin
+        wave_state[w] = WAVE_IDLE;
+        wave_error[w] = 0;
+        wave_bytes[w] = 0;
+        wave_incarnation[w] = -1;
+      end
+      incarnation_live.delete();
+      dropped = 0;
+      history.delete();
+      line_writers.delete();
+      foreach (l2_serial[address])
+        l2_serial[address] = -1;
+      for (int b = 0; b < BANKS; b++)
+        bank_queue[b].delete();
+      core_resets++;
+    endfunction
+
+    function void count_drop(int wave, bit set_error);
+      if (dropped != 32'hFFFF_FFFF)
+        dropped++;
+      if (set_error && wave < WAVES)
+        wave_error[wave] = 1;
+    endfunction
+
+    // judge one captured record, in capture order
+    function void capture(logic [RECORD_BITS-1:0] record, longint cycle);
+      logic [1:0] kind;
+      int wave;
+      int layout;
+      kind = record[KIND_LSB +: 2];
+      wave = int'(record[WAVE_LSB +: 4]);
+      layout = int'(record[LAYOUT_LSB +: 4]);
+      serial++;
+
+      if (wave >= WAVES) begin
+        count_drop(wave, 0);
+        return;
+      end
+
+      if (kind == KIND_INVALID) begin
+        count_drop(wave, wave_state[wave] != WAVE_IDLE);
+        return;
+      end
+
+      case (wave_state[wave])
+        WAVE_IDLE: begin
+          if (kind == KIND_OPEN) begin
+            wave_state[wave] = WAVE_OPEN;
+            wave_base[wave] = longint'(record[ADDRESS_BITS-1:0]);
+            wave_pointer[wave] = wave_base[wave];
+            wave_bytes[wave] = 0;
+            wave_error[wave] = 0;
+            wave_incarnation[wave] = next_incarnation;
+            incarnation_live[next_incarnation] = 1;
+            next_incarnation++;
+            opens_accepted++;
+          end else begin
+            count_drop(wave, 0);
+          end
+        end
+        WAVE_OPEN: begin
+          if (kind == KIND_DATA) begin
+            if (layout_valid[layout]) begin
+              append(wave, layout, record, cycle);
+              data_accepted++;
+            end else begin
+              count_drop(wave, 1);
+            end
+          end else if (kind == KIND_CLOSE) begin
+            wave_state[wave] = WAVE_CLOSED;
+            closes_accepted++;
+          end else begin
+            count_drop(wave, 1);
+          end
+        end
+        default: count_drop(wave, 1);
+      endcase
+    endfunction
+
+    function void append(int wave, int layout, logic [RECORD_BITS-1:0] record, longint cycle);
+      logic [31:0] mask;
+      int lane;
+      int incarnation;
+      longint unsigned address;
+      longint line;
+      bank_write_t entry [BANKS];
+      bit touched [BANKS];
+
+      mask = layout_mask[layout];
+      incarnation = wave_incarnation[wave];
+      for (int b = 0; b < BANKS; b++) begin
+        touched[b] = 0;
+        entry[b].serial = serial;
+        entry[b].capture_cycle = cycle;
+        entry[b].positions = '0;
+        entry[b].values = '0;
+      end
+
+      lane = 0;
+      for (int j = 0; j < PAYLOAD_BYTES; j++) begin
+        if (mask[j]) begin
+          byte_write_t write;
+          int bank;
+          int position;
+          address = (wave_pointer[wave] + longint'(lane)) & ((64'd1 << ADDRESS_BITS) - 1);
+          line = longint'(address >> 6);
+          bank = int'(line & 3);
+          position = int'(address & 63);
+          write.serial = serial;
+          write.incarnation = incarnation;
+          write.value = record[8*j +: 8];
+          if (!history.exists(longint'(address)))
+            history[longint'(address)] = new();
+          history[longint'(address)].writes.push_back(write);
+          if (!line_writers.exists(line))
+            line_writers[line] = new();
+          if (line_writers[line].items.size() == 0 ||
+              line_writers[line].items[$] != incarnation)
+            line_writers[line].items.push_back(incarnation);
+          touched[bank] = 1;
+          entry[bank].positions[position] = 1'b1;
+          entry[bank].values[8*position +: 8] = record[8*j +: 8];
+          lane++;
+        end
+      end
+
+      wave_pointer[wave] = (wave_pointer[wave] + longint'(lane)) & ((64'd1 << ADDRESS_BITS) - 1);
+      wave_bytes[wave] += lane;
+      data_bytes += lane;
+      for (int b = 0; b < BANKS; b++)
+        if (touched[b])
+          bank_queue[b].push_back(entry[b]);
+    endfunction
+
+    // one beat applied to the L2 in W order; returns an empty string when it is legal
+    function string apply_beat(longint unsigned address, logic [BEAT_BITS-1:0] data,
+                               logic [BEAT_BYTES-1:0] strobe, int burst, bit response_error);
+      for (int i = 0; i < BEAT_BYTES; i++) begin
+        if (strobe[i]) begin
+          longint key;
+          logic [7:0] value;
+          longint floor;
+          int match;
+          int candidates;
+          byte_history entries;
+          key = longint'(address) + i;
+          value = data[8*i +: 8];
+          if (!history.exists(key) || history[key].writes.size() == 0)
+            return $sformatf("strobe on byte 0x%0h, which no record since the last core reset wrote", key);
+          entries = history[key];
+          floor = l2_serial.exists(key) ? l2_serial[key] : -1;
+          match = -1;
+          candidates = 0;
+          foreach (entries.writes[k]) begin
+            if (entries.writes[k].serial >= floor && entries.writes[k].value === value) begin
+              if (match < 0)
+                match = k;
+              candidates++;
+            end
+          end
+          if (match < 0)
+            return $sformatf("byte 0x%0h written as %02h, expected %02h (latest) or a value not older than the L2's",
+                             key, value, history[key].writes[$].value);
+          if (response_error) begin
+            int owner;
+            owner = history[key].writes[match].incarnation;
+            if (candidates == 1)
+              response_error_must[owner] = 1;
+          end
+          l2_value[key] = value;
+          l2_serial[key] = history[key].writes[match].serial;
+          l2_burst[key] = burst;
+          for (int k = 0; k < match; k++)
+            void'(history[key].writes.pop_front());
+          bytes_written++;
+        end
+      end
+      if (response_error) begin
+        longint line;
+        line = longint'(address >> 6);
+        if (line_writers.exists(line)) begin
+          incarnation_list writers;
+          writers = line_writers[line];
+          foreach (writers.items[k])
+            response_error_may[writers.items[k]] = 1;
+        end
+      end
+      return "";
+    endfunction
+
+    function void burst_responded();
+      bursts_responded++;
+    endfunction
+
+    function string retire(int wave, int unsigned bytes, bit error);
+      int incarnation;
+      bit must;
+      bit may;
+      string problem;
+      if (wave >= WAVES)
+        return $sformatf("retire of wave %0d, beyond WAVES", wave);
+      if (wave_state[wave] != WAVE_CLOSED)
+        return $sformatf("retire of wave %0d, which is %s", wave, wave_state[wave].name());
+      incarnation = wave_incarnation[wave];
+      problem = "";
+      if (bytes != wave_bytes[wave])
+        problem = $sformatf("retire of wave %0d reports %0d bytes, expected %0d", wave, bytes, wave_bytes[wave]);
+      must = wave_error[wave] || response_error_must.exists(incarnation);
+      may = must || response_error_may.exists(incarnation);
+      if (problem == "" && must && !error)
+        problem = $sformatf("retire of wave %0d without its error bit (dropped record or error response)", wave);
+      if (problem == "" && error && !may)
+        problem = $sformatf("retire of wave %0d with an error bit that nothing set", wave);
+
+      for (longint unsigned offset = 0; offset < wave_bytes[wave] && problem == ""; offset++) begin
+        longint key;
+        key = longint'((wave_base[wave] + offset) & ((64'd1 << ADDRESS_BITS) - 1));
+        if (history.exists(key) && history[key].writes.size() > 0 &&
+            history[key].writes[$].incarnation == incarnation) begin
+          if (!l2_value.exists(key) || !l2_serial.exists(key) || l2_serial[key] < 0)
+            problem = $sformatf("retire of wave %0d before its byte 0x%0h reached the L2", wave, key);
+          else if (l2_value[key] !== history[key].writes[$].value)
+            problem = $sformatf("retire of wave %0d with byte 0x%0h at %02h in the L2, expected %02h",
+                                wave, key, l2_value[key], history[key].writes[$].value);
+          else if (l2_burst[key] >= bursts_responded)
+            problem = $sformatf("retire of wave %0d before the write response of byte 0x%0h", wave, key);
+          else begin
+            l2_serial[key] = history[key].writes[$].serial;
+            bytes_checked_at_retire++;
+          end
+        end
+      end
+
+      wave_state[wave] = WAVE_IDLE;
+      incarnation_live.delete(incarnation);
+      retires_seen++;
+      if (error)
+        retires_with_error++;
+      return problem;
+    endfunction
+
+    function bit any_wave_busy();
+      for (int w = 0; w < WAVES; w++)
+        if (wave_state[w] != WAVE_IDLE)
+          return 1;
+      return 0;
+    endfunction
+
+    // every byte written since the last core reset holds its latest value
+    function string check_memory(output int checked);
+      checked = 0;
+      foreach (history[key]) begin
+        if (history[key].writes.size() > 0) begin
+          if (!l2_value.exists(key) || l2_serial[key] < 0)
+            return $sformatf("byte 0x%0h never reached the L2", key);
+          if (l2_value[key] !== history[key].writes[$].value)
+            return $sformatf("byte 0x%0h ends as %02h, expected %02h", key, l2_value[key],
+                             history[key].writes[$].value);
+          checked++;
+        end
+      end
+      return "";
+    endfunction
+
+  endclass
+
+endpackage
