@@ -1,7 +1,8 @@
 package compactor_pkg;
 
   // sizing
-  localparam int WAVES = 8;
+  // 4 to 12; 4 comes nearest the planned cell counts
+  localparam int WAVES = 4;
   localparam int WAVE_BITS = 4;
 
   // record
@@ -31,11 +32,14 @@ package compactor_pkg;
   localparam int BEAT_BYTES = 32;
 
   // admission: a bank must report at least this many free slots
-  localparam int ADMIT_FREE_SLOTS = 12;
+  // The decision that admits a record at edge a reads a report that holds
+  // allocations up to edge a-3, and records allocate at their edge 5, so the
+  // eight records accepted at edges a-7 to a can each take one slot unseen.
+  localparam int ADMIT_FREE_SLOTS = 8;
 
   // scan chains per level
-  localparam int BANK_CHAINS = 22;
-  localparam int TOP_CHAINS = 17;
+  localparam int BANK_CHAINS = 25;
+  localparam int TOP_CHAINS = 18;
   localparam int ALL_CHAINS = TOP_CHAINS + BANKS * BANK_CHAINS;
 
 endpackage
