@@ -1,0 +1,177 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+THREADS ?= 4
+BUILD ?= build
+PYTHON ?= python3
+SDC_HELPER_DIR ?= /opt/signoff
+
+include tools/tools.mk
+
+# ASAP7 views, read where the platform keeps them
+PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+MACRO_LEF := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+MACRO_LIB := $(LIB_DIR)/fakeregfile_128x64.lib
+
+# The kit's macro abstract ends its M4 supply bars 0.024 um from the M4 signal pins, so the router finds no clean
+# way onto the pins. Layout reads a copy whose bars start 0.144 um in, under the M4 obstruction.
+LAYOUT_MACRO_LEF := $(BUILD)/kit/fakeregfile_128x64.lef
+
+corner_libs = $(foreach vt,$(1),\
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(2)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(2)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(2)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(2)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(2)_nldm_220123.lib)
+cell_lefs = $(foreach vt,$(1),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# synthesis maps to RVT and LVT; SLVT comes only from repair
+SYNTH_LIBS := $(call corner_libs,RVT LVT,SS) $(MACRO_LIB)
+PNR_LIBS := $(call corner_libs,RVT LVT SLVT,SS) $(MACRO_LIB)
+# the macro has a typical view alone, which both corners take
+PNR_FAST_LIBS := $(call corner_libs,RVT LVT SLVT,FF) $(MACRO_LIB)
+PNR_LEFS := $(TECH_LEF) $(call cell_lefs,R L SL) $(LAYOUT_MACRO_LEF)
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* DFFASRHQNx1_ASAP7* SDF*_ASAP7*
+
+FLOW_LIB := $(wildcard flow/lib/*.tcl)
+
+# a stage is redone when the digest of its inputs changes, whatever the files' dates
+define digest
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+$(LAYOUT_MACRO_LEF): $(MACRO_LEF)
+	@mkdir -p $(@D)
+	sed -E 's/RECT 0\.048 ([0-9.]+) 8\.312 ([0-9.]+) ;/RECT 0.144 \1 8.216 \2 ;/' $< > $@
+	@test "$$(grep -c 'RECT 0.144 ' $@)" -eq 88 || { echo "$@: the supply bars were not all moved"; exit 1; }
+
+# compactor_bank
+BANK := compactor_bank
+BANK_BUILD := $(BUILD)/$(BANK)
+BANK_DESIGN ?= designs/$(BANK).json
+BANK_SDC ?= constraints/$(BANK).func.sdc
+bank_files = $(if $(wildcard $(BANK_DESIGN)),$(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(BANK_DESIGN)))
+bank_env = BLOCK=$(BANK) BUILD_DIR=$(BANK_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+  PNR_LIBS="$(PNR_LIBS)" PNR_LEFS="$(PNR_LEFS)" PNR_SDC=$(BANK_SDC)
+
+.PHONY: synth-bank floorplan-bank place-bank cts-bank route-bank picture-bank place
+.PHONY: check-floorplan check-floorplan-bank check-floorplan-fault
+
+synth-bank: $(BANK_BUILD)/synth.v
+floorplan-bank: $(BANK_BUILD)/2_3_scan_swap.odb
+place-bank: $(BANK_BUILD)/placed.def $(BANK_BUILD)/placed.png
+cts-bank: $(BANK_BUILD)/4_cts.odb
+route-bank: $(BANK_BUILD)/final.def
+picture-bank: $(BANK_BUILD)/placed.png
+place: place-bank
+
+$(BANK_BUILD)/synth.digest: FORCE
+	@for file in $(BANK_DESIGN) $(BANK_SDC); do test -f $$file || { echo "$$file is missing"; exit 1; }; done
+	$(call digest,$(BANK_DESIGN) $(bank_files) $(BANK_SDC) tools/synth.tcl $(SYNTH_LIBS) $(TECH_LEF) $(MACRO_LEF),\
+	  $(SYNTH_DONT_USE) $(SYNTH_VERSION))
+
+$(BANK_BUILD)/synth.v: $(BANK_BUILD)/synth.digest
+	@mkdir -p $(BANK_BUILD)/reports
+	THREADS=$(THREADS) SYNTH_TOP=$(BANK) SYNTH_NETLIST=$@ SYNTH_REPORTS=$(BANK_BUILD)/reports SYNTH_STAGES=$(BANK_BUILD)/stages \
+	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEFS="$(TECH_LEF) $(call cell_lefs,R L) $(MACRO_LEF)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_FILES="$(bank_files)" SYNTH_SDC=$(BANK_SDC) \
+	$(SYNTH_RUN) 2>&1 | tee $(BANK_BUILD)/synth.log
+
+$(BANK_BUILD)/floorplan.digest: $(BANK_BUILD)/synth.v $(LAYOUT_MACRO_LEF) FORCE
+	$(call digest,$< $(BANK_SDC) $(FLOW_LIB) $(addprefix flow/$(BANK)/,setup.tcl floorplan.tcl pdn.tcl scan.tcl) \
+	  $(PNR_LIBS) $(PNR_LEFS),$(PNR_VERSION))
+
+$(BANK_BUILD)/2_3_scan_swap.odb: $(BANK_BUILD)/floorplan.digest
+	$(bank_env) $(PNR_RUN) flow/lib/floorplan.tcl 2>&1 | tee $(BANK_BUILD)/floorplan.log
+
+$(BANK_BUILD)/place.digest: $(BANK_BUILD)/2_3_scan_swap.odb $(LAYOUT_MACRO_LEF) FORCE
+	$(call digest,$< $(BANK_SDC) $(FLOW_LIB) $(addprefix flow/$(BANK)/,setup.tcl scan.tcl place.tcl) \
+	  $(PNR_LIBS),$(PNR_VERSION))
+
+$(BANK_BUILD)/placed.def: $(BANK_BUILD)/place.digest
+	$(bank_env) $(PNR_RUN) flow/lib/place.tcl 2>&1 | tee $(BANK_BUILD)/place.log
+
+$(BANK_BUILD)/cts.digest: $(BANK_BUILD)/placed.def FORCE
+	$(call digest,$(BANK_BUILD)/3_3_detail_place.odb $(BANK_SDC) $(FLOW_LIB) $(addprefix flow/$(BANK)/,setup.tcl cts.tcl) \
+	  $(PNR_LIBS) $(PNR_FAST_LIBS),$(PNR_VERSION))
+
+$(BANK_BUILD)/4_cts.odb: $(BANK_BUILD)/cts.digest
+	$(bank_env) PNR_FAST_LIBS="$(PNR_FAST_LIBS)" $(PNR_RUN) flow/lib/cts.tcl 2>&1 | tee $(BANK_BUILD)/cts.log
+
+$(BANK_BUILD)/route.digest: $(BANK_BUILD)/4_cts.odb FORCE
+	$(call digest,$< $(BANK_SDC) $(FLOW_LIB) $(addprefix flow/$(BANK)/,setup.tcl route.tcl) \
+	  $(PNR_LIBS) $(PNR_FAST_LIBS),$(PNR_VERSION))
+
+$(BANK_BUILD)/final.def: $(BANK_BUILD)/route.digest
+	$(bank_env) PNR_FAST_LIBS="$(PNR_FAST_LIBS)" $(PNR_RUN) flow/lib/route.tcl 2>&1 | tee $(BANK_BUILD)/route.log
+
+$(BANK_BUILD)/placed.png: $(BANK_BUILD)/placed.def flow/lib/picture.tcl
+	PICTURE_DEF=$< PICTURE_LEFS="$(PNR_LEFS)" $(VIEW_RUN) flow/lib/picture.tcl 2>&1 | tee $(BANK_BUILD)/picture.log
+
+# views for the top: the abstract and one timing view a corner, each corner in a session of its own
+# so that no view takes another corner's clock-to-output
+.PHONY: abstract-bank
+BANK_CORNERS := SS TT FF
+BANK_ROUTED_DB ?= $(BANK_BUILD)/5_route.odb
+abstract-bank: $(BANK_BUILD)/$(BANK).lef $(foreach corner,$(BANK_CORNERS),$(BANK_BUILD)/$(BANK)_$(corner).lib)
+
+$(BANK_BUILD)/5_route.odb: $(BANK_BUILD)/final.def ;
+
+# the driving cell of the clock port would be counted into every arc of the view
+$(BANK_BUILD)/abstract.sdc: $(BANK_SDC)
+	@mkdir -p $(@D)
+	grep -v '^[[:space:]]*set_driving_cell' $< > $@
+
+$(BANK_BUILD)/$(BANK).lef: $(BANK_ROUTED_DB) flow/lib/abstract.tcl
+	$(bank_env) ABSTRACT_DB=$< ABSTRACT_LEF=$@ $(PNR_RUN) flow/lib/abstract.tcl 2>&1 | tee $(BANK_BUILD)/abstract.log
+
+$(BANK_BUILD)/$(BANK)_%.lib: $(BANK_ROUTED_DB) $(BANK_BUILD)/abstract.sdc flow/lib/abstract.tcl
+	$(bank_env) ABSTRACT_DB=$< ABSTRACT_SDC=$(BANK_BUILD)/abstract.sdc ABSTRACT_CORNER=$* ABSTRACT_LIB=$@ \
+	ABSTRACT_LIBS="$(call corner_libs,RVT LVT SLVT,$*) $(MACRO_LIB)" \
+	$(PNR_RUN) flow/lib/abstract.tcl 2>&1 | tee $(BANK_BUILD)/abstract_$*.log
+
+# floorplan and scan targets, held against the placed DEF
+check-floorplan: check-floorplan-bank
+
+check_env = BUILD_DIR=$(BANK_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) CHECK_LEFS="$(PNR_LEFS)"
+
+check-floorplan-bank: $(BANK_BUILD)/placed.def
+	$(check_env) CHECK_BLOCK=$(BANK) CHECK_DEF=$< CHECK_CHAINS=$(BANK_BUILD)/scan_chains.txt \
+	$(CHECK_RUN) scripts/check_floorplan.tcl
+
+# the check must fail on a macro turned by 90 degrees and a pin moved off its edge
+check-floorplan-fault: $(BANK_BUILD)/placed.def
+	$(PYTHON) scripts/check_floorplan_fault.py $< $(BANK_BUILD)/fault.def
+	@if $(check_env) CHECK_BLOCK=$(BANK) CHECK_DEF=$(BANK_BUILD)/fault.def CHECK_CHAINS=$(BANK_BUILD)/scan_chains.txt \
+	  $(CHECK_RUN) scripts/check_floorplan.tcl > $(BANK_BUILD)/fault.log 2>&1; then \
+	  cat $(BANK_BUILD)/fault.log; echo "check-floorplan-fault: the check passed a faulty floorplan"; exit 1; fi
+	@grep -E '^FAIL' $(BANK_BUILD)/fault.log
+	@grep -q '^FAIL orientation' $(BANK_BUILD)/fault.log && grep -q '^FAIL pin side' $(BANK_BUILD)/fault.log \
+	  || { echo "check-floorplan-fault: the check failed for other reasons"; exit 1; }
+	@echo "check-floorplan-fault: the check failed as it should"
+
+# equivalence of the placed netlist, after scan swap and stitch, with the rtl
+.PHONY: equivalence-bank equivalence-bank-fault
+bank_clocks = $(if $(wildcard $(BANK_DESIGN)),$(shell $(PYTHON) -c 'import json, sys; print(" ".join(clock["port"] for clock in json.load(open(sys.argv[1]))["clocks"]))' $(BANK_DESIGN)))
+equivalence_env = EQUIVALENCE_TOP=$(BANK) EQUIVALENCE_DB=$(BANK_BUILD)/3_3_detail_place.odb \
+  EQUIVALENCE_FILES="$(bank_files)" EQUIVALENCE_LIBS="$(PNR_LIBS)" EQUIVALENCE_STAGES=$(BANK_BUILD)/stages \
+  EQUIVALENCE_CLOCKS="$(bank_clocks)" EQUIVALENCE_SCAN_ENABLE=scan_en EQUIVALENCE_SCAN_OUT=scan_out \
+  EQUIVALENCE_DIR=$(BUILD)/equivalence/$(BANK)
+
+equivalence-bank: $(BANK_BUILD)/placed.def
+	$(equivalence_env) $(EQUIVALENCE_RUN) check
+
+# the check must fail once the cell that drives status_hold is made to invert
+equivalence-bank-fault: $(BANK_BUILD)/placed.def
+	$(equivalence_env) EQUIVALENCE_FAULT_PORT=status_hold $(EQUIVALENCE_RUN) fault
+
+include $(wildcard flow/compactor.mk)

@@ -1,0 +1,45 @@
+# clock
+create_clock -name clk -period 1000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# mode
+# scan_en is held low in functional mode, which selects the data input of every scan flop
+set_case_analysis 0 [get_ports scan_en]
+
+# drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
+set_load 10 [all_outputs]
+
+# variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the staging macros have a typical view only, so they carry twice the derate
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+# budgets against the mean clock arrival
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+
+# broadcast, launched at the centre of the top
+set broadcast [get_ports {bcast_*}]
+set_input_delay {*}$core -max 600 $broadcast
+set_input_delay {*}$core -min 0 $broadcast
+
+# drain and status, registered in the bank
+set_input_delay {*}$core -max 550 [get_ports drain_ready]
+set_input_delay {*}$core -min 0 [get_ports drain_ready]
+set bank_out [get_ports {drain_valid drain_last drain_data[*] drain_strobe[*] drain_tag[*] drain_waves[*] status_*}]
+set_output_delay {*}$core -max 550 $bank_out
+set_output_delay {*}$core -min 0 $bank_out
+
+# reset and test
+set other_in [get_ports {rst_n scan_en scan_in[*]}]
+set_input_delay {*}$core -max 500 $other_in
+set_input_delay {*}$core -min 0 $other_in
+set_output_delay {*}$core -max 500 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]

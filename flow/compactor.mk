@@ -1,0 +1,66 @@
+# compactor, the top level, with the four banks as hardened blocks
+TOP := compactor
+TOP_BUILD := $(BUILD)/$(TOP)
+TOP_DESIGN ?= designs/$(TOP).json
+TOP_SDC ?= constraints/$(TOP).func.sdc
+top_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_DESIGN))
+top_env = BUILD_DIR=$(TOP_BUILD) BANK_DIR=$(BANK_BUILD) MACRO_LEF=$(LAYOUT_MACRO_LEF) THREADS=$(THREADS)
+TOP_SCRIPTS := $(addprefix flow/$(TOP)/,setup.tcl check_tracks.tcl)
+TOP_BANK_VIEWS := $(BANK_BUILD)/$(BANK).lef $(wildcard $(BANK_BUILD)/$(BANK)_SS.lib)
+
+.PHONY: synth-top floorplan-top pdn-top place-top cts-top route-top picture-top
+
+synth-top: $(TOP_BUILD)/synth.v
+floorplan-top: $(TOP_BUILD)/floorplan.odb
+pdn-top: $(TOP_BUILD)/pdn.odb
+place-top: $(TOP_BUILD)/placed.def $(TOP_BUILD)/placed.png
+cts-top: $(TOP_BUILD)/cts.odb
+route-top: $(TOP_BUILD)/final.def
+picture-top: $(TOP_BUILD)/placed.png
+
+# synthesis keeps the banks as black boxes
+$(TOP_BUILD)/synth.digest: FORCE
+	@test -f $(TOP_DESIGN) || { echo "$(TOP_DESIGN) is missing"; exit 1; }
+	$(call digest,$(TOP_DESIGN) $(top_files) $(TOP_SDC) tools/synth.tcl $(SYNTH_LIBS) $(TECH_LEF) $(MACRO_LEF),\
+	  $(SYNTH_DONT_USE) $(SYNTH_VERSION))
+
+$(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.digest
+	@mkdir -p $(TOP_BUILD)/reports
+	THREADS=$(THREADS) SYNTH_TOP=$(TOP) SYNTH_NETLIST=$@ SYNTH_REPORTS=$(TOP_BUILD)/reports SYNTH_BLACKBOX=$(BANK) \
+	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEFS="$(TECH_LEF) $(call cell_lefs,R L) $(MACRO_LEF)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_FILES="$(top_files)" SYNTH_SDC=$(TOP_SDC) \
+	$(SYNTH_RUN) 2>&1 | tee $(TOP_BUILD)/synth.log
+
+# layout stages, each from the database of the one before
+$(TOP_BUILD)/floorplan.digest: $(TOP_BUILD)/synth.v $(LAYOUT_MACRO_LEF) FORCE
+	$(call digest,$< $(TOP_SDC) $(TOP_SCRIPTS) flow/$(TOP)/floorplan.tcl $(TOP_BANK_VIEWS) $(LAYOUT_MACRO_LEF),$(PNR_VERSION))
+
+$(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.digest
+	$(top_env) $(PNR_RUN) flow/$(TOP)/floorplan.tcl 2>&1 | tee $(TOP_BUILD)/floorplan.log
+
+$(TOP_BUILD)/pdn.digest: $(TOP_BUILD)/floorplan.odb FORCE
+	$(call digest,$< $(TOP_SCRIPTS) flow/$(TOP)/pdn.tcl,$(PNR_VERSION))
+
+$(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/pdn.digest
+	$(top_env) $(PNR_RUN) flow/$(TOP)/pdn.tcl 2>&1 | tee $(TOP_BUILD)/pdn.log
+
+$(TOP_BUILD)/place.digest: $(TOP_BUILD)/pdn.odb FORCE
+	$(call digest,$< $(TOP_SDC) $(TOP_SCRIPTS) flow/$(TOP)/place.tcl $(TOP_BANK_VIEWS),$(PNR_VERSION))
+
+$(TOP_BUILD)/placed.def: $(TOP_BUILD)/place.digest
+	$(top_env) $(PNR_RUN) flow/$(TOP)/place.tcl 2>&1 | tee $(TOP_BUILD)/place.log
+
+$(TOP_BUILD)/cts.digest: $(TOP_BUILD)/placed.def FORCE
+	$(call digest,$< $(TOP_SDC) $(TOP_SCRIPTS) flow/$(TOP)/cts.tcl $(TOP_BANK_VIEWS),$(PNR_VERSION))
+
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.digest
+	$(top_env) $(PNR_RUN) flow/$(TOP)/cts.tcl 2>&1 | tee $(TOP_BUILD)/cts.log
+
+$(TOP_BUILD)/route.digest: $(TOP_BUILD)/cts.odb FORCE
+	$(call digest,$< $(TOP_SDC) $(TOP_SCRIPTS) flow/$(TOP)/route.tcl $(TOP_BANK_VIEWS),$(PNR_VERSION))
+
+$(TOP_BUILD)/final.def: $(TOP_BUILD)/route.digest
+	$(top_env) $(PNR_RUN) flow/$(TOP)/route.tcl 2>&1 | tee $(TOP_BUILD)/route.log
+
+$(TOP_BUILD)/placed.png: $(TOP_BUILD)/placed.def flow/lib/picture.tcl
+	PICTURE_DEF=$< PICTURE_LEFS="$(PNR_LEFS) $(BANK_BUILD)/$(BANK).lef" $(VIEW_RUN) flow/lib/picture.tcl 2>&1 | tee $(TOP_BUILD)/picture.log

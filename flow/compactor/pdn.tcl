@@ -1,0 +1,59 @@
+set start floorplan
+source [file dirname [info script]]/setup.tcl
+
+# supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# band and channel: rails, M5 and M6 straps, M7 on free tracks, and the M8 and M9 mesh fed from above
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
+
+# M7 straps keep to the minimum width, since a wider one would need the spacing of a reserved track
+add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing [expr {$m7_pitch - $m7_width}] \
+  -pitch [expr {48 * $m7_pitch}] -offset [expr {$m7_offset + $m7_pitch - $m7_width / 2}]
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 5.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 5.0
+
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# banks: their M6 supply pins join the M7 straps that pass over them
+define_pdn_grid -name banks -macro -cells compactor_bank -voltage_domains CORE
+add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.078
+
+# write buffer macros: M5 straps over their M4 pins
+define_pdn_grid -name buffers -macro -cells fakeregfile_128x64 -voltage_domains CORE -halo 1.0
+add_pdn_stripe -grid buffers -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
+add_pdn_connect -grid buffers -layers {M4 M5}
+add_pdn_connect -grid buffers -layers {M5 M6}
+
+pdngen
+
+# the core's buses pass over on every third M7 track, so each one gets a routing blockage
+# they are made after the grid, because the grid generator drops the ground straps beside them
+set block [ord::get_db_block]
+set m7 [[[ord::get_db] getTech] findLayer M7]
+set half [ord::microns_to_dbu [expr {$m7_width / 2}]]
+set top [[$block getDieArea] yMax]
+set die_width [ord::dbu_to_microns [[$block getDieArea] xMax]]
+for {set x $m7_offset} {$x < $die_width} {set x [expr {$x + 3 * $m7_pitch}]} {
+  set center [ord::microns_to_dbu $x]
+  odb::dbObstruction_create $block $m7 [expr {$center - $half}] 0 [expr {$center + $half}] $top
+}
+
+# checks
+check_power_grid -net VDD
+check_power_grid -net VSS
+source [file dirname [info script]]/check_tracks.tcl
+
+write_db $build/pdn.odb

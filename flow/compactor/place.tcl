@@ -1,0 +1,37 @@
+set start pdn
+source [file dirname [info script]]/setup.tcl
+set block [ord::get_db_block]
+
+# banks and write buffer macros stay where the floorplan put them
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus LOCKED }
+}
+
+# only repair may use the fastest flavour
+set_dont_use {*_ASAP7_75t_SL}
+
+# global placement
+global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
+estimate_parasitics -placement
+
+# electrical repair, then setup repair, which may use the fastest flavour
+repair_design
+unset_dont_use {*_ASAP7_75t_SL}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
+unset_dont_use {HB*xp*_ASAP7*}
+repair_timing -setup -skip_pin_swap
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# reports
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+source [file dirname [info script]]/check_tracks.tcl
+
+write_db $build/place.odb
+write_def $build/placed.def

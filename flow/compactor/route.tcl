@@ -1,0 +1,24 @@
+set start cts
+source [file dirname [info script]]/setup.tcl
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_sdc constraints/compactor.func.sdc
+
+# global route
+set_global_routing_layer_adjustment M2-M7 0.3
+global_route -congestion_report_file $build/congestion.rpt
+estimate_parasitics -global_routing
+repair_timing -setup
+repair_timing -hold -hold_margin 5
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental
+
+# detailed route
+detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+global_connect
+source [file dirname [info script]]/check_tracks.tcl
+
+write_db $build/final.odb
+write_def $build/final.def

@@ -1,0 +1,48 @@
+set platform /opt/orfs/flow/platforms/asap7
+set build [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/compactor"}]
+set bank_dir [expr {[info exists ::env(BANK_DIR)] ? $::env(BANK_DIR) : "build/compactor_bank"}]
+set macro_lef [expr {[info exists ::env(MACRO_LEF)] ? $::env(MACRO_LEF) : "build/kit/fakeregfile_128x64.lef"}]
+set_thread_count 4
+
+# slow corner libraries
+foreach group {AO INVBUF OA SIMPLE SEQ} {
+  foreach flavour {RVT LVT SLVT} {
+    read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_SS_nldm_*.lib*] 0]
+  }
+}
+read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
+
+# the bank's timing view is read once it exists, and placement runs without it until then
+set bank_lib $bank_dir/compactor_bank_SS.lib
+if {[file exists $bank_lib]} {
+  read_liberty $bank_lib
+} else {
+  puts "setup: no timing view of the bank yet ($bank_lib), so paths through the banks are not timed"
+}
+
+# layout views, or the database of the previous stage
+if {$start eq "netlist"} {
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach flavour {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+  }
+  read_lef $macro_lef
+  read_lef $bank_dir/compactor_bank.lef
+  read_verilog $build/synth.v
+  link_design compactor
+} else {
+  read_db $build/$start.odb
+}
+
+# constraints and wires
+read_sdc constraints/compactor.func.sdc
+source $platform/setRC.tcl
+
+# weak cells stay out, but hold repair may use the delay cells
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
+unset_dont_use {HB*xp*_ASAP7*}
+
+# reserved core bus tracks: every third M7 track from the west edge
+set m7_pitch 0.064
+set m7_offset 0.016
+set m7_width 0.032

@@ -1,0 +1,2 @@
+# unfinished: no ECO is defined for compactor_bank
+error "eco: none defined for compactor_bank"

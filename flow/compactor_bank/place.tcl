@@ -1,0 +1,98 @@
+set block [ord::get_db_block]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# first placement, to stitch the chains by place
+global_placement -timing_driven -routability_driven -density $place_density
+save_stage 3_1_global_place
+
+stitch_scan_chains $build_dir/scan_chains.txt
+save_stage 3_2_scan_stitch
+
+# pins again, now that the scan ports have loads; the span constraint is kept in the database
+set pin_layers {}
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      if {$layer ni $pin_layers} {
+        lappend pin_layers $layer
+      }
+    }
+  }
+}
+place_pins -ver_layers $pin_layers -hor_layers M4 -min_distance $pin_min_distance_tracks -min_distance_in_tracks
+
+global_placement -incremental -timing_driven -routability_driven -density $place_density
+
+# electrical repair builds the scan_en tree with the rest
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -skip_pin_swap
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $report_dir/place_setup.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/place_electrical.txt
+
+# scan_en tree: walk the buffers and inverters from the port, count the loads of each net
+set nets [list [[$block findBTerm $scan_enable_port] getNet]]
+set tree_nets 0
+set widest 0
+set enables 0
+while {[llength $nets] > 0} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  incr tree_nets
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    incr loads
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|HB|INV|CKBUF|CKINV)} [[$inst getMaster] getName]]} {
+      lappend nets [[$inst findITerm Y] getNet]
+    } elseif {[[$iterm getMTerm] getName] eq "SE"} {
+      incr enables
+    }
+  }
+  set widest [expr {max($widest, $loads)}]
+}
+puts "place: scan_en reaches $enables enable pins over $tree_nets nets, the widest with $widest loads"
+
+save_stage 3_3_detail_place
+file copy -force $build_dir/3_3_detail_place.odb $build_dir/placed.odb
+file copy -force $build_dir/3_3_detail_place.def $build_dir/placed.def
+
+set routable [check_routability -allow_congestion -report_file $report_dir/place_congestion.rpt]
+puts "place: global routing [expr {$routable ? "fits" : "overflows, see place_congestion.rpt"}]"
+
+# the stage fails on gaps in the constraints, a loose supply pin or too much SLVT
+check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops > $report_dir/place_constraints.txt
+if {[file size $report_dir/place_constraints.txt] > 0} {
+  error "place: the constraints leave gaps, see $report_dir/place_constraints.txt"
+}
+
+foreach supply {VDD VSS} {
+  check_power_grid -net $supply -error_file $report_dir/place_grid_$supply.txt
+}
+set loose {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend loose "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+if {[llength $loose] > 0} {
+  error "place: [llength $loose] supply pins are not connected: [lrange $loose 0 4]"
+}
+
+set figures [design_area_figures]
+if {[dict get $figures slvt_cells] > $slvt_share_limit * [dict get $figures cells]} {
+  error "place: [dict get $figures slvt_cells] of [dict get $figures cells] cells are SLVT, over the share of $slvt_share_limit"
+}

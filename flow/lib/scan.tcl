@@ -1,0 +1,234 @@
+proc scan_net_of_bterm {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "scan: no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc scan_flops {} {
+  set flops {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst findITerm SI] ne "NULL" && [$inst findITerm SE] ne "NULL"} {
+      lappend flops $inst
+    }
+  }
+  return $flops
+}
+
+# the port that clocks a pin, through clock gates and buffers
+proc clock_root {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set next [$inst findITerm CLK]
+    if {$next eq "NULL"} {
+      set next [$inst findITerm A]
+    }
+    if {$next eq "NULL"} {
+      return ""
+    }
+    set iterm $next
+  }
+  return ""
+}
+
+proc swap_scan_flops {twins} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set scan_enable [scan_net_of_bterm $::scan_enable_port]
+
+  # each twin must offer the flop's pins and a scan mux
+  set checked {}
+  dict for {plain twin} $twins {
+    if {[$db findMaster $plain] eq "NULL" || [$db findMaster $twin] eq "NULL"} {
+      continue
+    }
+    foreach pin {SE SI} {
+      if {[llength [get_lib_pins -quiet */$twin/$pin]] != 1} {
+        error "scan: $twin has no $pin pin in the liberty"
+      }
+    }
+    foreach mterm [[$db findMaster $plain] getMTerms] {
+      if {[$mterm getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set name [$mterm getName]
+      set plain_pin [get_lib_pins -quiet */$plain/$name]
+      set twin_pin [get_lib_pins -quiet */$twin/$name]
+      if {[llength $twin_pin] != 1 || [get_property $plain_pin direction] ne [get_property $twin_pin direction]} {
+        error "scan: $twin does not carry pin $name of $plain"
+      }
+    }
+    lappend checked $plain $twin
+  }
+
+  # odb's swapMaster needs equal pin lists, so each flop is made again under its own name
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set plain [[$inst getMaster] getName]
+    if {![dict exists $checked $plain]} {
+      continue
+    }
+    set name [$inst getName]
+    set connections {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+        lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    set twin [odb::dbInst_create $block [$db findMaster [dict get $checked $plain]] $name]
+    dict for {pin net} $connections {
+      [$twin findITerm $pin] connect $net
+    }
+    [$twin findITerm SE] connect $scan_enable
+    incr swapped
+  }
+
+  set left {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isSequential] && ![$master isBlock] && [$inst findITerm SI] eq "NULL" && [$inst findITerm GCLK] eq "NULL"} {
+      lappend left "[$inst getName] ([$master getName])"
+    }
+  }
+  if {[llength $left] > 0} {
+    error "scan: [llength $left] flops have no scan twin: [lrange $left 0 9]"
+  }
+  global_connect
+  puts "scan: $swapped flops swapped to their scan twins"
+}
+
+# chains ordered by place: stripes west to east, each up its west half and down its east half,
+# so that both ends stand near the south edge
+proc order_by_place {flops chains} {
+  set located {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    lappend located [list $inst $x $y]
+  }
+  set located [lsort -integer -index 1 $located]
+  set total [llength $located]
+  set result {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set first [expr {$chain * $total / $chains}]
+    set last [expr {($chain + 1) * $total / $chains - 1}]
+    set stripe [lrange $located $first $last]
+    set half [expr {[llength $stripe] / 2}]
+    set up [lsort -integer -index 2 [lrange $stripe 0 [expr {$half - 1}]]]
+    set down [lsort -integer -decreasing -index 2 [lrange $stripe $half end]]
+    set order {}
+    foreach item [concat $up $down] {
+      lappend order [lindex $item 0]
+    }
+    lappend result $order
+  }
+  return $result
+}
+
+proc release_tied_port {bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    return
+  }
+  $bterm disconnect
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  set loads 0
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads == 0} {
+    odb::dbNet_destroy $net
+    foreach inst $drivers {
+      if {[string match TIE* [[$inst getMaster] getName]]} {
+        odb::dbInst_destroy $inst
+      }
+    }
+  }
+}
+
+proc stitch_scan_chains {chain_file} {
+  set block [ord::get_db_block]
+  set flops [scan_flops]
+
+  set roots {}
+  foreach inst $flops {
+    set root [clock_root [$inst findITerm CLK]]
+    if {$root eq ""} {
+      error "scan: [$inst getName] has no clock from a port"
+    }
+    dict lappend roots $root $inst
+  }
+  if {[dict size $roots] != 1 || [lindex [dict keys $roots] 0] ne $::scan_clock} {
+    error "scan: flops are clocked from [dict keys $roots], expected $::scan_clock alone"
+  }
+
+  set ports 0
+  while {[$block findBTerm "$::scan_in_ports\[$ports\]"] ne "NULL"} {
+    incr ports
+  }
+  set needed [expr {([llength $flops] + $::scan_chain_limit - 1) / $::scan_chain_limit}]
+  if {$needed > $ports} {
+    error "scan: [llength $flops] flops need $needed chains of $::scan_chain_limit, the block has $ports ports"
+  }
+
+  set out [open $chain_file w]
+  puts $out "# chain INDEX SCAN_IN SCAN_OUT CLOCK LENGTH, then each flop from scan_in as named in the DEF, with its cell"
+  puts $out "# the scan flops have QN alone, so every stage inverts"
+  set chain 0
+  foreach order [order_by_place $flops $ports] {
+    set in_port "$::scan_in_ports\[$chain\]"
+    set out_port "$::scan_out_ports\[$chain\]"
+    set previous [scan_net_of_bterm $in_port]
+    puts $out "chain $chain $in_port $out_port $::scan_clock [llength $order]"
+    foreach inst $order {
+      set si [$inst findITerm SI]
+      if {[$si getNet] ne "NULL"} {
+        $si disconnect
+      }
+      $si connect $previous
+      set qn [$inst findITerm QN]
+      if {[$qn getNet] eq "NULL"} {
+        set net [odb::dbNet_create $block "[$inst getName]_scan_qn"]
+        $qn connect $net
+      }
+      set previous [$qn getNet]
+      puts $out "  [$inst getName] [[$inst getMaster] getName]"
+    }
+    set bterm [$block findBTerm $out_port]
+    release_tied_port $bterm
+    $bterm connect $previous
+    incr chain
+  }
+  close $out
+  puts "scan: [llength $flops] flops in $ports chains, at most [expr {([llength $flops] + $ports - 1) / $ports}] long"
+}

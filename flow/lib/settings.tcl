@@ -1,0 +1,66 @@
+set build_dir $::env(BUILD_DIR)
+set report_dir $build_dir/reports
+file mkdir $report_dir
+set platform_dir $::env(PLATFORM_DIR)
+
+# kit
+set site_name asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set hold_buffer_master BUFx2_ASAP7_75t_R
+
+# the synthesis bars the weak cells; layout frees the hold-delay cells among them
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* DFFASRHQNx1_ASAP7*}
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+# scan twins, checked against the liberty when swapped
+set scan_twins {
+  DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+  DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R
+  DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R
+  DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+  DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+  DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+  DFFHQNx1_ASAP7_75t_SL SDFHx1_ASAP7_75t_SL
+  DFFHQNx2_ASAP7_75t_SL SDFHx2_ASAP7_75t_SL
+  DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL
+}
+set scan_chain_limit 350
+
+# floorplan
+set target_utilization 0.50
+set utilization_tolerance 0.05
+# scan twins are costed exactly; this covers the tree, hold and repair buffers
+set layout_growth 1.15
+set core_margin 1.08
+set macro_halo 1.0
+set hold_buffers_per_pin 5
+set channel_fill 0.6
+set pin_min_distance_tracks 2
+
+# ports stand on the edge that faces the top's band, in the half nearest the outline's centre line
+set pin_edge(compactor_bank) bottom
+set pin_half(compactor_bank) east
+set top_layer(compactor_bank) M6
+
+# power grid
+set rail_width 0.018
+set strap_pitch 5.4
+
+# placement
+set place_density 0.62
+set slvt_share_limit 0.28
+
+# clock tree
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_root_buffer BUFx12_ASAP7_75t_R
+set macro_clock_pins {rclk wclk}
+set hold_margin 10
+
+# routing fills each gap with cells of its neighbours' threshold flavour, so every flavour needs fillers
+set filler_cells {}
+foreach flavour {R L SL} {
+  foreach filler {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend filler_cells ${filler}_ASAP7_75t_$flavour
+  }
+}

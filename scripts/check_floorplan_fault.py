@@ -1,0 +1,25 @@
+"""Write a faulty copy of a placed DEF: one macro turned by 90 degrees, one pin moved to the north edge."""
+import re
+import sys
+
+source, target = sys.argv[1], sys.argv[2]
+text = open(source).read()
+
+die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text, re.M)
+die_top = int(die.group(4))
+
+macro = re.compile(r"^(\s*- \S+ fakeregfile_128x64\b[^;]*?\+ (?:FIXED|PLACED|FIRM) \( -?\d+ -?\d+ \) )(\w+)", re.M)
+text, turned = macro.subn(r"\1E", text, count=1)
+
+pins = text.index("\nPINS ")
+pin = re.compile(r"(\+ USE SIGNAL.*?\+ PLACED \( (-?\d+) )(-?\d+)( \) )(\w+)", re.S)
+match = pin.search(text, pins)
+moved = 0
+if match:
+    text = text[:match.start()] + match.group(1) + str(die_top) + match.group(4) + "S" + text[match.end():]
+    moved = 1
+
+if not (turned and moved):
+    sys.exit(f"check_floorplan_fault: turned {turned} macros and moved {moved} pins in {source}")
+open(target, "w").write(text)
+print(f"check_floorplan_fault: {target} has a macro turned to E and a pin on the north edge")

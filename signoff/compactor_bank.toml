@@ -1,0 +1,60 @@
+include = "signoff/compactor_bank.limits.toml"
+design = "designs/compactor_bank.json"
+
+[files]
+synth = "build/compactor_bank/synth.v"
+def = "build/compactor_bank/final.def"
+gds = "build/compactor_bank/compactor_bank.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/compactor_bank.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/compactor_bank.shift.sdc"]
+
+# macros
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macro_monitor_pkg.sv", "tb/fakeregfile_128x64.sv"]
+
+# port budgets, the same in all four placements
+[[timing.port]]
+name = "bcast_*"
+modes = ["func"]
+input_ns = [0.0, 0.60]
+
+[[timing.port]]
+name = "drain_ready"
+modes = ["func"]
+input_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "drain_*"
+modes = ["func"]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "status_*"
+modes = ["func"]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.50]
+output_ns = [0.0, 0.50]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are swapped in and stitched by placement after synthesis, and the RTL ties scan_out low"
+
+# power
+[power]
+mode = "func"
