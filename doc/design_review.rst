@@ -1,14 +1,14 @@
 Ray write-back compactor: design review
 =======================================
 
-The compactor's architecture was reviewed before design work by engineers
-who had no part in it and who worked concrete cases through it step by step:
-ordinary operation, limits, errors and mode changes, and the budgets of
-area, pins, timing, clocks and power. Each case below failed on the
-architecture as it then stood, and each fix is part of
-*Ray write-back compactor: specification* and
+The compactor's architecture was checked before design work by working
+concrete cases through it step by step: ordinary operation, limits, errors
+and mode changes, and the budgets of area, pins, timing, clocks and power.
+Each case below failed on the architecture as it then stood, and each fix
+is part of *Ray write-back compactor: specification* and
 *Ray write-back compactor: interface*. R12 and R13 were found in a second
-pass over the fixed architecture.
+pass over the fixed architecture. Figures are given for the design as it
+now stands (``WAVES`` = 4, 25 scan chains a bank and 18 at the top).
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +27,8 @@ pass over the fixed architecture.
        the wave landed 32 bytes low. An open followed at once by a close
        lost the close, and the wave never retired.
      - The wave state is a second one-cycle loop, read, judged and written
-       at edge 1 with a same-wave bypass.
+       at edge 1, so the next record reads the new state straight from the
+       register.
      - ``+test=wave_protocol``; the wave protocol model
    * - R2
      - serious
@@ -36,9 +37,9 @@ pass over the fixed architecture.
        only after the first W beat was accepted. An interconnect that holds
        ``m_axi_wready`` low until it sees an address, as AXI4 allows, then
        hangs the master.
-     - Both tag words are read, and beat 0 is held in the output stage,
-       before ``m_axi_awvalid`` rises. Neither channel waits for a handshake
-       on the other.
+     - Beat 0 waits in the W register while beat 1 is read, and the address
+       is loaded from both tag words without waiting for a W handshake.
+       Beat 1 follows its address.
      - ``+test=wready_after_aw``
    * - R3
      - serious
@@ -77,15 +78,15 @@ pass over the fixed architecture.
        west drain buses, scan and status), against 1,820 M4 and M6 tracks
        in a band of 50 um. M2 is taken by cells and M7 runs north-south.
      - Each side's two drain buses are merged 2:1 next to their ports. The
-       band's height is derived from the crossing wires: about 1,110 wires
+       band's height is derived from the crossing wires: about 1,100 wires
        on the 2,550 tracks of a 70 um band.
      - the top's global route, with the crossing count and congestion map
        in its run record
    * - R7
      - serious
-     - About 320 pins on the south edge (105 scan inputs, 105 scan outputs,
-       AXI4-Lite, clocks and resets) in the 12 um channel use about 91% of
-       its pin places, and the wires then climb 114 um on the same tracks.
+     - About 350 pins on the south edge (118 scan inputs, 118 scan outputs,
+       AXI4-Lite, clocks and resets) exceed the 291 pin places of the 12 um
+       channel, and the wires would then climb 114 um on the same tracks.
      - The scan pins stand on free M7 tracks over the south banks and run
        north over them on M7. The channel keeps 111 pins.
      - the floorplan check (pin sides, layers, M7 reservation); the top's
@@ -95,9 +96,10 @@ pass over the fixed architecture.
      - With 64 lines awaiting responses and a write-response latency of
        160 cycles, issue stops for 32 cycles in every 160, giving 25.6
        bytes a cycle against 32.
-     - The response FIFO is 128 lines deep and covers a latency of 256
-       cycles at full rate. The interface states that latency, and the
-       workload's L2 model uses it.
+     - The response FIFO is 128 lines deep and covers a latency of 255
+       cycles, from the last W handshake to the B handshake, at full rate.
+       The interface states that latency, and the workload's L2 model uses
+       it.
      - throughput figures of ``+test=workload``
    * - R9
      - minor
@@ -105,8 +107,9 @@ pass over the fixed architecture.
        instead of one, and full lines wait behind the partial line
        meanwhile.
      - The request lasts one cycle, the top leaves exactly one input cycle
-       empty, and the bank asks again only after that cycle has passed its
-       edge 5. The picker drains full lines while a partial line waits.
+       empty, and the bank asks again only after a cycle with no record at
+       its mask macro. The picker drains full lines while a partial line
+       waits.
      - ``+test=one_bank_partial`` and its throughput figure
    * - R10
      - minor
@@ -140,8 +143,8 @@ pass over the fixed architecture.
        closed. ``ray_ready`` stays low, the close records that would free
        the slots cannot enter, and only a reset recovers.
      - When a bank has fewer than ``ADMIT_FREE_SLOTS`` free slots and no
-       slot is eligible or draining, the lowest-numbered valid slot is
-       forced eligible and drained under its strobes. The bound of two
+       slot is eligible or about to become so, the lowest-numbered valid
+       slot is forced eligible and drained under its strobes. The bound of two
        partial lines a wave is stated to hold only for waves whose outputs
        do not overlap.
      - ``+test=overlapping_waves``
@@ -166,8 +169,8 @@ placement with one rotate amount for both banks of a record, the
 carry-select split of the pointer add, one level of mask forwarding, the
 race between a close marker and a line's eligibility (eligibility masks the
 tag match), the handover of a line from a bank's report to the wave counts,
-the bound of 24 partial slots against admission for waves whose outputs do
-not overlap, the steady-state throughput of long waves, the pipeline timing
+the bound of two partial slots a wave (24 at ``WAVES`` = 12) against
+admission for waves whose outputs do not overlap, the steady-state throughput of long waves, the pipeline timing
 estimates (pointer loop about 0.45 ns, tag match to the macro address about
 0.7 ns, mask read to full test about 0.5 ns), the split of the IR-drop limit
 and the room for the bank's ports on M3 and M5.

@@ -52,11 +52,12 @@ Clocks, resets and test
        functional use
    * - ``scan_in``
      - in
-     - 105
-     - scan chain inputs, 17 of the top and 22 of each bank
+     - 118
+     - scan chain inputs, bits 17:0 for the top and 25 for each bank in
+       bank order from bit 18
    * - ``scan_out``
      - out
-     - 105
+     - 118
      - scan chain outputs; zero in RTL
 
 Ray result port (clk)
@@ -251,9 +252,9 @@ AXI4-Lite slave (lite_clk)
 Ports of compactor_bank
 -----------------------
 
-Every bank port runs on ``clk``. Inputs go straight into registers at the
-port, except ``drain_ready``, and every output comes straight from a
-register.
+Every bank port runs on ``clk``. Inputs go into registers at the port,
+except ``drain_ready``, which drives only the load enables of the drain
+output registers. Every output comes straight from a register.
 
 .. list-table::
    :header-rows: 1
@@ -292,7 +293,8 @@ register.
    * - ``bcast_mask``
      - in
      - 32
-     - lanes that go to this bank; zero for a marker
+     - lanes that go to this bank; zero for a marker; a data record with
+       an empty mask is ignored
    * - ``bcast_tag``
      - in
      - 32
@@ -300,7 +302,8 @@ register.
    * - ``bcast_data``
      - in
      - 256
-     - the 32 compacted lanes, shared
+     - the 32 compacted lanes, lane ``j`` in bits ``8j+7:8j``, shared;
+       lanes outside the mask are undefined
    * - ``drain_valid``
      - out
      - 1
@@ -347,15 +350,39 @@ register.
      - scan shift enable
    * - ``scan_in``
      - in
-     - 22
+     - 25
      - scan chain inputs; unread in RTL
    * - ``scan_out``
      - out
-     - 22
+     - 25
      - scan chain outputs; zero in RTL
 
-A line's slot is freed on the handshake of its second beat. After a
-``status_hold`` cycle the top leaves exactly one input cycle empty.
+The edges below count from the record's capture in the top's input register
+(edge 0), which the bank's port register samples at edge 4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Port
+     - Timing
+   * - ``status_free``
+     - Changes at the edge of an allocation (the record's edge 5) or of a
+       release (the handshake of a line's second beat).
+   * - ``status_waves``
+     - A wave that joins or allocates a line shows after the record's
+       edge 6. A line's waves leave one edge after the handshake of its
+       second beat.
+   * - ``status_hold``
+     - High for one cycle. After a hold request the top leaves exactly one
+       input cycle empty, and the bank raises the request again only after
+       a cycle in which no record read its mask macro.
+   * - ``drain_*``
+     - A line is drained once it is full, once every wave in it is closed,
+       or when it is forced. Its first beat is valid no earlier than four
+       edges after the edge at which it becomes eligible (edge 7 of the
+       record that fills it). A line's slot is freed on the handshake of its
+       second beat.
 
 Record format
 -------------
@@ -378,7 +405,7 @@ Record format
      - ignored
    * - 263:260
      - ``wave``
-     - wave ID; IDs of ``WAVES`` (8) or more are invalid
+     - wave ID; IDs of ``WAVES`` (4) or more are invalid
    * - 267:264
      - ``layout``
      - descriptor index, used by data records only
@@ -455,10 +482,12 @@ Retire port
 
 A wave retires when it is closed, every line that carries its bytes has
 received its write response, and no bank holds a line of it. The compactor
-then raises ``retire_valid`` with the wave's ID, byte count and error bit.
-The outputs are registered and hold their values until the handshake. When
-several waves are ready, the order in which they are reported is free. Each
-closed wave is reported exactly once.
+then raises ``retire_valid`` with the wave's ID, byte count and error bit,
+9 cycles after the close record's handshake on the ray port at the
+earliest. The outputs are registered and hold their values until the
+handshake. The wave is idle for a record judged after the handshake edge.
+When several waves are ready, the order in which they are reported is free.
+Each closed wave is reported exactly once.
 
 ``retire_error`` is set when any record of the wave was dropped in the open
 or closed state, or when any write response on a line that carries its bytes
@@ -476,17 +505,19 @@ INCR. The first beat carries line bytes 0 to 31 and the second, with
 line holds. A beat can have no strobe set. A full line has every strobe set.
 
 Bursts are issued in the same order on the address and data channels. The
-master raises ``m_axi_awvalid`` for a line no later than ``m_axi_wvalid``
-for its first beat, and neither valid waits for a handshake on the other
-channel, so an interconnect that holds ``m_axi_wready`` low until it has seen
-the address is served. Valid outputs and their payload hold until the
+first beat of a line is offered on W before its address, as AXI4 allows.
+``m_axi_awvalid`` for the line follows without waiting for a W handshake,
+and the second beat is offered no earlier than the line's address. An
+interconnect that holds ``m_axi_wready`` low until it has seen the address
+is therefore served. Valid outputs and their payload hold until the
 handshake.
 
 ``m_axi_bready`` is high whenever the master is out of reset. Up to 128
-lines can await a response. A response latency of up to 256 cycles, from a
-line's last W handshake to its B handshake, keeps the write channel at one
-beat a cycle. A longer latency limits the master to 128 lines in each
-latency period. A non-OKAY response sets the error bit of every wave whose
+lines can await a response, counted from the line's address being offered.
+A response latency of up to 255 cycles, from a line's last W handshake to
+its B handshake, keeps the write channel at one beat a cycle. A longer
+latency L limits the master to 128 lines in every L+1 cycles. A response
+other than OKAY, EXOKAY included, sets the error bit of every wave whose
 bytes the line carries.
 
 Registers
@@ -562,11 +593,12 @@ Requests that meet
        seen only by records looked up later. ``LAYOUT_VALID`` and the
        masks are separate registers, so a record can see a new mask with
        the old valid bit.
-   * - A drain and a record on one slot
-     - A slot stops matching new records from the edge at which it becomes
-       eligible. A record that matched it before that edge is in the
-       drained data. A later record for the same line is staged anew, and
-       its write follows the drained line.
+   * - A drain and a record on one bank line
+     - A line stops taking records in the cycle after its drain condition
+       is met. It holds the records ahead of the close marker that closes
+       its last wave, or the record that fills it and the one record
+       behind. A later record for the same line is staged anew, and its
+       write follows the drained line.
    * - An AXI4-Lite read of a register whose AR handshake falls at the edge
        at which a write to that register takes effect
      - The read returns the value before the write.
@@ -587,7 +619,7 @@ Reset behaviour at the ports
 
 R1 is the first ``clk`` edge that samples ``rst_n`` low, and R0 the first
 that samples it high again. L1 and L0 are the same edges of ``lite_clk`` for
-``lite_rst_n``. ``rst_n`` must be low for at least 4 cycles of ``clk`` and
+``lite_rst_n``. ``rst_n`` must be low for at least 2 cycles of ``clk`` and
 ``lite_rst_n`` for at least 2 cycles of ``lite_clk``.
 
 .. list-table::

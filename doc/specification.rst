@@ -31,8 +31,9 @@ Sizes
      - 500 MHz
      - requirement, divided from ``clk``
    * - Waves in flight ``WAVES``
-     - 8
-     - package ``compactor_pkg``, 4 to 12 allowed
+     - 4
+     - package ``compactor_pkg``, 4 to 12 allowed; 4 is nearest the
+       planned cell counts
    * - Banks
      - 4
      - interleaved by 64-byte line, bank = line bits 1:0
@@ -44,7 +45,7 @@ Sizes
      - four data macros and one strobe and tag macro
    * - Response FIFO
      - 128 lines
-     - write-response latency of 256 cycles at full rate
+     - write-response latency of 255 cycles at full rate
    * - Input register to merged write
      - 6 cycles
      - edge 0 to edge 6 in every bank, bound 7
@@ -58,7 +59,7 @@ Sizes
      - 41
      - nine per bank, five in the write buffer
    * - Scan chains
-     - 22 per bank, 17 at the top
+     - 25 per bank, 18 at the top, 118 in all
      - at most 350 flip-flops each
    * - Cells
      - 22,000 per bank, 18,000 at the top, 106,000 in all
@@ -125,48 +126,56 @@ again until every register stage behind its port has left reset.
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
 
-A reset must stay asserted until the edge at which the last register behind
-it is cleared, so that no register leaves reset while a register that feeds
-it still holds its old state. Edge R1 below is the first ``clk`` edge that
-samples ``rst_n`` low, and L1 the first ``lite_clk`` edge that samples
-``lite_rst_n`` low.
+A reset must stay asserted until no register can leave reset while a
+register that feeds it still holds its old state, and until every transfer
+that the reset cuts off has ended on both sides of the port. Edge R1 below
+is the first ``clk`` edge that samples ``rst_n`` low and R0 the first that
+samples it high again. L1 and L0 are the same edges of ``lite_clk`` for
+``lite_rst_n``.
+
+``rst_n`` passes two register stages: the top's ``reset_stage``, whose
+output resets the top and drives each bank's ``rst_n`` port, and the
+``reset_stage`` at the port of each bank. A clock gate opens while its
+domain's stage is set. Its latch is transparent in the low phase after the
+stage is set, so gated registers are cleared at the same edge as the others.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 88
+   :widths: 14 86
 
    * - Edge
      - ``rst_n``
    * - R1
-     - The top's reset stage is set. ``ray_ready``, ``retire_valid`` and the
-       AXI4 master's valid and ready outputs fall.
-   * - R1+1
-     - Every top register is cleared. Registers behind a clock gate are
-       cleared at the same edge, because the gate's latch is transparent in
-       the low phase after R1 and passes the opened enable before R1+1. The
-       banks' reset stages are set.
-   * - R1+2
-     - Every bank register is cleared, including the registered
-       ``drain_*`` and ``status_*`` outputs.
-   * - R1+3
-     - The top, still in reset, samples the cleared bank outputs. The drain
-       handshake between a bank and the top, which spans both reset stages,
-       restarts from cleared registers on both sides.
+     - The top's stage is set. ``ray_ready``, ``retire_valid``,
+       ``m_axi_awvalid``, ``m_axi_wvalid`` and ``m_axi_bready`` fall.
+   * - R1+1 to R0
+     - Every top register is cleared. The banks' stages are set from R1+1.
+   * - R1+2 to R0+1
+     - Every bank register is cleared, including the ``drain_*`` and
+       ``status_*`` output registers.
+   * - R0+1
+     - First active edge of the top. It samples bank outputs that were
+       cleared at R1+2 or later, provided R0 is R1+2 or later.
+   * - R0+2
+     - First active edge of the banks. They sample top outputs loaded at
+       R0+1 from cleared state. ``ray_ready`` rises after this edge.
 
-Three cycles of ``rst_n`` low cover the reset pipeline, the clock gates and
-the drain handshake, because the top then stays in reset through R1+3 and
-the banks through R1+4. The minimum length is **4 cycles of** ``clk``. The
-fourth cycle is margin on the drain handshake, the longest that the reset
-clears. With it the top stays in reset for one more edge after it first
-samples the banks' cleared outputs. The AXI4 interconnect is reset by the
-same pin under AXI's reset rule, and the master's valid outputs are low from
-R1 on.
+The top must still be in reset at R1+2, the edge at which the bank outputs
+are first cleared, so ``rst_n`` must be sampled low at R1 and R1+1. The
+minimum length is **2 cycles of** ``clk``. The drain handshake between a
+bank and the top, which spans both stages, then restarts from cleared
+registers on both sides. The AXI4 interconnect is reset by the same pin
+under AXI's reset rule, and the master's valid outputs are low from the
+cycle after R1.
 
-``lite_rst_n`` sets the lite reset stage at L1, and every lite register,
-gated or not, is cleared at L1+1. The longest handshake that it clears is an
-AXI4-Lite write whose address and data arrive at different edges. The ready
-outputs fall after L1, and a half-accepted write is cleared at L1+1. The
-minimum length is **2 cycles of** ``lite_clk`` (4 cycles of ``clk``).
+``lite_rst_n`` passes one stage, set at L1. The ready outputs fall after
+L1, and every lite register, gated or not, is cleared at L1+1. The longest
+transfer that it cuts off is one whose response rises at L1: a read
+handshaken at L1, or a write that takes effect at L1. Its
+``s_axil_rvalid`` or ``s_axil_bvalid`` is high in the cycle after L1 and
+falls at L1+1, so the AXI4-Lite master, reset by the same pin, must still be
+in reset at L1+1 to ignore it. The minimum length is **2 cycles
+of** ``lite_clk`` (4 cycles of ``clk``).
 
 The two resets can be asserted alone or together, in any order and
 overlap. Neither one's effect depends on the other.
@@ -191,7 +200,7 @@ a wave's close marker always follows its last data record in every bank.
    * - 1
      - ``layout_lookup``
      - descriptor read (mask, byte count, valid bit); wave state read,
-       judged and written
+       judged and written; each lane's shift counted
    * - 2
      - ``byte_compactor``, ``append_pointer``
      - present bytes moved to the low lanes; the wave's pointer advanced by
@@ -202,7 +211,8 @@ a wave's close marker always follows its last data record in every bank.
        centre of the band
    * - 4
      - bank ``bank_input``
-     - input register of each bank, at its port
+     - input register of each bank, at its port; data, open and close
+       flags decoded
    * - 5
      - bank ``line_directory``, ``byte_rotator``
      - tag match or slot allocation; bytes and mask rotated to line
@@ -224,14 +234,23 @@ Wave state loop
 ~~~~~~~~~~~~~~~
 
 Each wave ID has a state: idle, open or closed. The state of a record's wave
-is read, judged and written at edge 1, with a bypass from the record one
-cycle ahead. Every record is therefore judged against the state that the
-record ahead of it left, so an open followed at once by data or by a close,
-a close followed by data and a second open are all judged correctly. The
-outcomes are the wave state table in the interface specification, section
-Protocol errors. A closed wave returns to idle on its retire handshake. A
-record judged at that same edge sees the state before the retire (closed),
-and a record judged at the next edge sees idle.
+is read, judged and written at edge 1. The next record reads the new state
+straight from the register, so no separate bypass is needed, and every
+record is judged against the state that the record ahead of it left. An
+open followed at once by data or by a close, a close followed by data and a
+second open are therefore all judged correctly. The read uses a one-hot
+wave select registered at edge 0. The outcomes are the wave state table in
+the interface specification, section Protocol errors.
+
+A closed wave returns to idle on its retire handshake. A handshake at edge
+h writes idle at edge h and takes priority over the record judged at that
+edge, which still sees the state before the retire (closed). A record
+judged at h+1 sees idle.
+
+A dropped record of a wave ID below ``WAVES`` whose state is open or closed
+sets the wave's error bit at its judging edge. A drop of an ID of ``WAVES``
+or more is only counted. ``DROPPED`` counts each drop one cycle after its
+judgement.
 
 Append pointer loop
 ~~~~~~~~~~~~~~~~~~~
@@ -239,13 +258,14 @@ Append pointer loop
 Each wave has a 40-bit pointer, the address of its next output byte. An
 accepted open record loads the pointer with its base. An accepted data
 record starts at the old pointer and leaves the old pointer plus the
-descriptor's byte count (0 to 32). The pointer wraps modulo 2^40. The next
-record of the same wave needs the new pointer in the next cycle, so the
-pointer is read, bypassed and added in one cycle. The add is a carry-select
+descriptor's byte count (0 to 32). The pointer wraps modulo 2^40 and has no
+reset, because an accepted open loads it before any record uses it. The
+pointer is written at edge 2, and the next record of the same wave reads it
+straight from the register in the next cycle. The add is a carry-select
 add: the low 6 bits are added, and the upper 34 bits are chosen between the
 old value and its increment by the carry out of the low part. The loop holds
-an 8-to-1 read (12-to-1 at ``WAVES`` = 12), the bypass multiplexer, a 6-bit
-add and a 34-bit select, about 0.45 ns at the slow corner.
+a one-hot 4-to-1 read (12-to-1 at ``WAVES`` = 12), a 6-bit add and a 34-bit
+select, within about 0.45 ns at the slow corner.
 
 Each wave also keeps a 32-bit count of bytes appended, which wraps modulo
 2^32 and is reported at retire.
@@ -255,8 +275,11 @@ Compaction
 
 The layout's 32-bit mask marks payload byte ``b`` present when bit ``b`` is
 set. The compaction network moves the present bytes, in ascending byte
-order, to lanes 0 to ``n``-1, where ``n`` is the descriptor's byte count. It
-has five levels, one for each bit of the byte index.
+order, to lanes 0 to ``n``-1, where ``n`` is the descriptor's byte count.
+At edge 1 each lane's shift is found by a parallel prefix count of the
+absent bytes below it. At edge 2 the network moves the bytes in five
+levels, one for each bit of the shift, lowest first, so no two present
+bytes meet on a lane. Lanes at or above ``n`` carry undefined data.
 
 Broadcast
 ~~~~~~~~~
@@ -272,29 +295,60 @@ one slot in any bank.
 The compacted data, the rotate amount ``p[5:0]``, kind and wave are shared
 by all four banks. Each bank gets its own valid bit, 32-bit lane mask and
 tag. A data record is valid in each bank that receives at least one of its
-bytes. An open or close marker is valid in all four banks with an empty
-mask.
+bytes, so a data record with no bytes is valid in none. An open or close
+marker is valid in all four banks with an empty mask. Its rotate amount is
+bits 5:0 of the base (open) or of the current pointer (close).
 
 Bank partition
 --------------
 
-Each bank stages 128 lines of 64 bytes in eight data macros, with bytes 8k
-to 8k+7 of every line in macro k, and one mask macro that holds the 64
-byte-valid bits of each line. A line is held in a slot of the line
-directory, which is built of flip-flops. Each slot holds a tag, a valid bit,
-a wave set (one bit a wave), an eligible bit and the predecessor link
-described below. Slots are fully associative and a line is never evicted,
-so no record waits for a slot.
+Each bank stages 128 lines of 64 bytes in eight data macros
+(``g_data[k].u_data_sram`` holds bytes 8k to 8k+7 of every line) and one
+mask macro (``u_mask_sram``) that holds the 64 byte-valid bits of each line.
+A line is held in a slot of the line directory, which is built of
+flip-flops. Each slot holds a tag, a valid bit, a wave set (one bit a wave),
+eligible, full and draining bits, and the predecessor link and
+has-successor bit described below. Slots are fully associative and a line
+is never evicted, so no record waits for a slot. Each slot has two clock
+gates, one for its tag and predecessor, loaded on allocation, and one for
+its state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Edge
+     - Work in the bank
+   * - 4
+     - port registers; data, open and close flags decoded
+   * - 5
+     - slot state (tag, valid, wave set, predecessor link, has-successor
+       bit), closed bits, next-free vector and free count updated; merge
+       registers loaded (slot, new-slot bit, rotated 512-bit data, 64-bit
+       byte mask); mask macro samples its read address
+   * - 6
+     - data macros written under the byte mask; mask macro written with the
+       merged mask; forwarding registers and the line-filled register loaded
+   * - 7
+     - the slot's full and eligible bits set from the edge-6 full test
 
 Tag match and allocation
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 In the cycle before edge 5, a data record with a non-empty lane mask
-compares its tag with every valid slot that is not eligible. On a match it
-uses that slot. Otherwise it takes the lowest-numbered free slot, and the
-slot's valid bit and tag are set at edge 5. The record's wave joins the
-slot's wave set at edge 5. The slot number drives the mask macro's read
-address, which is sampled at edge 5. Admission guarantees a free slot.
+compares its tag with every valid slot that is neither eligible nor about to
+become so (below). On a match it uses that slot and its wave joins the
+slot's wave set at edge 5. Otherwise it takes the lowest free slot, and the
+slot's valid bit, tag and wave set are loaded at edge 5. The lowest free
+slot is kept in a register one cycle ahead. It is the lowest slot free in
+the directory before the record's edge 5, including a slot released at the
+previous edge. A slot released at the same edge cannot be taken. Admission
+guarantees a free slot. A data record whose lane mask in this bank is empty
+is ignored.
+
+Every data record reads the mask macro at the index of its matching slot.
+The address does not wait for the allocation decision, so an allocating
+record reads an arbitrary word, which the merge discards.
 
 Merge and forwarding
 ~~~~~~~~~~~~~~~~~~~~
@@ -302,72 +356,102 @@ Merge and forwarding
 The old mask of the slot is one of three values:
 
 * the mask macro's read data, in the usual case,
-* zero, for a slot allocated at edge 5 (the macro still holds the mask of
-  the slot's previous line),
+* zero, for a slot allocated at edge 5,
 * the merged mask of the record one cycle ahead, when that record wrote the
   same slot, because the macro's read of a word written at the same edge is
   undefined.
 
 A record two or more cycles ahead has landed before the read, so one level
 of forwarding is enough. The record's byte mask is ORed into the old mask.
-At edge 6 the data macros are written under the record's byte mask and the
-mask macro is written with the merged mask. Where records overlap, the later
-record's bytes win. The line is full when the merged mask is all ones, and
-the full test sets the slot's eligible bit at edge 6.
+At edge 6 each data macro in which the record has bytes is written under
+the byte mask, and the mask macro is written with the merged mask. Where
+records overlap, the later record's bytes win. The line is full when the
+merged mask is all ones. The result of the full test is registered at
+edge 6 and sets the slot's full and eligible bits at edge 7.
 
 Markers
 ~~~~~~~
 
-Each bank keeps a closed bit for each wave. An open marker clears it at
-edge 5 and a close marker sets it at edge 5. Markers read no mask, so a
-cycle that carries only a marker leaves the mask port free.
+Each bank keeps a closed bit for each wave, all set by reset. An open marker
+clears its wave's bit at edge 5 and a close marker sets it at edge 5.
+Markers read no mask, so a cycle that carries only a marker leaves the mask
+port free.
 
 Drain eligibility
 ~~~~~~~~~~~~~~~~~
 
 A slot becomes eligible when its line is full, when every wave in its wave
-set is closed, or when it is forced (below). The eligible bit stays set
-until the slot is freed. A record whose tag match is registered after the
-edge that sets the eligible bit does not match the slot and takes a fresh
-one. A record whose match was registered at or before that edge merges into
-the slot and lands at its own edge 6. The bank reads a slot for draining
-only after that last write has landed, so the drained line holds every
-record that matched it.
+set is closed, or when it is forced (below). The slot stops matching in the
+cycle after its condition is met, and its eligible bit is set at the end of
+that cycle. It stays set until the slot is freed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Condition met at
+     - Last record that joins the slot
+   * - close marker's edge 5
+     - the last data record ahead of the marker
+   * - filling record's edge 6
+     - the record one cycle behind the filling record
+   * - forced drain
+     - the record whose edge 5 is the edge at which the force is
+       registered
+
+A later record for the same line takes a fresh slot. The bank reads a slot
+for draining only after the last record that joined it has landed, so the
+drained line holds every record that matched it.
 
 Order of slots with one tag
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-At most one slot of a tag can be valid and not eligible. A slot that is
-allocated while other valid slots hold the same tag (all of them eligible)
-records as its predecessor the slot that took that tag most recently. A slot
-with a predecessor is not drained until the predecessor has left the bank,
-that is until its second beat is accepted. Lines of one address therefore
-leave the bank, and reach the L2, in the order in which their slots were
-allocated, which is the order in which their records were accepted. The
-later accepted record's bytes win in memory as they do in a single slot.
+At most one slot of a tag can be valid and matching. A slot that is
+allocated while other valid slots hold the same tag (none of them matching)
+records as its predecessor the one among them that has no successor yet,
+and that slot's has-successor bit is set. If the predecessor leaves the bank
+at the same edge, no link is recorded. A slot with a predecessor is not
+drained until the predecessor has left the bank, that is until its second
+beat is accepted. Lines of one address therefore leave the bank, and reach
+the L2, in the order in which their slots were allocated, which is the
+order in which their records were accepted. The later accepted record's
+bytes win in memory as they do in a single slot.
 
 Picker and hold request
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A picker chooses one eligible slot at a time, taking the lowest-numbered
-eligible slot that has no predecessor waiting and whose reads can be made.
+A slot is ready when it is eligible, not draining and has no predecessor
+waiting. Full and partial lines are picked separately, each by its own
+picker with one held candidate. A picker works in two stages: it registers
+the lowest ready slot in each of 8 groups of 16 slots, then chooses among
+the groups in round-robin order.
+
 A full line is read through the data macros' read port, which only drains
 use, and its strobes are all ones. A partial line also needs the mask
-macro's read port, which records use at edge 5. It takes an edge at which
-no data record of this bank is at edge 5. The picker passes over a partial
-line that waits for the port and drains full lines meanwhile.
+macro's read port, which every data record uses at edge 5. The held
+partial line issues in any cycle in which no data record reads the mask
+macro and the data read port is free. Otherwise the held full line issues
+when the data read port is free. From the edge at which a slot's eligible
+bit is set, its macro read is at the third edge at the earliest and its
+first beat is valid after the fourth.
 
-When a partial line has waited 16 cycles for the port, the bank sets
-``status_hold`` for one cycle. The top then leaves exactly one input cycle
-empty. With ``status_hold`` registered at edge h, the top registers it at
-h+1, the ``ray_ready`` register loads low at h+2, no record is accepted at
-h+3, and the empty cycle reaches the bank's edge 5 at h+8, where the partial
-line's mask read is made. The bank sets ``status_hold`` again only after
-edge h+8.
+A counter counts the cycles in which the held partial line loses the mask
+port to a record, and it is cleared when the line issues. On the 16th such
+cycle the bank sets ``status_hold`` for one cycle. The top then leaves
+exactly one input cycle empty. With ``status_hold`` set at edge h, the top
+registers it at h+1, the ``ray_ready`` register loads low at h+2, no record
+is captured at h+3, and the empty cycle reaches the bank's edge 5 at h+8,
+where the partial line's mask read is made. The bank can raise
+``status_hold`` again only after a cycle in which no record read the mask
+macro.
 
 A line leaves as two beats of 256 bits on the drain bus, beat 0 holding
-bytes 0 to 31, with strobes, tag and wave set on both beats. Its slot is
-freed when the second beat is accepted.
+bytes 0 to 31, with strobes, tag and wave set on both beats. The macros hold
+their read data until the next read, and a partial line's mask is
+registered at once because records read the mask macro again in the next
+cycle. A new line can be read at the edge at which the previous line's
+second beat enters the output register, so a bank drains one beat a cycle.
+The slot is freed when the second beat is accepted.
 
 Forced drain
 ~~~~~~~~~~~~
@@ -375,16 +459,20 @@ Forced drain
 Waves whose outputs overlap can leave partial slots that no wave will
 finish. The bound of two partial lines a wave (the first line when its base
 is not line-aligned, and the current line) holds only for waves whose
-outputs do not overlap. When a bank has fewer than ``ADMIT_FREE_SLOTS`` free
-slots and no slot is eligible or draining, the picker forces the
-lowest-numbered valid slot eligible and drains it under its strobes.
-Admission has stopped by then, so the mask port is free as soon as the
-records already in the pipeline have passed edge 5, and the forced line
-drains without a hold request. Later bytes for that line take a fresh slot, which
-waits for the forced slot under the ordering rule.
+outputs do not overlap. A forced drain starts when the bank's free count is
+below ``ADMIT_FREE_SLOTS`` and no valid slot is eligible or about to become
+so. The index of the lowest valid slot is registered every cycle, and the
+slot it names is forced in the cycle after the start condition. Slots are
+forced one at a time, because a forced slot is eligible and so holds off
+the next start. The forced line drains under its strobes. Admission has
+stopped by then, so the mask port is free once the records already in the
+pipeline have passed edge 5. Later bytes for that line take a fresh slot,
+which waits for the forced slot under the ordering rule.
 
 Status
 ~~~~~~
+
+Every status output comes straight from a register.
 
 .. list-table::
    :header-rows: 1
@@ -393,15 +481,16 @@ Status
    * - Output
      - Value
    * - ``status_free``
-     - Number of free slots, 0 to 128, a counter that changes at the edge
-       of each allocation or release. A slot is released when its second
-       beat is accepted.
+     - Number of free slots, 0 to 128. It changes at the edge of each
+       allocation (the record's edge 5) or release (the handshake of a
+       line's second beat), and is unchanged when both fall on one edge.
    * - ``status_hold``
      - One-cycle hold request, as above.
    * - ``status_waves``
      - OR of the wave sets of every valid slot, including a line in the
-       drain path until its second beat is accepted. Registered at the edge
-       after each change of the directory.
+       drain path until its second beat is accepted. It lags the directory
+       by one edge: a joining wave shows after the record's edge 6, and a
+       line's waves leave one edge after its last-beat handshake.
 
 Admission, drain and retire at the top
 --------------------------------------
@@ -411,102 +500,144 @@ Admission
 
 ``ray_ready`` is registered. It is loaded high when both ``rst_n`` reset
 stages have released, no bank's ``status_hold`` is set, and every bank's
-``status_free`` is at least ``ADMIT_FREE_SLOTS``. Open and close records
-need no slot, and a data record takes at most one slot in a bank.
+``status_free`` is at least ``ADMIT_FREE_SLOTS``. The top registers the
+banks' reports once, next to the admission logic, and these copies are
+cleared during reset. Open and close records need no slot, and a data
+record takes at most one slot in a bank.
 
-The top registers the banks' reports once on the way in, next to the
-admission logic. The constant covers every record that can be accepted
-before the report that admitted it shows their allocations. Take the oldest
-record X whose allocation a given report does not show, accepted at edge x:
+The constant covers every record whose allocation the report that admitted
+a record does not show. Take a record accepted at edge a:
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 62 22
+   :widths: 16 84
 
    * - Edge
      - Event
-     - Records accepted
-   * - x to x+5
-     - X and the records behind it are accepted. X allocates at x+5, and
-       the bank's ``status_free`` counts the slot from the same edge.
-     - 6
-   * - x+6
+   * - a-3
+     - last allocation that the bank's ``status_free`` shows in the next
+       cycle, because the count changes at the allocation edge
+   * - a-2
      - the top registers the report
-     - 1
-   * - x+7
-     - the top loads ``ray_ready`` from the registered report
-     - 1
-   * - x+8
-     - the first handshake judged with X's slot counted
-     -
+   * - a-1
+     - the ``ray_ready`` register is loaded from the registered report
+   * - a
+     - the record is captured
+   * - a+5
+     - the record allocates its slot
 
-Eight records, accepted at x to x+7, can each take a slot in one bank
-against a report that shows none of them. A bank that reports 8 free slots
-has a slot for each of them, so ``ADMIT_FREE_SLOTS`` is 8.
+Allocations at edges a-2 to a+5 are not in the report. They belong to the
+records accepted at edges a-7 to a, eight records of at most one slot each.
+A bank that reports 8 free slots has a slot for each of them, so
+``ADMIT_FREE_SLOTS`` is 8.
 
 With the forced drain, admission cannot deadlock. A bank below
 ``ADMIT_FREE_SLOTS`` free slots either has a line eligible or draining,
 which drains when the L2 accepts writes, or forces one.
 
+With ``status_hold`` high after edge h, no record is captured at h+3.
+``ray_ready`` first rises after R0+2, where R0 is the first edge that
+samples ``rst_n`` high.
+
 Drain arbiter
 ~~~~~~~~~~~~~
 
-Whole lines are taken from the four drain buses in round-robin order, one
-beat a cycle. Banks 0 and 2 (west) are merged 2:1 next to their ports, as
-are banks 1 and 3 (east), and the two sides are merged at the write buffer.
-Only one drain bus from each side crosses the centre of the band. The
-arbiter adds the bank number to the tag to form the 34-bit line address.
-The order of lines from different banks is free. Lines of one address come
-from one bank, in that bank's order.
+Lines are taken whole, one beat a cycle, in two levels. Banks 0 and 2 (west)
+are merged 2:1 next to their ports, as are banks 1 and 3 (east), and the two
+sides are merged at the write buffer. Only one drain bus from each side
+crosses the centre of the band. At each level a registered grant is locked
+for a whole line. When the other input is waiting at the end of a line the
+grant passes to it with no lost cycle, and switching away from an idle input
+costs one cycle. The order of lines from different banks is free. Lines of
+one address come from one bank, in that bank's order.
+
+The first level has an output register and a skid register, and each bank's
+``drain_ready`` comes straight from a register. The second level is one
+register that never stalls, because a beat reserves its place in the write
+buffer (one credit a beat) when it enters that register.
+
+The first level turns each beat's tag into a 32-bit tag word:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Beat
+     - Tag word
+   * - 0
+     - line address bits 31:0, that is ``{drain_tag[29:0], bank}``
+   * - 1
+     - zeros, the wave set, and line address bits 33:32 in bits 1:0
 
 Write buffer and AXI4 master
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The write buffer is a ring of 64 lines (128 beats) in four data macros (256
-bits a beat) and one macro that holds each beat's 32 strobes and a 32-bit
-tag word. The two tag words of a line hold its 34-bit address and its wave
-set. A ring entry is freed when its beat is issued. At full rate the ring
-absorbs a stalled write channel for 128 cycles before the banks start to
-fill.
+bits a beat) and one macro that holds each beat's 32 strobes and its tag
+word. A ring entry is freed when its beat is accepted on W. At full rate the
+ring absorbs a stalled write channel for 128 cycles before the banks start
+to fill.
 
 Each line is one AXI4 burst of two 32-byte beats (length 1, size 5,
-incrementing) on one ID, so responses return in order. Both tag words of a
-line are read, and beat 0 is held in the output stage while beat 1 is read,
-before ``m_axi_awvalid`` rises. The address therefore never waits for a W
-handshake, and an interconnect that holds ``m_axi_wready`` low until it has
-seen the address cannot hang the master.
+incrementing) on one ID, so responses return in order. Beat 0 of a line is
+read only when both beats are in the ring. It moves into the W register,
+where it is offered at once, and beat 1 is read onto the macro output. The
+AW register is then loaded from both tag words, as soon as the address
+channel and the response FIFO have room. Beat 1 enters the W register no
+earlier than the edge that loads its address. The address therefore never
+waits for a W handshake of its own line, and an interconnect that holds
+``m_axi_wready`` low until it has seen the address cannot hang the master.
+The first beat of a line is offered on W before its address, which AXI4
+allows. A response other than OKAY, EXOKAY included, counts as an error.
 
 Response FIFO
 ~~~~~~~~~~~~~
 
 A FIFO of the wave sets of issued lines pairs each write response, in order,
-with the waves of its line. It is 128 lines deep. A line takes two W cycles,
-so at full rate 128 outstanding lines cover a response latency of 256
-cycles, counted from a line's last W handshake to its B handshake. A longer
-latency throttles issue to 128 lines per latency.
+with the waves of its line. It is 128 lines deep. An entry is reserved when
+the line's AW register is loaded, written one edge later, and freed at the
+B handshake, which makes room for a reservation in the same cycle when the
+FIFO is full.
+
+At full rate a line's AW is loaded at edge t, its beat 1 is accepted on W
+at t+1, and the next line's AW is loaded at t+2. The line 128 places behind
+wants its entry at t+256, which it gets when the first line's B handshake
+comes at t+256 at the latest. The covered response latency is therefore
+**255 cycles**, counted from a line's last W handshake to its B handshake.
+A longer latency L throttles issue to 128 lines every L+1 cycles.
 
 Wave counts and retire
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Each wave counts its lines in the arbiter, in the write buffer or awaiting
-a response. That is at most 64 + 128 lines and the few in the arbiter's
-registers, so the count has 8 bits. The count rises on the handshake of a line's
-second beat from a bank, the same handshake that removes the line from that
-bank's ``status_waves`` one edge later. For that cycle the line is counted
-in both places, and it is never counted in neither. The count falls on the
-line's write response. A non-OKAY response sets the error bit of every wave
-of its line.
+Each wave counts its lines in the drain arbiter, in the write buffer or
+awaiting a response. That is at most 64 + 128 lines and the few in the
+arbiter's registers, so the count has 8 bits. The handshake of a line's
+second beat from a bank is registered, and the count rises at the next edge,
+the same edge at which the line leaves that bank's ``status_waves``. The top
+registers the reports once more, so for one cycle the line is counted in
+both places, and it is never counted in neither. A B handshake is
+registered, the line's waves are read from the FIFO at the next edge, and
+the count falls one edge after that. A non-OKAY response sets the error bit
+of every wave of its line at the same edge.
 
-The top judges a closed wave only after its close marker has passed edge 6,
-and only with bank reports registered after that edge. Such a report
-includes every slot that the wave's records allocated or joined, because
-the wave's last data record passed edge 5 at least one cycle before the
-marker.
-A wave retires when it is closed and judged, no bank reports it, and its
-count is zero. The retire port carries the wave ID, its byte count and its
-error bit. The error bit is set by every dropped record of the wave (other
-than a record dropped in the idle state) and by every non-OKAY response on
-its lines, so an incomplete output is never reported as complete.
+A close record accepted at edge 1 passes six more registers and sets the
+wave's closed bit at its edge 8. The registered bank reports then hold every
+allocation up to edge 6, which covers every slot that the wave's records
+allocated or joined, because the wave's last data record passed edge 5 at
+least one cycle before the marker. A wave is ready to retire when it is
+closed, no registered report shows it, and its count is zero. The lowest
+ready wave is chosen, and its ID, byte count and error bit are registered
+onto the retire port. ``retire_valid`` therefore rises 9 cycles after the
+close record's capture at the earliest.
+
+The retire handshake itself, not a register, clears the wave's closed bit
+and returns its state at the front to idle at the same edge. A drop error of
+a record judged at or after the edge at which the fields were registered is
+counted in ``DROPPED`` only. If a response error and the retire handshake of
+one wave fall on one edge, the error bit is set. The error bit is set by
+every dropped record of the wave (other than a record dropped in the idle
+state) and by every non-OKAY response on its lines, so an incomplete output
+is never reported as complete.
 
 Floorplan
 ---------
@@ -526,9 +657,9 @@ placed bank and is 50%. The area estimate:
      - Area each (um2)
      - Area (um2)
    * - Scan flip-flops (``SDFHx1``, 1.35 x 0.27 um)
-     - 7,500
+     - 7,900
      - 0.36
-     - 2,700
+     - 2,844
    * - Other cells from synthesis
      - 14,000
      - about 0.09
@@ -548,9 +679,9 @@ placed bank and is 50%. The area estimate:
    * - Total
      -
      -
-     - 7,073
+     - 7,217
 
-At 50% the core is about 14,100 um2, a square of 119 um, taken as
+At 50% the core is about 14,400 um2, a square of 120 um, taken as
 120 x 120 um. Most of the layout's buffers are hold buffers at the macros,
 which need about 50 ps of hold on each input. The outline is set at RTL
 freeze from the placed, scanned bank of that time and never grows.
@@ -622,21 +753,21 @@ cut just west of the launch registers:
      - 268
    * - Broadcast to the west banks, own part (2 x (32 mask, 32 tag, valid))
      - 130
-   * - Merged west drain bus (256 data, 32 strobe, 32 tag, 8 waves, valid,
-       last, ready, bank)
-     - 332
-   * - Status of the west banks (2 x 17)
-     - 34
+   * - Merged west drain bus (256 data, 32 strobe, 32-bit tag word, valid,
+       last, ready)
+     - 323
+   * - Status of the west banks (2 x 13)
+     - 26
    * - Top scan chains, resets and other control
      - about 40
    * - Total
-     - about 1,110
+     - about 1,100
 
 M4 (48 nm pitch) and M6 (64 nm pitch) give 36.5 east-west tracks per um of
 band height. Keeping the crossing wires to half of the tracks, to leave room
-for the band's own wiring, power straps and detours, asks for 1,110 / 18.2 =
-61 um. The band is 70 um high. That is 2,550 tracks, of which the crossing
-wires take 44%, and it clears the write buffer macros (33.6 um) with 36 um of
+for the band's own wiring, power straps and detours, asks for 1,100 / 18.2 =
+60 um. The band is 70 um high. That is 2,550 tracks, of which the crossing
+wires take 43%, and it clears the write buffer macros (33.6 um) with 36 um of
 rows beside them. Before the merge of the drain buses, a second west drain
 bus put about 1,450 wires across the same cut.
 
@@ -672,13 +803,13 @@ Pins
      - 111
      - 291 places on M3 and M5 in the 12 um channel
    * - south, over ``u_bank2`` and ``u_bank3``
-     - ``scan_in``, ``scan_out`` (2 x 105)
-     - 210
+     - ``scan_in``, ``scan_out`` (2 x 118)
+     - 236
      - free M7 tracks, wires run north on M7 over the south banks
    * - bank port edge
      - all bank ports
-     - 728
-     - 1,458 places on M3 and M5 along 60 um (736 pins at ``WAVES`` = 12)
+     - 726
+     - 1,458 places on M3 and M5 along 60 um (742 pins at ``WAVES`` = 12)
 
 Layers and power
 ----------------
@@ -822,16 +953,19 @@ retire logic, which sits west of the centre, so the east banks (``MY`` and
 ``R180``) are the worst placement for them at about 120 um, an estimated
 200 ps with the compare and the setup. ``drain_ready`` comes from the merge
 register over the same 65 um, and the bank spends up to about 180 ps of its
-0.42 ns on the buffer tree to the load enables of the 331 drain output bits.
+0.42 ns on the buffer tree to the load enables of the 326 drain output bits.
+``drain_ready`` reaches nothing else in the bank.
 
 Test
 ----
 
 Every flip-flop is a scan flip-flop. Chains hold at most 350 flip-flops,
 stay inside their partition and their clock, and are stitched by placement.
-A bank has 22 chains (up to 7,700 flip-flops) and the top 17 (up to 5,950),
-105 in all, each with its own ``scan_in`` and ``scan_out`` port. The top's
-``lite_clk`` registers (about 750) take three of its chains. A bank or top
+A bank has about 7,900 flip-flops and 25 chains (up to 8,750), the top 18
+chains (up to 6,300), 118 in all, each with its own ``scan_in`` and
+``scan_out`` port. The top's ``clk`` and ``lite_clk`` registers are on
+separate chains, and the ``lite_clk`` registers (about 750) take three of
+them. A bank or top
 with more flip-flops than its chains hold needs more chains, which changes
 the port lists.
 
@@ -869,8 +1003,8 @@ number of cycles from a record's capture in the input register to the
 merged write of its bytes in bank K. The design gives 6 and the bound is 7.
 
 The workload run holds ``ray_valid`` high with full 32-byte records over
-long waves, with an L2 model that is always ready and answers each burst 256
-cycles after its last beat. Over a steady-state window it prints
+long waves, with an L2 model that is always ready and answers each burst 255
+cycles after its last beat, the covered response latency. Over a steady-state window it prints
 ``FIGURE records_per_cycle`` (at least 1.0) and
 ``FIGURE bytes_out_per_cycle`` (at least 31.8), and its activity gives the
 power figures.
@@ -882,17 +1016,18 @@ power figures.
    * - Run
      - Covers
    * - ``+test=workload``
-     - throughput and latency figures, response latency of 256 cycles
+     - throughput and latency figures, response latency of 255 cycles
    * - ``+test=wave_protocol``
      - open then data, open then close, close then data, open then open,
        retire then open in the same cycle and in the next, kind 3, wave IDs
        of ``WAVES`` or more, data to an idle wave, each back to back
    * - ``+test=core_reset``
-     - ``rst_n`` alone at 4 cycles in mid-traffic, then traffic to the same
+     - ``rst_n`` alone at 2 cycles in mid-traffic, then traffic to the same
        addresses; a record offered in the first cycle after the reset
    * - ``+test=lite_reset``
-     - ``lite_rst_n`` alone at 2 cycles in mid-wave; the wave retires with
-       its error bit; an AXI4-Lite access in the first cycle after the reset
+     - ``lite_rst_n`` alone at 2 ``lite_clk`` cycles in mid-wave; the wave
+       retires with its error bit; an AXI4-Lite access in the first cycle
+       after the reset
    * - ``+test=reset_every_cycle``
      - each reset, alone and together, at its minimum length, asserted in
        each cycle of a ray, retire, AXI4 and AXI4-Lite transfer and of a

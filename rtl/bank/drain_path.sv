@@ -58,7 +58,7 @@ module drain_path
   logic                  output_load;
   logic                  output_clk;
 
-  // the line read moves on while the skid register is empty, which is known before the edge
+  // a beat leaves the read stage whenever the skid register is empty, a registered condition
   assign move = read_valid & ~skid_valid;
   assign move_second = move & read_second;
   assign read_port_free = ~read_valid | move_second;
@@ -135,7 +135,8 @@ module drain_path
     skid_beat <= source_beat;
   end
 
-  // output register, the only load of drain_ready apart from the valid and acceptance flags
+  // output register
+  // drain_ready reaches only this clock gate and the valid, skid and release flags, to keep it off the pipeline
   assign output_load = ~stall & (skid_valid | move);
 
   always_ff @(posedge clk) begin
