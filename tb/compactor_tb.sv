@@ -861,6 +861,27 @@ module compactor_tb;
     return 0;
   endfunction
 
+  // the first number after g_data, so that g_data[3], \g_data[3] and g_data_3 all read as column 3
+  function automatic int column_of_path(string path);
+    int column;
+    for (int i = 0; i + 6 <= path.len(); i++)
+      if (path.substr(i, i + 5) == "g_data") begin
+        int k;
+        k = i + 6;
+        while (k < path.len() && (path.getc(k) < "0" || path.getc(k) > "9") && path.getc(k) != ".")
+          k++;
+        if (k >= path.len() || path.getc(k) == ".")
+          return -1;
+        column = 0;
+        while (k < path.len() && path.getc(k) >= "0" && path.getc(k) <= "9") begin
+          column = 10 * column + int'(path.getc(k) - "0");
+          k++;
+        end
+        return column;
+      end
+    return -1;
+  endfunction
+
   function automatic void match_bank_writes(int bank, macro_monitor_pkg::write_event_t writes[$]);
     bank_write_t expected;
     logic [63:0] covered;
@@ -879,39 +900,37 @@ module compactor_tb;
                      expected.serial, bank, latency, MERGE_LATENCY));
     bank_writes_checked[bank]++;
 
+    // the column comes from the instance path, because equal bytes in two columns make a guess
+    // from the data depend on the order in which the macros log their writes
     covered = '0;
     foreach (writes[i]) begin
       logic [7:0] byte_mask;
-      int chosen;
+      int column;
+      bit fits;
       if (writes[i].address != writes[0].address)
         miss($sformatf("bank %0d data macros written at different addresses in one cycle", bank));
-      chosen = -1;
-      for (int k = 0; k < 8 && chosen < 0; k++) begin
-        bit fits;
-        fits = 1;
-        for (int j = 0; j < 8; j++) begin
-          byte_mask = writes[i].mask[8*j +: 8];
-          if (byte_mask == 8'hFF) begin
-            if (!expected.positions[8*k + j] || covered[8*k + j] ||
-                expected.values[8*(8*k + j) +: 8] !== writes[i].data[8*j +: 8])
-              fits = 0;
-          end
-        end
-        if (fits)
-          chosen = k;
-      end
       for (int j = 0; j < 8; j++) begin
         byte_mask = writes[i].mask[8*j +: 8];
         if (byte_mask != 8'h00 && byte_mask != 8'hFF)
           miss($sformatf("bank %0d data macro write with a partial byte mask %02h", bank, byte_mask));
       end
-      if (chosen < 0)
-        miss($sformatf("bank %0d data macro write of record %0d: bytes not in the record's expected place",
-                       bank, expected.serial));
-      else
-        for (int j = 0; j < 8; j++)
-          if (writes[i].mask[8*j +: 8] == 8'hFF)
-            covered[8*chosen + j] = 1'b1;
+      column = column_of_path(writes[i].path);
+      if (column < 0 || column > 7) begin
+        miss($sformatf("data macro path without a column: %s", writes[i].path));
+        continue;
+      end
+      fits = 1;
+      for (int j = 0; j < 8; j++)
+        if (writes[i].mask[8*j +: 8] == 8'hFF &&
+            (!expected.positions[8*column + j] || covered[8*column + j] ||
+             expected.values[8*(8*column + j) +: 8] !== writes[i].data[8*j +: 8]))
+          fits = 0;
+      if (!fits)
+        miss($sformatf("bank %0d data macro %0d write of record %0d: bytes not in the record's expected place",
+                       bank, column, expected.serial));
+      for (int j = 0; j < 8; j++)
+        if (writes[i].mask[8*j +: 8] == 8'hFF)
+          covered[8*column + j] = 1'b1;
     end
     if (covered !== expected.positions)
       miss($sformatf("bank %0d wrote byte set %016h of record %0d, expected %016h", bank, covered,
