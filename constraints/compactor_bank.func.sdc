@@ -38,8 +38,14 @@ set_output_delay {*}$core -max 550 $bank_out
 set_output_delay {*}$core -min 0 $bank_out
 
 # reset and test
-set other_in [get_ports {rst_n scan_en scan_in[*]}]
+set other_in [get_ports {rst_n scan_en}]
 set_input_delay {*}$core -max 500 $other_in
 set_input_delay {*}$core -min 0 $other_in
-set_output_delay {*}$core -max 500 [get_ports {scan_out[*]}]
+
+# The top's scan ports stand on the outline's south edge, so the wire to a
+# bank's scan pins crosses a whole bank; the bank keeps 170 ps of its own
+set scan_in_ports [get_ports {scan_in[*]}]
+set_input_delay {*}$core -max 800 $scan_in_ports
+set_input_delay {*}$core -min 0 $scan_in_ports
+set_output_delay {*}$core -max 800 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]

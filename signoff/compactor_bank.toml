@@ -42,6 +42,16 @@ modes = ["func"]
 output_ns = [0.0, 0.55]
 
 [[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.80]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.80]
+
+[[timing.port]]
 name = "*"
 input_ns = [0.0, 0.50]
 output_ns = [0.0, 0.50]

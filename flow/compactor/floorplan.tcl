@@ -160,6 +160,6 @@ set south [lmap port [get_ports {s_axil_* clk lite_clk rst_n lite_rst_n}] { get_
 set_io_pin_constraint -pin_names $west -region left:$band_bottom-$band_top
 set_io_pin_constraint -pin_names $east -region right:$band_bottom-$band_top
 set_io_pin_constraint -pin_names $south -region bottom:$bank_width-$east_x
-place_pins -hor_layers {M4 M6} -ver_layers {M3 M5} -min_distance 0.144
+place_pins -hor_layers M4 -ver_layers {M3 M5} -min_distance 0.144
 
 write_db $build/floorplan.odb

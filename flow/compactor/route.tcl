@@ -16,7 +16,15 @@ global_route -end_incremental
 
 # detailed route
 detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+
+# gaps take fillers of their neighbours' threshold flavour
+set fillers {}
+foreach flavour {R L SL} {
+  foreach filler {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fillers ${filler}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fillers
 global_connect
 source [file dirname [info script]]/check_tracks.tcl
 
