@@ -6,7 +6,7 @@ TOP_SDC ?= constraints/$(TOP).func.sdc
 top_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_DESIGN))
 top_env = BUILD_DIR=$(TOP_BUILD) BANK_DIR=$(BANK_BUILD) MACRO_LEF=$(LAYOUT_MACRO_LEF) THREADS=$(THREADS)
 TOP_SCRIPTS := $(addprefix flow/$(TOP)/,setup.tcl check_tracks.tcl)
-TOP_BANK_VIEWS := $(BANK_BUILD)/$(BANK).lef $(wildcard $(BANK_BUILD)/$(BANK)_SS.lib)
+TOP_BANK_VIEWS := $(BANK_BUILD)/$(BANK).lef $(foreach corner,SS TT FF,$(BANK_BUILD)/$(BANK)_$(corner).lib)
 
 .PHONY: synth-top floorplan-top pdn-top place-top cts-top route-top picture-top
 
