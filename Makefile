@@ -175,3 +175,4 @@ equivalence-bank-fault: $(BANK_BUILD)/placed.def
 	$(equivalence_env) EQUIVALENCE_FAULT_PORT=status_hold $(EQUIVALENCE_RUN) fault
 
 include $(wildcard flow/compactor.mk)
+include model/model.mk
