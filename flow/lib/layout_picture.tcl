@@ -1,0 +1,11 @@
+foreach lef $::env(PICTURE_LEFS) {
+  read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+# cells, blocks and pins only: the supply straps hide the cells at this size
+save_image -resolution $::env(PICTURE_RESOLUTION) \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  -display_option {Misc/Labels false} \
+  $::env(PICTURE_FILE)

@@ -1,0 +1,94 @@
+Runs
+====
+
+One row a run that reached a stage worth recording. Slack is at SS in ``func``
+with 5% OCV and 30 ps setup uncertainty; hold is at FF after the clock tree
+and at SS with ideal clocks before it. Overflow is the global placer's final
+overflow, or the router's overflowed cells where stated. Area is standard-cell
+area without taps and macros. Figures that pass through a macro rest on its
+typical-only view and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 12 8 9 9 9 11 8 14
+
+   * - Run
+     - Level, commit
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - 01
+     - bank, first flow
+     - route
+     - -57.3
+     - -9,689
+     - +10.8
+     - n/a
+     - 0 (with the macro LEF copy)
+     - 39,594
+     - 6,325
+   * - 02
+     - bank, 86d8889
+     - clock tree
+     - +17.6
+     - 0
+     - +10
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 03
+     - top, stand-in abstract
+     - placement
+     - -756
+     - -10,444
+     - n/a
+     - 13,004 cells
+     - n/a
+     - n/a
+     - n/a
+   * - 04
+     - top, d70f625
+     - clock tree
+     - -162
+     - -7,600
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 05
+     - bank, 9193018
+     - placement
+     - +37.7
+     - 0
+     - n/a
+     - 0.0996
+     - n/a
+     - 36,540
+     - 6,058
+   * - 05
+     - bank, 9193018
+     - route
+     - +2.7
+     - 0
+     - see record
+     - n/a
+     - 0
+     - 37,615
+     - 6,462
+   * - 05
+     - top, 9193018
+     - placement
+     - +52.2
+     - 0
+     - -18.0 (ideal clocks)
+     - n/a
+     - n/a
+     - 18,737
+     - 2,788
