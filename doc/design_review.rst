@@ -8,7 +8,10 @@ Each case below failed on the architecture as it then stood, and each fix
 is part of *Ray write-back compactor: specification* and
 *Ray write-back compactor: interface*. R12 and R13 were found in a second
 pass over the fixed architecture. Figures are given for the design as it
-now stands (``WAVES`` = 4, 25 scan chains a bank and 18 at the top).
+now stands (``WAVES`` = 4, 25 scan chains a bank and 18 at the top). Bench
+runs are named by their plusargs, and they and the ordering models are
+described in *Ray write-back compactor: specification*, section
+Verification.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +32,8 @@ now stands (``WAVES`` = 4, 25 scan chains a bank and 18 at the top).
      - The wave state is a second one-cycle loop, read, judged and written
        at edge 1, so the next record reads the new state straight from the
        register.
-     - ``+test=wave_protocol``; the wave protocol model
+     - ``+test=protocol``; the pipeline model (without the wave state
+       bypass the data record is dropped)
    * - R2
      - serious
      - The 34-bit line address spans both tag words of a line in the write
@@ -40,7 +44,7 @@ now stands (``WAVES`` = 4, 25 scan chains a bank and 18 at the top).
      - Beat 0 waits in the W register while beat 1 is read, and the address
        is loaded from both tag words without waiting for a W handshake.
        Beat 1 follows its address.
-     - ``+test=wready_after_aw``
+     - ``+test=random +seed=2 +wready_after_aw``
    * - R3
      - serious
      - ``lite_rst_n`` clears the descriptor table while wave 3 is open. Its
@@ -48,8 +52,8 @@ now stands (``WAVES`` = 4, 25 scan chains a bank and 18 at the top).
        count only, so wave 3 retires short with no error.
      - Every record dropped in the open or closed state sets its wave's
        error bit, which ``retire_error`` reports.
-     - ``+test=lite_reset``; kind 3 in an open wave in
-       ``+test=wave_protocol``
+     - ``+test=lite_reset``; kind 3 and an invalid descriptor in an open
+       wave in ``+test=protocol``. The models leave errors out.
    * - R4
      - serious
      - A slot's valid bit and wave set sit behind a clock gate enabled only
@@ -59,7 +63,8 @@ now stands (``WAVES`` = 4, 25 scan chains a bank and 18 at the top).
      - ``clock_gate`` opens while its domain's registered reset is
        asserted, and the minimum reset length covers the gate's latch.
      - ``+test=core_reset`` (no byte from before the reset is written
-       after it); every run on netlists from random start states
+       after it); ``+test=both_resets +seed=4``. The runs on netlists from
+       random start states have not been made yet.
    * - R5
      - serious
      - ``ray_ready`` is a register loaded with 1 at the edge that samples
@@ -69,8 +74,9 @@ now stands (``WAVES`` = 4, 25 scan chains a bank and 18 at the top).
      - Every ready output is ANDed with the inverse of its domain's first
        reset stage. A handshake at the edge that samples the reset is void,
        as the interface states.
-     - ``+test=reset_every_cycle``; the first-cycle accesses in
-       ``+test=core_reset`` and ``+test=lite_reset``
+     - ``+test=core_reset``, ``+test=lite_reset`` and
+       ``+test=both_resets +seed=4`` (resets in each cycle of a transfer,
+       and an access in the first cycle after)
    * - R6
      - serious
      - About 1,510 wires cross a cut near the band's centre (the compacted
@@ -80,8 +86,9 @@ now stands (``WAVES`` = 4, 25 scan chains a bank and 18 at the top).
      - Each side's two drain buses are merged 2:1 next to their ports. The
        band's height is derived from the crossing wires: about 1,100 wires
        on the 2,550 tracks of a 70 um band.
-     - the top's global route, with the crossing count and congestion map
-       in its run record
+     - No bench or model run. The top's global route on the real bank
+       abstract has no overflow at placement. The top has not been routed
+       yet.
    * - R7
      - serious
      - About 350 pins on the south edge (118 scan inputs, 118 scan outputs,
@@ -89,8 +96,10 @@ now stands (``WAVES`` = 4, 25 scan chains a bank and 18 at the top).
        channel, and the wires would then climb 114 um on the same tracks.
      - The scan pins stand on free M7 tracks over the south banks and run
        north over them on M7. The channel keeps 111 pins.
-     - the floorplan check (pin sides, layers, M7 reservation); the top's
-       global route
+     - No bench or model run. The top's global route with the scan pins
+       under their bank pins has no overflow. The floorplan check covers the
+       bank only, so the top's pin sides and M7 reservation have no check
+       yet.
    * - R8
      - minor
      - With 64 lines awaiting responses and a write-response latency of
@@ -98,9 +107,9 @@ now stands (``WAVES`` = 4, 25 scan chains a bank and 18 at the top).
        bytes a cycle against 32.
      - The response FIFO is 128 lines deep and covers a latency of 255
        cycles, from the last W handshake to the B handshake, at full rate.
-       The interface states that latency, and the workload's L2 model uses
-       it.
-     - throughput figures of ``+test=workload``
+       The interface states that latency.
+     - ``+test=workload`` (31.88 bytes a cycle with responses at 256
+       cycles, one past the covered latency)
    * - R9
      - minor
      - A hold request held as a level costs about eight input cycles
@@ -110,7 +119,8 @@ now stands (``WAVES`` = 4, 25 scan chains a bank and 18 at the top).
        empty, and the bank asks again only after a cycle with no record at
        its mask macro. The picker drains full lines while a partial line
        waits.
-     - ``+test=one_bank_partial`` and its throughput figure
+     - ``+test=one_bank`` (1.0 records and 28.26 bytes a cycle); the hold
+       bubble in the pipeline model
    * - R10
      - minor
      - Hold buffers at 41 macros (about five per input), scan hold and the
@@ -120,8 +130,9 @@ now stands (``WAVES`` = 4, 25 scan chains a bank and 18 at the top).
        synthesis and placement. The bank core is sized with the layout's
        cells (about 120 um square). Macro clock pins join the register
        tree after it is built, and hold-delay cells are allowed.
-     - cell counts at synthesis and placement in the run records; the
-       utilization check
+     - No bench or model run. The run records give the counts: a bank
+       places 36,540 cells at a utilization of 0.469, against the estimate
+       of 22,000, which has not been corrected yet.
    * - R11
      - minor
      - ``lite_clk`` drives about 750 registers and reaches them 60 to
@@ -130,7 +141,8 @@ now stands (``WAVES`` = 4, 25 scan chains a bank and 18 at the top).
      - ``lite_clk`` gets a root delay that brings it to the top's ``clk``
        register latency at each corner. Hold repair on the crossing paths
        is the fallback.
-     - flat timing at the fast corner; the top's sign-off slack check
+     - No covering run yet. Flat timing at the fast corner has not been
+       run.
    * - R12
      - serious
      - Waves 0 and 1 are open at one line-aligned base, which nothing
@@ -147,7 +159,8 @@ now stands (``WAVES`` = 4, 25 scan chains a bank and 18 at the top).
        slot is forced eligible and drained under its strobes. The bound of two
        partial lines a wave is stated to hold only for waves whose outputs
        do not overlap.
-     - ``+test=overlapping_waves``
+     - ``+test=overlap``; both models (without the forced drain they
+       deadlock)
    * - R13
      - serious
      - Wave 0 writes bytes 0 to 31 of line L and closes, so its slot is
@@ -162,7 +175,8 @@ now stands (``WAVES`` = 4, 25 scan chains a bank and 18 at the top).
        older slots hold its tag waits, through a predecessor link, until
        the youngest of them has left the bank. The later accepted record's
        bytes win, as the interface states.
-     - ``+test=same_line_order``
+     - ``+test=predecessor``; both models (without the predecessor rule a
+       line reaches memory out of order)
 
 The review also worked these parts through and found them sound: byte
 placement with one rotate amount for both banks of a record, the

@@ -253,8 +253,9 @@ Ports of compactor_bank
 -----------------------
 
 Every bank port runs on ``clk``. Inputs go into registers at the port,
-except ``drain_ready``, which drives only the load enables of the drain
-output registers. Every output comes straight from a register.
+except ``drain_ready``, which reaches only the clock-gate enable of the
+drain output register and three flip-flops of the drain path. Every output
+comes straight from a register.
 
 .. list-table::
    :header-rows: 1
@@ -368,7 +369,8 @@ The edges below count from the record's capture in the top's input register
      - Timing
    * - ``status_free``
      - Changes at the edge of an allocation (the record's edge 5) or of a
-       release (the handshake of a line's second beat).
+       release (one edge after the handshake of a line's second beat), and
+       not when both fall on one edge.
    * - ``status_waves``
      - A wave that joins or allocates a line shows after the record's
        edge 6. A line's waves leave one edge after the handshake of its
@@ -381,8 +383,12 @@ The edges below count from the record's capture in the top's input register
      - A line is drained once it is full, once every wave in it is closed,
        or when it is forced. Its first beat is valid no earlier than four
        edges after the edge at which it becomes eligible (edge 7 of the
-       record that fills it). A line's slot is freed on the handshake of its
-       second beat.
+       record that fills it). While ``drain_ready`` is high the bank can
+       offer a beat in every cycle, with no empty cycle between the two
+       beats of a line or between lines. A beat that is not taken holds
+       with its payload until the handshake. With the handshake of a
+       line's second beat at edge h, its slot is freed at h+1 and can be
+       taken by a record whose edge 5 is h+2 or later.
 
 Record format
 -------------

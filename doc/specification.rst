@@ -342,9 +342,10 @@ slot's wave set at edge 5. Otherwise it takes the lowest free slot, and the
 slot's valid bit, tag and wave set are loaded at edge 5. The lowest free
 slot is kept in a register one cycle ahead. It is the lowest slot free in
 the directory before the record's edge 5, including a slot released at the
-previous edge. A slot released at the same edge cannot be taken. Admission
-guarantees a free slot. A data record whose lane mask in this bank is empty
-is ignored.
+previous edge. A slot released at the same edge cannot be taken, so a slot
+whose last beat is accepted at edge h (released at h+1, see Drain path) can
+be taken by a record whose edge 5 is h+2 or later. Admission guarantees a
+free slot. A data record whose lane mask in this bank is empty is ignored.
 
 Every data record reads the mask macro at the index of its matching slot.
 The address does not wait for the allocation decision, so an allocating
@@ -399,23 +400,29 @@ that cycle. It stays set until the slot is freed.
      - the record whose edge 5 is the edge at which the force is
        registered
 
-A later record for the same line takes a fresh slot. The bank reads a slot
-for draining only after the last record that joined it has landed, so the
-drained line holds every record that matched it.
+A later record for the same line takes a fresh slot. No record joins a slot
+after its eligible bit is set, and the last one that joined has written the
+macros by that edge (the record behind a filling record writes at that very
+edge). The picker reads the slot three edges later at the earliest, so a
+drain read never meets a write to its own line, and the drained line holds
+every record that matched it. The bank needs no separate guard for this.
 
 Order of slots with one tag
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 At most one slot of a tag can be valid and matching. A slot that is
 allocated while other valid slots hold the same tag (none of them matching)
-records as its predecessor the one among them that has no successor yet,
-and that slot's has-successor bit is set. If the predecessor leaves the bank
-at the same edge, no link is recorded. A slot with a predecessor is not
-drained until the predecessor has left the bank, that is until its second
-beat is accepted. Lines of one address therefore leave the bank, and reach
-the L2, in the order in which their slots were allocated, which is the
-order in which their records were accepted. The later accepted record's
-bytes win in memory as they do in a single slot.
+records as its predecessor the newest of them, the one that has no
+successor yet, and that slot's has-successor bit is set. The slots of one
+tag thus form a chain. A slot leaves the bank when it is released, one edge
+after the handshake of its second beat (h+1 for a handshake at edge h). A
+record whose edge 5 is that edge records no link to the leaving slot. A
+slot with a predecessor is not drained until the predecessor has left. Its
+wait is cleared at h+1, and its macro read can follow at h+4. Lines of one
+address therefore leave the bank, and reach the L2, in the order in which
+their slots were allocated, which is the order in which their records were
+accepted. The later accepted record's bytes win in memory as they do in a
+single slot.
 
 Picker and hold request
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -438,20 +445,69 @@ first beat is valid after the fourth.
 A counter counts the cycles in which the held partial line loses the mask
 port to a record, and it is cleared when the line issues. On the 16th such
 cycle the bank sets ``status_hold`` for one cycle. The top then leaves
-exactly one input cycle empty. With ``status_hold`` set at edge h, the top
-registers it at h+1, the ``ray_ready`` register loads low at h+2, no record
-is captured at h+3, and the empty cycle reaches the bank's edge 5 at h+8,
+exactly one input cycle empty. With ``status_hold`` set at edge t, the top
+registers it at t+1, the ``ray_ready`` register loads low at t+2, no record
+is captured at t+3, and the empty cycle reaches the bank's edge 5 at t+8,
 where the partial line's mask read is made. The bank can raise
 ``status_hold`` again only after a cycle in which no record read the mask
 macro.
 
+Drain path
+~~~~~~~~~~
+
 A line leaves as two beats of 256 bits on the drain bus, beat 0 holding
-bytes 0 to 31, with strobes, tag and wave set on both beats. The macros hold
-their read data until the next read, and a partial line's mask is
-registered at once because records read the mask macro again in the next
-cycle. A new line can be read at the edge at which the previous line's
-second beat enters the output register, so a bank drains one beat a cycle.
-The slot is freed when the second beat is accepted.
+bytes 0 to 31, with strobes, tag and wave set on both beats. The drain path
+has three stages, each holding one beat with its data, strobes, tag, wave
+set, last flag and slot:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Stage
+     - Contents
+   * - read stage
+     - the line on the data macros' outputs, which hold it until the next
+       read; beat 0 leaves first, then beat 1
+   * - skid register
+     - a beat that left the read stage while the output register held a
+       beat that was not accepted
+   * - output register
+     - the beat offered on ``drain_*``
+
+A beat leaves the read stage whenever the skid register is empty, which is
+a registered condition, and enters the output register, or the skid
+register when the output register is stalled. ``drain_ready`` reaches only
+the output register's clock-gate enable and three flip-flops: ``drain_valid``,
+the skid register's valid bit and the registered last-beat handshake. A
+partial line's mask is registered at the edge after its read, because
+records read the mask macro again from that cycle on. A new line is read at
+the edge at which the previous line's second beat leaves the read stage, so
+the bus carries one beat a cycle with no gap between lines while
+``drain_ready`` is high.
+
+The handshake of a line's second beat is registered, and the slot is
+released at the next edge. With that handshake at edge h:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Event
+   * - h
+     - second beat accepted; the handshake is registered
+   * - h+1
+     - the slot's valid bit is cleared; ``status_free`` counts the slot;
+       ``status_waves`` drops the line's waves; a successor's wait is
+       cleared; the top's count of the line's waves rises
+   * - h+2
+     - earliest edge 5 of a record that takes the slot
+   * - h+4
+     - earliest macro read of the successor
+
+``status_free`` therefore shows the slot one cycle later than the bus
+does, which only makes admission more cautious.
 
 Forced drain
 ~~~~~~~~~~~~
@@ -482,15 +538,16 @@ Every status output comes straight from a register.
      - Value
    * - ``status_free``
      - Number of free slots, 0 to 128. It changes at the edge of each
-       allocation (the record's edge 5) or release (the handshake of a
-       line's second beat), and is unchanged when both fall on one edge.
+       allocation (the record's edge 5) or release (the edge after the
+       handshake of a line's second beat), and is unchanged when both fall
+       on one edge.
    * - ``status_hold``
      - One-cycle hold request, as above.
    * - ``status_waves``
      - OR of the wave sets of every valid slot, including a line in the
-       drain path until its second beat is accepted. It lags the directory
-       by one edge: a joining wave shows after the record's edge 6, and a
-       line's waves leave one edge after its last-beat handshake.
+       drain path until its slot is released. A joining wave shows
+       after the record's edge 6. A line's waves leave at the edge that
+       releases its slot, one edge after its last-beat handshake.
 
 Admission, drain and retire at the top
 --------------------------------------
@@ -529,13 +586,14 @@ a record does not show. Take a record accepted at edge a:
 Allocations at edges a-2 to a+5 are not in the report. They belong to the
 records accepted at edges a-7 to a, eight records of at most one slot each.
 A bank that reports 8 free slots has a slot for each of them, so
-``ADMIT_FREE_SLOTS`` is 8.
+``ADMIT_FREE_SLOTS`` is 8. A release shows in the report one edge after the
+last-beat handshake, which can only hide a free slot, never add one.
 
 With the forced drain, admission cannot deadlock. A bank below
 ``ADMIT_FREE_SLOTS`` free slots either has a line eligible or draining,
 which drains when the L2 accepts writes, or forces one.
 
-With ``status_hold`` high after edge h, no record is captured at h+3.
+With ``status_hold`` high after edge t, no record is captured at t+3.
 ``ray_ready`` first rises after R0+2, where R0 is the first edge that
 samples ``rst_n`` high.
 
@@ -881,7 +939,7 @@ neighbours on the west edge.
      - 0.50
      -
    * - ``scan_*``
-     - both, ``shift`` only
+     - ``clk``, both modes
      - 0.50
      - 0.50
 
@@ -915,7 +973,8 @@ the bank's part of each path is one cycle less 30 ps of setup uncertainty.
    * - ``drain_ready`` in
      - 0.55
      - 0.42
-     - load enables of the drain output registers
+     - the output register's clock-gate enable and three flip-flops of
+       the drain path
    * - ``status_*`` out
      - 0.55
      - 0.42
@@ -924,17 +983,21 @@ the bank's part of each path is one cycle less 30 ps of setup uncertainty.
      - 0.50
      - 0.47
      - the bank's ``reset_stage`` at the port
+   * - ``scan_in`` in, ``scan_out`` out
+     - 0.80
+     - 0.17
+     - first and last flip-flop of each chain, in ``func``
    * - ``scan_en``, ``scan_in`` in, ``scan_out`` out
      - 0.50
      -
-     - ``shift`` mode only, 10 ns period
+     - ``shift`` mode, 10 ns period
 
 The minimum input and output delays are 0 ns. Hold across the boundary is
 checked in flat timing.
 
 Every bank output comes straight from a register and every bank input goes
-straight into one, except ``drain_ready``, which feeds load enables. The
-broadcast therefore gets most of the cycle for its wire. The launch
+straight into one, except ``drain_ready``. The broadcast therefore gets
+most of the cycle for its wire. The launch
 registers at the band's centre reach the farthest bank pin 6 + 60 = 66 um
 east or west of the centre line and 35 um north or south of the band's
 centre line, plus about 10 um of the launch cluster's radius, about 110 um.
@@ -952,9 +1015,16 @@ The drain outputs go to the 2:1 merge register of their side, at most about
 retire logic, which sits west of the centre, so the east banks (``MY`` and
 ``R180``) are the worst placement for them at about 120 um, an estimated
 200 ps with the compare and the setup. ``drain_ready`` comes from the merge
-register over the same 65 um, and the bank spends up to about 180 ps of its
-0.42 ns on the buffer tree to the load enables of the 326 drain output bits.
-``drain_ready`` reaches nothing else in the bank.
+register over the same 65 um. In the bank it reaches one clock-gate enable
+and three flip-flops (see Drain path), which keeps it off the picker, the
+directory and the macro addresses.
+
+The top's scan ports stand on the outline's south edge, each under the bank
+pin that it serves, so each wire crosses a whole south bank, and the band
+as well for a north bank. The chain ends are timed in ``func`` as well, and
+there the bank's ``scan_in`` and ``scan_out`` budget is 0.80 ns. That leaves
+0.17 ns in the bank and about 0.30 ns for the wire after the top's own
+0.50 ns at its port.
 
 Test
 ----
@@ -1002,63 +1072,248 @@ logs each macro write with its instance path, and prints
 number of cycles from a record's capture in the input register to the
 merged write of its bytes in bank K. The design gives 6 and the bound is 7.
 
-The workload run holds ``ray_valid`` high with full 32-byte records over
-long waves, with an L2 model that is always ready and answers each burst 255
-cycles after its last beat, the covered response latency. Over a steady-state window it prints
-``FIGURE records_per_cycle`` (at least 1.0) and
-``FIGURE bytes_out_per_cycle`` (at least 31.8), and its activity gives the
-power figures.
+Testbench runs
+~~~~~~~~~~~~~~
+
+Every run starts with both resets at their minimum length and ends by
+checking the memory image, the retire reports, the merges seen in each bank
+and ``DROPPED``. A run also fails if a bank saw no merge or no wave
+retired. The bench changes its inputs at the falling edge of ``clk`` and
+holds each reset low for exactly its minimum, so ``rst_n`` is sampled low at
+2 ``clk`` edges and ``lite_rst_n`` at 2 ``lite_clk`` edges. It requires the
+AXI4 master's valid outputs to be low from the second edge of a ``rst_n``
+reset, and ``s_axil_bvalid`` and ``s_axil_rvalid`` from the third
+``lite_clk`` edge of a ``lite_rst_n`` reset. Its L2 model stores the data
+of a write that it answers with SLVERR. The runs are selected by plusargs:
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 72
+   :widths: 26 60 14
 
    * - Run
-     - Covers
+     - Traffic and checks
+     - Review cases
    * - ``+test=workload``
-     - throughput and latency figures, response latency of 255 cycles
-   * - ``+test=wave_protocol``
-     - open then data, open then close, close then data, open then open,
-       retire then open in the same cycle and in the next, kind 3, wave IDs
-       of ``WAVES`` or more, data to an idle wave, each back to back
-   * - ``+test=core_reset``
-     - ``rst_n`` alone at 2 cycles in mid-traffic, then traffic to the same
-       addresses; a record offered in the first cycle after the reset
+     - Four long waves of full 32-byte records with ``ray_valid`` always
+       high, and an L2 that is always ready and answers each burst 256
+       cycles after its last W beat. Throughput is measured over 2,400
+       cycles after 600 cycles of warm-up, and the run's activity gives
+       the power figures.
+     - R8
+   * - ``+test=protocol``
+     - Open then data in every cycle, open then close, close then data,
+       close and open, open then open, data, close and kind 3 to an idle
+       wave, kind 3 and an invalid descriptor in an open wave, wave IDs of
+       ``WAVES`` or more, an open in the cycle after its retire handshake,
+       and four waves interleaved cycle by cycle.
+     - R1, R3
+   * - ``+test=random +seed=1``
+     - Random waves of up to 60 records with 3% erroneous records and 10%
+       idle input cycles, descriptors rewritten while records use them,
+       AXI4-Lite reads and writes including unmapped offsets, response
+       latencies of 1 to 120 cycles and ``retire_ready`` high in 70% of
+       cycles.
+     - none
+   * - ``+test=random +seed=2 +wready_after_aw``
+     - As seed 1, with an L2 that holds ``m_axi_wready`` low until it has
+       seen the burst's address.
+     - R2
+   * - ``+test=random +seed=3 +aw_ready=40 +w_ready=50 +b_error=5
+       +retire_hold=3``
+     - As seed 1, with AW ready in 40% and W ready in 50% of cycles, 5% of
+       bursts answered with SLVERR, and ``retire_ready`` held low for 20
+       to 200 cycles at a rate of 3%.
+     - none
    * - ``+test=lite_reset``
-     - ``lite_rst_n`` alone at 2 ``lite_clk`` cycles in mid-wave; the wave
-       retires with its error bit; an AXI4-Lite access in the first cycle
-       after the reset
-   * - ``+test=reset_every_cycle``
-     - each reset, alone and together, at its minimum length, asserted in
-       each cycle of a ray, retire, AXI4 and AXI4-Lite transfer and of a
-       descriptor write followed by a lookup
-   * - ``+test=wready_after_aw``
-     - an L2 model that holds ``m_axi_wready`` low until it has seen
-       ``m_axi_awvalid``, with random stalls on every channel
-   * - ``+test=one_bank_partial``
-     - many waves whose partial lines sit in one bank; hold requests and
-       their one-cycle bubbles; prints its own throughput figure
-   * - ``+test=overlapping_waves``
-     - two waves at one base, halves interleaved so that each line leaves a
-       half-full slot; forced drain; no hang
-   * - ``+test=same_line_order``
-     - one line written by a partial closed wave and then in full by a later
-       wave while short records keep the mask port busy; the later bytes win
-   * - ``+test=registers``
-     - register map, ``wstrb``, unmapped offsets, writes to ``DROPPED``,
-       a write and a read of one register at the same edge, descriptor
-       rewritten while records use it
-   * - ``+test=random_traffic``
-     - random waves, layouts, stalls, response latencies up to 300 cycles
-       and non-OKAY responses, against the reference model
+     - ``lite_rst_n`` alone in mid-wave, after which an open wave meets the
+       cleared table and retires with its error bit. The reset in each
+       cycle of an AXI4-Lite write and of a read, each followed at once by
+       an access. ``wstrb`` and unmapped offsets.
+     - R3, R5
+   * - ``+test=core_reset``
+     - ``rst_n`` alone in mid-traffic with partial and full lines, bursts
+       and responses outstanding, then new bytes to the same addresses. The
+       reset in each of 40 cycles of a short wave's life with a record in
+       the first cycle after it, and in each cycle of a ``DROPPED`` read and
+       of a descriptor write.
+     - R4, R5
+   * - ``+test=both_resets +seed=4``
+     - Random AXI4-Lite inputs before the first reset. Both resets together
+       in mid-traffic, and in each cycle of a descriptor write and of a
+       ``DROPPED`` read, each followed by an access.
+     - R4, R5
+   * - ``+test=overlap``
+     - Two waves at one line-aligned base over 1,024 lines, each line
+       written as wave 0 low half, wave 1 low half, wave 0 high half, 1 to 3
+       idle cycles, wave 1 high half.
+     - R12
+   * - ``+test=predecessor``
+     - In 8 rounds, a closed wave's partial line, a later wave's full line
+       of the same address, and short records of a third wave to another
+       line of the bank that keep the mask port busy.
+     - R13
+   * - ``+test=one_bank``
+     - Short waves whose partial lines all sit in bank 0 beside one long
+       wave, so that hold requests and their bubbles recur. Throughput is
+       measured over 2,000 cycles.
+     - R9
 
-Every run is also simulated on the synthesized and final netlists from
-random start states, and the resets are exercised there at their minimum
-lengths. A short four-state simulation checks that no control output is
-unknown after reset. The saturation of ``DROPPED`` at 2^32 - 1 is beyond the
-reach of any run.
+The bank's sign-off uses the same bench and runs, with the bank checked at
+the instance ``u_bank0``.
 
-The wave protocol and the bank pipeline, with its tables, bypasses and the
-hold bubble, are model-checked before their RTL at the smallest size at
-which requests collide. The models check ownership of slots, data, order of
-lines of one address and freedom from deadlock.
+Measured at commit 0c83663 by the sign-off bench on the RTL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 22 20 20
+
+   * - Figure
+     - Run
+     - Limit
+     - Measured
+   * - ``records_per_cycle``
+     - ``+test=workload``
+     - at least 1.0
+     - 1.0
+   * - ``bytes_out_per_cycle``
+     - ``+test=workload``
+     - at least 31.8
+     - 31.88
+   * - ``latency_bankK_cycles``, K = 0 to 3
+     - every run
+     - at most 7
+     - 6
+   * - ``one_bank_records_per_cycle``
+     - ``+test=one_bank``
+     - none
+     - 1.0
+   * - ``one_bank_bytes_out_per_cycle``
+     - ``+test=one_bank``
+     - none
+     - 28.26
+
+The workload's response latency of 256 cycles is one more than the covered
+latency, so the master issues 128 lines in every 257 cycles (Response FIFO).
+That is 31.88 bytes a cycle, as measured.
+
+The same runs on the synthesized and final netlists, from random start
+states, are part of sign-off and are not among these figures. A short
+four-state simulation checks that no control output is unknown after reset.
+The saturation of ``DROPPED`` at 2^32 - 1 is beyond the reach of any run.
+
+Ordering models
+~~~~~~~~~~~~~~~
+
+The order of drains, writes and retires is model-checked in two Murphi
+models, which ``make model`` runs outside CI. They check ownership of slots
+and bytes, the data in memory, the order of lines of one address and of
+retires, and freedom from deadlock. A read of a macro word at the edge that
+writes it gives an undefined value, and any use of it is an error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 46 36
+
+   * - Model
+     - Contents
+     - Size
+   * - Message
+     - One bank, the write buffer and the L2. Each step is an atomic
+       message, and pipeline steps, picks, drains, issues, responses and
+       retires interleave freely. The picker can take any ready slot.
+     - 2 waves, one of them reopened; 2 lines of two 32-byte halves; 3
+       slots, admission at 2 free; 1-line write buffer; 2-entry response
+       FIFO. A second configuration has 3 lines, 4 slots and line-aligned
+       bases.
+   * - Pipeline
+     - Edges 0 to 6 cycle by cycle: wave state and pointer tables with
+       their bypasses, directory, merge with forwarding, closed bits,
+       eligibility, forced drain, picker, drain, hold request and bubble,
+       status registers, admission, write buffer, response FIFO, wave
+       counts and retire.
+     - 2 waves; one bank of 2 lines of 4 bytes; 4 slots,
+       ``ADMIT_FREE_SLOTS`` 3; records of 1 or 2 bytes, at most 3 data
+       records a wave.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Run (four threads)
+     - States
+     - Time
+     - Result
+   * - message model
+     - 4.07 million
+     - 85 s
+     - passed
+   * - message model, second configuration
+     - 5.90 million
+     - 167 s
+     - passed
+   * - pipeline model
+     - 4.14 million
+     - 240 s
+     - passed
+
+Each rule that the models depend on is switched off in turn, and the run
+must give its counterexample:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Rule switched off
+     - Model
+     - Counterexample
+   * - forced drain
+     - both
+     - deadlock, admission never reopens
+   * - same-tag predecessor
+     - both
+     - a line reaches memory out of order
+   * - wave state bypass
+     - pipeline
+     - the data record after an open is dropped
+   * - pointer bypass
+     - pipeline
+     - a data record starts from a stale pointer
+   * - mask forwarding
+     - pipeline
+     - an undefined mask read is merged
+   * - drain after the last write
+     - pipeline
+     - undefined data is read for a drain
+
+The deadlock and ordering traces are the patterns of ``+test=overlap`` and
+``+test=predecessor``, and the bypass traces (open then data) are in
+``+test=protocol``.
+
+Both models hold one bank and leave out the other banks, records that cross
+into the next line, the drain arbiter's round robin, the AXI4 handshakes,
+illegal traffic and dropped records, error bits and non-OKAY responses,
+byte counts, descriptors and resets. The pipeline model holds
+``retire_ready`` high, bases every wave at byte 0 and waits 1 cycle before
+a hold request instead of 16. Larger sizes did not finish within five
+minutes.
+
+The models forced these decisions, which the design follows:
+
+* The predecessor of a new slot is the newest older slot of its tag, so the
+  slots of one tag form a chain (Order of slots with one tag).
+* A slot's drain read comes after its last write. The pipeline model
+  states this as a wait while the record at edge 5 targets the slot, and
+  it lets a record join a slot at the edge at which a close makes it
+  eligible. In the design the closed bits stop the match one edge earlier,
+  and the rule holds by the picker's latency (Drain eligibility).
+* A hold request empties exactly one input cycle. In the pipeline model the
+  empty cycle reaches edge 5 seven edges after the request. The design
+  registers ``status_hold`` once more at the top, so the bubble reaches
+  edge 5 eight edges after it (Picker and hold request).
+* ``ADMIT_FREE_SLOTS`` is at least 8. This is derived under Admission and
+  not proved by the models, whose two lines cannot allocate that often.
+
+The pipeline model frees a slot at the edge of its last-beat handshake. The
+design frees it one edge later and moves the bank's report and the top's wave
+count with it, so a line is still counted in both places for one cycle and
+never in neither.
