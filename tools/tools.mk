@@ -12,3 +12,8 @@ VIEW_RUN = QT_QPA_PLATFORM=offscreen $(OPENROAD_OPEN) -no_splash -no_init -exit 
 CHECK_RUN = $(OPENROAD_OPEN) -no_splash -no_init -exit -threads $(THREADS)
 
 include tools/equivalence.mk
+
+# simulation
+POPPY ?= poppy
+SCAN_SHIFT_RUN = POPPY=$(POPPY) THREADS=$(THREADS) tools/scan_shift.sh
+FOUR_STATE_RUN = POPPY=$(POPPY) THREADS=$(THREADS) SIM_CELL_MODELS="$(SIM_CELL_MODELS)" tools/four_state.sh
