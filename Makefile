@@ -176,3 +176,56 @@ equivalence-bank-fault: $(BANK_BUILD)/placed.def
 
 include $(wildcard flow/compactor.mk)
 include model/model.mk
+
+# scan shift through every chain of a placed netlist, and four-state simulation of the top's rtl
+.PHONY: scan-shift-bank scan-shift-bank-fault four-state four-state-fault
+
+SIM_MODEL_DIR := $(PLATFORM_DIR)/verilog/stdcell
+SIM_CELL_MODELS := $(addprefix $(SIM_MODEL_DIR)/,asap7sc7p5t_SIMPLE_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+  asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v empty.v)
+SIM_MACRO_MODELS := tb/macro_monitor_pkg.sv tb/fakeregfile_128x64.sv
+SCAN_SHIFT_BUILD := $(BUILD)/scan_shift
+
+# netlist, chain file, work folder, options
+scan_shift = $(PYTHON) scripts/scan_shift_bench.py --netlist $(1) --chains $(2) --models $(SIM_CELL_MODELS) \
+  --sources $(SIM_MACRO_MODELS) --out $(3) $(4) && $(SCAN_SHIFT_RUN) $(3)
+
+$(SCAN_SHIFT_BUILD)/$(BANK).v: $(BANK_BUILD)/placed.def scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	NETLIST_DB=$(BANK_BUILD)/3_3_detail_place.odb NETLIST=$@ $(PNR_RUN) scripts/write_netlist.tcl \
+	  2>&1 | tee $(SCAN_SHIFT_BUILD)/$(BANK)_netlist.log
+
+scan-shift-bank: $(SCAN_SHIFT_BUILD)/$(BANK).v
+	$(call scan_shift,$<,$(BANK_BUILD)/scan_chains.txt,$(SCAN_SHIFT_BUILD)/$(BANK))
+
+# the check must fail once two scan inputs of the netlist are swapped
+scan-shift-bank-fault: $(SCAN_SHIFT_BUILD)/$(BANK).v
+	@if { $(call scan_shift,$<,$(BANK_BUILD)/scan_chains.txt,$(SCAN_SHIFT_BUILD)/$(BANK)_fault,--swap); } \
+	  > $(SCAN_SHIFT_BUILD)/$(BANK)_fault.log 2>&1; then \
+	  cat $(SCAN_SHIFT_BUILD)/$(BANK)_fault.log; echo "scan-shift-bank-fault: the check passed a broken chain"; exit 1; fi
+	@grep -E '^(fault|FAIL chain|scan shift)' $(SCAN_SHIFT_BUILD)/$(BANK)_fault.log
+	@grep -q '^fault: scan inputs' $(SCAN_SHIFT_BUILD)/$(BANK)_fault.log \
+	  && grep -q '^FAIL chain' $(SCAN_SHIFT_BUILD)/$(BANK)_fault.log \
+	  || { echo "scan-shift-bank-fault: the check failed for other reasons"; exit 1; }
+	@echo "scan-shift-bank-fault: the check failed as it should"
+
+FOUR_STATE_BUILD := $(BUILD)/four_state
+FOUR_STATE_DESIGN ?= designs/compactor.json
+four_state_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+  $(FOUR_STATE_DESIGN))
+FOUR_STATE_FAULT_FILE := rtl/top/axi_write_master.sv
+
+four-state:
+	$(FOUR_STATE_RUN) $(FOUR_STATE_BUILD)/check $(SIM_MACRO_MODELS) $(four_state_files)
+
+# the check must fail once the AXI master's awvalid register loses its reset
+four-state-fault:
+	$(PYTHON) scripts/drop_reset.py $(FOUR_STATE_FAULT_FILE) address_valid $(FOUR_STATE_BUILD)/fault/$(notdir $(FOUR_STATE_FAULT_FILE))
+	@if $(FOUR_STATE_RUN) $(FOUR_STATE_BUILD)/fault $(SIM_MACRO_MODELS) \
+	  $(subst $(FOUR_STATE_FAULT_FILE),$(FOUR_STATE_BUILD)/fault/$(notdir $(FOUR_STATE_FAULT_FILE)),$(four_state_files)) \
+	  > $(FOUR_STATE_BUILD)/fault.log 2>&1; then \
+	  cat $(FOUR_STATE_BUILD)/fault.log; echo "four-state-fault: the check passed an unreset awvalid"; exit 1; fi
+	@grep -E '^(FAIL|four-state)' $(FOUR_STATE_BUILD)/fault.log | tail -n 4
+	@grep -q '^FAIL cycle [0-9]*: m_axi_awvalid is x' $(FOUR_STATE_BUILD)/fault.log \
+	  || { cat $(FOUR_STATE_BUILD)/fault.log; echo "four-state-fault: the check failed for other reasons"; exit 1; }
+	@echo "four-state-fault: the check failed as it should"
