@@ -4,11 +4,11 @@ TOP_BUILD := $(BUILD)/$(TOP)
 TOP_DESIGN ?= designs/$(TOP).json
 TOP_SDC ?= constraints/$(TOP).func.sdc
 top_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_DESIGN))
-top_env = BUILD_DIR=$(TOP_BUILD) BANK_DIR=$(BANK_BUILD) MACRO_LEF=$(LAYOUT_MACRO_LEF) THREADS=$(THREADS)
-TOP_SCRIPTS := $(addprefix flow/$(TOP)/,setup.tcl check_tracks.tcl)
+top_env = BUILD_DIR=$(TOP_BUILD) BANK_DIR=$(BANK_BUILD) MACRO_LEF=$(LAYOUT_MACRO_LEF) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS)
+TOP_SCRIPTS := $(addprefix flow/$(TOP)/,setup.tcl check_tracks.tcl) $(addprefix flow/lib/,settings.tcl procs.tcl scan.tcl top_scan.tcl top_clock.tcl top_report.tcl)
 TOP_BANK_VIEWS := $(BANK_BUILD)/$(BANK).lef $(foreach corner,SS TT FF,$(BANK_BUILD)/$(BANK)_$(corner).lib)
 
-.PHONY: synth-top floorplan-top pdn-top place-top cts-top route-top picture-top
+.PHONY: synth-top floorplan-top pdn-top place-top cts-top route-top gds-top picture-top
 
 synth-top: $(TOP_BUILD)/synth.v
 floorplan-top: $(TOP_BUILD)/floorplan.odb
@@ -16,6 +16,7 @@ pdn-top: $(TOP_BUILD)/pdn.odb
 place-top: $(TOP_BUILD)/placed.def $(TOP_BUILD)/placed.png
 cts-top: $(TOP_BUILD)/cts.odb
 route-top: $(TOP_BUILD)/final.def
+gds-top: $(TOP_BUILD)/$(TOP).gds
 picture-top: $(TOP_BUILD)/placed.png
 
 # synthesis keeps the banks as black boxes
@@ -61,6 +62,24 @@ $(TOP_BUILD)/route.digest: $(TOP_BUILD)/cts.odb FORCE
 
 $(TOP_BUILD)/final.def: $(TOP_BUILD)/route.digest
 	$(top_env) $(PNR_RUN) flow/$(TOP)/route.tcl 2>&1 | tee $(TOP_BUILD)/route.log
+
+# streams of both levels: each routed DEF with its cells' layouts, the top with the bank's stream merged in;
+# the kit's register file macro has no layout, so it stays a black box with its outline
+GDS_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
+GDS_LYT := $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_CELLS := $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+GDS_ALLOW_EMPTY := fake.*
+gds_run = $(GDS_PYTHON) flow/lib/gds_merge.py --lyt $(GDS_LYT) --allow-empty '$(GDS_ALLOW_EMPTY)'
+
+.PHONY: gds-bank
+gds-bank: $(BANK_BUILD)/$(BANK).gds
+
+$(BANK_BUILD)/$(BANK).gds: $(BANK_BUILD)/final.def $(LAYOUT_MACRO_LEF) flow/lib/gds_merge.py
+	$(gds_run) --def $< --lef $(PNR_LEFS) --gds $(GDS_CELLS) --output $@ 2>&1 | tee $(BANK_BUILD)/gds.log
+
+$(TOP_BUILD)/$(TOP).gds: $(TOP_BUILD)/final.def $(BANK_BUILD)/$(BANK).gds $(BANK_BUILD)/$(BANK).lef flow/lib/gds_merge.py
+	$(gds_run) --def $< --lef $(PNR_LEFS) $(BANK_BUILD)/$(BANK).lef --gds $(GDS_CELLS) $(BANK_BUILD)/$(BANK).gds \
+	  --output $@ 2>&1 | tee $(TOP_BUILD)/gds.log
 
 $(TOP_BUILD)/placed.png: $(TOP_BUILD)/placed.def flow/lib/picture.tcl
 	PICTURE_DEF=$< PICTURE_LEFS="$(PNR_LEFS) $(BANK_BUILD)/$(BANK).lef" $(VIEW_RUN) flow/lib/picture.tcl 2>&1 | tee $(TOP_BUILD)/picture.log

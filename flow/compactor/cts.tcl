@@ -1,29 +1,44 @@
 set start place
+set hold_corner 1
 source [file dirname [info script]]/setup.tcl
+source flow/lib/top_clock.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
 
-# clock trees, estimated on M5 wires
+# the platform prices clock wire at 51 ohm/um; the trees are routed on M5 at 19
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R \
-  -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
-  -sink_clustering_enable
-set_propagated_clock [all_clocks]
 
-# port budgets now count from the built trees, so the constraints are read again
+# clk and lite_clk get trees of their own; the banks' clock pins are sinks that bring the insertion delay of
+# their timing views, so the top's registers are balanced against the registers inside the banks
+set macro_clocks [detach_macro_clocks fakeregfile_128x64 $macro_clock_pins]
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -no_inverters
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set core_latency [register_latency clk]
+puts "cts: [attach_macro_clocks $macro_clocks BUFx8_ASAP7_75t_R $core_latency] macro clock pins on buffers of their own"
+
+# lite_clk is delayed at its root until its registers meet the clk registers on average at the slow corner;
+# the buffers scale with the tree's own, and hold repair takes what is left at the fast corner
+set lite_delays [delay_clock_root lite_clk [dict get $core_latency late mean] $clock_root_buffer 24]
+puts "cts: $lite_delays delay buffers at the root of lite_clk"
+
+# port budgets now count from the built trees
 set ::clock_tree_built 1
 read_sdc constraints/compactor.func.sdc
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# setup, then hold with a small margin
-repair_timing -setup
-repair_timing -hold -hold_margin 5
+# setup at the slow corner, hold at both
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 
 # reports
 estimate_parasitics -placement
-report_clock_skew
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+source flow/lib/top_report.tcl
+report_clock_skew > $report_dir/cts_skew.txt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $report_dir/cts_setup.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $report_dir/cts_hold.txt
+top_stage_figures cts
 
 write_db $build/cts.odb

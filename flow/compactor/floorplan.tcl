@@ -159,7 +159,11 @@ set east [lmap port [get_ports {m_axi_*}] { get_full_name $port }]
 set south [lmap port [get_ports {s_axil_* clk lite_clk rst_n lite_rst_n}] { get_full_name $port }]
 set_io_pin_constraint -pin_names $west -region left:$band_bottom-$band_top
 set_io_pin_constraint -pin_names $east -region right:$band_bottom-$band_top
-set_io_pin_constraint -pin_names $south -region bottom:$bank_width-$east_x
+# south pins keep a micron from the banks, whose abstracts block every layer up to their edges
+set_io_pin_constraint -pin_names $south -region bottom:[expr {$bank_width + 1.0}]-[expr {$east_x - 1.0}]
 place_pins -hor_layers M4 -ver_layers {M3 M5} -min_distance 0.144
+
+# the top's own flops take their scan twins, all enables on scan_en
+swap_scan_flops $scan_twins
 
 write_db $build/floorplan.odb

@@ -10,8 +10,11 @@ foreach inst [$block getInsts] {
 # only repair may use the fastest flavour
 set_dont_use {*_ASAP7_75t_SL}
 
-# global placement
+# first placement, to stitch the chains by place; the scan pins stay where the floorplan put them
 global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
+source flow/lib/top_scan.tcl
+stitch_top_chains $build/scan_chains.txt $top_chains
+global_placement -incremental -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
 estimate_parasitics -placement
 
 # electrical repair, then setup repair, which may use the fastest flavour
@@ -26,6 +29,8 @@ check_placement -verbose
 
 # reports
 estimate_parasitics -placement
+set tree [scan_enable_tree $scan_enable_port]
+puts "place: scan_en reaches [dict get $tree enables] enable pins over [dict get $tree nets] nets, the widest with [dict get $tree widest] loads"
 report_design_area
 report_worst_slack -max
 report_worst_slack -min

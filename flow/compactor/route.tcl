@@ -1,32 +1,71 @@
 set start cts
+set hold_corner 1
 source [file dirname [info script]]/setup.tcl
-set_propagated_clock [all_clocks]
+source flow/lib/top_clock.tcl
+source flow/lib/top_report.tcl
 set ::clock_tree_built 1
 read_sdc constraints/compactor.func.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
 
-# global route
+# M1 carries the cells' pins and rails alone; signals route from M2 up to M7, the tree from M4
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_wire_rc -clock -layer M5
+
+# global route and repair on its wires; extraction read setup and hold about 8 ps worse than the global
+# routes, so setup repair keeps 10 ps in hand
 set_global_routing_layer_adjustment M2-M7 0.3
-global_route -congestion_report_file $build/congestion.rpt
+global_route -congestion_report_file $report_dir/route_congestion.rpt
 estimate_parasitics -global_routing
-repair_timing -setup
-repair_timing -hold -hold_margin 5
-detailed_placement
 global_route -start_incremental
+repair_timing -setup -skip_pin_swap -setup_margin 10
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
 global_route -end_incremental
+estimate_parasitics -global_routing
+top_stage_figures global_route
 
-# detailed route
-detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
-
-# gaps take fillers of their neighbours' threshold flavour
-set fillers {}
-foreach flavour {R L SL} {
-  foreach filler {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-    lappend fillers ${filler}_ASAP7_75t_$flavour
+# detailed routing starts only on a design that nearly meets setup and hold
+set slack_floor -20.0
+foreach {check corner} {-max slow -min fast} {
+  set slack [worst_slack $check -corner $corner]
+  if {$slack < $slack_floor} {
+    error "route: worst slack [format %.1f $slack] ps ($check, $corner) on global routes, below $slack_floor ps"
   }
 }
-filler_placement $fillers
+
+# antennas, judged on the global routes
+set antennas [check_antennas -report_file $report_dir/route_antenna_global.rpt]
+if {$antennas > 0} {
+  repair_antennas -jumper_only
+}
+
+detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
+set antennas [check_antennas -report_file $report_dir/route_antenna.rpt]
+if {$antennas > 0} {
+  repair_antennas -jumper_only
+  detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
+}
+
+set drc [open $report_dir/route_drc.rpt]
+set violations [regexp -all -line {^violation type:} [read $drc]]
+close $drc
+puts "route: $violations router violations"
+
+# fillers, supplies, and the reserved tracks once more
+filler_placement $filler_cells
 global_connect
+check_placement -verbose
 source [file dirname [info script]]/check_tracks.tcl
 
 write_db $build/final.odb
 write_def $build/final.def
+
+# timing on extracted wires
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/final.spef
+read_spef $build/final.spef
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $report_dir/route_setup.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $report_dir/route_hold.txt
+report_clock_skew > $report_dir/route_skew.txt
+top_stage_figures route

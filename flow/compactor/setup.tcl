@@ -4,20 +4,33 @@ set bank_dir [expr {[info exists ::env(BANK_DIR)] ? $::env(BANK_DIR) : "build/co
 set macro_lef [expr {[info exists ::env(MACRO_LEF)] ? $::env(MACRO_LEF) : "build/kit/fakeregfile_128x64.lef"}]
 set_thread_count 4
 
-# slow corner libraries
-foreach group {AO INVBUF OA SIMPLE SEQ} {
-  foreach flavour {RVT LVT SLVT} {
-    read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_SS_nldm_*.lib*] 0]
-  }
-}
-read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
+source flow/lib/settings.tcl
+source flow/lib/procs.tcl
+source flow/lib/scan.tcl
 
-# the bank's timing view is read once it exists, and placement runs without it until then
-set bank_lib $bank_dir/compactor_bank_SS.lib
-if {[file exists $bank_lib]} {
-  read_liberty $bank_lib
-} else {
-  puts "setup: no timing view of the bank yet ($bank_lib), so paths through the banks are not timed"
+# the slow corner, and from the clock tree on the fast one for hold; the macro has a typical view alone
+set corners [expr {[info exists hold_corner] ? {slow SS fast FF} : {slow SS}}]
+if {[llength $corners] > 2} {
+  define_corners {*}[dict keys $corners]
+}
+dict for {corner suffix} $corners {
+  set option [expr {[llength $corners] > 2 ? [list -corner $corner] : {}}]
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    foreach flavour {RVT LVT SLVT} {
+      read_liberty {*}$option [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${suffix}_nldm_*.lib*] 0]
+    }
+  }
+  read_liberty {*}$option $platform/lib/NLDM/fakeregfile_128x64.lib
+
+  # the bank's timing view is read once it exists, and placement runs without it until then
+  set bank_lib $bank_dir/compactor_bank_$suffix.lib
+  if {[file exists $bank_lib]} {
+    read_liberty {*}$option $bank_lib
+  } elseif {$suffix eq "SS"} {
+    puts "setup: no timing view of the bank yet ($bank_lib), so paths through the banks are not timed"
+  } else {
+    error "setup: no $suffix timing view of the bank ($bank_lib)"
+  }
 }
 
 # layout views, or the database of the previous stage
@@ -46,3 +59,9 @@ unset_dont_use {HB*xp*_ASAP7*}
 set m7_pitch 0.064
 set m7_offset 0.016
 set m7_width 0.032
+
+# the top's own scan chains take scan_in and scan_out bits below the banks' chains
+set scan_enable_port scan_en
+set scan_in_ports scan_in
+set scan_out_ports scan_out
+set top_chains 18

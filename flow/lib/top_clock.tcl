@@ -1,0 +1,188 @@
+# macro clock pins are taken off before the tree is built, so that the builder gives them no tree of their own
+proc detach_macro_clocks {master pins} {
+  set detached {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $master} {
+      continue
+    }
+    foreach pin $pins {
+      set iterm [$inst findITerm $pin]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        lappend detached $iterm [$iterm getNet]
+        $iterm disconnect
+      }
+    }
+  }
+  return $detached
+}
+
+proc ungated_root {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return $net
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
+}
+
+# each pin gets a buffer of its own beside it, driven from the net that feeds the nearest leaf buffer of its own
+# clock or from a net up to three levels above it, whichever brings the pin nearest to the registers' mean
+# latency at both corners; the fast corner counts twice, since the macros ask 50 ps of hold
+proc attach_macro_clocks {detached cell target} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "CLK" && ![[[$iterm getInst] getMaster] isBlock]} {
+        lassign [$inst getLocation] x y
+        lappend leaves [list $inst [ungated_root $net] $x $y]
+        break
+      }
+    }
+  }
+  set count 0
+  foreach {iterm original} $detached {
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    set best_distance 1e18
+    foreach leaf $leaves {
+      lassign $leaf inst root leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$root eq $original && $distance < $best_distance} {
+        set best_distance $distance
+        set best $inst
+      }
+    }
+    if {$best eq ""} {
+      error "clock: no leaf of [$original getName] for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    set feeds {}
+    set driver $best
+    for {set level 0} {$level < 4 && $driver ne ""} {incr level} {
+      set feed [[$driver findITerm A] getNet]
+      lappend feeds $feed
+      set driver ""
+      foreach candidate [$feed getITerms] {
+        if {[$candidate isOutputSignal] && [regexp {^BUF} [[[$candidate getInst] getMaster] getName]]} {
+          set driver [$candidate getInst]
+        }
+      }
+    }
+
+    set name "[[$iterm getInst] getName]_[[$iterm getMTerm] getName]_clock"
+    regsub -all {[^A-Za-z0-9_]} $name _ name
+    set buffer [odb::dbInst_create $block [$db findMaster $cell] $name]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth]}] $y
+    $buffer setPlacementStatus PLACED
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set chosen ""
+    set least 1e18
+    foreach feed $feeds {
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $feed
+      estimate_parasitics -placement
+      set error [expr {abs([get_property $pin arrival_max_rise] - [dict get $target late mean]) \
+        + 2 * abs([get_property $pin arrival_min_rise] - [dict get $target early mean])}]
+      if {$error < $least} {
+        set least $error
+        set chosen $feed
+      }
+    }
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $chosen
+    incr count
+  }
+  global_connect
+  estimate_parasitics -placement
+  return $count
+}
+
+# clock arrival at the top's own flops of one clock port: late at the slow corner, early at the fast one
+proc register_latency {port} {
+  set late {}
+  set early {}
+  foreach inst [scan_flops] {
+    set iterm [$inst findITerm CLK]
+    if {[clock_root $iterm] ne $port} {
+      continue
+    }
+    set pin [get_pins [$inst getName]/CLK]
+    lappend late [get_property $pin arrival_max_rise]
+    lappend early [get_property $pin arrival_min_rise]
+  }
+  if {[llength $late] == 0} {
+    error "clock: no flops on $port"
+  }
+  set figures {}
+  foreach {name values} [list late $late early $early] {
+    set sum 0.0
+    foreach value $values {
+      set sum [expr {$sum + $value}]
+    }
+    set sorted [lsort -real $values]
+    dict set figures $name [list min [lindex $sorted 0] mean [expr {$sum / [llength $values]}] max [lindex $sorted end]]
+  }
+  return $figures
+}
+
+# clock arrival at the pins of the hardened blocks, with each block's own insertion delay from its view
+proc block_pin_latency {master pin} {
+  set figures {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $master} {
+      continue
+    }
+    set block_pin [get_pins [$inst getName]/$pin]
+    lappend figures [$inst getName] [list late [get_property $block_pin arrival_max_rise] \
+      early [get_property $block_pin arrival_min_rise]]
+  }
+  return $figures
+}
+
+# buffers in a row behind a clock port, until its flops are on average within half a buffer of the target
+proc delay_clock_root {port target cell limit} {
+  set block [ord::get_db_block]
+  set added 0
+  set mean [dict get [register_latency $port] late mean]
+  set step 0.0
+  while {$target - $mean > $step / 2} {
+    if {$added >= $limit} {
+      error "clock: $limit delay buffers on $port do not reach [format %.1f $target] ps"
+    }
+    set net [[$block findBTerm $port] getNet]
+    set first [[lindex [$net getITerms] 0] getInst]
+    lassign [$first getLocation] x y
+    set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell $cell \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name ${port}_delay -net_name ${port}_delay]
+    set_dont_touch $buffer
+    incr added
+    estimate_parasitics -placement
+    set later [dict get [register_latency $port] late mean]
+    set step [expr {$later - $mean}]
+    set mean $later
+  }
+  return $added
+}
