@@ -99,6 +99,7 @@ $(BANK_BUILD)/place.digest: $(BANK_BUILD)/2_3_scan_swap.odb $(LAYOUT_MACRO_LEF) 
 
 $(BANK_BUILD)/placed.def: $(BANK_BUILD)/place.digest
 	$(bank_env) $(PNR_RUN) flow/lib/place.tcl 2>&1 | tee $(BANK_BUILD)/place.log
+	$(bank_env) $(PNR_RUN) flow/lib/gates.tcl 2>&1 | tee $(BANK_BUILD)/gates.log
 
 $(BANK_BUILD)/cts.digest: $(BANK_BUILD)/placed.def FORCE
 	$(call digest,$(BANK_BUILD)/3_3_detail_place.odb $(BANK_SDC) $(FLOW_LIB) $(addprefix flow/$(BANK)/,setup.tcl cts.tcl) \
@@ -158,6 +159,42 @@ check-floorplan-fault: $(BANK_BUILD)/placed.def
 	@grep -q '^FAIL orientation' $(BANK_BUILD)/fault.log && grep -q '^FAIL pin side' $(BANK_BUILD)/fault.log \
 	  || { echo "check-floorplan-fault: the check failed for other reasons"; exit 1; }
 	@echo "check-floorplan-fault: the check failed as it should"
+
+# each placement gate must fail on a fault planted in a scratch copy: a query of a missing port, outputs left
+# without a delay, a macro moved over another and a power pin cut from VDD
+.PHONY: check-gates-fault
+GATE_FAULTS := queries unconstrained macros supplies
+GATE_FAULT_DIR := $(BANK_BUILD)/gate_faults
+gate_fault_env = $(bank_env) BUILD_DIR=$(GATE_FAULT_DIR)/$* GATES_DB=$(BANK_BUILD)/3_3_detail_place.odb
+
+check-gates-fault: $(foreach fault,$(GATE_FAULTS),$(GATE_FAULT_DIR)/$(fault).pass)
+	@echo "check-gates-fault: every gate failed on its fault"
+
+$(GATE_FAULT_DIR)/queries.env: $(BANK_BUILD)/placed.def FORCE
+	@mkdir -p $(@D)
+	cp $(BANK_SDC) $(@D)/queries.sdc
+	echo 'set_input_delay {*}$$core -max 100 [get_ports missing_port]' >> $(@D)/queries.sdc
+	echo 'PNR_SDC=$(@D)/queries.sdc' > $@
+
+$(GATE_FAULT_DIR)/unconstrained.env: $(BANK_BUILD)/placed.def FORCE
+	@mkdir -p $(@D)
+	grep -v '^[[:space:]]*set_output_delay' $(BANK_SDC) > $(@D)/unconstrained.sdc
+	echo 'PNR_SDC=$(@D)/unconstrained.sdc' > $@
+
+$(GATE_FAULT_DIR)/%.env: $(BANK_BUILD)/placed.def FORCE
+	@mkdir -p $(@D)
+	$(bank_env) GATES_DB=$(BANK_BUILD)/3_3_detail_place.odb GATES_FAULT=$* GATES_FAULT_DB=$(@D)/$*.odb \
+	$(PNR_RUN) flow/lib/gate_faults.tcl 2>&1 | tee $(@D)/$*_plant.log
+	echo 'GATES_DB=$(@D)/$*.odb' > $@
+
+$(GATE_FAULT_DIR)/%.pass: $(GATE_FAULT_DIR)/%.env FORCE
+	@if $(gate_fault_env) env $$(cat $<) $(PNR_RUN) flow/lib/gates.tcl > $(GATE_FAULT_DIR)/$*.log 2>&1; then \
+	  cat $(GATE_FAULT_DIR)/$*.log; echo "check-gates-fault: the $* gate passed its fault"; exit 1; fi
+	@grep -E '^(PASS|FAIL) ' $(GATE_FAULT_DIR)/$*.log || true
+	@grep -q '^FAIL $*:' $(GATE_FAULT_DIR)/$*.log \
+	  || { tail -n 20 $(GATE_FAULT_DIR)/$*.log; echo "check-gates-fault: the run stopped before the $* gate failed"; exit 1; }
+	@echo "check-gates-fault: the $* gate failed as it should"
+	@touch $@
 
 # equivalence of the placed netlist, after scan swap and stitch, with the rtl
 .PHONY: equivalence-bank equivalence-bank-fault

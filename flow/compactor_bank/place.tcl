@@ -71,27 +71,7 @@ file copy -force $build_dir/3_3_detail_place.def $build_dir/placed.def
 set routable [check_routability -allow_congestion -report_file $report_dir/place_congestion.rpt]
 puts "place: global routing [expr {$routable ? "fits" : "overflows, see place_congestion.rpt"}]"
 
-# the stage fails on gaps in the constraints, a loose supply pin or too much SLVT
-check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops > $report_dir/place_constraints.txt
-if {[file size $report_dir/place_constraints.txt] > 0} {
-  error "place: the constraints leave gaps, see $report_dir/place_constraints.txt"
-}
-
-foreach supply {VDD VSS} {
-  check_power_grid -net $supply -error_file $report_dir/place_grid_$supply.txt
-}
-set loose {}
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-      lappend loose "[$inst getName]/[[$iterm getMTerm] getName]"
-    }
-  }
-}
-if {[llength $loose] > 0} {
-  error "place: [llength $loose] supply pins are not connected: [lrange $loose 0 4]"
-}
-
+# SLVT share; the constraint, macro and supply gates follow in flow/lib/gates.tcl
 set figures [design_area_figures]
 if {[dict get $figures slvt_cells] > $slvt_share_limit * [dict get $figures cells]} {
   error "place: [dict get $figures slvt_cells] of [dict get $figures cells] cells are SLVT, over the share of $slvt_share_limit"
