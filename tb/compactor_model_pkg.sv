@@ -4,6 +4,9 @@ package compactor_model_pkg;
 
   typedef enum int {WAVE_IDLE, WAVE_OPEN, WAVE_CLOSED} wave_state_t;
 
+  localparam int PRESSURE_MARGIN = ADMIT_FREE_SLOTS + WAVES;
+  localparam int PRESSURE_LINES = SLOTS - ADMIT_FREE_SLOTS + 1 - PRESSURE_MARGIN;
+
   // xorshift64*, so every simulator draws the same stimulus from one seed
   class random_source;
     longint unsigned state;
@@ -98,6 +101,24 @@ package compactor_model_pkg;
     int items[$];
   endclass
 
+  // writers of a line since the last core reset, kept until its first burst
+  class line_watch;
+    int          writers[$];
+    longint      first_write[$];
+    longint      earliest;
+    logic [63:0] positions;
+    longint      filled_cycle;
+    longint      filled_tick;
+  endclass
+
+  // the youngest slot of a line as far as the records show, and how many slots the line holds
+  class line_slots;
+    int          count;
+    int          writers[$];
+    logic [63:0] positions;
+    longint      filled_cycle;
+  endclass
+
   // bytes that one record puts into one bank
   typedef struct {
     longint       serial;
@@ -141,6 +162,18 @@ package compactor_model_pkg;
 
     bank_write_t bank_queue [BANKS][$];
 
+    // lines in flight per bank, and first-burst tracking for the drain rules
+    line_slots live_lines [longint];
+    int        live_count [BANKS];
+    line_watch watched [longint];
+    bit        burst_seen [longint];
+    int        incarnation_wave [int];
+    longint    close_cycle [int];
+    longint    close_tick [int];
+    longint    l2_ticks;
+    int        partial_bursts_judged;
+    int        pressure_excused;
+
     // statistics
     int opens_accepted;
     int data_accepted;
@@ -165,6 +198,11 @@ package compactor_model_pkg;
         wave_error[w] = 0;
         wave_incarnation[w] = -1;
       end
+      for (int b = 0; b < BANKS; b++)
+        live_count[b] = 0;
+      l2_ticks = 0;
+      partial_bursts_judged = 0;
+      pressure_excused = 0;
       next_incarnation = 0;
       dropped = 0;
       serial = 0;
@@ -235,8 +273,15 @@ package compactor_model_pkg;
       line_writers.delete();
       foreach (l2_serial[address])
         l2_serial[address] = -1;
-      for (int b = 0; b < BANKS; b++)
+      for (int b = 0; b < BANKS; b++) begin
         bank_queue[b].delete();
+        live_count[b] = 0;
+      end
+      live_lines.delete();
+      watched.delete();
+      burst_seen.delete();
+      close_cycle.delete();
+      close_tick.delete();
       core_resets++;
     endfunction
 
@@ -277,6 +322,7 @@ package compactor_model_pkg;
             wave_error[wave] = 0;
             wave_incarnation[wave] = next_incarnation;
             incarnation_live[next_incarnation] = 1;
+            incarnation_wave[next_incarnation] = wave;
             next_incarnation++;
             opens_accepted++;
           end else begin
@@ -293,6 +339,8 @@ package compactor_model_pkg;
             end
           end else if (kind == KIND_CLOSE) begin
             wave_state[wave] = WAVE_CLOSED;
+            close_cycle[wave_incarnation[wave]] = cycle;
+            close_tick[wave_incarnation[wave]] = l2_ticks;
             closes_accepted++;
           end else begin
             count_drop(wave, 1);
@@ -342,6 +390,9 @@ package compactor_model_pkg;
           if (line_writers[line].items.size() == 0 ||
               line_writers[line].items[$] != incarnation)
             line_writers[line].items.push_back(incarnation);
+          count_slot(line, bank, position, incarnation, cycle);
+          if (!burst_seen.exists(line))
+            watch_write(line, position, incarnation, cycle);
           touched[bank] = 1;
           entry[bank].positions[position] = 1'b1;
           entry[bank].values[8*position +: 8] = record[8*j +: 8];
@@ -355,6 +406,180 @@ package compactor_model_pkg;
       for (int b = 0; b < BANKS; b++)
         if (touched[b])
           bank_queue[b].push_back(entry[b]);
+    endfunction
+
+    // a write after the youngest slot filled, or after all its writers closed, takes a new slot; when in
+    // doubt a new slot is counted, because the count only ever excuses a drain
+    function void count_slot(longint line, int bank, int position, int incarnation, longint cycle);
+      line_slots entry;
+      bit fresh;
+      bit all_closed;
+      bit known;
+      if (!live_lines.exists(line)) begin
+        entry = new();
+        entry.count = 0;
+        live_lines[line] = entry;
+      end
+      entry = live_lines[line];
+      fresh = entry.count == 0 || (entry.filled_cycle >= 0 && entry.filled_cycle < cycle);
+      if (!fresh) begin
+        all_closed = 1;
+        foreach (entry.writers[k])
+          if (!close_cycle.exists(entry.writers[k]) || close_cycle[entry.writers[k]] >= cycle)
+            all_closed = 0;
+        fresh = all_closed;
+      end
+      if (fresh) begin
+        entry.count++;
+        live_count[bank]++;
+        entry.writers.delete();
+        entry.positions = '0;
+        entry.filled_cycle = -1;
+      end
+      known = 0;
+      foreach (entry.writers[k])
+        if (entry.writers[k] == incarnation)
+          known = 1;
+      if (!known)
+        entry.writers.push_back(incarnation);
+      entry.positions[position] = 1'b1;
+      if (entry.positions == '1 && entry.filled_cycle < 0)
+        entry.filled_cycle = cycle;
+    endfunction
+
+    function void watch_write(longint line, int position, int incarnation, longint cycle);
+      line_watch entry;
+      bit known;
+      if (!watched.exists(line)) begin
+        entry = new();
+        entry.earliest = cycle;
+        entry.positions = '0;
+        entry.filled_cycle = -1;
+        entry.filled_tick = 0;
+        watched[line] = entry;
+      end
+      entry = watched[line];
+      known = 0;
+      foreach (entry.writers[k])
+        if (entry.writers[k] == incarnation)
+          known = 1;
+      if (!known) begin
+        entry.writers.push_back(incarnation);
+        entry.first_write.push_back(cycle);
+      end
+      entry.positions[position] = 1'b1;
+      if (entry.positions == '1 && entry.filled_cycle < 0) begin
+        entry.filled_cycle = cycle;
+        entry.filled_tick = l2_ticks;
+      end
+    endfunction
+
+    // capture cycle and L2 tick from which every slot of a watched line is eligible
+    function bit watch_eligible(line_watch entry, output longint cycle, output longint tick);
+      bit all_closed;
+      longint last_close;
+      longint last_tick;
+      all_closed = entry.writers.size() > 0;
+      last_close = -1;
+      last_tick = 0;
+      foreach (entry.writers[k]) begin
+        if (!close_cycle.exists(entry.writers[k])) begin
+          all_closed = 0;
+        end else if (close_cycle[entry.writers[k]] > last_close) begin
+          last_close = close_cycle[entry.writers[k]];
+          last_tick = close_tick[entry.writers[k]];
+        end
+      end
+      cycle = -1;
+      tick = 0;
+      if (entry.filled_cycle >= 0) begin
+        cycle = entry.filled_cycle;
+        tick = entry.filled_tick;
+      end
+      if (all_closed && (cycle < 0 || last_close < cycle)) begin
+        cycle = last_close;
+        tick = last_tick;
+      end
+      return cycle >= 0;
+    endfunction
+
+    // a watched line of this bank that was eligible in the bank before the given capture cycle
+    function bit bank_held_eligible(int bank, longint limit);
+      longint cycle;
+      longint tick;
+      foreach (watched[line])
+        if (int'(line & 3) == bank && watch_eligible(watched[line], cycle, tick) && cycle <= limit)
+          return 1;
+      return 0;
+    endfunction
+
+    // first burst of a line: partial strobes need a close of every wave in the slot, or a forced drain,
+    // which needs fewer than ADMIT_FREE_SLOTS free slots and no eligible slot in the bank. The live count
+    // can miss up to PRESSURE_MARGIN of the slots valid at the force: lines filled by records still in the
+    // pipeline when admission stopped, which can drain ahead of the forced line, and the second slot that
+    // a forced line of each open wave leaves behind.
+    function string line_burst(longint line, logic [63:0] strobes);
+      int bank;
+      int live;
+      string problem;
+      problem = "";
+      bank = int'(line & 3);
+      live = live_count[bank];
+      if (watched.exists(line) && strobes != '1) begin
+        line_watch entry;
+        int first_open;
+        entry = watched[line];
+        first_open = -1;
+        foreach (entry.writers[k])
+          if (!close_cycle.exists(entry.writers[k]) &&
+              (first_open < 0 || entry.first_write[k] < entry.first_write[first_open]))
+            first_open = k;
+        partial_bursts_judged++;
+        if (first_open >= 0) begin
+          bit closed_before;
+          longint last_close;
+          // writers are kept in order of their first write, so every writer ahead of the first open one is
+          // closed; the slot may have closed at a gap where all writers so far had closed before the next joined
+          closed_before = 0;
+          last_close = -1;
+          for (int k = 0; k < first_open; k++) begin
+            if (close_cycle[entry.writers[k]] > last_close)
+              last_close = close_cycle[entry.writers[k]];
+            if (last_close < entry.first_write[k + 1])
+              closed_before = 1;
+          end
+          if (!closed_before) begin
+            if (live < PRESSURE_LINES)
+              problem = $sformatf("line 0x%0h drained partial while wave %0d is open, with %0d lines live in bank %0d",
+                                  line, incarnation_wave[entry.writers[first_open]], live, bank);
+            else if (bank_held_eligible(bank, entry.earliest - 3))
+              problem = $sformatf("line 0x%0h drained partial while wave %0d is open and bank %0d held an eligible line",
+                                  line, incarnation_wave[entry.writers[first_open]], bank);
+            else
+              pressure_excused++;
+          end
+        end
+      end
+      watched.delete(line);
+      burst_seen[line] = 1;
+      if (live_lines.exists(line) && live_lines[line].count > 0) begin
+        live_lines[line].count--;
+        live_count[bank]--;
+        if (live_lines[line].count == 0)
+          live_lines.delete(line);
+      end
+      return problem;
+    endfunction
+
+    // an eligible watched line that has not reached the L2 within the bound
+    function string overdue_line(longint bound);
+      longint cycle;
+      longint tick;
+      foreach (watched[line])
+        if (watch_eligible(watched[line], cycle, tick) && l2_ticks - tick > bound)
+          return $sformatf("line 0x%0h eligible since cycle %0d has not reached the L2 in %0d ready cycles",
+                           line, cycle, l2_ticks - tick);
+      return "";
     endfunction
 
     // one beat applied to the L2 in W order; returns an empty string when it is legal

@@ -14,6 +14,14 @@ module compactor_tb;
   localparam int LITE_RESET_CYCLES = 2;
   localparam longint FILLER_WAVE = 9;
 
+  // every line staged in the banks and the write buffer can drain ahead of an eligible line, two beats
+  // each, at one beat per ready cycle of the L2; half of the ready cycles may be lost to address stalls,
+  // the response FIFO and partial lines waiting for the mask port
+  localparam int STAGED_LINES = BANKS * SLOTS + 64;
+  localparam int LINE_DRAIN_BOUND = 2 * 2 * STAGED_LINES + 400;
+  localparam int RETIRE_BOUND = LINE_DRAIN_BOUND + 800;
+  localparam int FILL_RECORDS = 1088;
+
   // clocks
   real    period_ns;
   logic   clk;
@@ -227,6 +235,7 @@ module compactor_tb;
   logic [31:0] retire_bytes_previous;
   logic   retire_error_previous;
   bit     retire_seen [16];
+  int     retire_wait [16];
 
   // L2 model
   typedef struct {
@@ -234,6 +243,7 @@ module compactor_tb;
     int              burst;
     bit              error;
     int              beats;
+    logic [63:0]     strobes;
   } burst_t;
 
   typedef struct {
@@ -583,8 +593,12 @@ module compactor_tb;
                                  burst.error);
       if (problem != "")
         miss(problem);
+      bursts_open[0].strobes[32 * burst.beats +: 32] = beat.strobe;
       bursts_open[0].beats++;
       if (bursts_open[0].beats == 2) begin
+        problem = model.line_burst(longint'(burst.address >> 6), bursts_open[0].strobes);
+        if (problem != "")
+          miss(problem);
         response.burst = burst.burst;
         response.error = burst.error;
         // the response handshake can fall exactly the drawn number of edges after the last beat's
@@ -607,6 +621,7 @@ module compactor_tb;
     burst.burst = bursts_issued;
     burst.error = rng.chance(b_error_percent);
     burst.beats = 0;
+    burst.strobes = '0;
     if (burst.error)
       bursts_with_error++;
     bursts_issued++;
@@ -719,6 +734,25 @@ module compactor_tb;
         void'(responses.pop_front());
         model.burst_responded();
         last_progress = cycle;
+      end
+    end
+
+    // drain and retire bounds, counted in cycles in which the L2 is ready on W
+    if (core_active && !core_low && m_axi_wready)
+      model.l2_ticks++;
+    if (core_active && cycle % 64 == 0) begin
+      string problem;
+      problem = model.overdue_line(LINE_DRAIN_BOUND);
+      if (problem != "")
+        miss_once("overdue_line", problem);
+    end
+    for (int w = 0; w < WAVES; w++) begin
+      if (!core_active || model.wave_state[w] != WAVE_CLOSED) begin
+        retire_wait[w] = 0;
+      end else if (m_axi_wready && !(retire_valid === 1'b1 && !retire_ready)) begin
+        retire_wait[w]++;
+        if (retire_wait[w] == RETIRE_BOUND)
+          miss($sformatf("wave %0d closed and not retired in %0d ready cycles", w, RETIRE_BOUND));
       end
     end
 
@@ -1354,6 +1388,8 @@ module compactor_tb;
     $display("run %s: %0d bytes checked at the end, %0d at retire; merges checked per bank %0d %0d %0d %0d",
              test_name, checked, model.bytes_checked_at_retire, bank_writes_checked[0],
              bank_writes_checked[1], bank_writes_checked[2], bank_writes_checked[3]);
+    $display("run %s: %0d partial first bursts judged, %0d excused by bank pressure", test_name,
+             model.partial_bursts_judged, model.pressure_excused);
     for (int b = 0; b < BANKS; b++)
       if (bank_writes_checked[b] == 0)
         miss($sformatf("no merge seen in bank %0d", b));
@@ -1416,8 +1452,61 @@ module compactor_tb;
     layout_blocked[layout] = 0;
   endtask
 
+  // the L2 stops both write channels while the open waves send full records, so the write buffer ring
+  // fills and the banks back up
+  task automatic l2_stall(int cycles);
+    int saved_aw;
+    int saved_w;
+    int saved_gap;
+    int blocked;
+    int longest;
+    int saved_length_min;
+    int saved_length_max;
+    generator_t saved_generator;
+    saved_generator = generator;
+    saved_length_min = gen_length_min;
+    saved_length_max = gen_length_max;
+    generator = GEN_WORKLOAD;
+    gen_length_min = 1000;
+    gen_length_max = 1000;
+    for (int w = 0; w < WAVES; w++)
+      if (gen_state[w] == GEN_OPEN)
+        gen_left[w] = 1000;
+    saved_aw = aw_ready_percent;
+    saved_w = w_ready_percent;
+    saved_gap = ray_gap_percent;
+    aw_ready_percent = 0;
+    w_ready_percent = 0;
+    ray_gap_percent = 0;
+    blocked = 0;
+    longest = 0;
+    repeat (cycles) begin
+      @(posedge clk);
+      if (ray_ready !== 1'b1)
+        blocked++;
+      else
+        blocked = 0;
+      if (blocked > longest)
+        longest = blocked;
+    end
+    aw_ready_percent = saved_aw;
+    w_ready_percent = saved_w;
+    ray_gap_percent = saved_gap;
+    generator = saved_generator;
+    gen_length_min = saved_length_min;
+    gen_length_max = saved_length_max;
+    for (int w = 0; w < WAVES; w++)
+      if (gen_state[w] == GEN_OPEN && gen_left[w] > 20)
+        gen_left[w] = 20;
+    $display("run %s: L2 stalled for %0d cycles from cycle %0d, ray_ready low for up to %0d", test_name, cycles,
+             cycle - cycles, longest);
+    if (longest < 100)
+      miss($sformatf("an L2 stall of %0d cycles did not back the lines up into the banks", cycles));
+  endtask
+
   task automatic run_random(int cycles);
     longint stop;
+    bit stalled;
     generator = GEN_RANDOM;
     gen_open_target = 5;
     gen_length_min = 0;
@@ -1425,10 +1514,15 @@ module compactor_tb;
     gen_error_percent = 3;
     ray_gap_percent = 10;
     stop = cycle + cycles;
+    stalled = 0;
     while (cycle < stop) begin
       int pause;
       pause = int'(rng.range(100, 300));
       wait_cycles(pause);
+      if (!stalled && cycle > stop - cycles / 2) begin
+        l2_stall(1300);
+        stalled = 1;
+      end
       rewrite_layout(int'(rng.range(3, LAYOUTS - 2)));
       if (rng.chance(50)) begin
         lite_check(12'(4 * rng.below(LAYOUTS)));
@@ -1858,6 +1952,70 @@ module compactor_tb;
     end
   endtask
 
+  // every wave closed and retired, nothing left in the L2 model
+  task automatic settle();
+    generator = GEN_NONE;
+    wait_queue_empty();
+    wait_cycles(2);
+    for (int w = 0; w < WAVES; w++)
+      if (model.wave_state[w] == WAVE_OPEN)
+        push_record(close_record(w));
+    wait_queue_empty();
+    wait_retired(20000);
+    wait_l2_idle(5000);
+    for (int w = 0; w < WAVES; w++)
+      gen_state[w] = GEN_FREE;
+  endtask
+
+  // full lines fill every bank behind a stalled L2 until the partial lines of waves 1 to 3 take slots 120
+  // to 122 of the given bank. Wave 1 closes at once and wave 3 after the banks have drained. With
+  // hold_open, wave 2 stays open for longer than the drain bound, so wave 3's line must leave on its own
+  // close. FILL_RECORDS places the partial lines there with the present write buffer and drain path, and
+  // the checks hold wherever they land.
+  task automatic fill_bank(int bank, bit hold_open);
+    int blocked;
+    settle();
+    aw_ready_percent = 0;
+    w_ready_percent = 0;
+    ray_gap_percent = 0;
+    push_record(open_record(0, take_base(1) + 64 * ((bank + 1) % BANKS)));
+    gen_state[0] = GEN_OPEN;
+    for (int i = 0; i < FILL_RECORDS; i++)
+      push_record(next_data(0, 0));
+    for (int w = 1; w < 4; w++) begin
+      push_record(open_record(w, take_base(1) + 64 * bank + 16));
+      push_record(next_data(w, 4));
+      gen_state[w] = GEN_OPEN;
+      if (w == 1)
+        push_record(close_record(1));
+    end
+    push_record(next_data(0, 0));
+
+    // admission stops with the bank full, and nothing drains
+    blocked = 0;
+    while (blocked < 200) begin
+      @(posedge clk);
+      blocked = ray_ready !== 1'b1 ? blocked + 1 : 0;
+    end
+    aw_ready_percent = 100;
+    w_ready_percent = 100;
+    wait_queue_empty();
+    wait_cycles(600);
+    push_record(close_record(3));
+    wait_queue_empty();
+    // wave 0 trickles on to keep the watchdog fed
+    for (int i = 0; i < (hold_open ? (LINE_DRAIN_BOUND + 300) / 50 : 4); i++) begin
+      push_record(next_data(0, 0));
+      wait_cycles(50);
+    end
+    for (int i = 0; i < 40; i++)
+      push_record(next_data(2, 4));
+    push_record(close_record(0));
+    push_record(close_record(2));
+    wait_queue_empty();
+    wait_retired(5000);
+  endtask
+
   // R9: short waves whose partial lines all sit in bank 0, a full-record wave beside them
   task automatic run_one_bank();
     real records_rate;
@@ -1875,6 +2033,8 @@ module compactor_tb;
     $display("FIGURE one_bank_bytes_out_per_cycle %0.3f",
              real'(window_bytes) / real'(window_end - window_start));
     generator = GEN_NONE;
+    fill_bank(2, 0);
+    fill_bank(3, 1);
   endtask
 
   initial begin
@@ -1915,6 +2075,7 @@ module compactor_tb;
     end
     for (int w = 0; w < 16; w++) begin
       retire_seen[w] = 0;
+      retire_wait[w] = 0;
       reopen_armed[w] = 0;
       reopen_cycle[w] = -10;
     end
