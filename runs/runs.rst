@@ -92,3 +92,23 @@ typical-only view and are estimates.
      - n/a
      - 18,737
      - 2,788
+   * - 06
+     - bank, f21ccea
+     - sign-off
+     - -5.4
+     - -5.9
+     - -25.3
+     - n/a
+     - 20 (routing check), 0 (DRC deck)
+     - 40,606 placed
+     - 6,462
+   * - 07
+     - top, f21ccea
+     - route
+     - -2.0
+     - -2.9
+     - +0.5
+     - 0
+     - 0
+     - 23,843
+     - n/a
