@@ -27,7 +27,7 @@ module write_buffer
   logic [7:0] write_pointer;
   logic [7:0] read_pointer;
   logic [7:0] credit;
-  logic [7:0] credit_next;
+  logic [7:0] credit_kept;
   logic [7:0] waiting;
 
   // ring pointers carry one wrap bit
@@ -46,15 +46,17 @@ module write_buffer
   end
 
   // beats neither reserved by the arbiter nor still waiting to be issued
-  assign credit_next = credit - 8'(reserve) + 8'(beat_issued);
+  // The W handshake only selects between sums formed ahead of it. A
+  // reservation needs credit, so the count after an issued beat is never zero.
+  assign credit_kept = credit - 8'(reserve);
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       credit <= 8'(RING_BEATS);
       has_credit <= 1'b0;
     end else begin
-      credit <= credit_next;
-      has_credit <= credit_next != 8'd0;
+      credit <= beat_issued ? credit_kept + 8'd1 : credit_kept;
+      has_credit <= beat_issued | (credit_kept != 8'd0);
     end
   end
 
