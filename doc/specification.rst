@@ -648,6 +648,17 @@ waits for a W handshake of its own line, and an interconnect that holds
 The first beat of a line is offered on W before its address, which AXI4
 allows. A response other than OKAY, EXOKAY included, counts as an error.
 
+Each channel has a skid register in front of its output register, so the
+L2's ready inputs load only those registers and never reach a macro pin. The
+ring is read whenever the W skid register is empty, and an address enters the
+AW stage, reserving its response FIFO entry, when beat 1 of its line is on the
+macro output or in the W skid register and the AW skid register is empty.
+With an always-ready L2 and beat 0 read at edge r, beat 0 is offered on W from
+r+1, the address from r+2, beat 1 is accepted at r+3 and the next address is
+loaded at r+4, one beat a cycle. Under stalls a beat may wait in the W skid
+register, and beat 1 may be offered while its address waits behind an earlier
+stalled one.
+
 Response FIFO
 ~~~~~~~~~~~~~
 
