@@ -1,0 +1,154 @@
+set out $::env(FLAT_OUT)
+set top_spef $::env(FLAT_TOP_SPEF)
+set bank_spef $::env(FLAT_BANK_SPEF)
+set sdc $::env(FLAT_SDC)
+set macro $::env(FLAT_MACRO)
+set path_count 10
+file mkdir $out
+file delete -force $out/result.txt
+
+# inputs
+set missing {}
+foreach file [concat $::env(FLAT_LIBS) $::env(FLAT_NETLISTS) [list $top_spef $bank_spef $sdc]] {
+  if {![file exists $file]} { lappend missing $file }
+}
+if {[llength $missing]} {
+  error "flat timing: missing [join $missing {, }]"
+}
+
+foreach library $::env(FLAT_LIBS) {
+  read_liberty $library
+}
+foreach netlist $::env(FLAT_NETLISTS) {
+  read_verilog $netlist
+}
+link_design $::env(FLAT_TOP)
+
+# every leaf needs a timing view; fill, decap and taps have none and carry no signal
+set leaves 0
+set physical 0
+set unlinked {}
+foreach instance [get_cells -hierarchical *] {
+  if {[get_property $instance is_hierarchical]} continue
+  incr leaves
+  if {[get_property $instance liberty_cell] ni {"" NULL}} continue
+  if {[regexp {^(FILLER|DECAP|TAPCELL)} [get_property $instance ref_name]]} {
+    incr physical
+  } else {
+    lappend unlinked "[get_full_name $instance] ([get_property $instance ref_name])"
+  }
+}
+set banks [lsort [lmap bank [get_cells -filter "ref_name == $::env(FLAT_BANK)" *] { get_full_name $bank }]]
+
+# parasitics: the top's, then the bank's once for each placement
+read_spef $top_spef
+foreach bank $banks {
+  read_spef -path $bank $bank_spef
+}
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set annotation_file [open $out/annotation.txt w]
+puts $annotation_file $annotation
+close $annotation_file
+
+# a driver whose output has no load needs no parasitics; a net annotated only in part counts as missing
+set unannotated {}
+set partial {}
+set dangling 0
+set section ""
+foreach line [split $annotation \n] {
+  if {[regexp {^Found \d+ unannotated} $line]} {
+    set section full
+  } elseif {[regexp {^Found \d+ partially} $line]} {
+    set section partial
+  } elseif {$section eq "full" && [regexp {^ (\S+)$} $line -> name]} {
+    set pin [get_pins -quiet $name]
+    set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
+    if {$pin ne "" && ($net in {"" NULL} || [llength [get_pins -quiet -of_objects $net]] < 2)} {
+      incr dangling
+    } else {
+      lappend unannotated $name
+    }
+  } elseif {$section eq "partial" && [regexp {^ (\S+)$} $line -> name]} {
+    lappend partial $name
+  }
+}
+
+# with the tree taken as built, the constraints propagate the clocks and count the port budgets from them
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+proc through_macro {pins} {
+  foreach pin $pins {
+    if {[get_property [$pin instance] ref_name] eq $::macro} { return 1 }
+  }
+  return 0
+}
+
+# a path's pins run from its endpoint back to the clock source, and its data starts where the clock network ends
+proc worst_paths {kind delay args} {
+  set lines {}
+  foreach end [find_timing_paths -path_delay $delay {*}$args -group_path_count $::path_count -endpoint_path_count 1 -sort_by_slack] {
+    set pins [lreverse [[$end path] pins]]
+    set start [lindex $pins 0]
+    foreach pin $pins {
+      if {![sta::is_clock $pin]} break
+      set start $pin
+    }
+    set estimate [expr {[through_macro $pins] ? "estimate" : "-"}]
+    set slack [format %.1f [sta::time_sta_ui [$end slack]]]
+    lappend lines [list path $kind $slack [get_full_name $start] [get_full_name [lindex $pins end]] $estimate]
+  }
+  return [lrange [lsort -real -index 2 $lines] 0 [expr {$::path_count - 1}]]
+}
+
+set result {}
+lappend result [list leaves $leaves physical $physical unlinked [llength $unlinked]]
+foreach instance [lrange $unlinked 0 9] {
+  lappend result [list unlinked $instance]
+}
+lappend result [list banks {*}$banks]
+lappend result [list annotation unannotated [llength $unannotated] partial [llength $partial] dangling $dangling]
+foreach name [lrange [concat $unannotated $partial] 0 9] {
+  lappend result [list unannotated $name]
+}
+lappend result [list setup [format %.1f [worst_slack -max]] [format %.1f [total_negative_slack -max]]]
+lappend result [list hold [format %.1f [worst_slack -min]] [format %.1f [total_negative_slack -min]]]
+lappend result {*}[worst_paths setup max]
+lappend result {*}[worst_paths hold min]
+
+# the macros have a typical view only, so every path that starts or ends at one is an estimate
+set macros [get_cells -hierarchical -filter "ref_name == $macro" *]
+foreach {kind delay} {setup max hold min} {
+  foreach side {-from -to} {
+    lappend result {*}[lrange [worst_paths ${kind}_macro $delay $side $macros] 0 1]
+  }
+}
+
+# clk arrival at every register, by level; macros are no registers of the tree
+set levels {}
+foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+  if {[get_property [$pin instance] ref_name] eq $macro} continue
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq ""} continue
+  set name [get_full_name $pin]
+  set level top
+  foreach bank $banks {
+    if {[string match $bank/* $name]} { set level $bank }
+  }
+  dict lappend levels $level $arrival
+}
+dict for {level arrivals} $levels {
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  lappend result [list clock $level [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [format %.2f $mean] [tcl::mathfunc::max {*}$arrivals]]
+}
+
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $out/setup.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $out/hold.txt
+
+set file [open $out/result.txt.new w]
+foreach fields $result {
+  puts $file [join $fields \t]
+}
+close $file
+file rename -force $out/result.txt.new $out/result.txt
