@@ -173,6 +173,7 @@ package compactor_model_pkg;
     longint    l2_ticks;
     int        partial_bursts_judged;
     int        pressure_excused;
+    bit        beat_advanced;
 
     // statistics
     int opens_accepted;
@@ -203,6 +204,7 @@ package compactor_model_pkg;
       l2_ticks = 0;
       partial_bursts_judged = 0;
       pressure_excused = 0;
+      beat_advanced = 0;
       next_incarnation = 0;
       dropped = 0;
       serial = 0;
@@ -585,6 +587,7 @@ package compactor_model_pkg;
     // one beat applied to the L2 in W order; returns an empty string when it is legal
     function string apply_beat(longint unsigned address, logic [BEAT_BITS-1:0] data,
                                logic [BEAT_BYTES-1:0] strobe, int burst, bit response_error);
+      beat_advanced = 0;
       for (int i = 0; i < BEAT_BYTES; i++) begin
         if (strobe[i]) begin
           longint key;
@@ -617,6 +620,8 @@ package compactor_model_pkg;
             if (candidates == 1)
               response_error_must[owner] = 1;
           end
+          if (history[key].writes[match].serial > floor)
+            beat_advanced = 1;
           l2_value[key] = value;
           l2_serial[key] = history[key].writes[match].serial;
           l2_burst[key] = burst;

@@ -21,6 +21,8 @@ module compactor_tb;
   localparam int LINE_DRAIN_BOUND = 2 * 2 * STAGED_LINES + 400;
   localparam int RETIRE_BOUND = LINE_DRAIN_BOUND + 800;
   localparam int FILL_RECORDS = 1088;
+  localparam int OVERLAP_STALL_LINES = 280;
+  localparam int DEEP_FILL_RECORDS = 1200;
 
   // clocks
   real    period_ns;
@@ -244,6 +246,7 @@ module compactor_tb;
     bit              error;
     int              beats;
     logic [63:0]     strobes;
+    bit              advanced;
   } burst_t;
 
   typedef struct {
@@ -593,9 +596,15 @@ module compactor_tb;
                                  burst.error);
       if (problem != "")
         miss(problem);
+      if (model.beat_advanced)
+        bursts_open[0].advanced = 1;
       bursts_open[0].strobes[32 * burst.beats +: 32] = beat.strobe;
       bursts_open[0].beats++;
       if (bursts_open[0].beats == 2) begin
+        // every slot drains once and holds bytes newer than any earlier slot of its line
+        if (!bursts_open[0].advanced)
+          miss_once("stale_burst", $sformatf("burst to 0x%0h carries no byte newer than the L2 already holds",
+                                             burst.address));
         problem = model.line_burst(longint'(burst.address >> 6), bursts_open[0].strobes);
         if (problem != "")
           miss(problem);
@@ -622,6 +631,7 @@ module compactor_tb;
     burst.error = rng.chance(b_error_percent);
     burst.beats = 0;
     burst.strobes = '0;
+    burst.advanced = 0;
     if (burst.error)
       bursts_with_error++;
     bursts_issued++;
@@ -981,6 +991,8 @@ module compactor_tb;
       macro_monitor_pkg::write_event_t event_entry;
       int bank;
       event_entry = macro_monitor_pkg::write_events.pop_front();
+      if (!discard && path_has(event_entry.path, "data_sram") && event_entry.mask == '0)
+        miss_once("empty_write", $sformatf("data macro write with an empty mask: %s", event_entry.path));
       if (!discard && path_has(event_entry.path, "data_sram") && event_entry.mask != '0) begin
         bank = bank_of_path(event_entry.path);
         if (bank < 0)
@@ -1771,6 +1783,24 @@ module compactor_tb;
     wait_retired(4000);
     wait_l2_idle(4000);
 
+    // a reset while every slot holds a line, then the same slots filled again
+    for (int w = 0; w < 4; w++)
+      bases[w] = take_base(w % 2 == 0);
+    stalled_fill(bases);
+    core_reset_pulse(CORE_RESET_CYCLES);
+    clear_generator();
+    aw_ready_percent = 100;
+    w_ready_percent = 100;
+    wait_core_ready(200);
+    stalled_fill(bases);
+    aw_ready_percent = 100;
+    w_ready_percent = 100;
+    for (int w = 0; w < 4; w++)
+      push_record(close_record(w));
+    wait_queue_empty();
+    wait_retired(5000);
+    wait_l2_idle(4000);
+
     // reset asserted in each cycle of a short wave's life, then a record in the first cycle after
     b_latency_min = 2;
     b_latency_max = 2;
@@ -1834,6 +1864,29 @@ module compactor_tb;
     end
     lite_write_checked(12'h010, layout_plan[4], 4'hF);
     wait_cycles(8);
+  endtask
+
+  // four waves fill the banks behind a stalled L2 until admission stops
+  task automatic stalled_fill(longint bases [4]);
+    int blocked;
+    aw_ready_percent = 0;
+    w_ready_percent = 0;
+    for (int w = 0; w < 4; w++) begin
+      push_record(open_record(w, bases[w]));
+      gen_state[w] = GEN_OPEN;
+    end
+    for (int i = 0; i < DEEP_FILL_RECORDS; i++) begin
+      push_record(next_data(i % 4, i % 9 == 0 ? 7 : 0));
+      if (i % 5 == 0)
+        push_idle(1);
+    end
+    blocked = 0;
+    while ((ray_queue.size() > 0 || ray_valid) && blocked < 100) begin
+      @(posedge clk);
+      blocked = ray_ready !== 1'b1 ? blocked + 1 : 0;
+    end
+    if (blocked < 100)
+      miss("a stalled fill did not stop admission");
   endtask
 
   // random start, both resets together, and both in each cycle of a lite transfer
@@ -1921,6 +1974,61 @@ module compactor_tb;
       push_record(next_data(1, 0));
     end
     wait_queue_empty();
+    stalled_overlap(OVERLAP_STALL_LINES, 0);
+    stalled_overlap(OVERLAP_STALL_LINES, 1);
+  endtask
+
+  // the same halves behind a stalled L2, so the banks hold a full line and its successor in slots all the
+  // way up. A gap of zero puts wave 1's high half into the full slot as the record behind the filling
+  // one, which moves the following slots by one. Wave 1 closes before the L2 comes back, unless admission
+  // has stopped first, so every successor is ready and must still wait for its full predecessor. With
+  // shifted, wave 2 holds a partial line in bank 0 throughout.
+  task automatic stalled_overlap(int lines, bit shifted);
+    longint base;
+    int blocked;
+    settle();
+    aw_ready_percent = 0;
+    w_ready_percent = 0;
+    if (shifted) begin
+      push_record(open_record(2, take_base(1) + 8));
+      push_record(next_data(2, 4));
+      gen_state[2] = GEN_OPEN;
+    end
+    base = take_base(1);
+    push_record(open_record(0, base));
+    push_record(open_record(1, base));
+    gen_state[0] = GEN_OPEN;
+    gen_state[1] = GEN_OPEN;
+    for (int line = 0; line < lines; line++) begin
+      while (ray_queue.size() > 40)
+        @(posedge clk);
+      push_record(next_data(0, 0));
+      push_idle(int'(rng.below(2)));
+      push_record(next_data(1, 0));
+      push_record(next_data(0, 0));
+      push_idle(int'(rng.below(4)));
+      push_record(next_data(1, 0));
+    end
+    push_record(close_record(1));
+    gen_state[1] = GEN_CLOSING;
+    blocked = 0;
+    while ((ray_queue.size() > 0 || ray_valid) && blocked < 200) begin
+      @(posedge clk);
+      blocked = ray_ready !== 1'b1 ? blocked + 1 : 0;
+    end
+    wait_cycles(20);
+    aw_ready_percent = 100;
+    w_ready_percent = 100;
+    wait_queue_empty();
+    wait_cycles(200);
+    push_record(close_record(0));
+    gen_state[0] = GEN_CLOSING;
+    if (shifted) begin
+      push_record(close_record(2));
+      gen_state[2] = GEN_CLOSING;
+    end
+    wait_queue_empty();
+    wait_retired(5000);
   endtask
 
   // case (b): a closed partial line, its successor full behind it, the mask port busy
@@ -2033,6 +2141,7 @@ module compactor_tb;
     $display("FIGURE one_bank_bytes_out_per_cycle %0.3f",
              real'(window_bytes) / real'(window_end - window_start));
     generator = GEN_NONE;
+    fill_bank(0, 0);
     fill_bank(2, 0);
     fill_bank(3, 1);
   endtask
