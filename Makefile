@@ -18,7 +18,8 @@ MACRO_LEF := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 MACRO_LIB := $(LIB_DIR)/fakeregfile_128x64.lib
 
 # The kit's macro abstract ends its M4 supply bars 0.024 um from the M4 signal pins, so the router finds no clean
-# way onto the pins. Layout reads a copy whose bars start 0.144 um in, under the M4 obstruction.
+# way onto the pins. Layout reads a copy whose bars start 0.144 um in, under the M4 obstruction, and the bank's
+# routing blocks the cut-off bar ends once its nets are routed, so the wires also keep clear of the kit's bars.
 LAYOUT_MACRO_LEF := $(BUILD)/kit/fakeregfile_128x64.lef
 
 corner_libs = $(foreach vt,$(1),\
@@ -61,16 +62,17 @@ BANK_DESIGN ?= designs/$(BANK).json
 BANK_SDC ?= constraints/$(BANK).func.sdc
 bank_files = $(if $(wildcard $(BANK_DESIGN)),$(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(BANK_DESIGN)))
 bank_env = BLOCK=$(BANK) BUILD_DIR=$(BANK_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
-  PNR_LIBS="$(PNR_LIBS)" PNR_LEFS="$(PNR_LEFS)" PNR_SDC=$(BANK_SDC)
+  PNR_LIBS="$(PNR_LIBS)" PNR_LEFS="$(PNR_LEFS)" PNR_SDC=$(BANK_SDC) PNR_KIT_MACRO_LEF=$(MACRO_LEF)
 
-.PHONY: synth-bank floorplan-bank place-bank cts-bank route-bank picture-bank place
+.PHONY: synth-bank floorplan-bank place-bank cts-bank route-bank eco-bank picture-bank place
 .PHONY: check-floorplan check-floorplan-bank check-floorplan-fault
 
 synth-bank: $(BANK_BUILD)/synth.v
 floorplan-bank: $(BANK_BUILD)/2_3_scan_swap.odb
 place-bank: $(BANK_BUILD)/placed.def $(BANK_BUILD)/placed.png
 cts-bank: $(BANK_BUILD)/4_cts.odb
-route-bank: $(BANK_BUILD)/final.def
+route-bank: $(BANK_BUILD)/5_route.def
+eco-bank: $(BANK_BUILD)/final.def
 picture-bank: $(BANK_BUILD)/placed.png
 place: place-bank
 
@@ -110,10 +112,20 @@ $(BANK_BUILD)/4_cts.odb: $(BANK_BUILD)/cts.digest
 
 $(BANK_BUILD)/route.digest: $(BANK_BUILD)/4_cts.odb FORCE
 	$(call digest,$< $(BANK_SDC) $(FLOW_LIB) $(addprefix flow/$(BANK)/,setup.tcl route.tcl) \
+	  $(PNR_LIBS) $(PNR_FAST_LIBS) $(MACRO_LEF),$(PNR_VERSION))
+
+$(BANK_BUILD)/5_route.def: $(BANK_BUILD)/route.digest
+	$(bank_env) PNR_FAST_LIBS="$(PNR_FAST_LIBS)" $(PNR_RUN) flow/lib/route.tcl 2>&1 | tee $(BANK_BUILD)/route.log
+
+$(BANK_BUILD)/5_route.odb: $(BANK_BUILD)/5_route.def ;
+
+# repairs on the extracted routed design, then fillers; its database and DEF are the final ones
+$(BANK_BUILD)/eco.digest: $(BANK_BUILD)/5_route.def FORCE
+	$(call digest,$(BANK_BUILD)/5_route.odb $(BANK_SDC) $(FLOW_LIB) $(addprefix flow/$(BANK)/,setup.tcl eco.tcl) \
 	  $(PNR_LIBS) $(PNR_FAST_LIBS),$(PNR_VERSION))
 
-$(BANK_BUILD)/final.def: $(BANK_BUILD)/route.digest
-	$(bank_env) PNR_FAST_LIBS="$(PNR_FAST_LIBS)" $(PNR_RUN) flow/lib/route.tcl 2>&1 | tee $(BANK_BUILD)/route.log
+$(BANK_BUILD)/final.def: $(BANK_BUILD)/eco.digest
+	$(bank_env) PNR_FAST_LIBS="$(PNR_FAST_LIBS)" $(PNR_RUN) flow/lib/eco.tcl 2>&1 | tee $(BANK_BUILD)/eco.log
 
 $(BANK_BUILD)/placed.png: $(BANK_BUILD)/placed.def flow/lib/picture.tcl
 	PICTURE_DEF=$< PICTURE_LEFS="$(PNR_LEFS)" $(VIEW_RUN) flow/lib/picture.tcl 2>&1 | tee $(BANK_BUILD)/picture.log
@@ -122,10 +134,10 @@ $(BANK_BUILD)/placed.png: $(BANK_BUILD)/placed.def flow/lib/picture.tcl
 # so that no view takes another corner's clock-to-output
 .PHONY: abstract-bank
 BANK_CORNERS := SS TT FF
-BANK_ROUTED_DB ?= $(BANK_BUILD)/5_route.odb
+BANK_ROUTED_DB ?= $(BANK_BUILD)/6_eco.odb
 abstract-bank: $(BANK_BUILD)/$(BANK).lef $(foreach corner,$(BANK_CORNERS),$(BANK_BUILD)/$(BANK)_$(corner).lib)
 
-$(BANK_BUILD)/5_route.odb: $(BANK_BUILD)/final.def ;
+$(BANK_BUILD)/6_eco.odb: $(BANK_BUILD)/final.def ;
 
 # the driving cell of the clock port would be counted into every arc of the view
 $(BANK_BUILD)/abstract.sdc: $(BANK_SDC)
@@ -266,3 +278,98 @@ four-state-fault:
 	@grep -q '^FAIL cycle [0-9]*: m_axi_awvalid is x' $(FOUR_STATE_BUILD)/fault.log \
 	  || { cat $(FOUR_STATE_BUILD)/fault.log; echo "four-state-fault: the check failed for other reasons"; exit 1; }
 	@echo "four-state-fault: the check failed as it should"
+
+# flat timing of both levels on extracted parasitics, and the specification's targets that sign-off does not measure
+.PHONY: flat-timing flat-timing-sessions project-checks project-checks-fault
+
+FLAT_BUILD := $(BUILD)/flat_timing
+FLAT_MODES := func shift
+FLAT_CORNERS := SS FF
+FLAT_SESSIONS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_BUILD)/$(mode)_$(corner)/result.txt))
+STA_RUN = sta -no_splash -no_init -exit -threads $(THREADS)
+BANK_COPIES := 4
+
+# the databases are read as they stand, never rebuilt from here; the bank's is the ECO's once that has run
+TOP_FINAL_DB ?= $(TOP_BUILD)/final.odb
+TOP_FINAL_SPEF ?= $(TOP_BUILD)/final.spef
+BANK_FINAL_DB ?= $(firstword $(wildcard $(BANK_ROUTED_DB)) $(BANK_BUILD)/5_route.odb)
+
+$(FLAT_BUILD)/$(TOP).digest: FORCE
+	@test -f $(TOP_FINAL_DB) || { echo "flat-timing: $(TOP_FINAL_DB) is missing"; exit 1; }
+	$(call digest,$(TOP_FINAL_DB),$(PNR_VERSION))
+
+$(FLAT_BUILD)/$(BANK).digest: FORCE
+	@test -f $(BANK_FINAL_DB) || { echo "flat-timing: $(BANK_FINAL_DB) is missing"; exit 1; }
+	$(call digest,$(BANK_FINAL_DB),$(PNR_VERSION))
+
+$(FLAT_BUILD)/$(TOP).v: $(FLAT_BUILD)/$(TOP).digest scripts/write_netlist.tcl
+	NETLIST_DB=$(TOP_FINAL_DB) NETLIST=$@ $(PNR_RUN) scripts/write_netlist.tcl 2>&1 | tee $(FLAT_BUILD)/$(TOP)_netlist.log
+
+$(FLAT_BUILD)/$(BANK).v: $(FLAT_BUILD)/$(BANK).digest scripts/write_netlist.tcl
+	NETLIST_DB=$(BANK_FINAL_DB) NETLIST=$@ $(PNR_RUN) scripts/write_netlist.tcl 2>&1 | tee $(FLAT_BUILD)/$(BANK)_netlist.log
+
+# the bank's flow writes no parasitics of its own
+$(FLAT_BUILD)/$(BANK).spef: $(FLAT_BUILD)/$(BANK).digest scripts/write_spef.tcl
+	SPEF_DB=$(BANK_FINAL_DB) SPEF=$@ PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_RUN) scripts/write_spef.tcl \
+	  2>&1 | tee $(FLAT_BUILD)/$(BANK)_spef.log
+
+# one session for each mode and corner; a session that fails leaves no result, and the summary fails on that
+flat_mode = $(firstword $(subst _, ,$(1)))
+flat_corner = $(lastword $(subst _, ,$(1)))
+
+$(FLAT_BUILD)/%/result.txt: $(FLAT_BUILD)/$(TOP).v $(FLAT_BUILD)/$(BANK).v $(FLAT_BUILD)/$(BANK).spef \
+  scripts/flat_timing.tcl $(TOP_SDC) constraints/$(TOP).shift.sdc
+	@mkdir -p $(@D)
+	@rm -f $@
+	-FLAT_OUT=$(@D) FLAT_TOP=$(TOP) FLAT_BANK=$(BANK) FLAT_MACRO=$(basename $(notdir $(MACRO_LIB))) \
+	FLAT_LIBS="$(call corner_libs,RVT LVT SLVT,$(call flat_corner,$*)) $(MACRO_LIB)" \
+	FLAT_NETLISTS="$(FLAT_BUILD)/$(BANK).v $(FLAT_BUILD)/$(TOP).v" FLAT_TOP_SPEF=$(TOP_FINAL_SPEF) \
+	FLAT_BANK_SPEF=$(FLAT_BUILD)/$(BANK).spef FLAT_SDC=constraints/$(TOP).$(call flat_mode,$*).sdc \
+	$(STA_RUN) scripts/flat_timing.tcl > $(@D)/sta.log 2>&1
+
+flat-timing-sessions: $(FLAT_SESSIONS)
+
+# the summary follows every session that could run, and fails on a missing input or result
+flat-timing:
+	-$(MAKE) --no-print-directory -k flat-timing-sessions
+	$(PYTHON) scripts/flat_timing_summary.py --build $(FLAT_BUILD) --modes $(FLAT_MODES) --banks $(BANK_COPIES) \
+	  --inputs $(TOP_FINAL_DB) $(TOP_FINAL_SPEF) $(BANK_FINAL_DB) $(addprefix $(FLAT_BUILD)/,$(TOP).v $(BANK).v $(BANK).spef)
+
+PROJECT_BUILD := $(BUILD)/project_checks
+SIGNOFF_BUILD ?= $(BUILD)/signoff
+TOP_FINAL_DEF ?= $(TOP_BUILD)/final.def
+BANK_FINAL_DEF ?= $(if $(wildcard $(BANK_ROUTED_DB)),$(BANK_BUILD)/final.def,$(BANK_BUILD)/5_route.def)
+IR_REPORTS ?= $(SIGNOFF_BUILD)/$(BANK)/report.json $(SIGNOFF_BUILD)/$(TOP)/report.json
+BENCH_REPORT ?= $(SIGNOFF_BUILD)/$(TOP)/report.json
+PROJECT_CHECKS := slvt utilization channels aspect clock ir m7 latency
+
+# every register of both levels is held to sign-off's window for registers on port paths (ASAP7: 5% of the 1 ns
+# period), because every bank port path crosses the levels
+CLOCK_WINDOW_PS := 50
+
+project_checks = $(PYTHON) scripts/project_checks.py --bank $(BANK) --banks $(BANK_COPIES) --lefs $(PNR_LEFS) $(BANK_BUILD)/$(BANK).lef \
+  --settings flow/lib/settings.tcl --clock-window $(CLOCK_WINDOW_PS) --track-check "$(CHECK_RUN) scripts/check_reservation.tcl"
+
+project-checks:
+	@mkdir -p $(PROJECT_BUILD)
+	$(project_checks) --bank-def $(BANK_FINAL_DEF) --top-def $(TOP_FINAL_DEF) --flat $(FLAT_BUILD) \
+	  --ir-reports $(IR_REPORTS) --bench-report $(BENCH_REPORT) --out $(PROJECT_BUILD) 2>&1 | tee $(PROJECT_BUILD)/checks.log
+
+# each check must fail on its own planted fault: SLVT cells and a doubled core in the bank, a wider channel, a taller
+# die, a moved M7 blockage and an M7 pin on a reserved track at the top, banks clocked early, drops that add to over
+# 3% and a late bank in the bench
+PROJECT_FAULT := $(PROJECT_BUILD)/fault
+
+project-checks-fault:
+	$(PYTHON) scripts/project_checks_fault.py --bank $(BANK) --banks $(BANK_COPIES) --bank-def $(BANK_FINAL_DEF) \
+	  --top-def $(TOP_FINAL_DEF) --out $(PROJECT_FAULT)
+	@if $(project_checks) --bank-def $(PROJECT_FAULT)/bank.def --top-def $(PROJECT_FAULT)/top.def --flat $(PROJECT_FAULT)/flat \
+	  --ir-reports $(PROJECT_FAULT)/bank_report.json $(PROJECT_FAULT)/top_report.json \
+	  --bench-report $(PROJECT_FAULT)/bench_report.json --out $(PROJECT_FAULT) > $(PROJECT_FAULT)/checks.log 2>&1; then \
+	  cat $(PROJECT_FAULT)/checks.log; echo "project-checks-fault: the checks passed doctored inputs"; exit 1; fi
+	@cat $(PROJECT_FAULT)/checks.log
+	@for check in $(PROJECT_CHECKS); do \
+	  grep -q "^FAIL $$check: " $(PROJECT_FAULT)/checks.log && ! grep -q "^FAIL $$check: .*(could not run)$$" $(PROJECT_FAULT)/checks.log \
+	    || { echo "project-checks-fault: $$check did not fail on its fault"; exit 1; }; \
+	done
+	@echo "project-checks-fault: every check failed on its fault"

@@ -49,3 +49,9 @@ set_input_delay {*}$core -max 800 $scan_in_ports
 set_input_delay {*}$core -min 0 $scan_in_ports
 set_output_delay {*}$core -max 800 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+
+# scan_en is held low in this mode, so no flop takes its SI input, and a scan input has no setup path
+# here; shift mode times it at its own period. The hold check stays, since it is the same check on the same
+# tree as in shift mode, and the one that the layout's repairs see. With setup timed too, no padding met both:
+# the hold check at the fast corner asked for about as much delay as setup at the slow corner allowed.
+set_false_path -setup -from $scan_in_ports

@@ -1,2 +1,65 @@
-# unfinished: no ECO is defined for compactor_bank
-error "eco: none defined for compactor_bank"
+set block [ord::get_db_block]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# extracted wires, and the port budgets' reference register chosen again on them
+read_extraction 6_eco_before
+read_sdc $::env(PNR_SDC)
+set_propagated_clock [all_clocks]
+timing_figures eco_before scan_en 0
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $report_dir/eco_before_setup.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $report_dir/eco_before_hold.txt
+
+# repairs on the routed design; the clock tree stays as it is
+set before [net_signatures]
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+repair_electrical scan_en 0
+repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_last_gasp -skip_cell_moves
+repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves
+
+# only new and resized cells move in legalisation
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# wires of every net whose pins changed or moved are routed again
+set after [net_signatures]
+set stale 0
+dict for {name pins} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr stale
+  }
+}
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added, $stale nets routed again"
+global_route -end_incremental
+detailed_route -output_drc $report_dir/eco_drc.rpt
+
+filler_placement $filler_cells
+check_placement -verbose
+global_connect
+
+save_stage 6_eco
+file copy -force $build_dir/6_eco.def $build_dir/final.def
+
+read_extraction 6_eco
+timing_figures eco_after scan_en 0
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $report_dir/eco_setup.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $report_dir/eco_hold.txt

@@ -27,9 +27,13 @@ place_pins -ver_layers $pin_layers -hor_layers M4 -min_distance $pin_min_distanc
 
 global_placement -incremental -timing_driven -routability_driven -density $place_density
 
-# electrical repair builds the scan_en tree with the rest
+# every switching port gets its own buffer, which later repairs keep
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
+# electrical repair builds the scan_en tree with the rest, and keeps a share of each slew limit for the
+# routed wires
 estimate_parasitics -placement
-repair_design
+repair_electrical $scan_enable_port 0
 repair_timing -setup -skip_pin_swap
 detailed_placement
 check_placement -verbose

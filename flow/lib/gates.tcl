@@ -55,12 +55,18 @@ set dbu [$block getDbUnitsPerMicron]
 verdict queries [expr {[llength $query_misses] == 0}] \
   "[llength $query_misses] patterns in $::env(PNR_SDC) match nothing [lrange $query_misses 0 4]"
 
-# endpoints without a required time
+# endpoints without a required time; an endpoint whose setup side an exception cuts keeps its hold check
 estimate_parasitics -placement
 set unconstrained {}
 foreach pin [sta::endpoints] {
-  set slack [get_property $pin slack_max]
-  if {![string is double -strict $slack] || abs($slack) > 1e20} {
+  set timed 0
+  foreach property {slack_max slack_min} {
+    set slack [get_property $pin $property]
+    if {[string is double -strict $slack] && abs($slack) < 1e20} {
+      set timed 1
+    }
+  }
+  if {!$timed} {
     lappend unconstrained [get_full_name $pin]
   }
 }

@@ -60,3 +60,127 @@ proc report_stage {name} {
   puts "== $name"
   puts [exec cat $::report_dir/$name.txt]
 }
+
+# extraction of the routed wires, read for every corner; the kit has one set of rules for all of them
+proc read_extraction {name} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $::build_dir/$name.spef
+  read_spef $::build_dir/$name.spef
+}
+
+# what each net connects to and where, to find the nets whose wires an edit has made stale
+proc net_signatures {} {
+  set signatures {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        [$inst getLocation] [$inst getOrient]]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+# worst slacks and electrical violators, the scan enable's tree included
+proc timing_figures {name scan_enable value} {
+  set port [get_ports $scan_enable]
+  unset_case_analysis $port
+  report_check_types -max_slew -max_capacitance -violators > $::report_dir/${name}_electrical.txt
+  set_case_analysis $value $port
+  set violators 0
+  set in [open $::report_dir/${name}_electrical.txt]
+  foreach line [split [read $in] \n] {
+    if {[string match *VIOLATED* $line]} {
+      incr violators
+    }
+  }
+  close $in
+  set out [open $::report_dir/$name.txt w]
+  puts $out [format "%-16s %.1f ps" setup [worst_slack -max]]
+  puts $out [format "%-16s %.1f ps" hold [worst_slack -min]]
+  puts $out [format "%-16s %d" electrical $violators]
+  close $out
+  puts "== $name"
+  puts [exec cat $::report_dir/$name.txt]
+}
+
+# M4 blockages where the kit's macro abstract has supply bars that the layout's copy leaves out, so that
+# routing keeps the kit's spacing at the bar ends
+proc block_supply_bar_ends {master_name kit_lef} {
+  set in [open $kit_lef]
+  set text [read $in]
+  close $in
+  set kit_bars {}
+  foreach supply {VDD VSS} {
+    if {![regexp "PIN $supply\\s.*?END $supply" $text pin]} {
+      error "supply bars: no pin $supply in $kit_lef"
+    }
+    foreach {all layer rects} [regexp -all -inline {LAYER (\S+) ;([^L]*)} $pin] {
+      foreach {rect x1 y1 x2 y2} [regexp -all -inline {RECT ([-0-9.]+) ([-0-9.]+) ([-0-9.]+) ([-0-9.]+) ;} $rects] {
+        lappend kit_bars [list $layer $x1 $y1 $x2 $y2]
+      }
+    }
+  }
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $master_name]
+  set layout_bars {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        dict set layout_bars [list [[$box getTechLayer] getName] [$box yMin] [$box yMax]] [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  set pieces {}
+  foreach bar $kit_bars {
+    lassign $bar layer x1 y1 x2 y2
+    lassign [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}] x1 y1 x2 y2
+    set key [list $layer $y1 $y2]
+    if {![dict exists $layout_bars $key]} {
+      lappend pieces [list $layer $x1 $y1 $x2 $y2]
+      continue
+    }
+    lassign [dict get $layout_bars $key] layout_x1 layout_x2
+    if {$x1 < $layout_x1} {
+      lappend pieces [list $layer $x1 $y1 $layout_x1 $y2]
+    }
+    if {$x2 > $layout_x2} {
+      lappend pieces [list $layer $layout_x2 $y1 $x2 $y2]
+    }
+  }
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master_name} {
+      continue
+    }
+    set transform [$inst getTransform]
+    foreach piece $pieces {
+      lassign $piece layer x1 y1 x2 y2
+      set rect [odb::Rect]
+      $rect init $x1 $y1 $x2 $y2
+      $transform apply $rect
+      odb::dbObstruction_create $block [$tech findLayer $layer] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]
+      incr count
+    }
+  }
+  return $count
+}
+
+# Electrical repair with the scan enable's case analysis lifted. Held constant, its tree shows the timer no
+# slew at all, and the limits hold in shift mode as well.
+proc repair_electrical {scan_enable value} {
+  set port [get_ports $scan_enable]
+  unset_case_analysis $port
+  repair_design -slew_margin $::slew_margin
+  set_case_analysis $value $port
+}

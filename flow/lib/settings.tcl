@@ -49,6 +49,9 @@ set strap_pitch 5.4
 
 # placement
 set place_density 0.62
+set slew_margin 20
+# the hold-delay cells are free in layout, and the port buffers must not be one of them
+set port_buffer BUFx2_ASAP7_75t_R
 set slvt_share_limit 0.28
 
 # clock tree
@@ -56,6 +59,10 @@ set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set clock_root_buffer BUFx12_ASAP7_75t_R
 set macro_clock_pins {rclk wclk}
 set hold_margin 10
+
+# routed design
+set eco_setup_margin 10
+set eco_hold_margin 5
 
 # routing fills each gap with cells of its neighbours' threshold flavour, so every flavour needs fillers
 set filler_cells {}

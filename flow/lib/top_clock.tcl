@@ -89,7 +89,8 @@ proc attach_macro_clocks {detached cell target} {
 
     set name "[[$iterm getInst] getName]_[[$iterm getMTerm] getName]_clock"
     regsub -all {[^A-Za-z0-9_]} $name _ name
-    set buffer [odb::dbInst_create $block [$db findMaster $cell] $name]
+    # a buffer named as its net leaves the macro pin unannotated when the timer reads the parasitics
+    set buffer [odb::dbInst_create $block [$db findMaster $cell] ${name}_buffer]
     set net [odb::dbNet_create $block $name]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
@@ -183,6 +184,58 @@ proc delay_clock_root {port target cell limit} {
     set later [dict get [register_latency $port] late mean]
     set step [expr {$later - $mean}]
     set mean $later
+  }
+  return $added
+}
+
+# the insertion delay of a hardened block's flops from its clock pin, as measured on the block's routed database
+proc read_block_insertion {file} {
+  set figures {}
+  set in [open $file]
+  foreach line [split [read $in] "\n"] {
+    if {[regexp {^(late|early) (\S+) (\S+) (\S+)$} $line -> side min mean max]} {
+      dict set figures $side [list min $min mean $mean max $max]
+    }
+  }
+  close $in
+  if {![dict exists $figures late] || ![dict exists $figures early]} {
+    error "clock: $file gives no late and early insertion"
+  }
+  return $figures
+}
+
+# buffers in a row in front of each block's clock pin, until the block's flops are on average within half a
+# buffer of the top's own flops at the slow corner; the tree builder balances a block pin against the latest
+# flop inside the block, so without them the top's flops come after the block's mean
+proc delay_block_clocks {master pin target insertion cell limit} {
+  set block [ord::get_db_block]
+  set added {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master} {
+      continue
+    }
+    set name [$inst getName]
+    set sink [get_pins $name/$pin]
+    lassign [[$inst findITerm $pin] getAvgXY] found x y
+    set count 0
+    set step 0.0
+    set late [expr {[get_property $sink arrival_max_rise] + [dict get $insertion late mean]}]
+    while {[dict get $target late mean] - $late > $step / 2} {
+      if {$count >= $limit} {
+        error "clock: $limit delay buffers in front of $name/$pin do not reach [format %.1f [dict get $target late mean]] ps"
+      }
+      regsub -all {[^A-Za-z0-9_]} ${name}_${pin}_delay _ label
+      set buffer [insert_buffer -load_pins $sink -buffer_cell $cell \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name ${label}_buffer -net_name $label]
+      set_dont_touch $buffer
+      [[$inst findITerm $pin] getNet] setSigType CLOCK
+      incr count
+      estimate_parasitics -placement
+      set later [expr {[get_property $sink arrival_max_rise] + [dict get $insertion late mean]}]
+      set step [expr {$later - $late}]
+      set late $later
+    }
+    lappend added $name $count
   }
   return $added
 }
