@@ -66,3 +66,8 @@ set_input_delay {*}$core -max 500 $test_in
 set_input_delay {*}$core -min 0 $test_in
 set_output_delay {*}$core -max 500 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+
+# scan_en is held low in this mode, so no flop takes its SI input and a scan
+# input has no setup path here; shift mode times it at its own period. The
+# hold check stays. The banks' functional constraints make the same cut.
+set_false_path -setup -from [get_ports {scan_in[*]}]

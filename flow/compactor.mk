@@ -8,14 +8,15 @@ top_env = BUILD_DIR=$(TOP_BUILD) BANK_DIR=$(BANK_BUILD) MACRO_LEF=$(LAYOUT_MACRO
 TOP_SCRIPTS := $(addprefix flow/$(TOP)/,setup.tcl check_tracks.tcl) $(addprefix flow/lib/,settings.tcl procs.tcl scan.tcl top_scan.tcl top_clock.tcl top_report.tcl)
 TOP_BANK_VIEWS := $(BANK_BUILD)/$(BANK).lef $(foreach corner,SS TT FF,$(BANK_BUILD)/$(BANK)_$(corner).lib)
 
-.PHONY: synth-top floorplan-top pdn-top place-top cts-top route-top gds-top picture-top
+.PHONY: synth-top floorplan-top pdn-top place-top cts-top route-top eco-top gds-top picture-top
 
 synth-top: $(TOP_BUILD)/synth.v
 floorplan-top: $(TOP_BUILD)/floorplan.odb
 pdn-top: $(TOP_BUILD)/pdn.odb
 place-top: $(TOP_BUILD)/placed.def $(TOP_BUILD)/placed.png
 cts-top: $(TOP_BUILD)/cts.odb
-route-top: $(TOP_BUILD)/final.def
+route-top: $(TOP_BUILD)/routed.def
+eco-top: $(TOP_BUILD)/final.def
 gds-top: $(TOP_BUILD)/$(TOP).gds
 picture-top: $(TOP_BUILD)/placed.png
 
@@ -51,8 +52,18 @@ $(TOP_BUILD)/place.digest: $(TOP_BUILD)/pdn.odb FORCE
 $(TOP_BUILD)/placed.def: $(TOP_BUILD)/place.digest
 	$(top_env) $(PNR_RUN) flow/$(TOP)/place.tcl 2>&1 | tee $(TOP_BUILD)/place.log
 
-$(TOP_BUILD)/cts.digest: $(TOP_BUILD)/placed.def FORCE
-	$(call digest,$< $(TOP_SDC) $(TOP_SCRIPTS) flow/$(TOP)/cts.tcl $(TOP_BANK_VIEWS),$(PNR_VERSION))
+# the bank flops' insertion delay from the bank's clock pin, measured on the database that its views come from
+TOP_BANK_DB = $(firstword $(wildcard $(BANK_ROUTED_DB)) $(BANK_BUILD)/5_route.odb)
+
+$(TOP_BUILD)/bank_insertion.digest: FORCE
+	@test -f $(TOP_BANK_DB) || { echo "$(TOP_BANK_DB) is missing"; exit 1; }
+	$(call digest,$(TOP_BANK_DB) flow/$(TOP)/bank_insertion.tcl,$(PNR_VERSION))
+
+$(TOP_BUILD)/bank_insertion.txt: $(TOP_BUILD)/bank_insertion.digest
+	BANK_DB=$(TOP_BANK_DB) BANK_INSERTION=$@ $(PNR_RUN) flow/$(TOP)/bank_insertion.tcl 2>&1 | tee $(TOP_BUILD)/bank_insertion.log
+
+$(TOP_BUILD)/cts.digest: $(TOP_BUILD)/placed.def $(TOP_BUILD)/bank_insertion.txt FORCE
+	$(call digest,$< $(TOP_BUILD)/bank_insertion.txt $(TOP_SDC) $(TOP_SCRIPTS) flow/$(TOP)/cts.tcl $(TOP_BANK_VIEWS),$(PNR_VERSION))
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.digest
 	$(top_env) $(PNR_RUN) flow/$(TOP)/cts.tcl 2>&1 | tee $(TOP_BUILD)/cts.log
@@ -60,8 +71,15 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.digest
 $(TOP_BUILD)/route.digest: $(TOP_BUILD)/cts.odb FORCE
 	$(call digest,$< $(TOP_SDC) $(TOP_SCRIPTS) flow/$(TOP)/route.tcl $(TOP_BANK_VIEWS),$(PNR_VERSION))
 
-$(TOP_BUILD)/final.def: $(TOP_BUILD)/route.digest
+$(TOP_BUILD)/routed.def: $(TOP_BUILD)/route.digest
 	$(top_env) $(PNR_RUN) flow/$(TOP)/route.tcl 2>&1 | tee $(TOP_BUILD)/route.log
+
+# repairs on the extracted routed design; its database, DEF and parasitics are the final ones
+$(TOP_BUILD)/eco.digest: $(TOP_BUILD)/routed.def FORCE
+	$(call digest,$(TOP_BUILD)/route.odb $(TOP_SDC) $(TOP_SCRIPTS) flow/$(TOP)/eco.tcl $(TOP_BANK_VIEWS),$(PNR_VERSION))
+
+$(TOP_BUILD)/final.def: $(TOP_BUILD)/eco.digest
+	$(top_env) $(PNR_RUN) flow/$(TOP)/eco.tcl 2>&1 | tee $(TOP_BUILD)/eco.log
 
 # streams of both levels: each routed DEF with its cells' layouts, the top with the bank's stream merged in;
 # the kit's register file macro has no layout, so it stays a black box with its outline

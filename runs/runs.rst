@@ -112,3 +112,33 @@ typical-only view and are estimates.
      - 0
      - 23,843
      - n/a
+   * - 08
+     - bank, after 988697d
+     - sign-off, four checks
+     - +37.1
+     - 0
+     - +12.3
+     - n/a
+     - 0 (routing check)
+     - n/a
+     - n/a
+   * - 08
+     - bank, after 988697d
+     - sign-off, four checks
+     - +33.4
+     - 0
+     - +12.6
+     - n/a
+     - 0 (routing check)
+     - 41,295 placed
+     - 6,467
+   * - 09
+     - top, after 95205b3
+     - ECO on the routed top
+     - +30.5
+     - 0
+     - +18.3
+     - n/a
+     - 0
+     - 24,009
+     - n/a

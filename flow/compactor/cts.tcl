@@ -7,14 +7,22 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # the platform prices clock wire at 51 ohm/um; the trees are routed on M5 at 19
 set_wire_rc -clock -layer M5
 
-# clk and lite_clk get trees of their own; the banks' clock pins are sinks that bring the insertion delay of
-# their timing views, so the top's registers are balanced against the registers inside the banks
+# clk and lite_clk get trees of their own; the banks' clock pins are sinks that bring the latest insertion delay
+# of their timing views
 set macro_clocks [detach_macro_clocks fakeregfile_128x64 $macro_clock_pins]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -no_inverters
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set core_latency [register_latency clk]
 puts "cts: [attach_macro_clocks $macro_clocks BUFx8_ASAP7_75t_R $core_latency] macro clock pins on buffers of their own"
+
+# bank branches
+# The views give the tree the bank's latest flop, about 70 ps after the bank's mean at the slow corner, so the
+# top's flops end that much after the banks'. Each bank pin is delayed until the bank's mean meets the top's,
+# since the port budgets count from the mean of every register.
+set bank_insertion [read_block_insertion $build/bank_insertion.txt]
+set bank_delays [delay_block_clocks compactor_bank clk $core_latency $bank_insertion $clock_root_buffer 12]
+puts "cts: delay buffers in front of the bank clock pins: $bank_delays"
 
 # lite_clk is delayed at its root until its registers meet the clk registers on average at the slow corner;
 # the buffers scale with the tree's own, and hold repair takes what is left at the fast corner

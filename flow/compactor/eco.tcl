@@ -1,31 +1,114 @@
-set start final
+set start route
+set hold_corner 1
 source [file dirname [info script]]/setup.tcl
-set_propagated_clock [all_clocks]
+source flow/lib/top_clock.tcl
+source flow/lib/top_report.tcl
+set block [ord::get_db_block]
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# extracted wires at both corners, and the port budgets' reference register chosen again on them
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/eco_before.spef
+read_spef -corner slow $build/eco_before.spef
+read_spef -corner fast $build/eco_before.spef
 set ::clock_tree_built 1
 read_sdc constraints/compactor.func.sdc
+set_propagated_clock [all_clocks]
+top_stage_figures eco_before
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $report_dir/eco_before_hold.txt
 
-# parasitics from the sign-off extraction
-read_spef $::env(ECO_SPEF)
+# each net's pins and their places, to find the wires that an edit has made stale
+proc routed_net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set places {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend places [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        [$inst getLocation] [$inst getOrient]]
+    }
+    dict set pins [$net getName] [lsort $places]
+  }
+  return $pins
+}
+set before [routed_net_pins]
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 
-# hold and setup fixes on the routed design
+# repairs on the extracted wires; the clock tree stays as it is
 remove_fillers
 global_route -start_incremental
-repair_timing -hold -hold_margin 5
-repair_timing -setup
-detailed_placement
-global_route -end_incremental
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7
+repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_last_gasp
+repair_timing -hold -hold_margin 10
 
-# gaps take fillers of their neighbours' threshold flavour
-set fillers {}
-foreach flavour {R L SL} {
-  foreach filler {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-    lappend fillers ${filler}_ASAP7_75t_$flavour
+# only new and resized cells move in legalisation
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
-filler_placement $fillers
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# every net whose pins changed or moved is routed again
+set after [routed_net_pins]
+set stale 0
+dict for {name places} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $places} {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr stale
+  }
+}
+set added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $masters [$inst getName]]} { incr added }
+}
+puts "eco: $added cells added, $stale nets routed again"
+global_route -end_incremental
+detailed_route -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
+set antennas [check_antennas -report_file $report_dir/eco_antenna.rpt]
+if {$antennas > 0} {
+  repair_antennas -jumper_only
+  detailed_route -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
+}
+
+set drc [open $report_dir/eco_drc.rpt]
+set violations [regexp -all -line {^violation type:} [read $drc]]
+close $drc
+puts "eco: $violations router violations"
+
+# fillers, supplies, and the reserved tracks once more
+filler_placement $filler_cells
 global_connect
+check_placement -verbose
 source [file dirname [info script]]/check_tracks.tcl
 
-write_db $build/eco.odb
-write_def $build/eco.def
+write_db $build/final.odb
+write_def $build/final.def
+
+# timing on the extracted wires of the final database
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/final.spef
+read_spef -corner slow $build/final.spef
+read_spef -corner fast $build/final.spef
+read_sdc constraints/compactor.func.sdc
+set_propagated_clock [all_clocks]
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $report_dir/eco_setup.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $report_dir/eco_hold.txt
+report_clock_skew > $report_dir/eco_skew.txt
+top_stage_figures eco

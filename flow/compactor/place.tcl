@@ -17,6 +17,26 @@ stitch_top_chains $build/scan_chains.txt $top_chains
 global_placement -incremental -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
 estimate_parasitics -placement
 
+# every port that meets logic gets a buffer beside its pin; the clock ports are left to the tree builder
+set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} continue
+  set logic 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$master isBlock] && ![regexp {^(BUF|INV|HB)} [$master getName]]} { set logic 1 }
+  }
+  if {!$logic} continue
+  lassign [$bterm getFirstPinLocation] found x y
+  regsub -all {[^A-Za-z0-9_]} [$bterm getName] _ label
+  insert_buffer -net [get_nets [$net getName]] -buffer_cell $port_buffer \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name ${label}_port_buffer -net_name ${label}_port
+  incr port_buffers
+}
+puts "place: $port_buffers port buffers"
+
 # electrical repair, then setup repair, which may use the fastest flavour
 repair_design
 unset_dont_use {*_ASAP7_75t_SL}

@@ -12,14 +12,14 @@ set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_wire_rc -clock -layer M5
 
-# global route and repair on its wires; extraction read setup and hold about 8 ps worse than the global
-# routes, so setup repair keeps 10 ps in hand
+# global route and repair on its wires; extraction read setup about 8 ps and hold up to 14 ps worse than the
+# global routes, so setup repair keeps 10 ps in hand and hold repair 20
 set_global_routing_layer_adjustment M2-M7 0.3
 global_route -congestion_report_file $report_dir/route_congestion.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -skip_pin_swap -setup_margin 10
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin 20
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
@@ -58,13 +58,16 @@ global_connect
 check_placement -verbose
 source [file dirname [info script]]/check_tracks.tcl
 
-write_db $build/final.odb
-write_def $build/final.def
+write_db $build/route.odb
+write_def $build/routed.def
 
 # timing on extracted wires
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final.spef
-read_spef $build/final.spef
+write_spef $build/route.spef
+read_spef -corner slow $build/route.spef
+read_spef -corner fast $build/route.spef
+read_sdc constraints/compactor.func.sdc
+set_propagated_clock [all_clocks]
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $report_dir/route_setup.txt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $report_dir/route_hold.txt
 report_clock_skew > $report_dir/route_skew.txt
