@@ -98,3 +98,15 @@ the three corners. The final database holds 3,824 hold buffers: 1,833 from
 the clock tree stage, 1,140 from global route and 851 from the repair stage,
 where most pad ends that met hold by less than the margin. The flow's own
 figures after the repair stage were +12.7 ps setup and +12.8 ps hold.
+
+Whole run
+---------
+
+The bank was then built again in ``build/compactor_bank`` (``make eco-bank
+gds-bank abstract-bank``, 2 minutes) with the shared clock procedures as
+they now stand, which name each macro clock buffer apart from its net. Its
+figures equal those of layout 2. The whole sign-off run on it (six cores,
+19 minutes, without ``--record``) passed 27 checks, mutants among them
+(27 of 30 caught, 15 of 20 in control), and failed only ``record``, as
+``runs/signoff.csv`` has no row for the bank yet. Setup was +33.4 ps at SS,
+hold +12.6 ps at FF, power 81.3 mW and the IR drop 1.14% on VDD.

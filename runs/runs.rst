@@ -142,3 +142,23 @@ typical-only view and are estimates.
      - 0
      - 24,009
      - n/a
+   * - 08
+     - bank, after 988697d
+     - sign-off, whole
+     - +33.4
+     - 0
+     - +12.6
+     - n/a
+     - 0 (routing check), 0 (DRC deck)
+     - 41,295 placed
+     - 6,467
+   * - 10
+     - flat, fc99cba
+     - flat timing
+     - +22.9
+     - 0
+     - +13.0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
