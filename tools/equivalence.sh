@@ -87,6 +87,7 @@ if [[ $mode == fault ]]; then
   case $cell in
     BUF*) twin=INV${cell#BUF} ;;
     INV*) twin=BUF${cell#INV} ;;
+    HB*) twin=INVx2_${cell#*_} ;;
     *) stop "$fault_port is driven by $cell, which has no inverting twin" ;;
   esac
   if [[ $(zcat -f $EQUIVALENCE_LIBS | grep -c "cell *( *\"\?$twin\"\? *)") -eq 0 ]]; then
