@@ -162,3 +162,13 @@ typical-only view and are estimates.
      - n/a
      - n/a
      - n/a
+   * - 11
+     - bank, 9a74bd3
+     - whole sign-off, recorded
+     - +33.4
+     - 0
+     - +12.6
+     - n/a
+     - 0
+     - 41,295 placed
+     - 6,467

@@ -1,0 +1,21 @@
+name,figure,value
+compactor_bank,bench_bytes_out_per_cycle,31.88
+compactor_bank,bench_latency_bank0_cycles,6
+compactor_bank,bench_latency_bank1_cycles,6
+compactor_bank,bench_latency_bank2_cycles,6
+compactor_bank,bench_latency_bank3_cycles,6
+compactor_bank,bench_one_bank_bytes_out_per_cycle,28.262
+compactor_bank,bench_one_bank_records_per_cycle,1
+compactor_bank,bench_records_per_cycle,1
+compactor_bank,cell_area_um2,6467.32
+compactor_bank,core_area_um2,18495.7
+compactor_bank,die_area_um2,19087.9
+compactor_bank,excepted_endpoints,25
+compactor_bank,exceptions,3
+compactor_bank,hold_slack_ns,0.012567
+compactor_bank,period_ns,1
+compactor_bank,power_mw,81.3248
+compactor_bank,setup_slack_ns,0.033412
+compactor_bank,synth_cells,33793
+compactor_bank,timed_endpoints,36811
+compactor_bank,wire_length_um,380045
