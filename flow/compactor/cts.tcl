@@ -17,12 +17,12 @@ set core_latency [register_latency clk]
 puts "cts: [attach_macro_clocks $macro_clocks BUFx8_ASAP7_75t_R $core_latency] macro clock pins on buffers of their own"
 
 # bank branches
-# The views give the tree the bank's latest flop, about 70 ps after the bank's mean at the slow corner, so the
-# top's flops end that much after the banks'. Each bank pin is delayed until the bank's mean meets the top's,
-# since the port budgets count from the mean of every register.
+# The views give the tree the bank's latest flop, about 40 ps after the bank's mean at the slow corner, so the
+# banks' flops would come before the top's. Every bank pin gets the same delay, as many buffers as bring the
+# banks' mean nearest the top's, since the port budgets count from the mean of every register.
 set bank_insertion [read_block_insertion $build/bank_insertion.txt]
 set bank_delays [delay_block_clocks compactor_bank clk $core_latency $bank_insertion $clock_root_buffer 12]
-puts "cts: delay buffers in front of the bank clock pins: $bank_delays"
+puts "cts: $bank_delays delay buffers in front of each bank clock pin"
 
 # lite_clk is delayed at its root until its registers meet the clk registers on average at the slow corner;
 # the buffers scale with the tree's own, and hold repair takes what is left at the fast corner

@@ -17,7 +17,7 @@ stitch_top_chains $build/scan_chains.txt $top_chains
 global_placement -incremental -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
 estimate_parasitics -placement
 
-# every port that meets logic gets a buffer beside its pin; the clock ports are left to the tree builder
+# every port that meets logic or a bank pin gets a buffer beside its pin; the clock ports are left to the tree builder
 set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
 set port_buffers 0
 foreach bterm [$block getBTerms] {
@@ -26,7 +26,7 @@ foreach bterm [$block getBTerms] {
   set logic 0
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
-    if {![$master isBlock] && ![regexp {^(BUF|INV|HB)} [$master getName]]} { set logic 1 }
+    if {[$master isBlock] || ![regexp {^(BUF|INV|HB)} [$master getName]]} { set logic 1 }
   }
   if {!$logic} continue
   lassign [$bterm getFirstPinLocation] found x y

@@ -145,6 +145,7 @@ proc register_latency {port} {
     set sorted [lsort -real $values]
     dict set figures $name [list min [lindex $sorted 0] mean [expr {$sum / [llength $values]}] max [lindex $sorted end]]
   }
+  dict set figures count [llength $late]
   return $figures
 }
 
@@ -195,47 +196,76 @@ proc read_block_insertion {file} {
   foreach line [split [read $in] "\n"] {
     if {[regexp {^(late|early) (\S+) (\S+) (\S+)$} $line -> side min mean max]} {
       dict set figures $side [list min $min mean $mean max $max]
+    } elseif {[regexp {^flops (\d+)$} $line -> count]} {
+      dict set figures count $count
     }
   }
   close $in
-  if {![dict exists $figures late] || ![dict exists $figures early]} {
-    error "clock: $file gives no late and early insertion"
+  if {![dict exists $figures late] || ![dict exists $figures early] || ![dict exists $figures count]} {
+    error "clock: $file gives no flop count and no late and early insertion"
   }
   return $figures
 }
 
-# buffers in a row in front of each block's clock pin, until the block's flops are on average within half a
-# buffer of the top's own flops at the slow corner; the tree builder balances a block pin against the latest
-# flop inside the block, so without them the top's flops come after the block's mean
-proc delay_block_clocks {master pin target insertion cell limit} {
+# how far the blocks' flops stand on average from the top's own flops at the slow corner, with each block's flops
+# at its view's mean insertion delay after the arrival at its clock pin
+proc clock_mean_offset {blocks pin top insertion} {
+  set sum 0.0
+  foreach inst $blocks {
+    set sum [expr {$sum + [get_property [get_pins [$inst getName]/$pin] arrival_max_rise]}]
+  }
+  set blocks_mean [expr {$sum / [llength $blocks] + [dict get $insertion late mean]}]
+  puts [format "clock: top flops at %.1f ps, block flops at %.1f ps on average" [dict get $top late mean] $blocks_mean]
+  return [expr {abs([dict get $top late mean] - $blocks_mean)}]
+}
+
+# Every block gets the same number of buffers in front of its clock pin, added one round at a time while the
+# blocks' mean comes nearer the top's. The tree builder balances a block pin against the latest flop inside the
+# block, so without them the block's flops come before the top's. Equal counts keep the four placements alike,
+# since one buffer shifts a block by 20 to 30 ps. The means are matched rather than the extremes, because routing
+# moves the means of both levels alike but not the tails of the top's tree.
+proc delay_block_clocks {master pin top insertion cell limit} {
   set block [ord::get_db_block]
-  set added {}
+  set blocks {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $master} {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend blocks $inst
+    }
+  }
+  set offset [clock_mean_offset $blocks $pin $top $insertion]
+  for {set round 1} {$round <= $limit} {incr round} {
+    set added {}
+    foreach inst $blocks {
+      set name [$inst getName]
+      lassign [[$inst findITerm $pin] getAvgXY] found x y
+      regsub -all {[^A-Za-z0-9_]} ${name}_${pin}_delay_${round} _ label
+      set inserted [insert_buffer -load_pins [get_pins $name/$pin] -buffer_cell $cell \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name ${label}_buffer -net_name $label]
+      set_dont_touch $inserted
+      set buffer [$block findInst [get_full_name $inserted]]
+      [[$inst findITerm $pin] getNet] setSigType CLOCK
+      lappend added $inst $buffer
+    }
+    estimate_parasitics -placement
+    set next [clock_mean_offset $blocks $pin $top $insertion]
+    if {$next < $offset} {
+      set offset $next
       continue
     }
-    set name [$inst getName]
-    set sink [get_pins $name/$pin]
-    lassign [[$inst findITerm $pin] getAvgXY] found x y
-    set count 0
-    set step 0.0
-    set late [expr {[get_property $sink arrival_max_rise] + [dict get $insertion late mean]}]
-    while {[dict get $target late mean] - $late > $step / 2} {
-      if {$count >= $limit} {
-        error "clock: $limit delay buffers in front of $name/$pin do not reach [format %.1f [dict get $target late mean]] ps"
-      }
-      regsub -all {[^A-Za-z0-9_]} ${name}_${pin}_delay _ label
-      set buffer [insert_buffer -load_pins $sink -buffer_cell $cell \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name ${label}_buffer -net_name $label]
-      set_dont_touch $buffer
-      [[$inst findITerm $pin] getNet] setSigType CLOCK
-      incr count
-      estimate_parasitics -placement
-      set later [expr {[get_property $sink arrival_max_rise] + [dict get $insertion late mean]}]
-      set step [expr {$later - $late}]
-      set late $later
+
+    # this round overshot by more than the last one fell short: take its buffers out again
+    foreach {inst buffer} $added {
+      set iterm [$inst findITerm $pin]
+      set feed [[$buffer findITerm A] getNet]
+      set own [[$buffer findITerm Y] getNet]
+      unset_dont_touch [get_cells [$buffer getName]]
+      $iterm disconnect
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $own
+      $iterm connect $feed
     }
-    lappend added $name $count
+    estimate_parasitics -placement
+    return [expr {$round - 1}]
   }
-  return $added
+  error "clock: $limit delay buffers in front of each $master/$pin still bring the blocks nearer the top"
 }
