@@ -82,7 +82,10 @@ def main():
         if cell.cell_index() != top.cell_index():
             layout.delete_cell_rec(cell.cell_index())
 
-    layout.write(args.output)
+    # no time stamps, so that the same layout always gives the same file
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.output, options)
     print(f"gds_merge: wrote {args.output} with top cell {top.name}, {layout.cells()} cells")
 
 
