@@ -258,6 +258,47 @@ scan-shift-bank-fault: $(SCAN_SHIFT_BUILD)/$(BANK).v
 	  || { echo "scan-shift-bank-fault: the check failed for other reasons"; exit 1; }
 	@echo "scan-shift-bank-fault: the check failed as it should"
 
+# every chain of both levels, shifted through the top's ports with four copies of the repaired bank in the top.
+# Both databases are read as they stand and are not rebuilt from here.
+.PHONY: scan-shift-top scan-shift-top-fault
+
+SCAN_SHIFT_TOP_RTL := rtl/top/$(TOP).sv
+SCAN_SHIFT_PACKAGE := rtl/common/compactor_pkg.sv
+
+$(SCAN_SHIFT_BUILD)/$(TOP).digest: FORCE
+	@test -f $(TOP_FINAL_DB) || { echo "scan-shift-top: $(TOP_FINAL_DB) is missing"; exit 1; }
+	$(call digest,$(TOP_FINAL_DB),$(PNR_VERSION))
+
+$(SCAN_SHIFT_BUILD)/$(BANK)_final.digest: FORCE
+	@test -f $(BANK_FINAL_DB) || { echo "scan-shift-top: $(BANK_FINAL_DB) is missing"; exit 1; }
+	$(call digest,$(BANK_FINAL_DB),$(PNR_VERSION))
+
+$(SCAN_SHIFT_BUILD)/$(TOP).v: $(SCAN_SHIFT_BUILD)/$(TOP).digest scripts/write_netlist.tcl
+	NETLIST_DB=$(TOP_FINAL_DB) NETLIST=$@ $(PNR_RUN) scripts/write_netlist.tcl 2>&1 | tee $(SCAN_SHIFT_BUILD)/$(TOP)_netlist.log
+
+$(SCAN_SHIFT_BUILD)/$(BANK)_final.v: $(SCAN_SHIFT_BUILD)/$(BANK)_final.digest scripts/write_netlist.tcl
+	NETLIST_DB=$(BANK_FINAL_DB) NETLIST=$@ $(PNR_RUN) scripts/write_netlist.tcl \
+	  2>&1 | tee $(SCAN_SHIFT_BUILD)/$(BANK)_final_netlist.log
+
+# work folder, options
+scan_shift_top = $(call scan_shift,$(SCAN_SHIFT_BUILD)/$(TOP).v,$(TOP_BUILD)/scan_chains.txt,$(1),\
+  --block $(SCAN_SHIFT_BUILD)/$(BANK)_final.v --block-chains $(BANK_BUILD)/scan_chains.txt \
+  --rtl $(SCAN_SHIFT_TOP_RTL) --package $(SCAN_SHIFT_PACKAGE) $(2))
+
+scan-shift-top: $(SCAN_SHIFT_BUILD)/$(TOP).v $(SCAN_SHIFT_BUILD)/$(BANK)_final.v
+	$(call scan_shift_top,$(SCAN_SHIFT_BUILD)/$(TOP))
+
+# the check must fail once two scan inputs of the top's own chains are swapped
+scan-shift-top-fault: $(SCAN_SHIFT_BUILD)/$(TOP).v $(SCAN_SHIFT_BUILD)/$(BANK)_final.v
+	@if { $(call scan_shift_top,$(SCAN_SHIFT_BUILD)/$(TOP)_fault,--swap); } \
+	  > $(SCAN_SHIFT_BUILD)/$(TOP)_fault.log 2>&1; then \
+	  cat $(SCAN_SHIFT_BUILD)/$(TOP)_fault.log; echo "scan-shift-top-fault: the check passed a broken chain"; exit 1; fi
+	@grep -E '^(fault|FAIL chain|scan shift)' $(SCAN_SHIFT_BUILD)/$(TOP)_fault.log
+	@grep -q '^fault: scan inputs' $(SCAN_SHIFT_BUILD)/$(TOP)_fault.log \
+	  && grep -q '^FAIL chain' $(SCAN_SHIFT_BUILD)/$(TOP)_fault.log \
+	  || { echo "scan-shift-top-fault: the check failed for other reasons"; exit 1; }
+	@echo "scan-shift-top-fault: the check failed as it should"
+
 FOUR_STATE_BUILD := $(BUILD)/four_state
 FOUR_STATE_DESIGN ?= designs/compactor.json
 four_state_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
@@ -373,3 +414,27 @@ project-checks-fault:
 	    || { echo "project-checks-fault: $$check did not fail on its fault"; exit 1; }; \
 	done
 	@echo "project-checks-fault: every check failed on its fault"
+
+# Everything from a clean checkout: both levels to GDS with their repair stages and the bank's views, the sign-off
+# command on the bank and then on the top (whose check of levels reads the bank's report), and the project's own
+# checks. Every step runs even when one before it fails, and the list of failed steps ends the run.
+.PHONY: signoff views signoff-bank signoff-top
+SIGNOFF_JOBS ?= 6
+SIGNOFF_STEPS := signoff-bank signoff-top flat-timing scan-shift-bank scan-shift-top four-state equivalence-bank \
+  check-floorplan project-checks
+
+views: gds-bank abstract-bank gds-top
+
+signoff-bank signoff-top: signoff-%:
+	@mkdir -p $(SIGNOFF_BUILD)
+	signoff run signoff/$(if $(filter bank,$*),$(BANK),$(TOP)).toml --record -j $(SIGNOFF_JOBS) \
+	  2>&1 | tee $(SIGNOFF_BUILD)/$*.log
+
+signoff: views
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
+	echo "signoff: PASS, both levels signed off and every project check passed"
