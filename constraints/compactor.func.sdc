@@ -67,6 +67,15 @@ set_input_delay {*}$core -min 0 $test_in
 set_output_delay {*}$core -max 500 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 
+# The top's lite_clk chains take its scan ports 15 to 17, because the layout gives each clock a block of ports in
+# the order of the clocks' names. Their budgets replace the ones above.
+set lite_scan_in [get_ports {scan_in[15] scan_in[16] scan_in[17]}]
+set lite_scan_out [get_ports {scan_out[15] scan_out[16] scan_out[17]}]
+set_input_delay {*}$lite -max 500 $lite_scan_in
+set_input_delay {*}$lite -min 0 $lite_scan_in
+set_output_delay {*}$lite -max 500 $lite_scan_out
+set_output_delay {*}$lite -min 0 $lite_scan_out
+
 # scan_en is held low in this mode, so no flop takes its SI input and a scan
 # input has no setup path here; shift mode times it at its own period. The
 # hold check stays. The banks' functional constraints make the same cut.

@@ -33,6 +33,14 @@ set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$core -max 500 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 
+# the top's lite_clk chains, on its scan ports 15 to 17
+set lite_scan_in [get_ports {scan_in[15] scan_in[16] scan_in[17]}]
+set lite_scan_out [get_ports {scan_out[15] scan_out[16] scan_out[17]}]
+set_input_delay {*}$lite -max 500 $lite_scan_in
+set_input_delay {*}$lite -min 0 $lite_scan_in
+set_output_delay {*}$lite -max 500 $lite_scan_out
+set_output_delay {*}$lite -min 0 $lite_scan_out
+
 # functional ports, held to the default budget
 set core_in [get_ports {rst_n ray_valid ray_data[*] retire_ready m_axi_awready m_axi_wready m_axi_bvalid m_axi_bresp[*]}]
 set core_out [get_ports {ray_ready retire_valid retire_wave[*] retire_bytes[*] retire_error m_axi_awvalid m_axi_awaddr[*] m_axi_awlen[*] m_axi_awsize[*] m_axi_awburst[*] m_axi_wvalid m_axi_wdata[*] m_axi_wstrb[*] m_axi_wlast m_axi_bready}]

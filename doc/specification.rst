@@ -905,6 +905,15 @@ the four orientations place them symmetrically. The top's tree is balanced
 against each bank's internal insertion delay, taken from the bank's timing
 view.
 
+The tree builder balances a bank's clock pin against the latest flip-flop in
+the bank's view, about 40 ps after the bank's mean at SS, so the banks' flops
+would come before the top's. Every bank clock pin therefore gets the same
+number of delay buffers, as many as bring the banks' mean register latency
+nearest the top's. One buffer moves a bank by 20 to 30 ps, too coarse to
+balance each bank alone, and equal counts keep the four placements alike.
+The means are matched rather than the extremes, because routing moves the
+means of both levels alike but not the late leaves of the top's tree.
+
 The tree builder builds each clock alone. ``lite_clk``, which drives about
 750 registers at the top, gets a root delay that brings its registers to the
 latency of the top's ``clk`` registers at each corner. Without it the
@@ -951,6 +960,10 @@ neighbours on the west edge.
      -
    * - ``scan_*``
      - ``clk``, both modes
+     - 0.50
+     - 0.50
+   * - ``scan_in[17:15]``, ``scan_out[17:15]``
+     - ``lite_clk``, both modes
      - 0.50
      - 0.50
 
@@ -1046,7 +1059,9 @@ A bank has about 7,900 flip-flops and 25 chains (up to 8,750), the top 18
 chains (up to 6,300), 118 in all, each with its own ``scan_in`` and
 ``scan_out`` port. The top's ``clk`` and ``lite_clk`` registers are on
 separate chains, and the ``lite_clk`` registers (about 750) take three of
-them. A bank or top
+them, on ports 15 to 17. Each clock takes a block of the top's ports in the
+order of the clocks' names, so that the constraints can budget each port
+against the clock of its chain. A bank or top
 with more flip-flops than its chains hold needs more chains, which changes
 the port lists.
 

@@ -30,8 +30,7 @@ proc top_chain_ports {count} {
   return $places
 }
 
-# chains keep to one clock each; every clock gets its share of the ports, and chains and ports are paired
-# from west to east so that each chain's wires to its ports stay short
+# chains keep to one clock each, and every clock gets its share of the ports
 proc stitch_top_chains {chain_file port_count} {
   set block [ord::get_db_block]
   set flops [scan_flops]
@@ -64,18 +63,27 @@ proc stitch_top_chains {chain_file port_count} {
     }
   }
 
+  # Each clock takes a block of port indices, in the order of the clocks' names, so that the constraints can budget
+  # each scan port against the clock of its chain. Inside a block, chains and ports are paired from west to east.
+  set all_ports [lsort -integer -index 0 [top_chain_ports $port_count]]
   set chains {}
-  dict for {clock share} $shares {
+  set ports {}
+  set first 0
+  foreach clock [lsort [dict keys $shares]] {
+    set share [dict get $shares $clock]
+    set clock_chains {}
     foreach order [order_by_place [dict get $groups $clock] $share] {
       set x 0
       foreach inst $order {
         incr x [lindex [$inst getLocation] 0]
       }
-      lappend chains [list $clock [expr {$x / [llength $order]}] $order]
+      lappend clock_chains [list $clock [expr {$x / [llength $order]}] $order]
     }
+    lappend chains {*}[lsort -integer -index 1 $clock_chains]
+    lappend ports {*}[lsort -integer -index 1 [lrange $all_ports $first [expr {$first + $share - 1}]]]
+    puts "scan: $clock chains on scan ports $first to [expr {$first + $share - 1}]"
+    incr first $share
   }
-  set chains [lsort -integer -index 1 $chains]
-  set ports [lsort -integer -index 1 [top_chain_ports $port_count]]
 
   set out [open $chain_file w]
   puts $out "# chain INDEX SCAN_IN SCAN_OUT CLOCK LENGTH, then each flop from scan_in as named in the DEF, with its cell"
