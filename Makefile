@@ -417,7 +417,8 @@ project-checks-fault:
 
 # Everything from a clean checkout: both levels to GDS with their repair stages and the bank's views, the sign-off
 # command on the bank and then on the top (whose check of levels reads the bank's report), and the project's own
-# checks. Every step runs even when one before it fails, and the list of failed steps ends the run.
+# checks. Every step runs even when one before it fails, and the list of failed steps ends the run. A level whose
+# misses are all listed as pending ends in SIGNOFF OPEN, which the command passes and this target does not.
 .PHONY: signoff views signoff-bank signoff-top
 SIGNOFF_JOBS ?= 6
 SIGNOFF_STEPS := signoff-bank signoff-top flat-timing scan-shift-bank scan-shift-top four-state equivalence-bank \
@@ -429,6 +430,7 @@ signoff-bank signoff-top: signoff-%:
 	@mkdir -p $(SIGNOFF_BUILD)
 	signoff run signoff/$(if $(filter bank,$*),$(BANK),$(TOP)).toml --record -j $(SIGNOFF_JOBS) \
 	  2>&1 | tee $(SIGNOFF_BUILD)/$*.log
+	@grep -q '^SIGNOFF PASS' $(SIGNOFF_BUILD)/$*.log || { echo "$@: no SIGNOFF PASS"; exit 1; }
 
 signoff: views
 	@failed=""; \
