@@ -61,16 +61,28 @@ set_input_delay {*}$lite -max 500 [get_ports lite_rst_n]
 set_input_delay {*}$lite -min 0 [get_ports lite_rst_n]
 
 # test
-set test_in [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$core -max 500 $test_in
-set_input_delay {*}$core -min 0 $test_in
-set_output_delay {*}$core -max 500 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
-
-# The top's lite_clk chains take its scan ports 15 to 17, because the layout gives each clock a block of ports in
-# the order of the clocks' names. Their budgets replace the ones above.
-set lite_scan_in [get_ports {scan_in[15] scan_in[16] scan_in[17]}]
-set lite_scan_out [get_ports {scan_out[15] scan_out[16] scan_out[17]}]
+# The top's lite_clk chains take scan ports 15 to 17, because the layout gives each clock a block of ports in the
+# order of the clocks' names. Every other scan port carries a clk chain.
+set core_scan_in {}
+set core_scan_out {}
+set lite_scan_in {}
+set lite_scan_out {}
+set scan_port_count [llength [get_ports {scan_in[*]}]]
+for {set index 0} {$index < $scan_port_count} {incr index} {
+  if {$index >= 15 && $index <= 17} {
+    lappend lite_scan_in [get_ports "scan_in\[$index\]"]
+    lappend lite_scan_out [get_ports "scan_out\[$index\]"]
+  } else {
+    lappend core_scan_in [get_ports "scan_in\[$index\]"]
+    lappend core_scan_out [get_ports "scan_out\[$index\]"]
+  }
+}
+set_input_delay {*}$core -max 500 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+set_input_delay {*}$core -max 500 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 500 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
 set_input_delay {*}$lite -max 500 $lite_scan_in
 set_input_delay {*}$lite -min 0 $lite_scan_in
 set_output_delay {*}$lite -max 500 $lite_scan_out

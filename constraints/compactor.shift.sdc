@@ -27,15 +27,27 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set lite [at_mean_arrival lite_clk]
 
-# scan chains
-set_input_delay {*}$core -max 500 [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$core -max 500 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
-
-# the top's lite_clk chains, on its scan ports 15 to 17
-set lite_scan_in [get_ports {scan_in[15] scan_in[16] scan_in[17]}]
-set lite_scan_out [get_ports {scan_out[15] scan_out[16] scan_out[17]}]
+# scan chains, the top's lite_clk chains on scan ports 15 to 17
+set core_scan_in {}
+set core_scan_out {}
+set lite_scan_in {}
+set lite_scan_out {}
+set scan_port_count [llength [get_ports {scan_in[*]}]]
+for {set index 0} {$index < $scan_port_count} {incr index} {
+  if {$index >= 15 && $index <= 17} {
+    lappend lite_scan_in [get_ports "scan_in\[$index\]"]
+    lappend lite_scan_out [get_ports "scan_out\[$index\]"]
+  } else {
+    lappend core_scan_in [get_ports "scan_in\[$index\]"]
+    lappend core_scan_out [get_ports "scan_out\[$index\]"]
+  }
+}
+set_input_delay {*}$core -max 500 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+set_input_delay {*}$core -max 500 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 500 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
 set_input_delay {*}$lite -max 500 $lite_scan_in
 set_input_delay {*}$lite -min 0 $lite_scan_in
 set_output_delay {*}$lite -max 500 $lite_scan_out
