@@ -69,7 +69,7 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.digest
 	$(top_env) $(PNR_RUN) flow/$(TOP)/cts.tcl 2>&1 | tee $(TOP_BUILD)/cts.log
 
 $(TOP_BUILD)/route.digest: $(TOP_BUILD)/cts.odb FORCE
-	$(call digest,$< $(TOP_SDC) $(TOP_SCRIPTS) flow/$(TOP)/route.tcl $(TOP_BANK_VIEWS),$(PNR_VERSION))
+	$(call digest,$< $(TOP_SDC) $(TOP_SCRIPTS) flow/$(TOP)/route.tcl flow/$(TOP)/band_cut.tcl $(TOP_BANK_VIEWS),$(PNR_VERSION))
 
 $(TOP_BUILD)/routed.def: $(TOP_BUILD)/route.digest
 	$(top_env) $(PNR_RUN) flow/$(TOP)/route.tcl 2>&1 | tee $(TOP_BUILD)/route.log

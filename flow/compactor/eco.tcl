@@ -43,6 +43,7 @@ foreach inst [$block getInsts] {
 # repairs on the extracted wires; the clock tree stays as it is
 remove_fillers
 global_route -start_incremental
+repair_electrical $scan_enable_port 0
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_last_gasp
 repair_timing -hold -hold_margin 10
 

@@ -67,6 +67,25 @@ foreach name $buffers orientation {MY R0 MY R0 MY} step [list $pin_channel $gap 
   set x [expr {$x + $macro_width + $step}]
 }
 
+# An M5 blockage over each macro's pin edge. The kit's M4 supply bars end 0.024 um inside the pins, so the pad of
+# a via dropped onto a pin from M5 reaches too near them, and the router could not mend it once the bars were
+# blocked. The pins are then reached on M4 from the pin channel.
+set m5 [[ord::get_db_tech] findLayer M5]
+set edge_clearance 0.024
+set edge_depth 0.3
+foreach name $buffers {
+  set box [[$block findInst $name] getBBox]
+  set orientation [[$block findInst $name] getOrient]
+  if {$orientation eq "R0"} {
+    set left [expr {[$box xMin] - [ord::microns_to_dbu $edge_clearance]}]
+    set right [expr {[$box xMin] + [ord::microns_to_dbu $edge_depth]}]
+  } else {
+    set left [expr {[$box xMax] - [ord::microns_to_dbu $edge_depth]}]
+    set right [expr {[$box xMax] + [ord::microns_to_dbu $edge_clearance]}]
+  }
+  odb::dbObstruction_create $block $m5 $left [$box yMin] $right [$box yMax]
+}
+
 # rows and taps
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R \
   -halo_width_x 1.0 -halo_width_y 1.0
@@ -92,11 +111,11 @@ foreach row [$block getRows] {
 # scan pins on free M7 tracks along the south edge, clear of the supply straps; every other free track is
 # left empty, because the global router cannot jog sideways over a bank when three pins share a routing cell
 proc scan_tracks {left right} {
-  global m7_offset m7_pitch
+  global m7_offset m7_pitch m7_strap_tracks
   set places {}
   set first [expr {int(ceil(($left + 1.0 - $m7_offset) / $m7_pitch))}]
   for {set track $first} {$m7_offset + $track * $m7_pitch < $right - 1.0} {incr track} {
-    if {$track % 6 == 1 && ($track / 3) % 16 != 0} {
+    if {$track % 6 == 1 && ($track / 3) % ($m7_strap_tracks / 3) != 0} {
       lappend places [expr {$m7_offset + $track * $m7_pitch}]
     }
   }

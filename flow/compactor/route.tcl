@@ -16,8 +16,11 @@ set_wire_rc -clock -layer M5
 # global routes, so setup repair keeps 10 ps in hand and hold repair 20
 set_global_routing_layer_adjustment M2-M7 0.3
 global_route -congestion_report_file $report_dir/route_congestion.rpt
+source [file dirname [info script]]/band_cut.tcl
+band_cut_report $report_dir/band_cut.txt $report_dir/route_congestion.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
+repair_electrical $scan_enable_port 0
 repair_timing -setup -skip_pin_swap -setup_margin 10
 repair_timing -hold -hold_margin 20
 detailed_placement
@@ -40,6 +43,11 @@ if {$antennas > 0} {
   repair_antennas -jumper_only
 }
 
+# The layout reads a copy of the macro abstract whose M4 supply bars stop short of the pin edge. Once the nets
+# are routed, the kit's bar ends come back as M4 blockages and the router mends the wires that come too near them.
+detailed_route -output_drc $report_dir/route_drc_layout.rpt -bottom_routing_layer M2 -top_routing_layer M7
+set bar_ends [block_supply_bar_ends fakeregfile_128x64 $platform/lef/fakeregfile_128x64.lef]
+puts "route: $bar_ends supply bar ends of the macros blocked on M4"
 detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
 set antennas [check_antennas -report_file $report_dir/route_antenna.rpt]
 if {$antennas > 0} {
