@@ -53,6 +53,19 @@ for {set x $m7_offset} {$x < $die_width} {set x [expr {$x + 3 * $m7_pitch}]} {
   odb::dbObstruction_create $block $m7 [expr {$center - $half}] 0 [expr {$center + $half}] $top
 }
 
+# The grid generator ends each strap flush with its last via. An M7 strap is no wider than the V7 cut, so there the
+# cut had no enclosure on either pair of sides. Each M7 strap runs on past both ends.
+set m7_extension [ord::microns_to_dbu 0.048]
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} continue
+      odb::dbSBox_create $swire $m7 [$box xMin] [expr {max(0, [$box yMin] - $m7_extension)}] \
+        [$box xMax] [expr {min($top, [$box yMax] + $m7_extension)}] STRIPE
+    }
+  }
+}
+
 # checks
 check_power_grid -net VDD
 check_power_grid -net VSS
