@@ -18,6 +18,7 @@ global_placement -incremental -timing_driven -routability_driven -density 0.60 -
 estimate_parasitics -placement
 
 # every port that meets logic or a bank pin gets a buffer beside its pin; the clock ports are left to the tree builder
+# the buffers are kept from repair, which took 15 of them out to gain setup slack
 set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
 set port_buffers 0
 foreach bterm [$block getBTerms] {
@@ -31,8 +32,9 @@ foreach bterm [$block getBTerms] {
   if {!$logic} continue
   lassign [$bterm getFirstPinLocation] found x y
   regsub -all {[^A-Za-z0-9_]} [$bterm getName] _ label
-  insert_buffer -net [get_nets [$net getName]] -buffer_cell $port_buffer \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name ${label}_port_buffer -net_name ${label}_port
+  set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell $port_buffer \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name ${label}_port_buffer -net_name ${label}_port]
+  set_dont_touch $buffer
   incr port_buffers
 }
 puts "place: $port_buffers port buffers"
