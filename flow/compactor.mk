@@ -102,10 +102,10 @@ $(TOP_BUILD)/$(TOP).gds: $(TOP_BUILD)/final.def $(BANK_BUILD)/$(BANK).gds $(BANK
 $(TOP_BUILD)/placed.png: $(TOP_BUILD)/placed.def flow/lib/picture.tcl
 	PICTURE_DEF=$< PICTURE_LEFS="$(PNR_LEFS) $(BANK_BUILD)/$(BANK).lef" $(VIEW_RUN) flow/lib/picture.tcl 2>&1 | tee $(TOP_BUILD)/picture.log
 
-# the small picture of the placed top for the README
+# the small picture of the routed top for the README
 .PHONY: layout-picture
 layout-picture: doc/layout.png
 
-doc/layout.png: $(TOP_BUILD)/placed.def flow/lib/layout_picture.tcl
+doc/layout.png: $(TOP_BUILD)/final.def flow/lib/layout_picture.tcl
 	PICTURE_DEF=$< PICTURE_LEFS="$(PNR_LEFS) $(BANK_BUILD)/$(BANK).lef" PICTURE_FILE=$@ PICTURE_RESOLUTION=0.3 \
 	$(VIEW_RUN) flow/lib/layout_picture.tcl 2>&1 | tee $(TOP_BUILD)/layout_picture.log

@@ -3,7 +3,7 @@ foreach lef $::env(PICTURE_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-# cells, blocks and pins only: the supply straps hide the cells at this size
+# no supply straps, which hide the cells and wires at this size
 save_image -resolution $::env(PICTURE_RESOLUTION) \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
