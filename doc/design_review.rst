@@ -86,9 +86,10 @@ Verification.
      - Each side's two drain buses are merged 2:1 next to their ports. The
        band's height is derived from the crossing wires: about 1,100 wires
        on the 2,550 tracks of a 70 um band.
-     - No bench or model run. The top's global route on the real bank
-       abstract has no overflow at placement. The top has not been routed
-       yet.
+     - No bench or model run. The top's global route (run 17) puts 833
+       nets across the band's centre line on 4,379 tracks of M2, M4 and M6
+       (19%), with 6 overflowed routing cells in the band and none within
+       20 um of the centre. Detailed routing ends with no violation.
    * - R7
      - serious
      - About 350 pins on the south edge (118 scan inputs, 118 scan outputs,
@@ -96,10 +97,10 @@ Verification.
        channel, and the wires would then climb 114 um on the same tracks.
      - The scan pins stand on free M7 tracks over the south banks and run
        north over them on M7. The channel keeps 111 pins.
-     - No bench or model run. The top's global route with the scan pins
-       under their bank pins has no overflow. The floorplan check covers the
-       bank only, so the top's pin sides and M7 reservation have no check
-       yet.
+     - No bench or model run. The routed top (run 17) has 237 pins on M7
+       along the south edge and 110 on M3 and M5 in the channel, and routes
+       with no violation. The project's checks hold the top's M7 pins and
+       wires off the reserved tracks.
    * - R8
      - minor
      - With 64 lines awaiting responses and a write-response latency of

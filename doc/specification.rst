@@ -847,6 +847,32 @@ The outline is 120 + 12 + 120 = 252 um wide and 120 + 70 + 120 = 310 um
 high, aspect 1.23 against the limit of 1.3. The bank's aspect is free. A
 bank wider than it is high moves the outline further inside the limit.
 
+The outline was frozen with the RTL, from the placed, scanned bank of that
+time. Its cells, taps and macros take 47.0% of the bank's core when placed
+and 49.1% when routed, so the bank came out larger than the estimate above,
+mainly through the line directory. The top's outline follows from the bank,
+the 12 um channel and the 70 um band:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Size (um)
+     - Area (um2)
+   * - Bank die
+     - 138.078 x 138.240
+     - 19,088
+   * - Channel between the west and east banks
+     - 11.970 wide
+     -
+   * - Band
+     - 70.200 high
+     -
+   * - Top die
+     - 288.144 x 346.680, aspect 1.203
+     - 99,894
+
 Pins
 ~~~~
 
@@ -889,6 +915,11 @@ to the core's buses. Over the banks the remaining M7 tracks carry power
 straps and the scan wires. M8 and M9 carry the supplies, fed from the core's
 grid above. M7 straps on the unreserved tracks join M8 to the banks' M6 pins
 and to the top's grid.
+
+Each M7 strap is a minimum-width wire, because a wider one would need the
+spacing of a reserved track. A VDD and VSS pair stands on the first two free
+tracks of every 24. M8 straps are 1.6 um wide with a pair every 10 um, and M9
+straps the same every 20 um. The top is fed over its M9 straps.
 
 The static IR-drop limit of 3% per rail is shared between the levels because
 their drops add. The top gets 1.5% (9.45 mV at 0.63 V) and each bank

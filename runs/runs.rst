@@ -172,3 +172,73 @@ typical-only view and are estimates.
      - 0
      - 41,295 placed
      - 6,467
+   * - 12
+     - top, 48f133a
+     - flat timing
+     - +36.0
+     - 0
+     - +13.0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 13
+     - bank, 26a205b
+     - whole sign-off, SIGNOFF PASS
+     - +33.4
+     - 0
+     - +12.6
+     - n/a
+     - 0
+     - 41,295 placed
+     - 6,467
+   * - 14
+     - top, 48f133a
+     - sign-off, 20 checks
+     - +45.4
+     - 0
+     - +18.0
+     - n/a
+     - 134 (routing check)
+     - 16,385 synthesized
+     - n/a
+   * - 15
+     - top, 62aad7d
+     - whole sign-off
+     - +38.0
+     - 0
+     - +17.5
+     - 28 routing cells
+     - 26 (DRC deck, sampled)
+     - 26,879 routed
+     - 3,869
+   * - 16
+     - top, 38dd7ed
+     - whole sign-off
+     - +34.9
+     - 0
+     - +14.2
+     - n/a
+     - 0
+     - n/a
+     - 3,941
+   * - 17
+     - top, e4b2e5a
+     - whole sign-off, SIGNOFF OPEN
+     - +42.5
+     - 0
+     - +17.6
+     - 43 routing cells
+     - 0
+     - 27,396 routed
+     - 3,892
+   * - 17
+     - flat, e4b2e5a
+     - flat timing
+     - +29.2
+     - 0
+     - +13.0
+     - n/a
+     - n/a
+     - 192,576 routed
+     - n/a
