@@ -60,8 +60,8 @@ set m7_pitch 0.064
 set m7_offset 0.016
 set m7_width 0.032
 
-# a pair of M7 supply straps every 24 tracks, on the first two free tracks; scan pins keep clear of them
-set m7_strap_tracks 24
+# a pair of M7 supply straps every 12 tracks, on the first two free tracks; scan pins keep clear of them
+set m7_strap_tracks 12
 
 # the top's own scan chains take scan_in and scan_out bits below the banks' chains
 set scan_enable_port scan_en
