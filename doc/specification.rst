@@ -849,7 +849,7 @@ bank wider than it is high moves the outline further inside the limit.
 
 The outline was frozen with the RTL, from the placed, scanned bank of that
 time. Its cells, taps and macros take 47.0% of the bank's core when placed
-and 49.1% when routed, so the bank came out larger than the estimate above,
+and 49.0% when routed, so the bank came out larger than the estimate above,
 mainly through the line directory. The top's outline follows from the bank,
 the 12 um channel and the 70 um band:
 
@@ -918,8 +918,12 @@ and to the top's grid.
 
 Each M7 strap is a minimum-width wire, because a wider one would need the
 spacing of a reserved track. A VDD and VSS pair stands on the first two free
-tracks of every 24. M8 straps are 1.6 um wide with a pair every 10 um, and M9
-straps the same every 20 um. The top is fed over its M9 straps.
+tracks of every 12. M8 straps are 1.5 um wide with a pair every 5 um, and M9
+straps 1.6 um wide with a pair every 20 um. The top is fed over its M9
+straps. The bank's M6 supply pins are 0.544 um wide, the widest the layer
+allows, with a pair every 5.4 um. The top's analysis takes each bank's
+current at one node of these pins, and with pins of 0.288 um and half as
+many M7 and M8 straps it read 2.2% at the banks.
 
 The static IR-drop limit of 3% per rail is shared between the levels because
 their drops add. The top gets 1.5% (9.45 mV at 0.63 V) and each bank

@@ -242,3 +242,33 @@ typical-only view and are estimates.
      - n/a
      - 192,576 routed
      - n/a
+   * - 18
+     - bank, cc61131
+     - whole sign-off, SIGNOFF PASS
+     - +43.1
+     - 0
+     - +10.9
+     - n/a
+     - 0
+     - 40,589 routed
+     - 6,441
+   * - 18
+     - top, cc61131
+     - whole sign-off, SIGNOFF PASS
+     - +23.9
+     - 0
+     - +16.8
+     - 25 routing cells
+     - 0
+     - 28,277 routed
+     - 3,964
+   * - 18
+     - flat, cc61131
+     - flat timing
+     - +23.4
+     - 0
+     - +11.4
+     - n/a
+     - n/a
+     - 190,633 routed
+     - n/a

@@ -7,18 +7,18 @@ compactor,bench_latency_bank3_cycles,6
 compactor,bench_one_bank_bytes_out_per_cycle,28.262
 compactor,bench_one_bank_records_per_cycle,1
 compactor,bench_records_per_cycle,1
-compactor,cell_area_um2,3891.49
+compactor,cell_area_um2,3964
 compactor,core_area_um2,20227.7
 compactor,die_area_um2,99893.8
 compactor,excepted_endpoints,118
 compactor,exceptions,3
-compactor,hold_slack_ns,0.017588
+compactor,hold_slack_ns,0.016849
 compactor,period_ns,1
-compactor,power_mw,380.325
-compactor,setup_slack_ns,0.042462
+compactor,power_mw,381.533
+compactor,setup_slack_ns,0.023916
 compactor,synth_cells,16385
 compactor,timed_endpoints,27164
-compactor,wire_length_um,391402
+compactor,wire_length_um,395216
 compactor_bank,bench_bytes_out_per_cycle,31.88
 compactor_bank,bench_latency_bank0_cycles,6
 compactor_bank,bench_latency_bank1_cycles,6
@@ -27,15 +27,15 @@ compactor_bank,bench_latency_bank3_cycles,6
 compactor_bank,bench_one_bank_bytes_out_per_cycle,28.262
 compactor_bank,bench_one_bank_records_per_cycle,1
 compactor_bank,bench_records_per_cycle,1
-compactor_bank,cell_area_um2,6467.32
+compactor_bank,cell_area_um2,6440.72
 compactor_bank,core_area_um2,18495.7
 compactor_bank,die_area_um2,19087.9
 compactor_bank,excepted_endpoints,25
 compactor_bank,exceptions,3
-compactor_bank,hold_slack_ns,0.012567
+compactor_bank,hold_slack_ns,0.010882
 compactor_bank,period_ns,1
-compactor_bank,power_mw,81.3248
-compactor_bank,setup_slack_ns,0.033412
+compactor_bank,power_mw,81.5462
+compactor_bank,setup_slack_ns,0.043075
 compactor_bank,synth_cells,33793
 compactor_bank,timed_endpoints,36811
-compactor_bank,wire_length_um,380045
+compactor_bank,wire_length_um,378284
