@@ -23,6 +23,7 @@ puts "cts: [attach_macro_clocks $macro_clocks BUFx8_ASAP7_75t_R $core_latency] m
 set bank_insertion [read_block_insertion $build/bank_insertion.txt]
 set bank_delays [delay_block_clocks compactor_bank clk $core_latency $bank_insertion $clock_root_buffer 12]
 puts "cts: $bank_delays delay buffers in front of each bank clock pin"
+trim_block_clocks compactor_bank clk {BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
 
 # lite_clk is delayed at its root until its registers meet the clk registers on average at the slow corner;
 # the buffers scale with the tree's own, and hold repair takes what is left at the fast corner

@@ -269,3 +269,40 @@ proc delay_block_clocks {master pin top insertion cell limit} {
   }
   error "clock: $limit delay buffers in front of each $master/$pin still bring the blocks nearer the top"
 }
+
+# The blocks whose pins the tree reaches last get a stronger delay buffer, from the given cells, to bring their pins
+# nearest the earliest. Only stronger cells are taken: the block's timing view shows a small load on its clock pin,
+# but the buffer drives the block's whole clock root, where a weaker cell came out far slower than the view said.
+proc trim_block_clocks {master pin cells} {
+  set block [ord::get_db_block]
+  set blocks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend blocks $inst
+    }
+  }
+  set target 1e9
+  foreach inst $blocks {
+    set target [expr {min($target, [get_property [get_pins [$inst getName]/$pin] arrival_max_rise])}]
+  }
+  foreach inst $blocks {
+    set block_pin [get_pins [$inst getName]/$pin]
+    set name [[[[[$inst findITerm $pin] getNet] getFirstOutput] getInst] getName]
+    unset_dont_touch [get_cells $name]
+    set best [get_property [get_cells $name] ref_name]
+    set best_late [expr {[get_property $block_pin arrival_max_rise] - $target}]
+    foreach cell $cells {
+      replace_cell [get_cells $name] $cell
+      estimate_parasitics -placement
+      set late [expr {[get_property $block_pin arrival_max_rise] - $target}]
+      if {abs($late) < abs($best_late)} {
+        set best $cell
+        set best_late $late
+      }
+    }
+    replace_cell [get_cells $name] $best
+    set_dont_touch [get_cells $name]
+    estimate_parasitics -placement
+    puts [format "clock: %s/%s on %s, %.1f ps after the earliest block pin" [$inst getName] $pin $best $best_late]
+  }
+}
