@@ -949,6 +949,15 @@ balance each bank alone, and equal counts keep the four placements alike.
 The means are matched rather than the extremes, because routing moves the
 means of both levels alike but not the late leaves of the top's tree.
 
+The tree reaches the north banks' pins about 13 ps after the south banks',
+and a bank spreads its own flops over about 70 ps, which leaves little room
+in the window of 50 ps around the mean of all registers. The banks reached
+last therefore get a stronger delay buffer (BUFx12f to BUFx24), chosen to
+bring each pin nearest the earliest. A weaker cell is never taken: the
+bank's timing view shows a small load on its clock pin, but the buffer
+drives the bank's whole clock root, and in flat timing a weaker cell came
+out about 20 ps slower than the view said.
+
 The tree builder builds each clock alone. ``lite_clk``, which drives about
 750 registers at the top, gets a root delay that brings its registers to the
 latency of the top's ``clk`` registers at each corner. Without it the

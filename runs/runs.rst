@@ -272,3 +272,23 @@ typical-only view and are estimates.
      - n/a
      - 190,633 routed
      - n/a
+   * - 19
+     - top, ea8ff75
+     - whole sign-off, SIGNOFF PASS
+     - +27.2
+     - 0
+     - +17.8
+     - n/a
+     - 0
+     - 28,333 routed
+     - 3,971
+   * - 19
+     - flat, ea8ff75
+     - flat timing
+     - +32.9
+     - 0
+     - +11.4
+     - n/a
+     - n/a
+     - 190,689 routed
+     - n/a

@@ -7,18 +7,18 @@ compactor,bench_latency_bank3_cycles,6
 compactor,bench_one_bank_bytes_out_per_cycle,28.262
 compactor,bench_one_bank_records_per_cycle,1
 compactor,bench_records_per_cycle,1
-compactor,cell_area_um2,3964
+compactor,cell_area_um2,3971.15
 compactor,core_area_um2,20227.7
 compactor,die_area_um2,99893.8
 compactor,excepted_endpoints,118
 compactor,exceptions,3
-compactor,hold_slack_ns,0.016849
+compactor,hold_slack_ns,0.017757
 compactor,period_ns,1
-compactor,power_mw,381.533
-compactor,setup_slack_ns,0.023916
+compactor,power_mw,381.57
+compactor,setup_slack_ns,0.027242
 compactor,synth_cells,16385
 compactor,timed_endpoints,27164
-compactor,wire_length_um,395216
+compactor,wire_length_um,397801
 compactor_bank,bench_bytes_out_per_cycle,31.88
 compactor_bank,bench_latency_bank0_cycles,6
 compactor_bank,bench_latency_bank1_cycles,6
