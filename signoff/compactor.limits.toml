@@ -94,3 +94,8 @@ max = 7
 [[goal]]
 figure = "bench_max_latency_bank3_cycles"
 max = 7
+
+# outline fixed at RTL freeze (288.144 x 346.680 um, from 50% utilization in the bank); it never grows
+[[goal]]
+figure = "die_area_um2"
+max = 99894

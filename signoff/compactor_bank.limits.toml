@@ -27,3 +27,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline fixed at RTL freeze (138.078 x 138.240 um, 50% utilization); it never grows
+[[goal]]
+figure = "die_area_um2"
+max = 19088
