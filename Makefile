@@ -419,18 +419,29 @@ project-checks-fault:
 # command on the bank and then on the top (whose check of levels reads the bank's report), and the project's own
 # checks. Every step runs even when one before it fails, and the list of failed steps ends the run. A level whose
 # misses are all listed as pending ends in SIGNOFF OPEN, which the command passes and this target does not.
-.PHONY: signoff views signoff-bank signoff-top
+.PHONY: signoff views signoff-bank signoff-top record record-bank record-top
 SIGNOFF_JOBS ?= 6
 SIGNOFF_STEPS := signoff-bank signoff-top flat-timing scan-shift-bank scan-shift-top four-state equivalence-bank \
   check-floorplan project-checks
 
 views: gds-bank abstract-bank gds-top
 
+# the signing run compares its figures with the committed runs/signoff.csv
 signoff-bank signoff-top: signoff-%:
 	@mkdir -p $(SIGNOFF_BUILD)
-	signoff run signoff/$(if $(filter bank,$*),$(BANK),$(TOP)).toml --record -j $(SIGNOFF_JOBS) \
+	signoff run signoff/$(if $(filter bank,$*),$(BANK),$(TOP)).toml -j $(SIGNOFF_JOBS) \
 	  2>&1 | tee $(SIGNOFF_BUILD)/$*.log
 	@grep -q '^SIGNOFF PASS' $(SIGNOFF_BUILD)/$*.log || { echo "$@: no SIGNOFF PASS"; exit 1; }
+
+# Renews runs/signoff.csv from whole runs on the present build, after a change that moves the figures; commit the
+# file after it. The bank's run comes first, because the top's check of levels reads the bank's report.
+record: record-bank record-top
+
+record-bank record-top: record-%:
+	@mkdir -p $(SIGNOFF_BUILD)
+	signoff run signoff/$(if $(filter bank,$*),$(BANK),$(TOP)).toml --record -j $(SIGNOFF_JOBS) \
+	  2>&1 | tee $(SIGNOFF_BUILD)/record_$*.log
+	@grep -q '^SIGNOFF PASS' $(SIGNOFF_BUILD)/record_$*.log || { echo "$@: no SIGNOFF PASS"; exit 1; }
 
 signoff: views
 	@failed=""; \
