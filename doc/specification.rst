@@ -61,15 +61,24 @@ Sizes
    * - Scan chains
      - 25 per bank, 18 at the top, 118 in all
      - at most 350 flip-flops each
-   * - Cells
-     - 22,000 per bank, 18,000 at the top, 106,000 in all
-     - estimate as placed, corrected from synthesis and placement counts
-   * - Bank core
-     - about 120 x 120 um
-     - derived under Floorplan
+   * - Cells at synthesis
+     - 33,793 per bank, 16,385 at the top, 151,557 in all
+     - frozen RTL, counted under Cells by unit
+   * - Cells routed
+     - 40,589 per bank, 28,333 at the top, 190,689 in all
+     - run 19, counted under Cells added by layout
+   * - Bank die
+     - 138.078 x 138.240 um (19,088 um2), core 135.918 x 136.080 um
+     - RTL freeze, derived under Bank size
+   * - Band
+     - 70.200 um high
+     - crossing wires, derived under Outline and band
+   * - Channels between banks
+     - 11.970 um
+     - at most 12 um
    * - Outline
-     - about 252 x 310 um, aspect 1.23
-     - derived under Floorplan
+     - 288.144 x 346.680 um (99,894 um2), aspect 1.203
+     - RTL freeze, derived under Outline and band
 
 Clocks and resets
 -----------------
@@ -711,56 +720,347 @@ is never reported as complete.
 Floorplan
 ---------
 
+Cells by unit
+~~~~~~~~~~~~~
+
+The requirement's trial sums, which were estimates, gave about 22,000 cells
+per bank and 18,000 at the top as placed, 106,000 in all. The first estimate
+of this design put about 9,000 cells of a bank in the line directory, about
+3,000 in its wave sets at ``WAVES`` = 8 and 2,500 in the rotator, with
+``WAVES`` moving the total by about 1,500 cells a step. The frozen design
+has 33,793 cells per bank and 16,385 at the top at synthesis, 151,557 in
+all, and 190,689 when routed (see Cells added by layout). The bank is larger
+than its estimate, and nearly all of the difference is in the line
+directory. The top's synthesized cells are within its estimate, and the
+cells that layout adds take it past it.
+
+Synthesis flattens each level. Registers, clock gates and macros keep their
+instance names (``u_line_directory.g_slot[5].u_slot.tag[3]``, for example),
+and the other cells are numbered. ``scripts/cell_counts.py`` gives each of
+these to a unit by the registers around it: the one unit whose registers
+both feed the cell and read its result, else the one unit whose registers
+read it, else the one whose registers feed it. A cell that none of these
+rules places is counted as shared. The rotator has no registers, and the
+directory's drain read (the tag and wave set of ``read_slot``, beat bits 7
+to 42) is registered in the drain path, so both are named by the registers
+that capture them::
+
+  python3 scripts/cell_counts.py netlist build/compactor_bank/synth.v \
+    --reader-unit 'u_byte_rotator=u_line_merge.merge_data*,u_line_merge.merge_bytes*' \
+    --reader-unit 'u_line_directory=u_drain_path.skid_beat[7-42]*,u_drain_path.output_beat[7-42]*'
+  python3 scripts/cell_counts.py netlist build/compactor/synth.v
+
+Logic on the boundary between two units is counted with one of them, so the
+split between neighbouring units is approximate. The registers and clock
+gates of each unit are exact.
+
+A directory slot (``directory_slot``) holds 49 flip-flops: the 32-bit tag,
+the 7-bit predecessor slot, six state bits (valid, eligible, full, draining,
+waiting, followed) and the wave set of ``WAVES`` = 4 bits. One clock gate
+loads the tag and predecessor, the other the state. The 128 slots thus hold
+6,272 flip-flops and 256 clock gates, as synthesized. A slot's logic
+compares the record's tag with its own, compares its predecessor with the
+released slot, tests whether every wave of its set is closed and sets its
+state. Outside the slots the directory keeps the closed bits, the next free
+slot one cycle ahead (a lowest-first search over 128 slots and a comparison
+of every slot number with the released slot), the free count, the
+forced-drain pick (a second search), the match and predecessor encoders, the
+wave report (an OR of 128 wave sets) and the drain read (36 bits chosen from
+128 slots).
+
+.. list-table:: Bank at synthesis
+   :header-rows: 1
+   :widths: 36 12 12 12 12 16
+
+   * - Unit
+     - Flip-flops
+     - Clock gates
+     - Logic
+     - Cells
+     - Estimate
+   * - ``directory_slot``, 128 slots
+     - 6,272
+     - 256
+     - 12,483
+     - 19,011
+     -
+   * - ``line_directory`` outside the slots
+     - 152
+     - 0
+     - 4,622
+     - 4,774
+     -
+   * - shared by the directory, its slots and the merge
+     - 0
+     - 0
+     - 792
+     - 792
+     -
+   * - Line directory in all
+     - 6,424
+     - 256
+     - 17,897
+     - 24,577
+     - 10,500
+   * - ``byte_rotator``
+     - 0
+     - 0
+     - 2,222
+     - 2,222
+     - 2,500
+   * - ``bank_input``
+     - 333
+     - 1
+     - 152
+     - 486
+     -
+   * - ``line_merge``
+     - 665
+     - 2
+     - 1,196
+     - 1,863
+     -
+   * - ``drain_picker``
+     - 108
+     - 0
+     - 2,065
+     - 2,173
+     -
+   * - ``drain_path``
+     - 749
+     - 3
+     - 1,670
+     - 2,422
+     -
+   * - ``reset_stage`` and other shared logic
+     - 1
+     - 0
+     - 49
+     - 50
+     -
+   * - Bank
+     - 8,280
+     - 262
+     - 25,251
+     - 33,793
+     - 22,000 as placed
+
+The directory's estimate is the 9,000 above plus the wave sets scaled to
+``WAVES`` = 4, and the directory has 2.3 times that. The estimate allowed
+about 82 cells a slot (10,500 over 128 slots), and a slot has about 149: 49
+flip-flops, 2 clock gates and about 98 logic cells. The predecessor slot and
+the waiting and followed bits, with their comparator, keep the order of two
+slots of one tag (see Order of slots with one tag). Of the slots' logic,
+3,620 cells (28 a slot) are exclusive-OR cells, which the two comparators
+use, and 2,967 (23 a slot) are inverters (``--masters
+u_line_directory.u_slot``). The library's flip-flops have an inverted output
+only (``QN``) and synthesis keeps the polarity of every register, so many of
+these inverters stand at flip-flop outputs. The searches, the encoders, the
+wave report and the drain read outside the slots add 4,774 cells.
+
+The rotator is within its estimate. The estimate left about 7,500 cells of
+the bank for the input register, the merge, the drain and the buffers that
+layout adds. These four units have 6,944 cells at synthesis, and layout adds
+7,139 to the bank. The picker searches the 128 slots twice, for full and for
+partial lines (see Picker and hold request).
+
+The first estimate gave the top no split by unit. Its units at synthesis:
+
+.. list-table:: Top at synthesis
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Unit
+     - Flip-flops
+     - Clock gates
+     - Logic
+     - Cells
+   * - ``ray_input``
+     - 283
+     - 1
+     - 34
+     - 318
+   * - ``descriptor_table``
+     - 624
+     - 16
+     - 477
+     - 1,117
+   * - ``lite_slave``
+     - 89
+     - 0
+     - 974
+     - 1,063
+   * - ``layout_lookup``
+     - 448
+     - 1
+     - 1,217
+     - 1,666
+   * - ``byte_compactor``
+     - 256
+     - 1
+     - 1,286
+     - 1,543
+   * - ``append_pointer``
+     - 341
+     - 5
+     - 484
+     - 830
+   * - ``bank_broadcast``
+     - 528
+     - 1
+     - 1,328
+     - 1,857
+   * - ``admission``
+     - 9
+     - 0
+     - 17
+     - 26
+   * - ``drain_side``, west and east
+     - 1,304
+     - 4
+     - 2,015
+     - 3,323
+   * - ``drain_merge``
+     - 323
+     - 1
+     - 659
+     - 983
+   * - ``write_buffer``
+     - 25
+     - 0
+     - 124
+     - 149
+   * - ``axi_write_master``
+     - 694
+     - 5
+     - 1,046
+     - 1,745
+   * - ``response_fifo``
+     - 544
+     - 128
+     - 588
+     - 1,260
+   * - ``wave_retire``
+     - 112
+     - 0
+     - 335
+     - 447
+   * - ``reset_stage`` (two) and shared logic
+     - 2
+     - 0
+     - 56
+     - 58
+   * - Top
+     - 5,582
+     - 163
+     - 10,640
+     - 16,385
+
+``front_end`` holds the first seven units and has no cells of its own. Two
+thirds of the top's flip-flops are in five units: the broadcast launch, the
+two drain sides (skid and output registers of a beat each), the AXI4 master,
+the descriptor table and the response FIFO, whose 128 entries have a clock
+gate each.
+
+Cells added by layout
+~~~~~~~~~~~~~~~~~~~~~
+
+Layout adds hold, clock-tree, repair and port buffers and splits the tie
+cells. ``scripts/cell_counts.py def`` classes the cells of a final database
+by the names that layout gives them, and counts as synthesis cells those that
+keep a name from the netlist::
+
+  python3 scripts/cell_counts.py def build/compactor_bank/final.def \
+    --netlist build/compactor_bank/synth.v
+  python3 scripts/cell_counts.py def build/compactor/final.def \
+    --netlist build/compactor/synth.v
+
+These figures depend on the layout run. The table is from the final
+databases of run 19, whose bank is that of run 18.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Cells
+     - Bank
+     - Top
+   * - From synthesis
+     - 33,450
+     - 16,385
+   * - Hold buffers
+     - 3,144
+     - 6,132
+   * - Timing and electrical repair
+     - 2,492
+     - 4,798
+   * - Clock tree
+     - 717
+     - 395
+   * - Port buffers
+     - 723
+     - 299
+   * - Tie cells split by layout
+     - 63
+     - 324
+   * - Routed
+     - 40,589
+     - 28,333
+   * - Taps and row ends
+     - 2,982
+     - 1,546
+
+Layout removed 343 of the bank's synthesized cells. The routed count leaves
+out taps, fillers and macros, and the compactor holds 4 x 40,589 + 28,333 =
+190,689 routed cells. The bank's layout adds 7,139 cells, close to the
+7,500 that the estimate allowed. The top's adds 11,948, about half of them
+hold buffers.
+
 Bank size
 ~~~~~~~~~
 
 Utilization counts standard cells, taps and macros over the core of the
-placed bank and is 50%. The area estimate:
+placed bank and is 50%. The floorplan sizes the core from the synthesized
+netlist, with the scan flip-flops costed exactly and an allowance for the
+cells that layout adds. At RTL freeze this gave:
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 16 20 18
+   :widths: 70 30
 
    * - Item
-     - Count
-     - Area each (um2)
      - Area (um2)
-   * - Scan flip-flops (``SDFHx1``, 1.35 x 0.27 um)
-     - 7,900
-     - 0.36
-     - 2,844
-   * - Other cells from synthesis
-     - 14,000
-     - about 0.09
-     - 1,260
-   * - Hold, clock and repair buffers added by layout
-     - about 7,500
-     - about 0.07
-     - 525
-   * - Tap cells
-     - about 2,000
-     - 0.03
-     - 60
-   * - Macros ``fakeregfile_128x64``, 8.36 x 33.6 um
-     - 9
-     - 281
-     - 2,528
-   * - Total
-     -
-     -
-     - 7,217
+   * - Standard cells from synthesis (33,793)
+     - 5,228.4
+   * - Scan flip-flops in place of the 8,280 plain ones
+     - 603.6
+   * - Cells added by layout, 15% of the two lines above
+     - 874.8
+   * - Macros, nine ``fakeregfile_128x64`` of 8.36 x 33.6 um
+     - 2,528.1
+   * - Placed bank
+     - 9,234.9
 
-At 50% the core is about 14,400 um2, a square of 120 um, taken as
-120 x 120 um. Most of the layout's buffers are hold buffers at the macros,
-which need about 50 ps of hold on each input. The outline is set at RTL
-freeze from the placed, scanned bank of that time and never grows.
+At 50% the core needs 18,469.8 um2. Its width is the square root rounded up
+to the 0.054 um site, 135.918 um, and its height the rest rounded up to the
+0.27 um row, 136.080 um, so the core is 18,495.7 um2. A margin of 1.08 um on
+each side gives the bank die of 138.078 x 138.240 um, 19,088 um2. The first
+two areas are from the bank's floorplan log of run 19. Taps (87.0 um2) are
+left out of the estimate.
 
-Inside a bank the nine macros stand in three columns of three against the
-side edge away from the port half, with their pins (left edge, M4) facing
-the logic and a channel of about 5 um on each pin side for hold buffers. The
-columns take about 40 um of the bank's width and 104 um of its height. The
-mask macro is the one nearest the merge logic. The line directory sits
-between the port edge and the macros.
+In the bank's layout of run 19 its cells take 6,072.3 um2 when placed and
+6,440.7 um2 after repair, 10.4% more than the scanned netlist and within the
+15% allowed. With taps and macros that is 47.0% of the core when placed,
+48.7% routed and 49.0% after repair.
+
+The nine macros stand in one row against the north edge, away from the
+ports, in four facing pairs and a single macro. The pins of a pair (left
+edge, M4) face a shared channel, and the single macro has a channel of its
+own. Each channel is sized for five hold buffers on every input pin of its
+two macros at 60% fill (7.24 um), and the row's spare width widens every
+channel to 12.05 um. The row takes the core's whole width and 33.6 um of its
+height. The mask macro takes the place nearest the middle of the port half.
+The logic fills the core between the port edge and the macro row.
 
 Outline and band
 ~~~~~~~~~~~~~~~~
@@ -797,7 +1097,7 @@ Every bank's ports thus face the band in the half nearest the vertical
 centre line, and the broadcast and drain buses stay inside the band near its
 centre. The band is the top's placement area, not a channel. The only
 channels between partitions are the vertical ones between the west and east
-banks, 12 um wide. The south channel carries the
+banks, at most 12 um wide. The south channel carries the
 AXI4-Lite, clock and reset wires up to the band.
 
 The band holds, from west to east, the input register and lookup, the
@@ -840,38 +1140,24 @@ wires take 43%, and it clears the write buffer macros (33.6 um) with 36 um of
 rows beside them. Before the merge of the drain buses, a second west drain
 bus put about 1,450 wires across the same cut.
 
-The top's cells (18,000, five macros) take about 4,800 um2 of the band's
-17,600 um2, so the band is sized by its wires and not by its cells.
+The band is 288.144 x 70.200 um, 20,228 um2. The top's routed cells, taps
+and macros take about 5,500 um2 of it (its final report of run 19 gives
+81.9% of the outline with the banks counted whole), so the band is sized by
+its wires and not by its cells.
 
-The outline is 120 + 12 + 120 = 252 um wide and 120 + 70 + 120 = 310 um
-high, aspect 1.23 against the limit of 1.3. The bank's aspect is free. A
-bank wider than it is high moves the outline further inside the limit.
+The top's outline follows from the bank die, the channel and the band. The
+floorplan rounds the 12 um channel down to the 0.054 um site (11.988 um) and
+the 70 um band up to whole rows of 0.27 um (70.200 um):
 
-The outline was frozen with the RTL, from the placed, scanned bank of that
-time. Its cells, taps and macros take 47.0% of the bank's core when placed
-and 49.0% when routed, so the bank came out larger than the estimate above,
-mainly through the line directory. The top's outline follows from the bank,
-the 12 um channel and the 70 um band:
+* width: 138.078 + 11.988 + 138.078 = 288.144 um,
+* height: 138.240 + 70.200 + 138.240 = 346.680 um,
+* area 99,894 um2, aspect 1.203 against the limit of 1.3.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - Item
-     - Size (um)
-     - Area (um2)
-   * - Bank die
-     - 138.078 x 138.240
-     - 19,088
-   * - Channel between the west and east banks
-     - 11.970 wide
-     -
-   * - Band
-     - 70.200 high
-     -
-   * - Top die
-     - 288.144 x 346.680, aspect 1.203
-     - 99,894
+Placement of the bank abstracts puts the east banks at x = 150.048 um,
+0.018 um west of the place asked for, so the channels measure 11.970 um and
+0.018 um is left at the east edge. The bank's aspect is free, and a bank
+wider than it is high would move the outline further inside the limit. The
+outline was frozen with the RTL and never grows.
 
 Pins
 ~~~~
@@ -904,7 +1190,8 @@ Pins
    * - bank port edge
      - all bank ports
      - 726
-     - 1,458 places on M3 and M5 along 60 um (742 pins at ``WAVES`` = 12)
+     - 943 places on M3 along the 68 um from x = 69.039 to 136.998 um, a
+       pin on every second track (742 pins at ``WAVES`` = 12)
 
 Layers and power
 ----------------
@@ -1099,15 +1386,14 @@ Test
 
 Every flip-flop is a scan flip-flop. Chains hold at most 350 flip-flops,
 stay inside their partition and their clock, and are stitched by placement.
-A bank has about 7,900 flip-flops and 25 chains (up to 8,750), the top 18
-chains (up to 6,300), 118 in all, each with its own ``scan_in`` and
-``scan_out`` port. The top's ``clk`` and ``lite_clk`` registers are on
-separate chains, and the ``lite_clk`` registers (about 750) take three of
-them, on ports 15 to 17. Each clock takes a block of the top's ports in the
-order of the clocks' names, so that the constraints can budget each port
-against the clock of its chain. A bank or top
-with more flip-flops than its chains hold needs more chains, which changes
-the port lists.
+A bank has 8,280 flip-flops and 25 chains (up to 8,750), the top 5,582
+flip-flops and 18 chains (up to 6,300), 118 chains in all, each with its own
+``scan_in`` and ``scan_out`` port. The top's ``clk`` and ``lite_clk``
+registers are on separate chains, and the ``lite_clk`` registers (about 750)
+take three of them, on ports 15 to 17. Each clock takes a block of the top's
+ports in the order of the clocks' names, so that the constraints can budget
+each port against the clock of its chain. A bank or top with more flip-flops
+than its chains hold needs more chains, which changes the port lists.
 
 The scan ports are declared in the RTL of both levels, so the bank's RTL and
 its abstract agree. In RTL ``scan_out`` is tied to zero and ``scan_in`` is
