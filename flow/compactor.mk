@@ -109,3 +109,17 @@ layout-picture: doc/layout.png
 doc/layout.png: $(TOP_BUILD)/final.def flow/lib/layout_picture.tcl
 	PICTURE_DEF=$< PICTURE_LEFS="$(PNR_LEFS) $(BANK_BUILD)/$(BANK).lef" PICTURE_FILE=$@ PICTURE_RESOLUTION=0.3 \
 	$(VIEW_RUN) flow/lib/layout_picture.tcl 2>&1 | tee $(TOP_BUILD)/layout_picture.log
+
+# hold buffers of both routed levels by path class, with the hold slack that each class would have without them
+.PHONY: hold-classes
+HOLD_BUILD := $(BUILD)/hold_classes
+hold_classes = HOLD_BLOCK=$(1) HOLD_DB=$(2) HOLD_SDC=constraints/$(1).func.sdc HOLD_STAGE_DEFS="$(3)" \
+  HOLD_LIBS="$(call corner_libs,RVT LVT SLVT,$(4)) $(MACRO_LIB) $(5)" HOLD_OUT=$(HOLD_BUILD)/$(1)_$(4) \
+  PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_RUN) scripts/hold_classes.tcl 2>&1 | tee $(HOLD_BUILD)/$(1)_$(4).log
+
+hold-classes:
+	@mkdir -p $(HOLD_BUILD)
+	$(foreach corner,SS FF,$(call hold_classes,$(BANK),$(BANK_FINAL_DB),\
+	  cts $(BANK_BUILD)/4_cts.def route $(BANK_BUILD)/5_route.def,$(corner)) && ) true
+	$(foreach corner,SS FF,$(call hold_classes,$(TOP),$(TOP_FINAL_DB),\
+	  cts $(TOP_BUILD)/cts.def route $(TOP_BUILD)/routed.def,$(corner),$(BANK_BUILD)/$(BANK)_$(corner).lib) && ) true
