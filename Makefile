@@ -259,7 +259,8 @@ scan-shift-bank-fault: $(SCAN_SHIFT_BUILD)/$(BANK).v
 	@echo "scan-shift-bank-fault: the check failed as it should"
 
 # every chain of both levels, shifted through the top's ports with four copies of the repaired bank in the top.
-# Both databases are read as they stand and are not rebuilt from here.
+# Both databases are read as they stand and are not rebuilt from here. The clock tree stage orders the chains
+# again, so the final netlists go with the chain files that it writes.
 .PHONY: scan-shift-top scan-shift-top-fault
 
 SCAN_SHIFT_TOP_RTL := rtl/top/$(TOP).sv
@@ -281,8 +282,8 @@ $(SCAN_SHIFT_BUILD)/$(BANK)_final.v: $(SCAN_SHIFT_BUILD)/$(BANK)_final.digest sc
 	  2>&1 | tee $(SCAN_SHIFT_BUILD)/$(BANK)_final_netlist.log
 
 # work folder, options
-scan_shift_top = $(call scan_shift,$(SCAN_SHIFT_BUILD)/$(TOP).v,$(TOP_BUILD)/scan_chains.txt,$(1),\
-  --block $(SCAN_SHIFT_BUILD)/$(BANK)_final.v --block-chains $(BANK_BUILD)/scan_chains.txt \
+scan_shift_top = $(call scan_shift,$(SCAN_SHIFT_BUILD)/$(TOP).v,$(TOP_BUILD)/scan_chains_final.txt,$(1),\
+  --block $(SCAN_SHIFT_BUILD)/$(BANK)_final.v --block-chains $(BANK_BUILD)/scan_chains_final.txt \
   --rtl $(SCAN_SHIFT_TOP_RTL) --package $(SCAN_SHIFT_PACKAGE) $(2))
 
 scan-shift-top: $(SCAN_SHIFT_BUILD)/$(TOP).v $(SCAN_SHIFT_BUILD)/$(BANK)_final.v

@@ -35,6 +35,8 @@ set ::clock_tree_built 1
 read_sdc constraints/compactor.func.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+order_chains_by_clock $build/scan_chains.txt $build/scan_chains_final.txt
+estimate_parasitics -placement
 
 # setup at the slow corner, hold at both
 repair_timing -setup -skip_pin_swap
@@ -51,3 +53,4 @@ report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > 
 top_stage_figures cts
 
 write_db $build/cts.odb
+write_def $build/cts.def

@@ -22,6 +22,8 @@ read_sdc $::env(PNR_SDC)
 set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
+order_chains_by_clock $build_dir/scan_chains.txt $build_dir/scan_chains_final.txt
+estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
 repair_electrical scan_en 0
 repair_timing -hold -hold_margin $hold_margin

@@ -232,3 +232,114 @@ proc stitch_scan_chains {chain_file} {
   close $out
   puts "scan: [llength $flops] flops in $ports chains, at most [expr {([llength $flops] + $ports - 1) / $ports}] long"
 }
+
+proc read_chain_file {path} {
+  set chains {}
+  set in [open $path]
+  foreach line [split [read $in] \n] {
+    set words [regexp -all -inline {\S+} $line]
+    if {[lindex $words 0] eq "#" || [llength $words] == 0} {
+      continue
+    }
+    if {[lindex $words 0] eq "chain" && [llength $words] == 6} {
+      lappend chains [dict create header [lrange $words 1 4] flops {}]
+    } elseif {[llength $words] == 2 && [llength $chains] > 0} {
+      set chain [lindex $chains end]
+      dict lappend chain flops [lindex $words 0]
+      lset chains end $chain
+    } else {
+      close $in
+      error "scan: $path: cannot read '$line'"
+    }
+  }
+  close $in
+  return $chains
+}
+
+# Once the tree stands, each chain visits its flops leaf net by leaf net, latest clock first, and each leaf's
+# flops by place. A shift path then never launches from a flop clocked before the one that captures it, so the
+# chains need hold buffers only where the tree's own skew within a leaf net asks for them. The last flop stays
+# last, because repair may have shared the way from its output to the port with functional loads.
+proc order_chains_by_clock {chain_file ordered_file} {
+  set block [ord::get_db_block]
+  set out [open $ordered_file w]
+  puts $out "# chain INDEX SCAN_IN SCAN_OUT CLOCK LENGTH, then each flop from scan_in as named in the DEF, with its cell"
+  puts $out "# the scan flops have QN alone, so every stage inverts; the order follows the clock tree's leaf nets"
+  set moved 0
+  foreach chain [read_chain_file $chain_file] {
+    lassign [dict get $chain header] index in_port out_port clock
+    set flops {}
+    foreach name [dict get $chain flops] {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        error "scan: chain $index: no flop $name"
+      }
+      lappend flops $inst
+    }
+    set head_net [[[lindex $flops 0] findITerm SI] getNet]
+    set tail [lindex $flops end]
+    set flops [lrange $flops 0 end-1]
+
+    # leaf nets and their latest arrival at the fast corner
+    set leaves {}
+    foreach inst $flops {
+      set leaf [[[$inst findITerm CLK] getNet] getName]
+      set arrival [get_property [get_pins "[$inst getName]/CLK"] arrival_min_rise]
+      dict lappend leaves $leaf [list $inst $arrival]
+    }
+    set ranked {}
+    dict for {leaf members} $leaves {
+      set latest 0
+      foreach member $members {
+        set latest [expr {max($latest, [lindex $member 1])}]
+      }
+      lappend ranked [list $leaf $latest]
+    }
+
+    # each leaf from the flop nearest the last one placed, then by nearest neighbour
+    set order {}
+    set here [[lindex $flops 0] getLocation]
+    foreach item [lsort -real -decreasing -index 1 $ranked] {
+      set left {}
+      foreach member [dict get $leaves [lindex $item 0]] {
+        lappend left [lindex $member 0]
+      }
+      while {[llength $left] > 0} {
+        set best 0
+        set best_distance 1e18
+        for {set position 0} {$position < [llength $left]} {incr position} {
+          lassign [[lindex $left $position] getLocation] x y
+          set distance [expr {abs($x - [lindex $here 0]) + abs($y - [lindex $here 1])}]
+          if {$distance < $best_distance} {
+            set best $position
+            set best_distance $distance
+          }
+        }
+        set inst [lindex $left $best]
+        set left [lreplace $left $best $best]
+        lappend order $inst
+        set here [$inst getLocation]
+      }
+    }
+    lappend order $tail
+
+    # stitch again in the new order, the port ends unchanged
+    set previous $head_net
+    foreach inst $order {
+      set si [$inst findITerm SI]
+      if {[$si getNet] ne $previous} {
+        $si disconnect
+        $si connect $previous
+        incr moved
+      }
+      set previous [[$inst findITerm QN] getNet]
+    }
+
+    puts $out "chain $index $in_port $out_port $clock [llength $order]"
+    foreach inst $order {
+      puts $out "  [$inst getName] [[$inst getMaster] getName]"
+    }
+  }
+  close $out
+  puts "scan: chains ordered by clock arrival, $moved scan inputs moved"
+}
