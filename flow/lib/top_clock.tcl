@@ -35,8 +35,19 @@ proc ungated_root {net} {
   return $net
 }
 
-# each pin gets a buffer of its own beside it, driven from the net that feeds the nearest leaf buffer of its own
-# clock or from a net up to three levels above it, whichever brings the pin nearest to the registers' mean
+# a clock pin on a feed net, other than the macro buffers', to see what their load costs the rest of the tree
+proc feed_load {net} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && ![string match *_clock_buffer [$inst getName]]} {
+      return [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  error "clock: [$net getName] feeds nothing but macro buffers"
+}
+
+# each pin gets a buffer of its own beside it, driven from a net that feeds one of the three nearest leaf buffers
+# of its own clock or from a net up to three levels above one, whichever brings the pin nearest to the registers' mean
 # latency at both corners; the fast corner counts twice, since the macros ask 50 ps of hold
 proc attach_macro_clocks {detached cell target} {
   set db [ord::get_db]
@@ -61,28 +72,31 @@ proc attach_macro_clocks {detached cell target} {
   set count 0
   foreach {iterm original} $detached {
     lassign [$iterm getAvgXY] found x y
-    set best ""
-    set best_distance 1e18
+    set near {}
     foreach leaf $leaves {
       lassign $leaf inst root leaf_x leaf_y
-      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-      if {$root eq $original && $distance < $best_distance} {
-        set best_distance $distance
-        set best $inst
+      if {$root eq $original} {
+        lappend near [list $inst [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]]
       }
     }
-    if {$best eq ""} {
+    if {[llength $near] == 0} {
       error "clock: no leaf of [$original getName] for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
+
+    # the nets that feed the three nearest leaves, up to three levels above each
     set feeds {}
-    set driver $best
-    for {set level 0} {$level < 4 && $driver ne ""} {incr level} {
-      set feed [[$driver findITerm A] getNet]
-      lappend feeds $feed
-      set driver ""
-      foreach candidate [$feed getITerms] {
-        if {[$candidate isOutputSignal] && [regexp {^BUF} [[[$candidate getInst] getMaster] getName]]} {
-          set driver [$candidate getInst]
+    foreach leaf [lrange [lsort -real -index 1 $near] 0 2] {
+      set driver [lindex $leaf 0]
+      for {set level 0} {$level < 4 && $driver ne ""} {incr level} {
+        set feed [[$driver findITerm A] getNet]
+        if {$feed ni $feeds} {
+          lappend feeds $feed
+        }
+        set driver ""
+        foreach candidate [$feed getITerms] {
+          if {[$candidate isOutputSignal] && [regexp {^BUF} [[[$candidate getInst] getMaster] getName]]} {
+            set driver [$candidate getInst]
+          }
         }
       }
     }
@@ -102,10 +116,16 @@ proc attach_macro_clocks {detached cell target} {
     set least 1e18
     foreach feed $feeds {
       [$buffer findITerm A] disconnect
+      set neighbour [feed_load $feed]
+      estimate_parasitics -placement
+      set before [get_property $neighbour arrival_max_rise]
       [$buffer findITerm A] connect $feed
       estimate_parasitics -placement
       set error [expr {abs([get_property $pin arrival_max_rise] - [dict get $target late mean]) \
         + 2 * abs([get_property $pin arrival_min_rise] - [dict get $target early mean])}]
+
+      # the buffer's load slows every register below the feed, so that delay counts three times
+      set error [expr {$error + 3 * abs([get_property $neighbour arrival_max_rise] - $before)}]
       if {$error < $least} {
         set least $error
         set chosen $feed
