@@ -65,8 +65,8 @@ Sizes
      - 33,793 per bank, 16,385 at the top, 151,557 in all
      - frozen RTL, counted under Cells by unit
    * - Cells routed
-     - 40,589 per bank, 28,333 at the top, 190,689 in all
-     - run 19, counted under Cells added by layout
+     - 39,096 per bank, 24,775 at the top, 181,159 in all
+     - run 20, counted under Cells added by layout
    * - Bank die
      - 138.078 x 138.240 um (19,088 um2), core 135.918 x 136.080 um
      - RTL freeze, derived under Bank size
@@ -729,7 +729,7 @@ of this design put about 9,000 cells of a bank in the line directory, about
 3,000 in its wave sets at ``WAVES`` = 8 and 2,500 in the rotator, with
 ``WAVES`` moving the total by about 1,500 cells a step. The frozen design
 has 33,793 cells per bank and 16,385 at the top at synthesis, 151,557 in
-all, and 190,689 when routed (see Cells added by layout). The bank is larger
+all, and 181,159 when routed (see Cells added by layout). The bank is larger
 than its estimate, and nearly all of the difference is in the line
 directory. The top's synthesized cells are within its estimate, and the
 cells that layout adds take it past it.
@@ -976,7 +976,8 @@ keep a name from the netlist::
     --netlist build/compactor/synth.v
 
 These figures depend on the layout run. The table is from the final
-databases of run 19, whose bank is that of run 18.
+databases of run 20. ``make hold-classes`` sorts the hold buffers of both
+levels by path class (runs/20_hold_classes.rst).
 
 .. list-table::
    :header-rows: 1
@@ -989,31 +990,31 @@ databases of run 19, whose bank is that of run 18.
      - 33,450
      - 16,385
    * - Hold buffers
-     - 3,144
-     - 6,132
+     - 1,610
+     - 2,280
    * - Timing and electrical repair
-     - 2,492
-     - 4,798
+     - 2,531
+     - 5,010
    * - Clock tree
      - 717
-     - 395
+     - 471
    * - Port buffers
      - 723
-     - 299
+     - 301
    * - Tie cells split by layout
      - 63
-     - 324
+     - 328
    * - Routed
-     - 40,589
-     - 28,333
+     - 39,096
+     - 24,775
    * - Taps and row ends
      - 2,982
      - 1,546
 
-Layout removed 343 of the bank's synthesized cells. The routed count leaves
-out taps, fillers and macros, and the compactor holds 4 x 40,589 + 28,333 =
-190,689 routed cells. The bank's layout adds 7,139 cells, close to the
-7,500 that the estimate allowed. The top's adds 11,948, about half of them
+Layout removed 341 of the bank's synthesized cells. The routed count leaves
+out taps, fillers and macros, and the compactor holds 4 x 39,096 + 24,775 =
+181,159 routed cells. The bank's layout adds 5,644 cells, within the 7,500
+that the estimate allowed. The top's adds 8,390, about a quarter of them
 hold buffers.
 
 Bank size
@@ -1253,7 +1254,13 @@ repair on the crossing paths is the fallback.
 
 The macros' clock pins are joined to the register tree after the tree is
 built, and hold-delay cells are allowed, to keep the number of hold buffers
-at the macros down.
+at the macros down. Each macro clock pin gets a buffer of its own, fed from
+the net of one of its three nearest leaf buffers or from up to three levels
+above one. The net chosen brings the pin nearest the registers' mean
+latency, and the delay that the buffer's load adds to the registers below
+that net counts against it three times. Without that cost all ten of the
+write buffer's clock pins were once hung on one net driven by a BUFx4, and
+its registers came 70 ps after the mean.
 
 Port budgets
 ------------
@@ -1353,16 +1360,16 @@ checked in flat timing.
 Every bank output comes straight from a register and every bank input goes
 straight into one, except ``drain_ready``. The broadcast therefore gets
 most of the cycle for its wire. The launch
-registers at the band's centre reach the farthest bank pin 6 + 60 = 66 um
+registers at the band's centre reach the farthest bank pin 6 + 69 = 75 um
 east or west of the centre line and 35 um north or south of the band's
-centre line, plus about 10 um of the launch cluster's radius, about 110 um.
+centre line, plus about 10 um of the launch cluster's radius, about 120 um.
 The four orientations mirror the port edges about both centre lines, so
 this distance is the same in all four placements. One shared bit drives four
-pins over a tree of about 2 x 66 + 4 x 35 = 272 um. With the kit's signal
-wire figures (32 ohm/um, 0.17 fF/um) that is about 3.5 kohm along the
-longest branch and 47 fF in all. An Elmore estimate with one buffer stage
-gives about 150 ps, and the launch register's clock to output adds about
-80 ps at the slow corner. The estimate of 230 ps leaves 370 ps of the
+pins over a tree of about 2 x 75 + 4 x 35 = 290 um. With the kit's signal
+wire figures (32 ohm/um, 0.17 fF/um) that is about 3.8 kohm along the
+longest branch and 49 fF in all. An Elmore estimate with one buffer stage
+gives about 160 ps, and the launch register's clock to output adds about
+80 ps at the slow corner. The estimate of 240 ps leaves 360 ps of the
 0.60 ns for detours and crosstalk.
 
 The drain outputs go to the 2:1 merge register of their side, at most about
@@ -1386,6 +1393,15 @@ Test
 
 Every flip-flop is a scan flip-flop. Chains hold at most 350 flip-flops,
 stay inside their partition and their clock, and are stitched by placement.
+Once the clock tree is built, each chain is stitched again over the same
+flip-flops, leaf net by leaf net of the tree, the leaf with the latest clock
+first, and within a leaf by place. The last flip-flop stays last, because
+repair may share its way to the port with functional loads. A shift path
+then never launches from a flip-flop that is clocked before the one that
+captures it, so the chains need almost no hold buffers (238 in a bank and
+288 at the top in run 20, against 2,506 and 3,233 when the chains followed
+placement alone). The order costs about 10% more wire in the bank.
+
 A bank has 8,280 flip-flops and 25 chains (up to 8,750), the top 5,582
 flip-flops and 18 chains (up to 6,300), 118 chains in all, each with its own
 ``scan_in`` and ``scan_out`` port. The top's ``clk`` and ``lite_clk``

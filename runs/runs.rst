@@ -292,3 +292,33 @@ typical-only view and are estimates.
      - n/a
      - 190,689 routed
      - n/a
+   * - 20
+     - bank, 2a892ec
+     - whole sign-off, SIGNOFF PASS
+     - +52.9
+     - 0
+     - +12.7
+     - n/a
+     - 0
+     - 39,096 routed
+     - 6,364
+   * - 20
+     - top, 2a892ec
+     - whole sign-off, SIGNOFF PASS
+     - +44.6
+     - 0
+     - +16.8
+     - n/a
+     - 0
+     - 24,775 routed
+     - 3,765
+   * - 20
+     - flat, 2a892ec
+     - flat timing
+     - +40.7
+     - 0
+     - +12.7
+     - n/a
+     - n/a
+     - 181,159 routed
+     - n/a
