@@ -281,6 +281,10 @@ module compactor_tb;
   longint window_beats;
   longint window_bytes_in;
 
+  // write buffer ring, counted from its macro traffic
+  longint ring_writes;
+  longint ring_reads;
+
   // merge latency per bank
   int     latency_max [BANKS];
   longint bank_writes_checked [BANKS];
@@ -987,10 +991,31 @@ module compactor_tb;
     for (int b = 0; b < BANKS; b++)
       by_bank[b].delete();
     discard = !core_reset_seen || rst_n !== 1'b1 || core_high_edges < 4;
+    if (discard) begin
+      ring_writes = 0;
+      ring_reads = 0;
+    end
+
+    // beat 0 of a line leaves the write buffer ring only once both of its beats are in it; reads are taken
+    // before the writes of the same edge, which the read does not see
+    while (macro_monitor_pkg::read_events.size() > 0) begin
+      macro_monitor_pkg::read_event_t read_entry;
+      read_entry = macro_monitor_pkg::read_events.pop_front();
+      if (!discard && path_has(read_entry.path, "buffer_sram_tag")) begin
+        if (ring_reads % 2 == 0 && ring_writes < ring_reads + 2)
+          miss_once("ring_read", $sformatf("write buffer read beat 0 of a line at ring entry %0d with %0d of its beats written",
+                                           read_entry.address, ring_writes - ring_reads));
+        ring_reads++;
+      end
+    end
+
     while (macro_monitor_pkg::write_events.size() > 0) begin
       macro_monitor_pkg::write_event_t event_entry;
       int bank;
       event_entry = macro_monitor_pkg::write_events.pop_front();
+      if (!discard && path_has(event_entry.path, "buffer_sram_tag")) begin
+        ring_writes++;
+      end
       if (!discard && path_has(event_entry.path, "data_sram") && event_entry.mask == '0)
         miss_once("empty_write", $sformatf("data macro write with an empty mask: %s", event_entry.path));
       if (!discard && path_has(event_entry.path, "data_sram") && event_entry.mask != '0) begin

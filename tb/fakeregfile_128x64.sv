@@ -15,6 +15,7 @@ module fakeregfile_128x64 (
   // a read of the word being written in the same cycle is undefined
   always_ff @(posedge rclk) begin
     if (ren_in) begin
+      macro_monitor_pkg::log_read($sformatf("%m"), $realtime, int'(raddr_in));
       if (wen_in && waddr_in == raddr_in)
         rdata_out <= 'x;
       else

@@ -21,4 +21,20 @@ package macro_monitor_pkg;
     write_events.push_back(entry);
   endfunction
 
+  typedef struct {
+    string      path;
+    realtime    time_ns;
+    int         address;
+  } read_event_t;
+
+  read_event_t read_events[$];
+
+  function automatic void log_read(string path, realtime time_ns, int address);
+    read_event_t entry;
+    entry.path = path;
+    entry.time_ns = time_ns;
+    entry.address = address;
+    read_events.push_back(entry);
+  endfunction
+
 endpackage
