@@ -285,6 +285,10 @@ module compactor_tb;
   longint ring_writes;
   longint ring_reads;
 
+  // staged lines seen in the bank macros
+  bit slot_loaded [BANKS][SLOTS];
+  bit bank_empty [BANKS];
+
   // merge latency per bank
   int     latency_max [BANKS];
   longint bank_writes_checked [BANKS];
@@ -751,6 +755,11 @@ module compactor_tb;
       end
     end
 
+    // with every wave idle, no bank holds a line
+    if (core_active && !model.any_wave_busy())
+      for (int b = 0; b < BANKS; b++)
+        bank_empty[b] = 1;
+
     // drain and retire bounds, counted in cycles in which the L2 is ready on W
     if (core_active && !core_low && m_axi_wready)
       model.l2_ticks++;
@@ -940,6 +949,10 @@ module compactor_tb;
       return;
     end
     expected = model.bank_queue[bank].pop_front();
+    if (bank_empty[bank] && writes[0].address != 0)
+      miss_once("empty_bank_slot", $sformatf("first line staged in empty bank %0d took slot %0d, not the lowest free slot 0",
+                                             bank, writes[0].address));
+    bank_empty[bank] = 0;
     latency = int'(cycle - expected.capture_cycle);
     if (latency > latency_max[bank])
       latency_max[bank] = latency;
@@ -994,6 +1007,9 @@ module compactor_tb;
     if (discard) begin
       ring_writes = 0;
       ring_reads = 0;
+      for (int b = 0; b < BANKS; b++)
+        for (int slot = 0; slot < SLOTS; slot++)
+          slot_loaded[b][slot] = 0;
     end
 
     // beat 0 of a line leaves the write buffer ring only once both of its beats are in it; reads are taken
@@ -1006,6 +1022,18 @@ module compactor_tb;
           miss_once("ring_read", $sformatf("write buffer read beat 0 of a line at ring entry %0d with %0d of its beats written",
                                            read_entry.address, ring_writes - ring_reads));
         ring_reads++;
+      end
+
+      // only drains read the data macros, and a slot is drained once for each line staged in it
+      if (!discard && path_has(read_entry.path, "data_sram") && column_of_path(read_entry.path) == 0) begin
+        int bank;
+        bank = bank_of_path(read_entry.path);
+        if (bank >= 0 && read_entry.address < SLOTS) begin
+          if (!slot_loaded[bank][read_entry.address])
+            miss_once("drain_twice", $sformatf("bank %0d drained slot %0d with no line staged in it since its last drain",
+                                               bank, read_entry.address));
+          slot_loaded[bank][read_entry.address] = 0;
+        end
       end
     end
 
@@ -1022,8 +1050,11 @@ module compactor_tb;
         bank = bank_of_path(event_entry.path);
         if (bank < 0)
           miss($sformatf("data macro path without a bank: %s", event_entry.path));
-        else
+        else begin
           by_bank[bank].push_back(event_entry);
+          if (event_entry.address < SLOTS)
+            slot_loaded[bank][event_entry.address] = 1;
+        end
       end
     end
     if (discard)
@@ -2207,6 +2238,8 @@ module compactor_tb;
       layout_blocked[i] = 0;
       layout_last_use[i] = -100;
     end
+    for (int b = 0; b < BANKS; b++)
+      bank_empty[b] = 0;
     for (int w = 0; w < 16; w++) begin
       retire_seen[w] = 0;
       retire_wait[w] = 0;
