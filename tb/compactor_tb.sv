@@ -23,6 +23,9 @@ module compactor_tb;
   localparam int FILL_RECORDS = 1088;
   localparam int OVERLAP_STALL_LINES = 280;
   localparam int DEEP_FILL_RECORDS = 1200;
+  // a held partial line is picked about 8 edges after its close, loses 16 cycles at the mask port, and the
+  // empty cycle reaches the input 3 edges after the request, so about 27 records pass first
+  localparam int HOLD_BUBBLE_RECORDS = 32;
 
   // clocks
   real    period_ns;
@@ -288,6 +291,8 @@ module compactor_tb;
   // staged lines seen in the bank macros
   bit slot_loaded [BANKS][SLOTS];
   bit bank_empty [BANKS];
+  longint wave_data_captured [16];
+  longint ready_drops;
 
   // merge latency per bank
   int     latency_max [BANKS];
@@ -673,8 +678,10 @@ module compactor_tb;
     int layout;
     kind = ray_data[KIND_LSB +: 2];
     layout = int'(ray_data[LAYOUT_LSB +: 4]);
-    if (kind == KIND_DATA)
+    if (kind == KIND_DATA) begin
       layout_last_use[layout] = cycle;
+      wave_data_captured[int'(ray_data[WAVE_LSB +: 4])]++;
+    end
     if (kind == KIND_OPEN && reopen_cycle[int'(ray_data[WAVE_LSB +: 4])] == cycle - 1)
       reopen_consecutive++;
     appended_before = model.data_bytes;
@@ -759,6 +766,8 @@ module compactor_tb;
     if (core_active && !model.any_wave_busy())
       for (int b = 0; b < BANKS; b++)
         bank_empty[b] = 1;
+    if (core_active && ray_valid && ray_ready === 1'b0)
+      ready_drops++;
 
     // drain and retire bounds, counted in cycles in which the L2 is ready on W
     if (core_active && !core_low && m_axi_wready)
@@ -2114,6 +2123,44 @@ module compactor_tb;
       wait_queue_empty();
       wait_retired(4000);
     end
+    hold_round(0);
+    hold_round(3);
+  endtask
+
+  // A closed partial line whose every cycle at the mask port goes to the one-byte records of wave 2 behind
+  // it, with no marker between them to leave the port free. Its bank must ask for a hold, and the top must
+  // leave exactly one input cycle empty, long before those records end.
+  task automatic hold_round(int bank);
+    longint line_base;
+    longint records_before;
+    longint drops_before;
+    int     bubble_records;
+    line_base = take_base(1) + 64 * bank;
+    push_record(open_record(2, line_base + 4 * 64));
+    push_record(open_record(0, line_base));
+    push_record(next_data(0, 0));
+    push_record(close_record(0));
+    for (int i = 0; i < 48; i++)
+      push_record(next_data(2, 1));
+    push_record(close_record(2));
+    gen_state[0] = GEN_CLOSING;
+    gen_state[2] = GEN_CLOSING;
+
+    records_before = wave_data_captured[2];
+    drops_before = ready_drops;
+    bubble_records = -1;
+    while (ray_queue.size() > 0 || ray_valid) begin
+      @(negedge clk);
+      if (bubble_records < 0 && ready_drops > drops_before)
+        bubble_records = int'(wave_data_captured[2] - records_before);
+    end
+    if (bubble_records < 0 || bubble_records > HOLD_BUBBLE_RECORDS)
+      miss($sformatf("bank %0d: first empty input cycle after %0d records of wave 2, expected within %0d",
+                     bank, bubble_records, HOLD_BUBBLE_RECORDS));
+    if (ready_drops - drops_before != 1)
+      miss($sformatf("bank %0d: %0d empty input cycles for one held partial line, expected 1",
+                     bank, ready_drops - drops_before));
+    wait_retired(4000);
   endtask
 
   // every wave closed and retired, nothing left in the L2 model
@@ -2238,9 +2285,11 @@ module compactor_tb;
       layout_blocked[i] = 0;
       layout_last_use[i] = -100;
     end
+    ready_drops = 0;
     for (int b = 0; b < BANKS; b++)
       bank_empty[b] = 0;
     for (int w = 0; w < 16; w++) begin
+      wave_data_captured[w] = 0;
       retire_seen[w] = 0;
       retire_wait[w] = 0;
       reopen_armed[w] = 0;
