@@ -2179,11 +2179,13 @@ module compactor_tb;
   endtask
 
   // full lines fill every bank behind a stalled L2 until the partial lines of waves 1 to 3 take slots 120
-  // to 122 of the given bank. Wave 1 closes at once and wave 3 after the banks have drained. With
-  // hold_open, wave 2 stays open for longer than the drain bound, so wave 3's line must leave on its own
-  // close. FILL_RECORDS places the partial lines there with the present write buffer and drain path, and
-  // the checks hold wherever they land.
-  task automatic fill_bank(int bank, bit hold_open);
+  // to 122 of the given bank. Wave early_wave (1 or 3) closes at once and the other of the two after the
+  // banks have drained, so its line must stay until its own close. With hold_open, wave 2 stays open for
+  // longer than the drain bound. Wave 2's line then takes more records and stays open for a while, so a
+  // line that drains partial behind them is judged with its wave still open. FILL_RECORDS places the
+  // partial lines there with the present write buffer and drain path, and the checks hold wherever they
+  // land.
+  task automatic fill_bank(int bank, bit hold_open, int early_wave);
     int blocked;
     settle();
     aw_ready_percent = 0;
@@ -2197,8 +2199,8 @@ module compactor_tb;
       push_record(open_record(w, take_base(1) + 64 * bank + 16));
       push_record(next_data(w, 4));
       gen_state[w] = GEN_OPEN;
-      if (w == 1)
-        push_record(close_record(1));
+      if (w == early_wave)
+        push_record(close_record(w));
     end
     push_record(next_data(0, 0));
 
@@ -2212,7 +2214,7 @@ module compactor_tb;
     w_ready_percent = 100;
     wait_queue_empty();
     wait_cycles(600);
-    push_record(close_record(3));
+    push_record(close_record(4 - early_wave));
     wait_queue_empty();
     // wave 0 trickles on to keep the watchdog fed
     for (int i = 0; i < (hold_open ? (LINE_DRAIN_BOUND + 300) / 50 : 4); i++) begin
@@ -2221,6 +2223,8 @@ module compactor_tb;
     end
     for (int i = 0; i < 40; i++)
       push_record(next_data(2, 4));
+    wait_queue_empty();
+    wait_cycles(100);
     push_record(close_record(0));
     push_record(close_record(2));
     wait_queue_empty();
@@ -2244,9 +2248,9 @@ module compactor_tb;
     $display("FIGURE one_bank_bytes_out_per_cycle %0.3f",
              real'(window_bytes) / real'(window_end - window_start));
     generator = GEN_NONE;
-    fill_bank(0, 0);
-    fill_bank(2, 0);
-    fill_bank(3, 1);
+    fill_bank(0, 0, 1);
+    fill_bank(2, 0, 3);
+    fill_bank(3, 1, 1);
   endtask
 
   initial begin
