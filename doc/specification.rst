@@ -1437,9 +1437,18 @@ against the model:
 * The AXI4 burst shape, the address alignment and the valid and ready rules
   hold on every port.
 * No byte from before a core reset is written after it.
+* A bank that holds no line stages its next line in slot 0, the lowest free
+  slot, and drains each staged line once. Between two drain reads of one
+  slot, a record is merged into it.
+* The write buffer reads beat 0 of a line only after both beats of the line
+  have been written into its ring.
+* When a closed partial line loses the mask port to 16 records, its bank
+  asks for a hold, and the top leaves exactly one input cycle empty within
+  32 records of the close (Picker and hold request).
 
-The bench sees every merged write through the project's macro model, which
-logs each macro write with its instance path, and prints
+The bench sees every merged write and every macro read through the
+project's macro model, which logs each access with its instance path, and
+prints
 ``FIGURE latency_bankK_cycles`` for K from 0 to 3. Each is the largest
 number of cycles from a record's capture in the input register to the
 merged write of its bytes in bank K. The design gives 6 and the bound is 7.
@@ -1522,12 +1531,16 @@ of a write that it answers with SLVERR. The runs are selected by plusargs:
    * - ``+test=predecessor``
      - In 8 rounds, a closed wave's partial line, a later wave's full line
        of the same address, and short records of a third wave to another
-       line of the bank that keep the mask port busy.
+       line of the bank that keep the mask port busy. Then one round in
+       bank 0 and one in bank 3 with no marker behind the close, so that
+       the partial line needs a hold request.
      - R13
    * - ``+test=one_bank``
      - Short waves whose partial lines all sit in bank 0 beside one long
-       wave, so that hold requests and their bubbles recur. Throughput is
-       measured over 2,000 cycles.
+       wave. Throughput is measured over 2,000 cycles. Then banks 0, 2 and
+       3 are filled behind a stalled L2 until three partial lines sit in
+       slots 120 to 122. One of them stays open until the bank has
+       drained, and another takes more records and stays open after them.
      - R9
 
 The bank's sign-off uses the same bench and runs, with the bank checked at
