@@ -2224,7 +2224,7 @@ module compactor_tb;
     for (int i = 0; i < 40; i++)
       push_record(next_data(2, 4));
     wait_queue_empty();
-    wait_cycles(100);
+    wait_cycles(400);
     push_record(close_record(0));
     push_record(close_record(2));
     wait_queue_empty();
