@@ -322,3 +322,23 @@ typical-only view and are estimates.
      - n/a
      - 181,159 routed
      - n/a
+   * - 21
+     - both, 4663406
+     - make signoff, clean checkout, SIGNOFF PASS
+     - +40.7 flat
+     - 0
+     - +12.7 flat
+     - n/a
+     - 0
+     - 181,159 routed
+     - n/a
+   * - 22
+     - both, fc7fc37
+     - make signoff, clean checkout, SIGNOFF PASS
+     - +40.7 flat
+     - 0
+     - +12.7 flat
+     - n/a
+     - 0
+     - 181,159 routed
+     - n/a
