@@ -173,14 +173,14 @@ it. Both levels drew the same mutants as in run 19.
 The "not observable" cases rest on that reasoning alone. No simulation
 compared their port and macro traffic with the unmutated design's.
 
-=============================  ==========  ==========  ==========  ==========
-Figure                         Run 19 top  Run 22 top  Run 19 bank Run 22 bank
-=============================  ==========  ==========  ==========  ==========
-Mutants caught, all            29 of 30    29 of 30    27 of 30    27 of 30
-Mutants caught, control        15 of 20    18 of 20    15 of 20    16 of 20
-Coverage, lines (%)            99.74       100         99.25       100
-Coverage, branches (%)         99.67       100         99.07       100
-=============================  ==========  ==========  ==========  ==========
+=======================  ==========  ==========  ===========  ===========
+Figure                   Run 19 top  Run 22 top  Run 19 bank  Run 22 bank
+=======================  ==========  ==========  ===========  ===========
+Mutants caught, all      29 of 30    29 of 30    27 of 30     27 of 30
+Mutants caught, control  15 of 20    18 of 20    15 of 20     16 of 20
+Coverage, lines (%)      99.74       100         99.25        100
+Coverage, branches (%)   99.67       100         99.07        100
+=======================  ==========  ==========  ===========  ===========
 
 The kills of top 104 and 107 rely on waves 1 to 3 landing in slots 120 to
 122 of bank 2, which follows from the bench's fill counts, so a change to
