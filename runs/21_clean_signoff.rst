@@ -197,4 +197,5 @@ Continuous integration
 and one lane that runs every make step in order. In a clean clone with an
 empty home folder it passed all 15 steps in 842 s and 844 s, against
 1,782 s with the steps one after another on the same machine. The top's
-function checks, mostly its mutants, set the length.
+function checks, mostly its mutants, set the length. On commit 5f1f1ea, with
+the bench checks above, a clean clone passed all 15 steps in 785 s.
