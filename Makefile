@@ -416,21 +416,132 @@ project-checks-fault:
 	done
 	@echo "project-checks-fault: every check failed on its fault"
 
+# Hand-off views of both levels for chip integration, from the databases that were signed off. Each level gets its
+# GDS, abstract, a timing view and parasitics per corner, its final netlist and plain constraints per mode.
+.PHONY: handoff check-abstract check-abstract-fault
+HANDOFF_BUILD := $(BUILD)/handoff
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func shift
+HANDOFF_LOGS := $(HANDOFF_BUILD)/logs
+handoff_views = $(addprefix $(HANDOFF_BUILD)/$(1)/$(1),.gds .lef .v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),.$(mode).sdc))
+HANDOFF_VIEWS := $(call handoff_views,$(BANK)) $(call handoff_views,$(TOP))
+
+handoff: $(HANDOFF_BUILD)/views.txt check-abstract
+
+$(HANDOFF_BUILD)/views.txt: $(HANDOFF_VIEWS)
+	cd $(HANDOFF_BUILD) && find $(BANK) $(TOP) -type f -printf '%12s  %p\n' | sort -k 2 > views.txt
+	cat $@
+
+# the bank's views as the top was built and signed off with them
+$(HANDOFF_BUILD)/$(BANK)/$(BANK).gds: $(BANK_BUILD)/$(BANK).gds
+	@mkdir -p $(@D) $(HANDOFF_LOGS)
+	cp $< $@
+
+$(HANDOFF_BUILD)/$(BANK)/$(BANK).lef: $(BANK_BUILD)/$(BANK).lef
+	@mkdir -p $(@D) $(HANDOFF_LOGS)
+	cp $< $@
+
+$(HANDOFF_BUILD)/$(BANK)/$(BANK)_%.lib: $(BANK_BUILD)/$(BANK)_%.lib
+	@mkdir -p $(@D) $(HANDOFF_LOGS)
+	cp $< $@
+
+# the top's stream holds the banks' layout; the register file macros stay black boxes as the kit gives them
+$(HANDOFF_BUILD)/$(TOP)/$(TOP).gds: $(TOP_BUILD)/$(TOP).gds
+	@mkdir -p $(@D) $(HANDOFF_LOGS)
+	cp $< $@
+
+$(HANDOFF_BUILD)/$(TOP)/$(TOP).lef: $(TOP_FINAL_DEF) $(BANK_BUILD)/$(BANK).lef flow/lib/top_abstract.py
+	@mkdir -p $(@D) $(HANDOFF_LOGS)
+	$(GDS_PYTHON) flow/lib/top_abstract.py --def $< --lef $(PNR_LEFS) $(BANK_BUILD)/$(BANK).lef \
+	  --setup flow/$(TOP)/setup.tcl --output $@ 2>&1 | tee $(HANDOFF_LOGS)/$(TOP)_abstract.log
+
+# the top's timing views, each corner in a session of its own with the bank's view of that corner
+$(TOP_BUILD)/abstract.sdc: $(TOP_SDC)
+	@mkdir -p $(@D) $(HANDOFF_LOGS)
+	grep -v '^[[:space:]]*set_driving_cell' $< > $@
+
+$(HANDOFF_BUILD)/$(TOP)/$(TOP)_%.lib: $(TOP_FINAL_DB) $(TOP_BUILD)/abstract.sdc $(BANK_BUILD)/$(BANK)_%.lib flow/lib/abstract.tcl
+	@mkdir -p $(@D) $(HANDOFF_LOGS)
+	BLOCK=$(TOP) BUILD_DIR=$(TOP_BUILD)/handoff_$* PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+	ABSTRACT_DB=$< ABSTRACT_SDC=$(TOP_BUILD)/abstract.sdc ABSTRACT_CORNER=$* ABSTRACT_LIB=$@ \
+	ABSTRACT_LIBS="$(call corner_libs,RVT LVT SLVT,$*) $(MACRO_LIB) $(BANK_BUILD)/$(BANK)_$*.lib" \
+	$(PNR_RUN) flow/lib/abstract.tcl 2>&1 | tee $(HANDOFF_LOGS)/$(TOP)_abstract_$*.log
+
+# final netlists, as flat timing reads them
+$(HANDOFF_BUILD)/$(BANK)/$(BANK).v: $(FLAT_BUILD)/$(BANK).v
+	@mkdir -p $(@D) $(HANDOFF_LOGS)
+	cp $< $@
+
+$(HANDOFF_BUILD)/$(TOP)/$(TOP).v: $(FLAT_BUILD)/$(TOP).v
+	@mkdir -p $(@D) $(HANDOFF_LOGS)
+	cp $< $@
+
+# The kit has one set of extraction rules, so the slow, typical and fast parasitics are the same extraction
+$(HANDOFF_BUILD)/$(BANK)/$(BANK)_%.spef: $(FLAT_BUILD)/$(BANK).spef
+	@mkdir -p $(@D) $(HANDOFF_LOGS)
+	cp $< $@
+
+$(HANDOFF_BUILD)/$(TOP)/$(TOP)_%.spef: $(TOP_FINAL_SPEF)
+	@mkdir -p $(@D) $(HANDOFF_LOGS)
+	cp $< $@
+
+# plain constraints of each level and mode, with the clock latency that their budgets assume
+handoff_sdc = HANDOFF_SDC_CONSTRAINTS=constraints/$(1).$(2).sdc HANDOFF_SDC_OUTPUT=$@ HANDOFF_SDC_HELPER=$(SDC_HELPER_DIR)/sdc.tcl \
+  HANDOFF_SDC_DEF=$(3) HANDOFF_SDC_SPEF=$(4) HANDOFF_SDC_LEFS="$(PNR_LEFS) $(5)" \
+  HANDOFF_SDC_SLOW_LIBS="$(call corner_libs,RVT LVT SLVT,SS) $(MACRO_LIB) $(6)" \
+  HANDOFF_SDC_FAST_LIBS="$(call corner_libs,RVT LVT SLVT,FF) $(MACRO_LIB) $(7)" \
+  $(CHECK_RUN) scripts/handoff_sdc.tcl 2>&1 | tee $(HANDOFF_LOGS)/$(1)_$(2)_sdc.log
+
+$(HANDOFF_BUILD)/$(BANK)/$(BANK).%.sdc: constraints/$(BANK).%.sdc $(BANK_FINAL_DEF) $(FLAT_BUILD)/$(BANK).spef scripts/handoff_sdc.tcl
+	@mkdir -p $(@D) $(HANDOFF_LOGS)
+	$(call handoff_sdc,$(BANK),$*,$(BANK_FINAL_DEF),$(FLAT_BUILD)/$(BANK).spef)
+
+$(HANDOFF_BUILD)/$(TOP)/$(TOP).%.sdc: constraints/$(TOP).%.sdc $(TOP_FINAL_DEF) $(TOP_FINAL_SPEF) scripts/handoff_sdc.tcl
+	@mkdir -p $(@D) $(HANDOFF_LOGS)
+	$(call handoff_sdc,$(TOP),$*,$(TOP_FINAL_DEF),$(TOP_FINAL_SPEF),$(BANK_BUILD)/$(BANK).lef,\
+	  $(BANK_BUILD)/$(BANK)_SS.lib,$(BANK_BUILD)/$(BANK)_FF.lib)
+
+# the top's abstract held to the routed top: outline, pins, layers and sides, and the reserved M7 tracks left open
+abstract_check = ABSTRACT_CHECK_DEF=$(TOP_FINAL_DEF) ABSTRACT_CHECK_LEFS="$(PNR_LEFS) $(BANK_BUILD)/$(BANK).lef" \
+  ABSTRACT_CHECK_LEF=$(1) ABSTRACT_CHECK_SETUP=flow/$(TOP)/setup.tcl $(CHECK_RUN) scripts/check_abstract.tcl
+
+check-abstract: $(HANDOFF_BUILD)/$(TOP)/$(TOP).lef
+	$(call abstract_check,$<) 2>&1 | tee $(HANDOFF_LOGS)/check_abstract.log
+	@tail -n 1 $(HANDOFF_LOGS)/check_abstract.log | grep -q '^abstract check: PASS$$'
+
+# the check must fail on a copy with a pin renamed, a pin moved to another layer and an obstruction on a reserved track
+ABSTRACT_FAULT := $(HANDOFF_BUILD)/fault
+
+check-abstract-fault: $(HANDOFF_BUILD)/$(TOP)/$(TOP).lef
+	@mkdir -p $(ABSTRACT_FAULT)
+	$(PYTHON) scripts/check_abstract_fault.py $< $(ABSTRACT_FAULT)/$(TOP).lef
+	@if $(call abstract_check,$(ABSTRACT_FAULT)/$(TOP).lef) > $(ABSTRACT_FAULT)/check.log 2>&1; then \
+	  cat $(ABSTRACT_FAULT)/check.log; echo "check-abstract-fault: the check passed a doctored abstract"; exit 1; fi
+	@grep -E '^(FAIL|abstract check)' $(ABSTRACT_FAULT)/check.log
+	@grep -q '^FAIL pin names' $(ABSTRACT_FAULT)/check.log && grep -q '^FAIL pin layers' $(ABSTRACT_FAULT)/check.log \
+	  && grep -q '^FAIL reserved tracks' $(ABSTRACT_FAULT)/check.log \
+	  || { echo "check-abstract-fault: the check failed for other reasons"; exit 1; }
+	@echo "check-abstract-fault: the check failed as it should"
+
 # Everything from a clean checkout: both levels to GDS with their repair stages and the bank's views, the sign-off
 # command on the bank and then on the top (whose check of levels reads the bank's report), and the project's own
 # checks. Every step runs even when one before it fails, and the list of failed steps ends the run. A level whose
 # misses are all listed as pending ends in SIGNOFF OPEN, which the command passes and this target does not.
-.PHONY: signoff views signoff-bank signoff-top record record-bank record-top
+.PHONY: signoff release views signoff-bank signoff-top record record-bank record-top
 SIGNOFF_JOBS ?= 6
 SIGNOFF_STEPS := signoff-bank signoff-top flat-timing scan-shift-bank scan-shift-top four-state equivalence-bank \
-  check-floorplan project-checks
+  check-floorplan project-checks handoff
 
 views: gds-bank abstract-bank gds-top
 
-# the signing run compares its figures with the committed runs/signoff.csv
+# The signing run compares its figures with the committed runs/signoff.csv. A release applies the release bars as
+# well, under which no item may stay open.
+SIGNOFF_FLAGS ?=
+
 signoff-bank signoff-top: signoff-%:
 	@mkdir -p $(SIGNOFF_BUILD)
-	signoff run signoff/$(if $(filter bank,$*),$(BANK),$(TOP)).toml -j $(SIGNOFF_JOBS) \
+	signoff run signoff/$(if $(filter bank,$*),$(BANK),$(TOP)).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) \
 	  2>&1 | tee $(SIGNOFF_BUILD)/$*.log
 	@grep -q '^SIGNOFF PASS' $(SIGNOFF_BUILD)/$*.log || { echo "$@: no SIGNOFF PASS"; exit 1; }
 
@@ -452,3 +563,6 @@ signoff: views
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
 	echo "signoff: PASS, both levels signed off and every project check passed"
+
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
