@@ -339,14 +339,15 @@ foreach layer {M1 M2 M3 M4 M5 M6} {
 }
 verdict "lower obstructions" [expr {[llength $faults] == 0}] "M1 to M6 over [spot $die_box], [llength $faults] open[first $faults]"
 
-# reserved tracks: no M7 obstruction or pin on one, over the whole height
+# reserved tracks: no M7 obstruction or pin on one or within the layer's spacing of it, over the whole height
 set half [ord::microns_to_dbu [expr {$m7_width / 2}]]
+set keep [expr {$half + [[$tech findLayer M7] getSpacing]}]
 set step [ord::microns_to_dbu [expr {3 * $m7_pitch}]]
 set first [ord::microns_to_dbu $m7_offset]
 proc reserved_crossed {x1 x2} {
-  set index [expr {($x1 - $::half - $::first) / $::step + 1}]
+  set index [expr {($x1 - $::keep - $::first) / $::step + 1}]
   set center [expr {$::first + $index * $::step}]
-  return [expr {$center - $::half < $x2 ? $center : ""}]
+  return [expr {$center - $::keep < $x2 ? $center : ""}]
 }
 set m7_obstructions [expr {[dict exists $obstructions M7] ? [dict get $obstructions M7] : {}}]
 set m7_pins {}

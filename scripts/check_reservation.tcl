@@ -16,13 +16,14 @@ close $setup
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set half [ord::microns_to_dbu [expr {$m7_width / 2}]]
+set keep [expr {$half + [[[ord::get_db_tech] findLayer M7] getSpacing]}]
 set step [ord::microns_to_dbu [expr {3 * $m7_pitch}]]
 set first [ord::microns_to_dbu $m7_offset]
 
 proc reserved_overlap {x_min x_max} {
-  set index [expr {int(ceil(double($x_min - $::half - $::first) / $::step))}]
+  set index [expr {int(ceil(double($x_min - $::keep - $::first) / $::step))}]
   set center [expr {$::first + $index * $::step}]
-  return [expr {$center - $::half < $x_max && $center + $::half > $x_min}]
+  return [expr {$center - $::keep < $x_max && $center + $::keep > $x_min}]
 }
 
 set blocked {}

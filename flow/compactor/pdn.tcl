@@ -16,9 +16,11 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offs
 
 # M7 straps keep to the minimum width, since a wider one would need the spacing of a reserved track. They are the
 # weakest layer of the grid, so they stand every 12 tracks and M8 every 5 um. The top's IR analysis puts each bank's
-# 116 mA on one node of the bank's M6 pins, and this grid carries it away from that node.
+# 116 mA on one node of the bank's M6 pins, and this grid carries it away from that node. The grid generator takes
+# the offset as the strap's centre, so it names the first free track itself; half a pitch off, a strap stood closer
+# than the minimum spacing to the reserved track beside it.
 add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing [expr {$m7_pitch - $m7_width}] \
-  -pitch [expr {$m7_strap_tracks * $m7_pitch}] -offset [expr {$m7_offset + $m7_pitch - $m7_width / 2}]
+  -pitch [expr {$m7_strap_tracks * $m7_pitch}] -offset [expr {$m7_offset + $m7_pitch}]
 add_pdn_stripe -grid top -layer M8 -width 1.5 -spacing 1.0 -pitch 5.0 -offset 5.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 5.0
 

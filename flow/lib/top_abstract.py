@@ -207,11 +207,12 @@ def main():
     track_obstructions = rectangles(region - pin_shapes)
     step = round(3 * tracks["m7_pitch"] * def_units)
     first = round(tracks["m7_offset"] * def_units)
-    half = round(tracks["m7_width"] * def_units / 2)
+    # minimum-width tracks at the layer's pitch stand exactly the minimum spacing apart
+    keep = round((tracks["m7_width"] / 2 + tracks["m7_pitch"] - tracks["m7_width"]) * def_units)
     blocked = []
     for box in track_obstructions:
-        center = first + ((box.left - half - first) // step + 1) * step
-        if center - half < box.right and center + half > box.left:
+        center = first + ((box.left - keep - first) // step + 1) * step
+        if center - keep < box.right and center + keep > box.left:
             blocked.append(f"{box.left / def_units:.3f}")
     if blocked:
         fail(f"M7 shapes of the routed top stand on reserved tracks at x = {', '.join(blocked[:5])} um")
