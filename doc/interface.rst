@@ -11,7 +11,7 @@ here for the partition's abstract and its tests.
 
 A transfer on a valid/ready port takes place at a rising edge of its clock
 at which both valid and ready are high (a handshake). Bit and byte numbers
-are little-endian throughout: byte ``k`` of a field is in bits
+are little-endian throughout, so byte ``k`` of a field is in bits
 ``8k+7:8k``.
 
 Ports of compactor
@@ -48,7 +48,7 @@ Clocks, resets and test
    * - ``scan_en``
      - in
      - 1
-     - scan shift enable, also the test enable of every clock gate; low in
+     - scan shift enable and the test enable of every clock gate, low in
        functional use
    * - ``scan_in``
      - in
@@ -58,7 +58,7 @@ Clocks, resets and test
    * - ``scan_out``
      - out
      - 118
-     - scan chain outputs; zero in RTL
+     - scan chain outputs, zero in RTL
 
 Ray result port (clk)
 ~~~~~~~~~~~~~~~~~~~~~
@@ -78,7 +78,7 @@ Ray result port (clk)
    * - ``ray_ready``
      - out
      - 1
-     - the compactor takes a record; registered, independent of
+     - the compactor takes a record, registered and independent of
        ``ray_valid``
    * - ``ray_data``
      - in
@@ -183,7 +183,7 @@ AXI4 write master (clk)
    * - ``m_axi_bresp``
      - in
      - 2
-     - response; anything other than OKAY (0) counts as an error
+     - response, where anything other than OKAY (0) counts as an error
 
 The master has no ID, cache, protection, lock, QoS, region or user ports.
 All its bursts use one ID, which the interconnect supplies with the default
@@ -276,8 +276,8 @@ comes straight from a register.
    * - ``bcast_valid``
      - in
      - 1
-     - this bank receives the record: a data record with at least one
-       byte in this bank, or an open or close marker
+     - this bank receives the record, which is a data record with at least
+       one byte in this bank, or an open or close marker
    * - ``bcast_kind``
      - in
      - 2
@@ -289,13 +289,13 @@ comes straight from a register.
    * - ``bcast_rotate``
      - in
      - 6
-     - start pointer bits 5:0, shared; lane ``j`` lands at line byte
-       ``(bcast_rotate + j) mod 64``
+     - start pointer bits 5:0, shared, so that lane ``j`` lands at line
+       byte ``(bcast_rotate + j) mod 64``
    * - ``bcast_mask``
      - in
      - 32
-     - lanes that go to this bank; zero for a marker; a data record with
-       an empty mask is ignored
+     - lanes that go to this bank, zero for a marker (a data record with
+       an empty mask is ignored)
    * - ``bcast_tag``
      - in
      - 32
@@ -303,8 +303,8 @@ comes straight from a register.
    * - ``bcast_data``
      - in
      - 256
-     - the 32 compacted lanes, lane ``j`` in bits ``8j+7:8j``, shared;
-       lanes outside the mask are undefined
+     - the 32 compacted lanes, lane ``j`` in bits ``8j+7:8j``, shared,
+       with undefined lanes outside the mask
    * - ``drain_valid``
      - out
      - 1
@@ -352,11 +352,11 @@ comes straight from a register.
    * - ``scan_in``
      - in
      - 25
-     - scan chain inputs; unread in RTL
+     - scan chain inputs, unread in RTL
    * - ``scan_out``
      - out
      - 25
-     - scan chain outputs; zero in RTL
+     - scan chain outputs, zero in RTL
 
 The edges below count from the record's capture in the top's input register
 (edge 0), which the bank's port register samples at edge 4.
@@ -402,7 +402,8 @@ Record format
      - Use
    * - 255:0
      - payload
-     - 32 bytes; data records use the bytes that the layout marks present
+     - 32 bytes, of which data records use those that the layout marks
+       present
    * - 257:256
      - ``kind``
      - 0 data, 1 open, 2 close, 3 invalid
@@ -411,7 +412,7 @@ Record format
      - ignored
    * - 263:260
      - ``wave``
-     - wave ID; IDs of ``WAVES`` (4) or more are invalid
+     - wave ID, invalid at ``WAVES`` (4) or more
    * - 267:264
      - ``layout``
      - descriptor index, used by data records only
@@ -446,39 +447,49 @@ given here. Every dropped record increments ``DROPPED``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 26 60
+   :widths: 12 26 46 16
 
    * - State
      - Record
      - Outcome
+     - Next state
    * - any
      - wave ID of ``WAVES`` or more
      - dropped
+     - unchanged
    * - idle
      - open
-     - accepted; state open; pointer loaded with the base; byte count and
+     - accepted, pointer loaded with the base, byte count and
        error bit cleared
+     - open
    * - idle
      - data, close, kind 3
      - dropped
+     - idle
    * - open
      - data, descriptor valid
-     - accepted; bytes appended
+     - accepted, bytes appended
+     - open
    * - open
      - data, descriptor invalid
-     - dropped; error bit set
+     - dropped, error bit set
+     - open
    * - open
      - close
-     - accepted; state closed
+     - accepted
+     - closed
    * - open
      - open, kind 3
-     - dropped; error bit set
+     - dropped, error bit set
+     - open
    * - closed
      - any
-     - dropped; error bit set
+     - dropped, error bit set
+     - closed
    * - closed
      - (retire handshake)
-     - state idle
+     -
+     - idle
 
 A wave ID can be opened again only after its retire handshake. A wave that
 is never closed never retires.
@@ -504,11 +515,12 @@ counted in ``DROPPED`` only.
 AXI4 write master
 -----------------
 
-Each line is one burst of two beats: ``m_axi_awaddr`` is the line's address
-(bits 5:0 zero), ``m_axi_awlen`` 1, ``m_axi_awsize`` 5 and ``m_axi_awburst``
-INCR. The first beat carries line bytes 0 to 31 and the second, with
-``m_axi_wlast``, bytes 32 to 63. ``m_axi_wstrb`` marks the bytes that the
-line holds. A beat can have no strobe set. A full line has every strobe set.
+Each line is one burst of two beats. ``m_axi_awaddr`` is the line's
+address (bits 5:0 zero), ``m_axi_awlen`` is 1, ``m_axi_awsize`` 5 and
+``m_axi_awburst`` INCR. The first beat carries line bytes 0 to 31 and the
+second, with ``m_axi_wlast``, bytes 32 to 63. ``m_axi_wstrb`` marks the
+bytes that the line holds. A beat can have no strobe set. A full line has
+every strobe set.
 
 Bursts are issued in the same order on the address and data channels. The
 first beat of a line is offered on W before its address, as AXI4 allows.
@@ -545,24 +557,24 @@ The slave decodes ``s_axil_awaddr`` and ``s_axil_araddr`` bits 11:2. Bits
      - ``LAYOUT_MASK[i]``
      - RW
      - 0
-     - bit ``b`` set: payload byte ``b`` is present in layout ``i``
+     - bit ``b`` set when payload byte ``b`` is present in layout ``i``
    * - 0x040
      - ``LAYOUT_VALID``
      - RW
      - 0
-     - bits 15:0, bit ``i`` set: layout ``i`` is valid; bits 31:16 read 0
-       and ignore writes
+     - bit ``i`` of bits 15:0 set when layout ``i`` is valid, with bits
+       31:16 reading 0 and ignoring writes
    * - 0x044
      - ``DROPPED``
      - RO
      - 0
-     - records dropped since the last core reset, saturating at 2^32 - 1;
-       cleared by ``rst_n`` only
+     - records dropped since the last core reset, saturating at 2^32 - 1
+       and cleared by ``rst_n`` only
    * - other
      -
      -
      -
-     - SLVERR; reads return 0 and writes are ignored
+     - SLVERR, with reads returning 0 and writes ignored
 
 Writes honour ``s_axil_wstrb``, so a byte whose strobe is low keeps its
 value. A write to ``DROPPED`` is ignored and answered OKAY. The byte count
@@ -572,9 +584,10 @@ stored with it, so a record always sees a mask and a count that agree.
 The slave handles one write and one read at a time. A write takes effect at
 the first edge at which the slave holds both its address and its data, the
 edge after the later of its AW and W handshakes, and ``s_axil_bvalid`` rises
-after that edge. The slave takes no further write until the B handshake. A read returns
-the register's value at the edge of its AR handshake, and the slave takes no
-further read until the R handshake. ``DROPPED`` is read at that edge too.
+after that edge. The slave takes no further write until the B handshake. A
+read returns the register's value at the edge of its AR handshake, and the
+slave takes no further read until the R handshake. ``DROPPED`` is read at
+that edge too.
 
 Requests that meet
 ------------------
@@ -593,8 +606,8 @@ Requests that meet
        line address are issued in the order in which their records were
        accepted, and reach the L2 in that order on one ID.
    * - A descriptor rewritten while records use it
-     - A record sees the whole old or the whole new descriptor: the one
-       that the table holds at the ``clk`` edge of its lookup (edge 1, the
+     - A record sees the whole old or the whole new descriptor, whichever
+       the table holds at the ``clk`` edge of its lookup (edge 1, the
        edge after its capture). A write that takes effect at that edge is
        seen only by records looked up later. ``LAYOUT_VALID`` and the
        masks are separate registers, so a record can see a new mask with
@@ -655,8 +668,8 @@ that samples it high again. L1 and L0 are the same edges of ``lite_clk`` for
    * - ``s_axil_bvalid``, ``s_axil_rvalid``
      - Low from L1+1. The AXI4-Lite master is reset with ``lite_rst_n``.
    * - Registers
-     - ``lite_rst_n`` clears every ``LAYOUT_MASK`` and ``LAYOUT_VALID``;
-       ``rst_n`` keeps them. ``rst_n`` clears ``DROPPED``;
+     - ``lite_rst_n`` clears every ``LAYOUT_MASK`` and ``LAYOUT_VALID``,
+       and ``rst_n`` keeps them. ``rst_n`` clears ``DROPPED``, and
        ``lite_rst_n`` keeps it. During ``rst_n`` the slave keeps working,
        and a read whose AR handshake falls after R1+1 returns 0 from
        ``DROPPED`` until a record is dropped again.

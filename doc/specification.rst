@@ -11,8 +11,7 @@ one hardened bank partition, ``compactor_bank``, placed four times
 
 The ports, the record format, the registers, the protocol errors and the
 outcome of requests that meet on one address or resource are specified in
-*Ray write-back compactor: interface*. This document states how the design
-meets them and derives its sizes and margins.
+*Ray write-back compactor: interface*.
 
 Sizes
 -----
@@ -32,8 +31,8 @@ Sizes
      - requirement, divided from ``clk``
    * - Waves in flight ``WAVES``
      - 4
-     - package ``compactor_pkg``, 4 to 12 allowed; 4 is nearest the
-       planned cell counts
+     - package ``compactor_pkg``, which allows 4 to 12, and 4 is nearest
+       the planned cell counts
    * - Banks
      - 4
      - interleaved by 64-byte line, bank = line bits 1:0
@@ -60,13 +59,13 @@ Sizes
      - nine per bank, five in the write buffer
    * - Scan chains
      - 25 per bank, 18 at the top, 118 in all
-     - at most 350 flip-flops each
+     - at most 350 flip-flops each, longest 332 in run 22 (see Test)
    * - Cells at synthesis
      - 33,793 per bank, 16,385 at the top, 151,557 in all
-     - frozen RTL, counted under Cells by unit
+     - frozen RTL, run 22, counted under Cells by unit
    * - Cells routed
      - 39,096 per bank, 24,775 at the top, 181,159 in all
-     - run 20, counted under Cells added by layout
+     - run 22, counted under Cells added by layout
    * - Bank die
      - 138.078 x 138.240 um (19,088 um2), core 135.918 x 136.080 um
      - RTL freeze, derived under Bank size
@@ -208,28 +207,29 @@ a wave's close marker always follows its last data record in every bank.
      - record captured on ``ray_valid && ray_ready``
    * - 1
      - ``layout_lookup``
-     - descriptor read (mask, byte count, valid bit); wave state read,
-       judged and written; each lane's shift counted
+     - descriptor read (mask, byte count, valid bit), wave state read,
+       judged and written, and each lane's shift counted
    * - 2
      - ``byte_compactor``, ``append_pointer``
-     - present bytes moved to the low lanes; the wave's pointer advanced by
-       the byte count
+     - present bytes moved to the low lanes, and the wave's pointer
+       advanced by the byte count
    * - 3
      - ``bank_broadcast``
-     - per-bank lane masks, tags and valid bits; launch registers at the
-       centre of the band
+     - lane mask, tag and valid bit of each bank, in launch registers at
+       the centre of the band
    * - 4
      - bank ``bank_input``
-     - input register of each bank, at its port; data, open and close
-       flags decoded
+     - input register of each bank at its port, with the data, open and
+       close flags decoded
    * - 5
      - bank ``line_directory``, ``byte_rotator``
-     - tag match or slot allocation; bytes and mask rotated to line
-       position; mask macro read sampled
+     - tag match or slot allocation, bytes and mask rotated to their line
+       position, and the mask macro's read address sampled
    * - 6
      - bank ``line_merge``
-     - old mask (read, forwarded or zero) ORed with the new; data macros
-       written under byte mask; mask macro written; full test
+     - old mask (read, forwarded or zero) ORed with the new, data macros
+       written under the byte mask, mask macro written and the full test
+       made
 
 The merged write lands at edge 6 in every bank. One cycle of the seven
 allowed is spare, for a repeater stage on the broadcast if placement needs
@@ -271,7 +271,7 @@ descriptor's byte count (0 to 32). The pointer wraps modulo 2^40 and has no
 reset, because an accepted open loads it before any record uses it. The
 pointer is written at edge 2, and the next record of the same wave reads it
 straight from the register in the next cycle. The add is a carry-select
-add: the low 6 bits are added, and the upper 34 bits are chosen between the
+add. The low 6 bits are added, and the upper 34 bits are chosen between the
 old value and its increment by the carry out of the low part. The loop holds
 a one-hot 4-to-1 read (12-to-1 at ``WAVES`` = 12), a 6-bit add and a 34-bit
 select, within about 0.45 ns at the slow corner.
@@ -329,15 +329,16 @@ its state.
    * - Edge
      - Work in the bank
    * - 4
-     - port registers; data, open and close flags decoded
+     - port registers loaded, with the data, open and close flags decoded
    * - 5
      - slot state (tag, valid, wave set, predecessor link, has-successor
-       bit), closed bits, next-free vector and free count updated; merge
+       bit), closed bits, next-free vector and free count updated, merge
        registers loaded (slot, new-slot bit, rotated 512-bit data, 64-bit
-       byte mask); mask macro samples its read address
+       byte mask), and the mask macro's read address sampled
    * - 6
-     - data macros written under the byte mask; mask macro written with the
-       merged mask; forwarding registers and the line-filled register loaded
+     - data macros written under the byte mask, mask macro written with the
+       merged mask, and the forwarding registers and the line-filled
+       register loaded
    * - 7
      - the slot's full and eligible bits set from the edge-6 full test
 
@@ -438,7 +439,7 @@ Picker and hold request
 
 A slot is ready when it is eligible, not draining and has no predecessor
 waiting. Full and partial lines are picked separately, each by its own
-picker with one held candidate. A picker works in two stages: it registers
+picker with one held candidate. A picker works in two stages. It registers
 the lowest ready slot in each of 8 groups of 16 slots, then chooses among
 the groups in round-robin order.
 
@@ -477,7 +478,7 @@ set, last flag and slot:
      - Contents
    * - read stage
      - the line on the data macros' outputs, which hold it until the next
-       read; beat 0 leaves first, then beat 1
+       read, beat 0 leaving first and then beat 1
    * - skid register
      - a beat that left the read stage while the output register held a
        beat that was not accepted
@@ -505,11 +506,11 @@ released at the next edge. With that handshake at edge h:
    * - Edge
      - Event
    * - h
-     - second beat accepted; the handshake is registered
+     - second beat accepted and the handshake registered
    * - h+1
-     - the slot's valid bit is cleared; ``status_free`` counts the slot;
-       ``status_waves`` drops the line's waves; a successor's wait is
-       cleared; the top's count of the line's waves rises
+     - the slot's valid bit cleared, the slot counted in ``status_free``,
+       the line's waves dropped from ``status_waves``, a successor's wait
+       cleared and the top's count of the line's waves raised
    * - h+2
      - earliest edge 5 of a record that takes the slot
    * - h+4
@@ -729,7 +730,8 @@ of this design put about 9,000 cells of a bank in the line directory, about
 3,000 in its wave sets at ``WAVES`` = 8 and 2,500 in the rotator, with
 ``WAVES`` moving the total by about 1,500 cells a step. The frozen design
 has 33,793 cells per bank and 16,385 at the top at synthesis, 151,557 in
-all, and 181,159 when routed (see Cells added by layout). The bank is larger
+all, and 181,159 when routed in run 22 (see Cells added by layout). The
+tables below count the netlists of run 22. The bank is larger
 than its estimate, and nearly all of the difference is in the line
 directory. The top's synthesized cells are within its estimate, and the
 cells that layout adds take it past it.
@@ -737,13 +739,13 @@ cells that layout adds take it past it.
 Synthesis flattens each level. Registers, clock gates and macros keep their
 instance names (``u_line_directory.g_slot[5].u_slot.tag[3]``, for example),
 and the other cells are numbered. ``scripts/cell_counts.py`` gives each of
-these to a unit by the registers around it: the one unit whose registers
-both feed the cell and read its result, else the one unit whose registers
-read it, else the one whose registers feed it. A cell that none of these
-rules places is counted as shared. The rotator has no registers, and the
-directory's drain read (the tag and wave set of ``read_slot``, beat bits 7
-to 42) is registered in the drain path, so both are named by the registers
-that capture them::
+these to a unit by the registers around it. A cell goes to the one unit
+whose registers both feed it and read its result, else to the one unit
+whose registers read it, else to the one whose registers feed it. A cell
+that none of these rules places is counted as shared. The rotator has no
+registers, and the directory's drain read (the tag and wave set of
+``read_slot``, beat bits 7 to 42) is registered in the drain path, so both
+are named by the registers that capture them::
 
   python3 scripts/cell_counts.py netlist build/compactor_bank/synth.v \
     --reader-unit 'u_byte_rotator=u_line_merge.merge_data*,u_line_merge.merge_bytes*' \
@@ -861,8 +863,8 @@ wave report and the drain read outside the slots add 4,774 cells.
 The rotator is within its estimate. The estimate left about 7,500 cells of
 the bank for the input register, the merge, the drain and the buffers that
 layout adds. These four units have 6,944 cells at synthesis, and layout adds
-7,139 to the bank. The picker searches the 128 slots twice, for full and for
-partial lines (see Picker and hold request).
+5,644 to the bank in run 22. The picker searches the 128 slots twice, for
+full and for partial lines (see Picker and hold request).
 
 The first estimate gave the top no split by unit. Its units at synthesis:
 
@@ -976,8 +978,9 @@ keep a name from the netlist::
     --netlist build/compactor/synth.v
 
 These figures depend on the layout run. The table is from the final
-databases of run 20. ``make hold-classes`` sorts the hold buffers of both
-levels by path class (runs/20_hold_classes.rst).
+databases of run 22, whose layout is that of run 20. ``make hold-classes``
+sorts the hold buffers of both levels by path class, and the record of
+run 20 lists them.
 
 .. list-table::
    :header-rows: 1
@@ -987,7 +990,7 @@ levels by path class (runs/20_hold_classes.rst).
      - Bank
      - Top
    * - From synthesis
-     - 33,450
+     - 33,452
      - 16,385
    * - Hold buffers
      - 1,610
@@ -1046,13 +1049,13 @@ At 50% the core needs 18,469.8 um2. Its width is the square root rounded up
 to the 0.054 um site, 135.918 um, and its height the rest rounded up to the
 0.27 um row, 136.080 um, so the core is 18,495.7 um2. A margin of 1.08 um on
 each side gives the bank die of 138.078 x 138.240 um, 19,088 um2. The first
-two areas are from the bank's floorplan log of run 19. Taps (87.0 um2) are
-left out of the estimate.
+two areas are from the bank's floorplan log, which run 22 repeats. Taps
+(87.0 um2) are left out of the estimate.
 
-In the bank's layout of run 19 its cells take 6,072.3 um2 when placed and
-6,440.7 um2 after repair, 10.4% more than the scanned netlist and within the
-15% allowed. With taps and macros that is 47.0% of the core when placed,
-48.7% routed and 49.0% after repair.
+In the bank's layout of run 22 its cells take 6,072.3 um2 when placed and
+6,363.9 um2 after repair, 9.1% more than the scanned netlist and within the
+15% allowed. With taps and macros that is 47.0% of the core when placed and
+48.5% when routed and after repair.
 
 The nine macros stand in one row against the north edge, away from the
 ports, in four facing pairs and a single macro. The pins of a pair (left
@@ -1139,11 +1142,13 @@ for the band's own wiring, power straps and detours, asks for 1,100 / 18.2 =
 60 um. The band is 70 um high. That is 2,550 tracks, of which the crossing
 wires take 43%, and it clears the write buffer macros (33.6 um) with 36 um of
 rows beside them. Before the merge of the drain buses, a second west drain
-bus put about 1,450 wires across the same cut.
+bus put about 1,450 wires across the same cut. In run 22 the global route
+carries 835 nets across the band's centre line, 604 of them on the 2,560
+tracks of M4 and M6 (24%) and 271 on M2.
 
 The band is 288.144 x 70.200 um, 20,228 um2. The top's routed cells, taps
-and macros take about 5,500 um2 of it (its final report of run 19 gives
-81.9% of the outline with the banks counted whole), so the band is sized by
+and macros take about 5,200 um2 of it (its final report of run 22 gives
+81.7% of the outline with the banks counted whole), so the band is sized by
 its wires and not by its cells.
 
 The top's outline follows from the bank die, the channel and the band. The
@@ -1174,25 +1179,26 @@ Pins
    * - west
      - ray result (322) and retire (39)
      - 361
-     - 1,276 places on M4 and M6 along the band's 70 um, a pin on every
-       second track
+     - 1,276 places on M4 and M6 along the band's 70 um, with a pin on
+       every second track
    * - east
      - AXI4 master
      - 350
      - the same 1,276 places
    * - south
-     - AXI4-Lite (106), clocks, resets, ``scan_en``
-     - 111
+     - AXI4-Lite (106), clocks, resets
+     - 110
      - 291 places on M3 and M5 in the 12 um channel
    * - south, over ``u_bank2`` and ``u_bank3``
-     - ``scan_in``, ``scan_out`` (2 x 118)
-     - 236
-     - free M7 tracks, wires run north on M7 over the south banks
+     - ``scan_in``, ``scan_out`` (2 x 118), ``scan_en``
+     - 237
+     - free M7 tracks, with the wires running north on M7 over the south
+       banks
    * - bank port edge
      - all bank ports
      - 726
-     - 943 places on M3 along the 68 um from x = 69.039 to 136.998 um, a
-       pin on every second track (742 pins at ``WAVES`` = 12)
+     - 943 places on M3 along the 68 um from x = 69.039 to 136.998 um, with
+       a pin on every second track (742 pins at ``WAVES`` = 12)
 
 Layers and power
 ----------------
@@ -1211,12 +1217,29 @@ straps 1.6 um wide with a pair every 20 um. The top is fed over its M9
 straps. The bank's M6 supply pins are 0.544 um wide, the widest the layer
 allows, with a pair every 5.4 um. The top's analysis takes each bank's
 current at one node of these pins, and with pins of 0.288 um and half as
-many M7 and M8 straps it read 2.2% at the banks.
+many M7 and M8 straps it read 2.2% at the banks in run 15.
 
 The static IR-drop limit of 3% per rail is shared between the levels because
 their drops add. The top gets 1.5% (9.45 mV at 0.63 V) and each bank
 1.5%. The analysis takes 3 mW for each macro, 4.8 mA at 0.63 V, which is
 43 mA for a bank's nine macros and 24 mA for the write buffer's five.
+
+.. list-table:: Static IR drop, run 22
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Rail
+     - Bank
+     - Top
+     - Sum
+   * - VDD
+     - 1.06% (7.43 mV)
+     - 0.92% (6.44 mV)
+     - 1.98%
+   * - VSS
+     - 0.98% (6.89 mV)
+     - 0.91% (6.36 mV)
+     - 1.89%
 
 Clocking plan
 -------------
@@ -1229,28 +1252,37 @@ against each bank's internal insertion delay, taken from the bank's timing
 view.
 
 The tree builder balances a bank's clock pin against the latest flip-flop in
-the bank's view, about 40 ps after the bank's mean at SS, so the banks' flops
-would come before the top's. Every bank clock pin therefore gets the same
-number of delay buffers, as many as bring the banks' mean register latency
-nearest the top's. One buffer moves a bank by 20 to 30 ps, too coarse to
-balance each bank alone, and equal counts keep the four placements alike.
-The means are matched rather than the extremes, because routing moves the
-means of both levels alike but not the late leaves of the top's tree.
+the bank's view, so the banks' flops would come before the top's. In run 22
+a bank's flops are clocked 268 to 314 ps after its pin at SS, 286 ps on
+average, so the latest stands 28 ps after the mean. Every bank clock pin
+therefore gets the same number of delay buffers, as many as bring the
+banks' mean register latency nearest the top's. One buffer moves a bank by
+20 to 30 ps, too coarse to balance each bank alone, and equal counts keep
+the four placements alike. The means are matched rather than the extremes,
+because routing moves the means of both levels alike but not the late
+leaves of the top's tree. In run 22 one buffer brought the banks' mean from
+490.6 to 518.8 ps against the top's 531.5 ps at the clock tree stage, and a
+second would have taken it to 549.1 ps, so each bank pin has one.
 
-The tree reaches the north banks' pins about 13 ps after the south banks',
-and a bank spreads its own flops over about 70 ps, which leaves little room
-in the window of 50 ps around the mean of all registers. The banks reached
-last therefore get a stronger delay buffer (BUFx12f to BUFx24), chosen to
-bring each pin nearest the earliest. A weaker cell is never taken: the
-bank's timing view shows a small load on its clock pin, but the buffer
-drives the bank's whole clock root, and in flat timing a weaker cell came
-out about 20 ps slower than the view said.
+With equal buffers the tree reached the north banks' pins about 13 ps after
+the south banks' (run 18), which leaves little room in the window of 50 ps
+around the mean of all registers. The banks reached last therefore get a
+stronger delay buffer (BUFx12f to BUFx24), chosen to bring each pin nearest
+the earliest. A weaker cell is never taken, because the bank's timing view
+shows a small load on its clock pin while the buffer drives the bank's
+whole clock root. In flat timing a weaker cell came out about 20 ps slower
+than the view said (run 18). In run 22 ``u_bank0`` and ``u_bank1`` have
+BUFx12f, ``u_bank2`` BUFx12 and ``u_bank3`` BUFx24, and the north pins are
+reached 3.6 to 5.4 ps after the south pins at SS.
 
-The tree builder builds each clock alone. ``lite_clk``, which drives about
-750 registers at the top, gets a root delay that brings its registers to the
-latency of the top's ``clk`` registers at each corner. Without it the
+The tree builder builds each clock alone. ``lite_clk``, which drives 714
+registers at the top, gets a root delay that brings its registers to the
+mean latency of the top's ``clk`` registers at SS. Without it the
 descriptor read into the edge-1 registers would fail hold on every bit. Hold
-repair on the crossing paths is the fallback.
+repair on the crossing paths is the fallback. In run 22 the root delay is
+seven buffers, and the ``lite_clk`` registers are clocked at 509.1 to
+514.8 ps at SS against 483.7 to 532.8 ps for the ``clk`` registers of the
+top.
 
 The macros' clock pins are joined to the register tree after the tree is
 built, and hold-delay cells are allowed, to keep the number of hold buffers
@@ -1259,8 +1291,45 @@ the net of one of its three nearest leaf buffers or from up to three levels
 above one. The net chosen brings the pin nearest the registers' mean
 latency, and the delay that the buffer's load adds to the registers below
 that net counts against it three times. Without that cost all ten of the
-write buffer's clock pins were once hung on one net driven by a BUFx4, and
-its registers came 70 ps after the mean.
+write buffer's clock pins were hung on one net driven by a BUFx4 in run 19,
+and its registers came 70 ps after the mean. In run 22 the write buffer's
+clock pins are reached at 519.0 to 520.9 ps at SS.
+
+Flat timing of run 22 puts every register of both levels within 29.6 ps of
+the mean at SS and 20.3 ps at FF:
+
+.. list-table:: Clock arrival at the registers, run 22 (ps)
+   :header-rows: 1
+   :widths: 20 16 32 32
+
+   * - Level
+     - Registers
+     - SS min, mean, max
+     - FF min, mean, max
+   * - top (``clk``)
+     - 4,868
+     - 483.8, 510.2, 532.9
+     - 252.0, 268.4, 284.9
+   * - ``u_bank0``
+     - 8,280
+     - 488.6, 506.5, 534.5
+     - 266.7, 276.9, 290.1
+   * - ``u_bank1``
+     - 8,280
+     - 487.2, 505.1, 533.0
+     - 265.4, 275.6, 288.8
+   * - ``u_bank2``
+     - 8,280
+     - 485.1, 503.0, 531.0
+     - 258.4, 268.6, 281.8
+   * - ``u_bank3``
+     - 8,280
+     - 484.0, 501.9, 529.8
+     - 260.2, 270.5, 283.6
+   * - all
+     - 37,988
+     - 483.8, 504.9, 534.5
+     - 252.0, 272.3, 290.1
 
 Port budgets
 ------------
@@ -1399,14 +1468,18 @@ first, and within a leaf by place. The last flip-flop stays last, because
 repair may share its way to the port with functional loads. A shift path
 then never launches from a flip-flop that is clocked before the one that
 captures it, so the chains need almost no hold buffers (238 in a bank and
-288 at the top in run 20, against 2,506 and 3,233 when the chains followed
-placement alone). The order costs about 10% more wire in the bank.
+288 at the top in run 20, whose layout run 22 repeats, against 2,506 and
+3,233 in run 19, when the chains followed placement alone). The order costs
+about 10% more wire in the bank, which has 420 mm of signal wire in run 22
+against 378 mm in run 19.
 
 A bank has 8,280 flip-flops and 25 chains (up to 8,750), the top 5,582
 flip-flops and 18 chains (up to 6,300), 118 chains in all, each with its own
 ``scan_in`` and ``scan_out`` port. The top's ``clk`` and ``lite_clk``
-registers are on separate chains, and the ``lite_clk`` registers (about 750)
-take three of them, on ports 15 to 17. Each clock takes a block of the top's
+registers are on separate chains, and the 714 ``lite_clk`` registers take
+three of them, on ports 15 to 17. In run 22 a bank's chains hold 331 or 332
+flip-flops, the top's ``clk`` chains 324 or 325 and its ``lite_clk`` chains
+238 each. Each clock takes a block of the top's
 ports in the order of the clocks' names, so that the constraints can budget
 each port against the clock of its chain. A bank or top with more flip-flops
 than its chains hold needs more chains, which changes the port lists.
@@ -1416,7 +1489,9 @@ its abstract agree. In RTL ``scan_out`` is tied to zero and ``scan_in`` is
 unread. Scan insertion after the floorplan replaces the flip-flops and
 connects them. Clock gates are ICG cells behind ``clock_gate``, whose test
 enable is ``scan_en``. In the ``shift`` mode both clocks run at 100 MHz and
-``scan_en`` is high. A scan shift simulation runs through every chain.
+``scan_en`` is high. A scan shift simulation runs through every chain, and
+in run 22 it passed on the bank's 25 chains and on all 118 through the top's
+ports.
 
 Verification
 ------------
@@ -1447,9 +1522,8 @@ against the model:
   32 records of the close (Picker and hold request).
 
 The bench sees every merged write and every macro read through the
-project's macro model, which logs each access with its instance path, and
-prints
-``FIGURE latency_bankK_cycles`` for K from 0 to 3. Each is the largest
+project's macro model, which logs each access with its instance path. It
+prints ``FIGURE latency_bankK_cycles`` for K from 0 to 3. Each is the largest
 number of cycles from a record's capture in the input register to the
 merged write of its bytes in bank K. The design gives 6 and the bound is 7.
 
@@ -1546,7 +1620,7 @@ of a write that it answers with SLVERR. The runs are selected by plusargs:
 The bank's sign-off uses the same bench and runs, with the bank checked at
 the instance ``u_bank0``.
 
-Measured at commit 0c83663 by the sign-off bench on the RTL:
+Measured in run 22 (commit fc7fc37) by the sign-off bench on the RTL:
 
 .. list-table::
    :header-rows: 1
@@ -1581,8 +1655,9 @@ The workload's response latency of 256 cycles is one more than the covered
 latency, so the master issues 128 lines in every 257 cycles (Response FIFO).
 That is 31.88 bytes a cycle, as measured.
 
-The same runs on the synthesized and final netlists, from random start
-states, are part of sign-off and are not among these figures. A short
+The same runs on the synthesized and final netlists of both levels, from
+three random start states and from all ones, are part of sign-off and are
+not among these figures. All of them passed in run 22. A short
 four-state simulation checks that no control output is unknown after reset.
 The saturation of ``DROPPED`` at 2^32 - 1 is beyond the reach of any run.
 
@@ -1606,19 +1681,19 @@ writes it gives an undefined value, and any use of it is an error.
      - One bank, the write buffer and the L2. Each step is an atomic
        message, and pipeline steps, picks, drains, issues, responses and
        retires interleave freely. The picker can take any ready slot.
-     - 2 waves, one of them reopened; 2 lines of two 32-byte halves; 3
-       slots, admission at 2 free; 1-line write buffer; 2-entry response
-       FIFO. A second configuration has 3 lines, 4 slots and line-aligned
-       bases.
+     - 2 waves, one of them reopened, 2 lines of two 32-byte halves, 3
+       slots with admission at 2 free, a write buffer of 1 line and a
+       response FIFO of 2 entries. A second configuration has 3 lines, 4
+       slots and line-aligned bases.
    * - Pipeline
      - Edges 0 to 6 cycle by cycle: wave state and pointer tables with
        their bypasses, directory, merge with forwarding, closed bits,
        eligibility, forced drain, picker, drain, hold request and bubble,
        status registers, admission, write buffer, response FIFO, wave
        counts and retire.
-     - 2 waves; one bank of 2 lines of 4 bytes; 4 slots,
-       ``ADMIT_FREE_SLOTS`` 3; records of 1 or 2 bytes, at most 3 data
-       records a wave.
+     - 2 waves, one bank of 2 lines of 4 bytes, 4 slots with
+       ``ADMIT_FREE_SLOTS`` at 3, and records of 1 or 2 bytes, at most 3
+       data records a wave.
 
 .. list-table::
    :header-rows: 1
