@@ -32,7 +32,7 @@ Verification.
      - The wave state is a second one-cycle loop, read, judged and written
        at edge 1, so the next record reads the new state straight from the
        register.
-     - ``+test=protocol``; the pipeline model (without the wave state
+     - ``+test=protocol`` and the pipeline model (without the wave state
        bypass the data record is dropped)
    * - R2
      - serious
@@ -52,8 +52,8 @@ Verification.
        count only, so wave 3 retires short with no error.
      - Every record dropped in the open or closed state sets its wave's
        error bit, which ``retire_error`` reports.
-     - ``+test=lite_reset``; kind 3 and an invalid descriptor in an open
-       wave in ``+test=protocol``. The models leave errors out.
+     - ``+test=lite_reset``, and kind 3 and an invalid descriptor in an
+       open wave in ``+test=protocol``. The models leave errors out.
    * - R4
      - serious
      - A slot's valid bit and wave set sit behind a clock gate enabled only
@@ -63,8 +63,9 @@ Verification.
      - ``clock_gate`` opens while its domain's registered reset is
        asserted, and the minimum reset length covers the gate's latch.
      - ``+test=core_reset`` (no byte from before the reset is written
-       after it); ``+test=both_resets +seed=4``. The runs on netlists from
-       random start states have not been made yet.
+       after it) and ``+test=both_resets +seed=4``. In run 22 every bench
+       run also passed on the synthesized and final netlists of both
+       levels, from three random start states and from all ones.
    * - R5
      - serious
      - ``ray_ready`` is a register loaded with 1 at the edge that samples
@@ -86,18 +87,19 @@ Verification.
      - Each side's two drain buses are merged 2:1 next to their ports. The
        band's height is derived from the crossing wires: about 1,100 wires
        on the 2,550 tracks of a 70 um band.
-     - No bench or model run. The top's global route (run 17) puts 833
+     - No bench or model run. The top's global route in run 22 puts 835
        nets across the band's centre line on 4,379 tracks of M2, M4 and M6
-       (19%), with 6 overflowed routing cells in the band and none within
+       (19%), with 4 overflowed routing cells in the band and none within
        20 um of the centre. Detailed routing ends with no violation.
    * - R7
      - serious
      - About 350 pins on the south edge (118 scan inputs, 118 scan outputs,
        AXI4-Lite, clocks and resets) exceed the 291 pin places of the 12 um
        channel, and the wires would then climb 114 um on the same tracks.
-     - The scan pins stand on free M7 tracks over the south banks and run
-       north over them on M7. The channel keeps 111 pins.
-     - No bench or model run. The routed top (run 17) has 237 pins on M7
+     - The scan pins and ``scan_en`` stand on free M7 tracks over the
+       south banks and run north over them on M7. The channel keeps 110
+       pins.
+     - No bench or model run. The routed top of run 22 has 237 pins on M7
        along the south edge and 110 on M3 and M5 in the channel, and routes
        with no violation. The project's checks hold the top's M7 pins and
        wires off the reserved tracks.
@@ -120,8 +122,8 @@ Verification.
        empty, and the bank asks again only after a cycle with no record at
        its mask macro. The picker drains full lines while a partial line
        waits.
-     - ``+test=one_bank`` (1.0 records and 28.26 bytes a cycle); the hold
-       bubble in the pipeline model
+     - ``+test=one_bank`` (1.0 records and 28.26 bytes a cycle) and the
+       hold bubble in the pipeline model
    * - R10
      - minor
      - Hold buffers at 41 macros (about five per input), scan hold and the
@@ -129,11 +131,12 @@ Verification.
        cell estimate nor a core sized at exactly 50% allowed for.
      - Estimates are as placed and are corrected from the counts at
        synthesis and placement. The bank core is sized with the layout's
-       cells (about 120 um square). Macro clock pins join the register
+       cells (135.918 x 136.080 um). Macro clock pins join the register
        tree after it is built, and hold-delay cells are allowed.
-     - No bench or model run. The run records give the counts: a bank
-       places 36,540 cells at a utilization of 0.469, against the estimate
-       of 22,000, which has not been corrected yet.
+     - No bench or model run. In run 22 a bank has 33,793 cells at
+       synthesis and 39,096 routed, of which layout added 5,644, 1,610 of
+       them hold buffers, and its core is 48.5% used. The specification,
+       Cells by unit, sets these counts against the estimate of 22,000.
    * - R11
      - minor
      - ``lite_clk`` drives about 750 registers and reaches them 60 to
@@ -142,8 +145,9 @@ Verification.
      - ``lite_clk`` gets a root delay that brings it to the top's ``clk``
        register latency at each corner. Hold repair on the crossing paths
        is the fallback.
-     - No covering run yet. Flat timing at the fast corner has not been
-       run.
+     - Flat timing of run 22 meets hold by 12.7 ps at FF in both modes.
+       The ``lite_clk`` registers are clocked at 509.1 to 514.8 ps at SS,
+       within the 483.7 to 532.8 ps of the top's ``clk`` registers.
    * - R12
      - serious
      - Waves 0 and 1 are open at one line-aligned base, which nothing
@@ -157,10 +161,10 @@ Verification.
        the slots cannot enter, and only a reset recovers.
      - When a bank has fewer than ``ADMIT_FREE_SLOTS`` free slots and no
        slot is eligible or about to become so, the lowest-numbered valid
-       slot is forced eligible and drained under its strobes. The bound of two
-       partial lines a wave is stated to hold only for waves whose outputs
-       do not overlap.
-     - ``+test=overlap``; both models (without the forced drain they
+       slot is forced eligible and drained under its strobes. The bound of
+       two partial lines a wave is stated to hold only for waves whose
+       outputs do not overlap.
+     - ``+test=overlap`` and both models (without the forced drain they
        deadlock)
    * - R13
      - serious
@@ -172,12 +176,12 @@ Verification.
        after the hold bubble. Memory ends with wave 0's bytes in 0 to 31,
        although wave 1 wrote them later, and both waves retire without
        error.
-     - Slots of one tag drain in allocation order: a slot allocated while
+     - Slots of one tag drain in allocation order. A slot allocated while
        older slots hold its tag waits, through a predecessor link, until
        the youngest of them has left the bank. The later accepted record's
        bytes win, as the interface states.
-     - ``+test=predecessor``; both models (without the predecessor rule a
-       line reaches memory out of order)
+     - ``+test=predecessor`` and both models (without the predecessor rule
+       a line reaches memory out of order)
 
 The review also worked these parts through and found them sound: byte
 placement with one rotate amount for both banks of a record, the
@@ -185,7 +189,8 @@ carry-select split of the pointer add, one level of mask forwarding, the
 race between a close marker and a line's eligibility (eligibility masks the
 tag match), the handover of a line from a bank's report to the wave counts,
 the bound of two partial slots a wave (24 at ``WAVES`` = 12) against
-admission for waves whose outputs do not overlap, the steady-state throughput of long waves, the pipeline timing
-estimates (pointer loop about 0.45 ns, tag match to the macro address about
-0.7 ns, mask read to full test about 0.5 ns), the split of the IR-drop limit
-and the room for the bank's ports on M3 and M5.
+admission for waves whose outputs do not overlap, the steady-state
+throughput of long waves, the pipeline timing estimates (pointer loop about
+0.45 ns, tag match to the macro address about 0.7 ns, mask read to full test
+about 0.5 ns), the split of the IR-drop limit and the room for the bank's
+ports on M3 and M5.
