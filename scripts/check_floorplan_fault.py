@@ -1,4 +1,3 @@
-"""Write a faulty copy of a placed DEF: one macro turned by 90 degrees, one pin moved to the north edge."""
 import re
 import sys
 

@@ -3,7 +3,7 @@ foreach lef $::env(RESERVATION_LEFS) {
 }
 read_def $::env(RESERVATION_DEF)
 
-# the track figures as the top's flow sets them
+# track figures from the top's flow
 set setup [open flow/compactor/setup.tcl]
 foreach line [split [read $setup] \n] {
   if {[regexp {^set (m7_(?:pitch|offset|width)) (\S+)$} $line -> name value]} {
@@ -12,7 +12,7 @@ foreach line [split [read $setup] \n] {
 }
 close $setup
 
-# the test of the top flow's track check, with the wire path iterator that openroad provides
+# reserved tracks, walked with odb's wire path iterator
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set half [ord::microns_to_dbu [expr {$m7_width / 2}]]

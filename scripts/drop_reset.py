@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Copy an RTL file with the reset assignment of one register taken out."""
-
 import argparse
 import re
 import sys
@@ -8,7 +6,7 @@ from pathlib import Path
 
 
 def main():
-    parser = argparse.ArgumentParser()
+    parser = argparse.ArgumentParser(description="Copy an RTL file with the reset assignment of one register taken out.")
     parser.add_argument("source")
     parser.add_argument("register")
     parser.add_argument("copy")

@@ -2,7 +2,7 @@ set block_name $::env(HOLD_BLOCK)
 set out_dir $::env(HOLD_OUT)
 file mkdir $out_dir
 
-# libraries of one corner, the layout and the functional constraints
+# one corner, functional constraints
 foreach lib $::env(HOLD_LIBS) {
   read_liberty $lib
 }
@@ -186,9 +186,7 @@ foreach inst [$block getInsts] {
   lappend trees [list [tree_class $start_role $end_roles] $start $buffers $ends $stages]
 }
 
-
-# Hold slack at the ends once every hold buffer is gone, on placement parasitics: the delay that each class asks
-# of repair (a positive demand is a hold miss without the buffers). The repair margins come on top.
+# each end's demand is minus its hold slack with every hold buffer removed, on placement parasitics
 set buffer_names {}
 foreach tree $trees {
   lappend buffer_names {*}[lindex $tree 2]

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Netlist copy, chain table and source list for tests/cases/scan_shift_tb.sv."""
-
 import argparse
 import ast
 import operator
@@ -39,7 +37,7 @@ def split_bit(port):
     return match.group(1), int(match.group(2))
 
 
-# pins of each cell model, and its kind when it is a plain buffer or inverter
+# cell models, with their kind when they are a plain buffer or inverter
 def read_models(paths):
     models = {}
     for path in paths:
@@ -68,7 +66,7 @@ def model_name(cell, models):
     return variant if variant in models else None
 
 
-# a netlist statement is an instance when it reads CELL NAME ( .PIN(NET), ... )
+# CELL NAME ( .PIN(NET), ... )
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*)\)\s*$", re.S)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
 NET_TOKEN = re.compile(r"\\(\S+)|([A-Za-z_][\w$]*)\s*(\[\d+\])?|(\d*)'[bBdDhH][0-9a-fA-FxXzZ_]+|([{},])")
@@ -128,7 +126,6 @@ def read_modules(text):
     return modules
 
 
-# walks a scan wire back from a pin through buffers and inverters, and counts the inverters
 class Tracer:
     def __init__(self, module, models, modules):
         self.module = module
@@ -146,6 +143,7 @@ class Tracer:
                         if bit is not None:
                             self.drivers[bit] = (name, pin)
 
+    # inverters passed on the way back to the wire's source
     def inverters(self, net):
         count = 0
         seen = set()
@@ -178,7 +176,7 @@ class Tracer:
         return self.module["instances"][instance][0]
 
 
-# inverting stages along a chain inside one module: flops that drive QN alone, and inverters on the wires
+# flops that drive QN alone, and inverters on the wires
 def chain_inversions(chain, tracer, models):
     flops = wires = 0
     for flop, _ in chain["flops"]:
@@ -233,7 +231,6 @@ def enclosed(text, start):
     sys.exit("unbalanced parentheses in the rtl")
 
 
-# instances of the block in the top's rtl, with their port connections as written
 def read_rtl_instances(path, block):
     text = re.sub(r"//[^\n]*|/\*.*?\*/", "", Path(path).read_text(), flags=re.S)
     instances = []
@@ -247,7 +244,7 @@ def read_rtl_instances(path, block):
     return instances
 
 
-# bus, lowest bit and width of a part select (scan_in[BASE +: WIDTH] or scan_in[HIGH:LOW])
+# scan_in[BASE +: WIDTH] or scan_in[HIGH:LOW]
 def port_slice(connection, constants):
     match = re.fullmatch(r"(\w+)\s*\[(.+?)\+:(.+)\]", connection, re.S)
     if match:
@@ -259,7 +256,7 @@ def port_slice(connection, constants):
     sys.exit(f"cannot read the scan connection {connection}")
 
 
-# the block's chains at the top's ports, a set for each instance of the block in the rtl
+# one set of the block's chains for each instance in the rtl
 def block_chains(options, top_tracer, block, models):
     top = top_tracer.module
     constants = read_constants(options.package)
@@ -314,8 +311,8 @@ def swap_scan_inputs(statements, first, second):
     print(f"fault: scan inputs of {first} ({found[first][1]}) and {second} ({found[second][1]}) swapped")
 
 
-# The kit models its RVT cells alone. LVT and SLVT cells have the same function, so they
-# run on the RVT model in the copy.
+# the kit has models for its RVT cells alone, so LVT and SLVT cells run on
+# the RVT model of the same function
 def rvt_copy(text, models, defined, renamed):
     statements = text.split(";")
     for position, statement in enumerate(statements):
@@ -350,7 +347,7 @@ def check_ports(chains, module):
 
 
 def main():
-    parser = argparse.ArgumentParser()
+    parser = argparse.ArgumentParser(description="Write the netlist copy, chain table and source list of the scan shift bench.")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--chains", required=True, help="chains of the netlist's own flops")
     parser.add_argument("--block", help="netlist of a block that the netlist instantiates")
