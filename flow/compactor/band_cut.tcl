@@ -1,5 +1,3 @@
-# Wires across the band's centre line and pins on the south edge, read from the global routes. The band is the
-# space between the north and south banks, and the cut is the die's vertical centre line.
 proc band_cut_report {file overflow_file} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
@@ -21,7 +19,7 @@ proc band_cut_report {file overflow_file} {
     error "band cut: no band between the banks"
   }
 
-  # nets whose guides cross the cut inside the band, by layer
+  # crossing nets by layer
   set crossing [dict create]
   set nets [dict create]
   set guided 0
@@ -64,7 +62,7 @@ proc band_cut_report {file overflow_file} {
   }
   puts $out [format "%-8s %8d %8d %7.1f%%" nets [dict size $nets] $all_tracks [expr {100.0 * [dict size $nets] / $all_tracks}]]
 
-  # overflowed routing cells of the global router, inside the band and within 20 um of the cut
+  # overflow near the cut
   set reach [ord::microns_to_dbu 20.0]
   set near 0
   set in_band 0
@@ -82,7 +80,7 @@ proc band_cut_report {file overflow_file} {
   close $in
   puts $out "overflowed routing cells: $in_band in the band, $near of them within 20 um of the cut"
 
-  # pins on the south edge, by layer
+  # south edge pins
   set south [dict create]
   foreach bterm [$block getBTerms] {
     foreach bpin [$bterm getBPins] {

@@ -2,7 +2,7 @@ set platform /opt/orfs/flow/platforms/asap7
 set_thread_count 4
 read_db $::env(BANK_DB)
 
-# slow and fast corners in one session, as the top's clock tree stage reads them
+# slow and fast corners
 define_corners slow fast
 foreach {corner suffix} {slow SS fast FF} {
   foreach group {AO INVBUF OA SIMPLE SEQ} {
@@ -13,8 +13,7 @@ foreach {corner suffix} {slow SS fast FF} {
   read_liberty -corner $corner $platform/lib/NLDM/fakeregfile_128x64.lib
 }
 
-# the clock enters from a tree leaf buffer of the top, with the top's derates; each register's insertion counts from
-# the loads of the clock port, so that the driver's own delay stays out
+# clock as driven from a top leaf buffer
 create_clock -name clk -period 1000 [get_ports clk]
 set_driving_cell -lib_cell BUFx12_ASAP7_75t_R [get_ports clk]
 set_timing_derate -early 0.95 -cell_delay
@@ -26,6 +25,7 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(BANK_INSERTION).spef
 read_spef $::env(BANK_INSERTION).spef
 
+# insertion counts from the clock port's loads, so the driver's own delay stays out
 set entry_late {}
 set entry_early {}
 foreach pin [get_pins -of_objects [get_nets -of_objects [get_ports clk]] -filter "direction == input"] {
@@ -35,7 +35,7 @@ foreach pin [get_pins -of_objects [get_nets -of_objects [get_ports clk]] -filter
 set entry_late [expr {[tcl::mathop::+ {*}$entry_late] / [llength $entry_late]}]
 set entry_early [expr {[tcl::mathop::+ {*}$entry_early] / [llength $entry_early]}]
 
-# flops alone; the macros and the clock gates are no registers of the tree
+# flops only
 set late {}
 set early {}
 foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {

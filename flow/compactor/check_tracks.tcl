@@ -1,4 +1,4 @@
-# every reserved M7 track keeps its blockage, and no top wire, strap or pin comes within the layer's spacing of one
+# reserved M7 tracks, with the layer's spacing on both sides
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set half [ord::microns_to_dbu [expr {$m7_width / 2}]]

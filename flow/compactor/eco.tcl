@@ -6,7 +6,7 @@ source flow/lib/top_report.tcl
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# extracted wires at both corners, and the port budgets' reference register chosen again on them
+# extracted wires, both corners
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/eco_before.spef
 read_spef -corner slow $build/eco_before.spef
@@ -17,7 +17,7 @@ set_propagated_clock [all_clocks]
 top_stage_figures eco_before
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $report_dir/eco_before_hold.txt
 
-# each net's pins and their places, to find the wires that an edit has made stale
+# net pins and places
 proc routed_net_pins {} {
   set pins {}
   foreach net [[ord::get_db_block] getNets] {
@@ -40,14 +40,14 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# repairs on the extracted wires; the clock tree stays as it is
+# repairs on extracted wires
 remove_fillers
 global_route -start_incremental
 repair_electrical $scan_enable_port 0
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_last_gasp
 repair_timing -hold -hold_margin 10
 
-# only new and resized cells move in legalisation
+# legalize new and resized cells only
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -63,7 +63,7 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# every net whose pins changed or moved is routed again
+# reroute changed nets
 set after [routed_net_pins]
 set stale 0
 dict for {name places} $after {
@@ -93,7 +93,7 @@ set violations [regexp -all -line {^violation type:} [read $drc]]
 close $drc
 puts "eco: $violations router violations"
 
-# fillers, supplies, and the reserved tracks once more
+# fillers, supplies, track check
 filler_placement $filler_cells
 global_connect
 check_placement -verbose
@@ -102,7 +102,7 @@ source [file dirname [info script]]/check_tracks.tcl
 write_db $build/final.odb
 write_def $build/final.def
 
-# timing on the extracted wires of the final database
+# final timing
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final.spef
 read_spef -corner slow $build/final.spef

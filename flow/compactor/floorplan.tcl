@@ -23,7 +23,7 @@ initialize_floorplan -site asap7sc7p5t \
 puts [format "floorplan: outline %.3f x %.3f um, band %.3f to %.3f um, channel %.3f um" \
   $die_width $die_height $band_bottom $band_top [expr {$east_x - $bank_width}]]
 
-# tracks, with the reserved M7 tracks left out
+# tracks, reserved M7 left out
 set tracks [open $platform/openRoad/make_tracks.tcl]
 foreach line [split [read $tracks] "\n"] {
   if {![string match "make_tracks M7 *" $line]} { eval $line }
@@ -34,7 +34,7 @@ foreach free {1 2} {
     -y_offset $m7_offset -y_pitch $m7_pitch
 }
 
-# banks: the four copies of one abstract, ports facing the band near the centre line
+# banks, ports toward the band
 set spots [list \
   [list 0 $band_top R0] \
   [list $east_x $band_top MY] \
@@ -50,7 +50,7 @@ foreach name $banks spot $spots {
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation
 }
 
-# write buffer: two facing pairs share a pin channel, and the last macro faces the AXI4 registers
+# write buffer macros
 set macro_width 8.36
 set macro_height 33.6
 set pin_channel 10.0
@@ -67,9 +67,8 @@ foreach name $buffers orientation {MY R0 MY R0 MY} step [list $pin_channel $gap 
   set x [expr {$x + $macro_width + $step}]
 }
 
-# An M5 blockage over each macro's pin edge. The kit's M4 supply bars end 0.024 um inside the pins, so the pad of
-# a via dropped onto a pin from M5 reaches too near them, and the router could not mend it once the bars were
-# blocked. The pins are then reached on M4 from the pin channel.
+# M5 is blocked over each macro's pin edge, so the pins are reached on M4 from the channel. A via dropped from M5
+# lands too near the kit's M4 supply bars, which end 0.024 um inside the pins.
 set m5 [[ord::get_db_tech] findLayer M5]
 set edge_clearance 0.024
 set edge_depth 0.3
@@ -92,7 +91,7 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R \
 
 set_routing_layers -signal M2-M7 -clock M2-M7
 
-# the channels between the banks carry wires alone, because a buffer placed there pulls its nets across the banks
+# no rows in the channels, since a buffer there pulls its nets across the banks
 set channel_left [ord::microns_to_dbu $bank_width]
 set channel_right [ord::microns_to_dbu $east_x]
 set band_low [ord::microns_to_dbu $band_bottom]
@@ -108,8 +107,9 @@ foreach row [$block getRows] {
   if {[in_channel [$row getBBox]]} { odb::dbRow_destroy $row }
 }
 
-# scan pins on free M7 tracks along the south edge, clear of the supply straps; every other free track is
-# left empty, because the global router cannot jog sideways over a bank when three pins share a routing cell
+# scan pin tracks
+# every other free track stays empty, because the global router cannot jog sideways over a bank when three pins
+# share a routing cell
 proc scan_tracks {left right} {
   global m7_offset m7_pitch m7_strap_tracks
   set places {}
@@ -122,9 +122,7 @@ proc scan_tracks {left right} {
   return $places
 }
 
-# each port stands below the bank pin that it serves, over the south bank of the same side, so that its wire
-# runs straight north on M7 and turns only inside the band; the top's own chains and scan_en take the free
-# tracks nearest the channel
+# scan pins below the bank pins they serve
 set die_middle [expr {$die_width / 2}]
 set wanted {}
 foreach port [get_ports {scan_en scan_in[*] scan_out[*]}] {
@@ -172,17 +170,17 @@ foreach item [lsort -real -index 1 $wanted] {
 }
 puts "floorplan: [llength $wanted] scan pins on M7, [llength $open_tracks(west)] and [llength $open_tracks(east)] free tracks left west and east"
 
-# other pins by interface and edge
+# other pins by edge
 set west [lmap port [get_ports {ray_* retire_*}] { get_full_name $port }]
 set east [lmap port [get_ports {m_axi_*}] { get_full_name $port }]
 set south [lmap port [get_ports {s_axil_* clk lite_clk rst_n lite_rst_n}] { get_full_name $port }]
 set_io_pin_constraint -pin_names $west -region left:$band_bottom-$band_top
 set_io_pin_constraint -pin_names $east -region right:$band_bottom-$band_top
-# south pins keep a micron from the banks, whose abstracts block every layer up to their edges
+# south pins keep 1 um from the banks, whose abstracts block every layer to the edge
 set_io_pin_constraint -pin_names $south -region bottom:[expr {$bank_width + 1.0}]-[expr {$east_x - 1.0}]
 place_pins -hor_layers M4 -ver_layers {M3 M5} -min_distance 0.144
 
-# the top's own flops take their scan twins, all enables on scan_en
+# scan flops
 swap_scan_flops $scan_twins
 
 write_db $build/floorplan.odb

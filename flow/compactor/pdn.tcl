@@ -7,18 +7,16 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# band and channel: rails, M5 and M6 straps, M7 on free tracks, and the M8 and M9 mesh fed from above
+# top grid
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
 
-# M7 straps keep to the minimum width, since a wider one would need the spacing of a reserved track. They are the
-# weakest layer of the grid, so they stand every 12 tracks and M8 every 5 um. The top's IR analysis puts each bank's
-# 116 mA on one node of the bank's M6 pins, and this grid carries it away from that node. The grid generator takes
-# the offset as the strap's centre, so it names the first free track itself; half a pitch off, a strap stood closer
-# than the minimum spacing to the reserved track beside it.
+# M7 straps stay at minimum width, since a wider one needs a reserved track's spacing. M7 and M8 are dense
+# because the IR analysis puts each bank's whole current on one node of its M6 pins.
+# The grid generator takes the offset as a strap's centre, so the offset names the first free track itself.
 add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing [expr {$m7_pitch - $m7_width}] \
   -pitch [expr {$m7_strap_tracks * $m7_pitch}] -offset [expr {$m7_offset + $m7_pitch}]
 add_pdn_stripe -grid top -layer M8 -width 1.5 -spacing 1.0 -pitch 5.0 -offset 5.0
@@ -31,11 +29,11 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
-# banks: their M6 supply pins join the M7 straps that pass over them
+# bank M6 pins to M7
 define_pdn_grid -name banks -macro -cells compactor_bank -voltage_domains CORE
 add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.078
 
-# write buffer macros: M5 straps over their M4 pins
+# write buffer macros
 define_pdn_grid -name buffers -macro -cells fakeregfile_128x64 -voltage_domains CORE -halo 1.0
 add_pdn_stripe -grid buffers -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
 add_pdn_connect -grid buffers -layers {M4 M5}
@@ -43,8 +41,8 @@ add_pdn_connect -grid buffers -layers {M5 M6}
 
 pdngen
 
-# the core's buses pass over on every third M7 track, so each one gets a routing blockage
-# they are made after the grid, because the grid generator drops the ground straps beside them
+# reserved M7 tracks for the core's buses
+# blocked after the grid, because the grid generator drops the ground straps beside a blockage
 set block [ord::get_db_block]
 set m7 [[[ord::get_db] getTech] findLayer M7]
 set half [ord::microns_to_dbu [expr {$m7_width / 2}]]
@@ -55,8 +53,8 @@ for {set x $m7_offset} {$x < $die_width} {set x [expr {$x + 3 * $m7_pitch}]} {
   odb::dbObstruction_create $block $m7 [expr {$center - $half}] 0 [expr {$center + $half}] $top
 }
 
-# The grid generator ends each strap flush with its last via. An M7 strap is no wider than the V7 cut, so there the
-# cut had no enclosure on either pair of sides. Each M7 strap runs on past both ends.
+# M7 straps run on past both ends. The grid generator ends each flush with its last via, which leaves the V7 cut
+# of a minimum-width strap without enclosure.
 set m7_extension [ord::microns_to_dbu 0.048]
 foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {

@@ -2,23 +2,23 @@ set start pdn
 source [file dirname [info script]]/setup.tcl
 set block [ord::get_db_block]
 
-# banks and write buffer macros stay where the floorplan put them
+# blocks stay fixed
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus LOCKED }
 }
 
-# only repair may use the fastest flavour
+# SLVT for repair only
 set_dont_use {*_ASAP7_75t_SL}
 
-# first placement, to stitch the chains by place; the scan pins stay where the floorplan put them
+# placement and chain stitch
 global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
 source flow/lib/top_scan.tcl
 stitch_top_chains $build/scan_chains.txt $top_chains
 global_placement -incremental -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
 estimate_parasitics -placement
 
-# every port that meets logic or a bank pin gets a buffer beside its pin; the clock ports are left to the tree builder
-# the buffers are kept from repair, which took 15 of them out to gain setup slack
+# port buffers
+# kept from repair, which otherwise took 15 of them out to gain setup slack
 set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
 set port_buffers 0
 foreach bterm [$block getBTerms] {
@@ -39,7 +39,7 @@ foreach bterm [$block getBTerms] {
 }
 puts "place: $port_buffers port buffers"
 
-# electrical repair, then setup repair, which may use the fastest flavour
+# repair
 repair_design
 unset_dont_use {*_ASAP7_75t_SL}
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}

@@ -8,12 +8,12 @@ read_sdc constraints/compactor.func.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# M1 carries the cells' pins and rails alone; signals route from M2 up to M7, the tree from M4
+# routing layers
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_wire_rc -clock -layer M5
 
-# global route and repair on its wires; extraction read setup about 8 ps and hold up to 14 ps worse than the
-# global routes, so setup repair keeps 10 ps in hand and hold repair 20
+# global route and repair
+# the margins cover extraction, which read setup about 8 ps and hold up to 14 ps worse than the global routes
 set_global_routing_layer_adjustment M2-M7 0.3
 global_route -congestion_report_file $report_dir/route_congestion.rpt
 source [file dirname [info script]]/band_cut.tcl
@@ -28,7 +28,7 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 top_stage_figures global_route
 
-# detailed routing starts only on a design that nearly meets setup and hold
+# slack floor for detailed routing
 set slack_floor -20.0
 foreach {check corner} {-max slow -min fast} {
   set slack [worst_slack $check -corner $corner]
@@ -37,14 +37,15 @@ foreach {check corner} {-max slow -min fast} {
   }
 }
 
-# antennas, judged on the global routes
+# antennas on global routes
 set antennas [check_antennas -report_file $report_dir/route_antenna_global.rpt]
 if {$antennas > 0} {
   repair_antennas -jumper_only
 }
 
-# The layout reads a copy of the macro abstract whose M4 supply bars stop short of the pin edge. Once the nets
-# are routed, the kit's bar ends come back as M4 blockages and the router mends the wires that come too near them.
+# detailed route
+# the layout's macro abstract has its M4 supply bars cut short of the pins. The kit's bar ends come back as
+# blockages after the first pass, and the second pass mends the wires too near them.
 detailed_route -output_drc $report_dir/route_drc_layout.rpt -bottom_routing_layer M2 -top_routing_layer M7
 set bar_ends [block_supply_bar_ends fakeregfile_128x64 $platform/lef/fakeregfile_128x64.lef]
 puts "route: $bar_ends supply bar ends of the macros blocked on M4"
@@ -60,7 +61,7 @@ set violations [regexp -all -line {^violation type:} [read $drc]]
 close $drc
 puts "route: $violations router violations"
 
-# fillers, supplies, and the reserved tracks once more
+# fillers, supplies, track check
 filler_placement $filler_cells
 global_connect
 check_placement -verbose
@@ -69,7 +70,7 @@ source [file dirname [info script]]/check_tracks.tcl
 write_db $build/route.odb
 write_def $build/routed.def
 
-# timing on extracted wires
+# routed timing
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/route.spef
 read_spef -corner slow $build/route.spef

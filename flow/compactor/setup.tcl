@@ -8,7 +8,7 @@ source flow/lib/settings.tcl
 source flow/lib/procs.tcl
 source flow/lib/scan.tcl
 
-# the slow corner, and from the clock tree on the fast one for hold; the macro has a typical view alone
+# libraries by corner, the fast one from the clock tree on
 set corners [expr {[info exists hold_corner] ? {slow SS fast FF} : {slow SS}}]
 if {[llength $corners] > 2} {
   define_corners {*}[dict keys $corners]
@@ -22,7 +22,7 @@ dict for {corner suffix} $corners {
   }
   read_liberty {*}$option $platform/lib/NLDM/fakeregfile_128x64.lib
 
-  # the bank's timing view is read once it exists, and placement runs without it until then
+  # bank timing view, once it exists
   set bank_lib $bank_dir/compactor_bank_$suffix.lib
   if {[file exists $bank_lib]} {
     read_liberty {*}$option $bank_lib
@@ -33,7 +33,7 @@ dict for {corner suffix} $corners {
   }
 }
 
-# layout views, or the database of the previous stage
+# design or previous stage
 if {$start eq "netlist"} {
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   foreach flavour {R L SL} {
@@ -51,19 +51,19 @@ if {$start eq "netlist"} {
 read_sdc constraints/compactor.func.sdc
 source $platform/setRC.tcl
 
-# weak cells stay out, but hold repair may use the delay cells
+# weak cells out, hold delay cells allowed
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
 unset_dont_use {HB*xp*_ASAP7*}
 
-# reserved core bus tracks: every third M7 track from the west edge
+# reserved M7 tracks, every third from the west edge
 set m7_pitch 0.064
 set m7_offset 0.016
 set m7_width 0.032
 
-# a pair of M7 supply straps every 12 tracks, on the first two free tracks; scan pins keep clear of them
+# M7 supply pair every 12 tracks
 set m7_strap_tracks 12
 
-# the top's own scan chains take scan_in and scan_out bits below the banks' chains
+# scan ports, top chains in the low bits
 set scan_enable_port scan_en
 set scan_in_ports scan_in
 set scan_out_ports scan_out

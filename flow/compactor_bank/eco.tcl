@@ -1,7 +1,7 @@
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# extracted wires, and the port budgets' reference register chosen again on them
+# extracted wires
 read_extraction 6_eco_before
 read_sdc $::env(PNR_SDC)
 set_propagated_clock [all_clocks]
@@ -9,7 +9,7 @@ timing_figures eco_before scan_en 0
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $report_dir/eco_before_setup.txt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $report_dir/eco_before_hold.txt
 
-# repairs on the routed design; the clock tree stays as it is
+# repairs on extracted wires
 set before [net_signatures]
 set masters {}
 foreach inst [$block getInsts] {
@@ -20,7 +20,7 @@ repair_electrical scan_en 0
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_last_gasp -skip_cell_moves
 repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves
 
-# only new and resized cells move in legalisation
+# legalize new and resized cells only
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -36,7 +36,7 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# wires of every net whose pins changed or moved are routed again
+# reroute changed nets
 set after [net_signatures]
 set stale 0
 dict for {name pins} $after {
@@ -52,6 +52,7 @@ puts "eco: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells add
 global_route -end_incremental
 detailed_route -output_drc $report_dir/eco_drc.rpt
 
+# fillers
 filler_placement $filler_cells
 check_placement -verbose
 global_connect
@@ -59,6 +60,7 @@ global_connect
 save_stage 6_eco
 file copy -force $build_dir/6_eco.def $build_dir/final.def
 
+# final timing
 read_extraction 6_eco
 timing_figures eco_after scan_en 0
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $report_dir/eco_setup.txt

@@ -33,7 +33,7 @@ if {[llength $macros] == 0} {
 set placed_estimate [expr {($cell_area + $swap_area) * $layout_growth + $macro_area}]
 set core_target [expr {$placed_estimate / $target_utilization}]
 
-# macro row: columns in facing pairs, pins into a shared channel
+# macro row in facing pairs
 set macro_master [[lindex $macros 0] getMaster]
 set macro_width [expr {double([$macro_master getWidth]) / $dbu}]
 foreach mterm [$macro_master getMTerms] {
@@ -46,7 +46,7 @@ foreach mterm [$macro_master getMTerms] {
 }
 set access_layer [$tech findRoutingLayer [expr {[$pin_layer getRoutingLevel] + 1}]]
 set access_pitch [expr {double([$access_layer getPitch]) / $dbu}]
-# one access track of play, as place_macro moves each macro onto its tracks
+# one access track of play, because place_macro snaps each macro to its tracks
 set macro_pitch [snap_up [expr {$macro_width + $access_pitch}] $site_width]
 set macro_height [expr {double([$macro_master getHeight]) / $dbu}]
 set macro_inputs 0
@@ -55,7 +55,7 @@ foreach mterm [$macro_master getMTerms] {
     incr macro_inputs
   }
 }
-# each channel holds the hold buffers of the two macros whose pins face it
+# channels sized for hold buffers
 set buffer_area [master_area [[ord::get_db] findMaster $hold_buffer_master]]
 set channel_cells [expr {2 * $macro_inputs * $hold_buffers_per_pin * $buffer_area}]
 set channel_width [snap_up [expr {2 * $macro_halo + $channel_cells / ($macro_height * $channel_fill)}] $site_width]
@@ -78,7 +78,7 @@ puts [format "floorplan: cells %.1f um2 (+%.1f scan), macros %.1f um2, core %.2f
 set channels [expr {$pairs + $singles}]
 set channel_width [snap_down [expr {$channel_width + ($core_width - $row_width) / $channels}] $site_width]
 
-# slots west to east: MY and R0 face each other across a channel, backs abut
+# macro slots, west to east
 set slots {}
 set x [expr {$margin + $access_pitch}]
 for {set pair 0} {$pair < $pairs} {incr pair} {
@@ -90,7 +90,7 @@ if {$singles} {
   lappend slots [list [expr {$x + $channel_width}] R0]
 }
 
-# pin span: the half of the port edge nearest the outline's centre line
+# pin span
 set die_width [expr {$core_width + 2 * $margin}]
 if {$pin_edge($block_name) ne "bottom"} {
   error "floorplan: the bank's macros stand against the north edge, so its pins must be on the bottom edge"
@@ -103,7 +103,7 @@ if {$pin_half($block_name) eq "east"} {
   set pin_end [expr {$die_width / 2}]
 }
 
-# the mask macro takes the slot nearest the middle of the pin span
+# mask macro nearest the pins
 set mask_macro_pattern *mask*
 set mask_macros {}
 set data_macros {}
@@ -137,8 +137,7 @@ foreach item [lsort -dictionary -index 0 $named] {
 }
 set order [linsert $order $mask_slot [lindex $mask_macros 0]]
 
-# the macros stand as high as the core allows with their M4 pins on M4 tracks; place_macro puts them on
-# tracks across
+# macros at the top of the core, pins on M4 tracks
 set y_tracks [[$block findTrackGrid $pin_layer] getGridY]
 set macro_top_limit [expr {round(($margin + $core_height) * $dbu) - [$macro_master getHeight]}]
 foreach track $y_tracks {
@@ -153,10 +152,11 @@ foreach inst $order slot $slots {
   $inst setPlacementStatus FIRM
 }
 
-# rows cut around the macros, then taps
+# rows and taps
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# pins
 set pins [llength [$block getBTerms]]
 set m3_pitch [expr {double([[$tech findLayer M3] getPitch]) / $dbu}]
 set m3_places [expr {int(($pin_end - $pin_begin) / ($m3_pitch * $pin_min_distance_tracks))}]

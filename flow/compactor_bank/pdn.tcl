@@ -1,12 +1,13 @@
+# supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# rails on M1 and M2, M5 up and M6 across; the top joins the M6 pins from M7
-# The M6 pins take the widest width the layer allows. The top's IR analysis puts the whole bank's current on one
-# node of these pins, and at 0.288 um most of the top's 2.2% drop lay in them.
+# bank grid
+# the M6 pins take the layer's widest width, because the top's IR analysis puts the whole bank's current on one
+# node of them
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
@@ -16,7 +17,7 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# the macros' supply pins are M4 bars across the macro, met by the M5 straps above
+# macro M4 bars to M5
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells fakeregfile_128x64 \
   -orient {R0 MY MX R180} -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid macros -layers {M4 M5}

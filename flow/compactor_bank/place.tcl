@@ -1,14 +1,14 @@
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# first placement, to stitch the chains by place
+# placement and chain stitch
 global_placement -timing_driven -routability_driven -density $place_density
 save_stage 3_1_global_place
 
 stitch_scan_chains $build_dir/scan_chains.txt
 save_stage 3_2_scan_stitch
 
-# pins again, now that the scan ports have loads; the span constraint is kept in the database
+# pins again, now that scan ports have loads
 set pin_layers {}
 foreach bterm [$block getBTerms] {
   if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
@@ -27,22 +27,22 @@ place_pins -ver_layers $pin_layers -hor_layers M4 -min_distance $pin_min_distanc
 
 global_placement -incremental -timing_driven -routability_driven -density $place_density
 
-# every switching port gets its own buffer, which later repairs keep
+# port buffers
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
-# electrical repair builds the scan_en tree with the rest, and keeps a share of each slew limit for the
-# routed wires
+# repair, scan_en tree included
 estimate_parasitics -placement
 repair_electrical $scan_enable_port 0
 repair_timing -setup -skip_pin_swap
 detailed_placement
 check_placement -verbose
 
+# reports
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $report_dir/place_setup.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/place_electrical.txt
 
-# scan_en tree: walk the buffers and inverters from the port, count the loads of each net
+# scan_en tree
 set nets [list [[$block findBTerm $scan_enable_port] getNet]]
 set tree_nets 0
 set widest 0
@@ -75,7 +75,7 @@ file copy -force $build_dir/3_3_detail_place.def $build_dir/placed.def
 set routable [check_routability -allow_congestion -report_file $report_dir/place_congestion.rpt]
 puts "place: global routing [expr {$routable ? "fits" : "overflows, see place_congestion.rpt"}]"
 
-# SLVT share; the constraint, macro and supply gates follow in flow/lib/gates.tcl
+# SLVT share
 set figures [design_area_figures]
 if {[dict get $figures slvt_cells] > $slvt_share_limit * [dict get $figures cells]} {
   error "place: [dict get $figures slvt_cells] of [dict get $figures cells] cells are SLVT, over the share of $slvt_share_limit"

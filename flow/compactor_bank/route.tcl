@@ -3,12 +3,13 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 global_route -congestion_report_file $report_dir/route_congestion.rpt
 
-# the port budgets' reference register is chosen again on routed wire lengths
+# budgets on global routes
 estimate_parasitics -global_routing
 read_sdc $::env(PNR_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 
+# repair on global routes
 global_route -start_incremental
 repair_electrical scan_en 0
 repair_timing -setup -skip_pin_swap
@@ -16,9 +17,9 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 
-# The layout reads a copy of the macro abstract whose M4 supply bars stop short of the pin edge. Once the
-# nets are routed, the kit's bar ends come back as M4 blockages and the router mends the few wires that come
-# too near them. With the blockages in place from the start, the router found no clean way onto the pins.
+# detailed route
+# the layout's macro abstract has its M4 supply bars cut short of the pins, because with the kit's bars the
+# router found no clean way onto them. The bar ends come back as blockages after the first pass.
 detailed_route -output_drc $report_dir/route_drc_layout.rpt
 set bar_ends [block_supply_bar_ends fakeregfile_128x64 $::env(PNR_KIT_MACRO_LEF)]
 puts "route: $bar_ends supply bar ends of the macros blocked on M4"

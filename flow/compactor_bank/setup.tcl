@@ -1,3 +1,4 @@
+# design or previous stage
 if {[info exists start_db]} {
   read_db $start_db
 } else {
@@ -5,7 +6,7 @@ if {[info exists start_db]} {
     read_lef $lef
   }
 }
-# the clock tree and routing stages add the fast corner for hold
+# libraries, fast corner for hold
 if {[info exists ::env(PNR_FAST_LIBS)] && $::env(PNR_FAST_LIBS) ne ""} {
   define_corners slow fast
   foreach lib $::env(PNR_LIBS) {
@@ -24,12 +25,13 @@ if {![info exists start_db]} {
   link_design compactor_bank
 }
 
+# constraints and wires
 read_sdc $::env(PNR_SDC)
 source $platform_dir/setRC.tcl
 
 set_dont_use $dont_use_cells
 unset_dont_use $hold_cells
 
-# the bank routes on M1 to M6; its supply pins stand on M6
+# routing layers up to M6
 set signal_layers M2-$top_layer(compactor_bank)
 set clock_layers M4-$top_layer(compactor_bank)

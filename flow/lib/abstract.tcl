@@ -2,12 +2,12 @@ set block_name $::env(BLOCK)
 source flow/lib/settings.tcl
 read_db $::env(ABSTRACT_DB)
 
-# the routed layers are closed over the whole die, which leaves M7 and above free for the top
+# abstract, routed layers closed over the die
 if {[info exists ::env(ABSTRACT_LEF)]} {
   write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_LEF)
 }
 
-# timing view of one corner from the extracted wires
+# timing view of one corner
 if {[info exists ::env(ABSTRACT_LIB)]} {
   set corner $::env(ABSTRACT_CORNER)
   foreach lib $::env(ABSTRACT_LIBS) {

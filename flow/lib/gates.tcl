@@ -11,10 +11,9 @@ proc verdict {name ok detail} {
   }
 }
 
-# object queries that match nothing
-# A missed query only warns and hands an empty list to the command around it, so every query is wrapped
-# before the constraints are read and each pattern that matches nothing is counted. Queries of the form
-# -of_objects come from the clock helper, and -quiet marks a miss that is meant.
+# queries that match nothing
+# a missed query only warns and hands an empty list to its command, so every query is wrapped and its misses
+# counted. The clock helper's -of_objects queries and -quiet ones are left out.
 set query_misses {}
 foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells get_lib_pins get_libs} {
   rename ::$query ::gates_$query
@@ -55,7 +54,8 @@ set dbu [$block getDbUnitsPerMicron]
 verdict queries [expr {[llength $query_misses] == 0}] \
   "[llength $query_misses] patterns in $::env(PNR_SDC) match nothing [lrange $query_misses 0 4]"
 
-# endpoints without a required time; an endpoint whose setup side an exception cuts keeps its hold check
+# unconstrained endpoints
+# an endpoint whose setup check an exception cuts counts as timed by its hold check
 estimate_parasitics -placement
 set unconstrained {}
 foreach pin [sta::endpoints] {
@@ -76,7 +76,7 @@ verdict unconstrained [expr {[llength $unconstrained] == 0 && $setup_clean}] \
   "[llength $unconstrained] of [llength [sta::endpoints]] endpoints unconstrained [lrange $unconstrained 0 4],\
   see $report_dir/place_constraints.txt"
 
-# macros: placed and fixed, inside the core, mirrored at most, pins on their tracks, apart
+# macro placement
 set core [$block getCoreArea]
 set macros {}
 foreach inst [$block getInsts] {
@@ -137,7 +137,7 @@ foreach first $macros {
 verdict macros [expr {[llength $macros] > 0 && [llength $bad_macros] == 0}] \
   "[llength $macros] macros, [llength $bad_macros] faults [lrange $bad_macros 0 4]"
 
-# supply pins: every power pin on VDD, every ground pin on VSS, and both grids reach every instance
+# supply pins and grids
 set loose {}
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {

@@ -45,7 +45,7 @@ def main():
     if len(layout.top_cells()) != 1:
         sys.exit(f"gds_merge: {args.def_file} gives {len(layout.top_cells())} top cells")
 
-    # every placed macro loses its abstract and waits for its layout
+    # macros wait for their layout
     sizes = macro_sizes(args.lef)
     placed = []
     for cell in layout.each_cell():
@@ -54,7 +54,7 @@ def main():
             cell.clear()
             cell.ghost_cell = True
 
-    # a cell is read once: ghost cells take the first layout found, and later copies are skipped
+    # first layout of a cell wins
     for path in args.gds:
         gds_options = db.LoadLayoutOptions()
         gds_options.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
@@ -77,12 +77,12 @@ def main():
     if missing:
         sys.exit(f"gds_merge: no layout for {', '.join(missing)}")
 
-    # library cells that the design does not place are dropped
+    # unplaced library cells dropped
     for cell in list(layout.top_cells()):
         if cell.cell_index() != top.cell_index():
             layout.delete_cell_rec(cell.cell_index())
 
-    # no time stamps, so that the same layout always gives the same file
+    # no time stamps, for a reproducible file
     options = db.SaveLayoutOptions()
     options.gds2_write_timestamps = False
     layout.write(args.output, options)

@@ -61,14 +61,14 @@ proc report_stage {name} {
   puts [exec cat $::report_dir/$name.txt]
 }
 
-# extraction of the routed wires, read for every corner; the kit has one set of rules for all of them
+# extraction, one rule set for every corner
 proc read_extraction {name} {
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
   write_spef $::build_dir/$name.spef
   read_spef $::build_dir/$name.spef
 }
 
-# what each net connects to and where, to find the nets whose wires an edit has made stale
+# net pins and places
 proc net_signatures {} {
   set signatures {}
   foreach net [[ord::get_db_block] getNets] {
@@ -86,7 +86,7 @@ proc net_signatures {} {
   return $signatures
 }
 
-# worst slacks and electrical violators, the scan enable's tree included
+# stage timing figures
 proc timing_figures {name scan_enable value} {
   set port [get_ports $scan_enable]
   unset_case_analysis $port
@@ -109,8 +109,7 @@ proc timing_figures {name scan_enable value} {
   puts [exec cat $::report_dir/$name.txt]
 }
 
-# M4 blockages where the kit's macro abstract has supply bars that the layout's copy leaves out, so that
-# routing keeps the kit's spacing at the bar ends
+# blockages at the kit's supply bar ends
 proc block_supply_bar_ends {master_name kit_lef} {
   set in [open $kit_lef]
   set text [read $in]
@@ -176,8 +175,8 @@ proc block_supply_bar_ends {master_name kit_lef} {
   return $count
 }
 
-# Electrical repair with the scan enable's case analysis lifted. Held constant, its tree shows the timer no
-# slew at all, and the limits hold in shift mode as well.
+# the scan enable's case analysis is lifted for repair, because a constant net shows the timer no slew and
+# its tree would miss the limits in shift mode
 proc repair_electrical {scan_enable value} {
   set port [get_ports $scan_enable]
   unset_case_analysis $port

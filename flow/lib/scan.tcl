@@ -22,7 +22,7 @@ proc scan_flops {} {
   return $flops
 }
 
-# the port that clocks a pin, through clock gates and buffers
+# clock port of a pin
 proc clock_root {iterm} {
   for {set depth 0} {$depth < 64} {incr depth} {
     set net [$iterm getNet]
@@ -59,7 +59,7 @@ proc swap_scan_flops {twins} {
   set block [ord::get_db_block]
   set scan_enable [scan_net_of_bterm $::scan_enable_port]
 
-  # each twin must offer the flop's pins and a scan mux
+  # twins against the liberty
   set checked {}
   dict for {plain twin} $twins {
     if {[$db findMaster $plain] eq "NULL" || [$db findMaster $twin] eq "NULL"} {
@@ -121,8 +121,7 @@ proc swap_scan_flops {twins} {
   puts "scan: $swapped flops swapped to their scan twins"
 }
 
-# chains ordered by place: stripes west to east, each up its west half and down its east half,
-# so that both ends stand near the south edge
+# chains by place, both ends near the south edge
 proc order_by_place {flops chains} {
   set located {}
   foreach inst $flops {
@@ -256,10 +255,8 @@ proc read_chain_file {path} {
   return $chains
 }
 
-# Once the tree stands, each chain visits its flops leaf net by leaf net, latest clock first, and each leaf's
-# flops by place. A shift path then never launches from a flop clocked before the one that captures it, so the
-# chains need hold buffers only where the tree's own skew within a leaf net asks for them. The last flop stays
-# last, because repair may have shared the way from its output to the port with functional loads.
+# chains reordered by clock leaf, latest first
+# the last flop stays last, because repair may have shared its way to the port with functional loads
 proc order_chains_by_clock {chain_file ordered_file} {
   set block [ord::get_db_block]
   set out [open $ordered_file w]
@@ -280,7 +277,7 @@ proc order_chains_by_clock {chain_file ordered_file} {
     set tail [lindex $flops end]
     set flops [lrange $flops 0 end-1]
 
-    # leaf nets and their latest arrival at the fast corner
+    # leaf nets by latest arrival
     set leaves {}
     foreach inst $flops {
       set leaf [[[$inst findITerm CLK] getNet] getName]
@@ -296,7 +293,7 @@ proc order_chains_by_clock {chain_file ordered_file} {
       lappend ranked [list $leaf $latest]
     }
 
-    # each leaf from the flop nearest the last one placed, then by nearest neighbour
+    # nearest neighbour within a leaf
     set order {}
     set here [[lindex $flops 0] getLocation]
     foreach item [lsort -real -decreasing -index 1 $ranked] {
@@ -323,7 +320,7 @@ proc order_chains_by_clock {chain_file ordered_file} {
     }
     lappend order $tail
 
-    # stitch again in the new order, the port ends unchanged
+    # restitch, port ends kept
     set previous $head_net
     foreach inst $order {
       set si [$inst findITerm SI]

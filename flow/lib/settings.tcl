@@ -9,11 +9,11 @@ set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set hold_buffer_master BUFx2_ASAP7_75t_R
 
-# the synthesis bars the weak cells; layout frees the hold-delay cells among them
+# weak cells out, hold delay cells allowed
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* DFFASRHQNx1_ASAP7*}
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
-# scan twins, checked against the liberty when swapped
+# scan twins
 set scan_twins {
   DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
   DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R
@@ -30,7 +30,7 @@ set scan_chain_limit 350
 # floorplan
 set target_utilization 0.50
 set utilization_tolerance 0.05
-# scan twins are costed exactly; this covers the tree, hold and repair buffers
+# allowance for tree, hold and repair buffers
 set layout_growth 1.15
 set core_margin 1.08
 set macro_halo 1.0
@@ -38,7 +38,7 @@ set hold_buffers_per_pin 5
 set channel_fill 0.6
 set pin_min_distance_tracks 2
 
-# ports stand on the edge that faces the top's band, in the half nearest the outline's centre line
+# bank ports toward the band
 set pin_edge(compactor_bank) bottom
 set pin_half(compactor_bank) east
 set top_layer(compactor_bank) M6
@@ -50,7 +50,7 @@ set strap_pitch 5.4
 # placement
 set place_density 0.62
 set slew_margin 20
-# the hold-delay cells are free in layout, and the port buffers must not be one of them
+# port buffers must not be hold delay cells, which layout allows
 set port_buffer BUFx2_ASAP7_75t_R
 set slvt_share_limit 0.28
 
@@ -64,7 +64,7 @@ set hold_margin 10
 set eco_setup_margin 10
 set eco_hold_margin 5
 
-# routing fills each gap with cells of its neighbours' threshold flavour, so every flavour needs fillers
+# fillers in every flavour, since each gap is filled in its neighbours' flavour
 set filler_cells {}
 foreach flavour {R L SL} {
   foreach filler {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {

@@ -1,4 +1,4 @@
-# macro clock pins are taken off before the tree is built, so that the builder gives them no tree of their own
+# macro clock pins off the tree
 proc detach_macro_clocks {master pins} {
   set detached {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -35,7 +35,7 @@ proc ungated_root {net} {
   return $net
 }
 
-# a clock pin on a feed net, other than the macro buffers', to see what their load costs the rest of the tree
+# a register-side load on a feed net
 proc feed_load {net} {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
@@ -46,9 +46,8 @@ proc feed_load {net} {
   error "clock: [$net getName] feeds nothing but macro buffers"
 }
 
-# each pin gets a buffer of its own beside it, driven from a net that feeds one of the three nearest leaf buffers
-# of its own clock or from a net up to three levels above one, whichever brings the pin nearest to the registers' mean
-# latency at both corners; the fast corner counts twice, since the macros ask 50 ps of hold
+# macro clock buffers on the best nearby feed
+# the fast corner counts twice, since the macros ask 50 ps of hold
 proc attach_macro_clocks {detached cell target} {
   set db [ord::get_db]
   set block [ord::get_db_block]
@@ -83,7 +82,7 @@ proc attach_macro_clocks {detached cell target} {
       error "clock: no leaf of [$original getName] for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
 
-    # the nets that feed the three nearest leaves, up to three levels above each
+    # feeds of the three nearest leaves
     set feeds {}
     foreach leaf [lrange [lsort -real -index 1 $near] 0 2] {
       set driver [lindex $leaf 0]
@@ -124,7 +123,7 @@ proc attach_macro_clocks {detached cell target} {
       set error [expr {abs([get_property $pin arrival_max_rise] - [dict get $target late mean]) \
         + 2 * abs([get_property $pin arrival_min_rise] - [dict get $target early mean])}]
 
-      # the buffer's load slows every register below the feed, so that delay counts three times
+      # the delay that the load adds to the feed's registers counts three times
       set error [expr {$error + 3 * abs([get_property $neighbour arrival_max_rise] - $before)}]
       if {$error < $least} {
         set least $error
@@ -140,7 +139,7 @@ proc attach_macro_clocks {detached cell target} {
   return $count
 }
 
-# clock arrival at the top's own flops of one clock port: late at the slow corner, early at the fast one
+# top flop latency of one clock
 proc register_latency {port} {
   set late {}
   set early {}
@@ -169,7 +168,7 @@ proc register_latency {port} {
   return $figures
 }
 
-# clock arrival at the pins of the hardened blocks, with each block's own insertion delay from its view
+# clock arrival at block pins
 proc block_pin_latency {master pin} {
   set figures {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -183,7 +182,7 @@ proc block_pin_latency {master pin} {
   return $figures
 }
 
-# buffers in a row behind a clock port, until its flops are on average within half a buffer of the target
+# root delay buffers
 proc delay_clock_root {port target cell limit} {
   set block [ord::get_db_block]
   set added 0
@@ -209,7 +208,7 @@ proc delay_clock_root {port target cell limit} {
   return $added
 }
 
-# the insertion delay of a hardened block's flops from its clock pin, as measured on the block's routed database
+# block insertion file
 proc read_block_insertion {file} {
   set figures {}
   set in [open $file]
@@ -227,8 +226,7 @@ proc read_block_insertion {file} {
   return $figures
 }
 
-# how far the blocks' flops stand on average from the top's own flops at the slow corner, with each block's flops
-# at its view's mean insertion delay after the arrival at its clock pin
+# mean offset of block flops from top flops
 proc clock_mean_offset {blocks pin top insertion} {
   set sum 0.0
   foreach inst $blocks {
@@ -239,11 +237,8 @@ proc clock_mean_offset {blocks pin top insertion} {
   return [expr {abs([dict get $top late mean] - $blocks_mean)}]
 }
 
-# Every block gets the same number of buffers in front of its clock pin, added one round at a time while the
-# blocks' mean comes nearer the top's. The tree builder balances a block pin against the latest flop inside the
-# block, so without them the block's flops come before the top's. Equal counts keep the four placements alike,
-# since one buffer shifts a block by 20 to 30 ps. The means are matched rather than the extremes, because routing
-# moves the means of both levels alike but not the tails of the top's tree.
+# equal delay buffers in front of every block pin
+# the tree balances a block pin against the block's latest flop, so without them the block's flops come first
 proc delay_block_clocks {master pin top insertion cell limit} {
   set block [ord::get_db_block]
   set blocks {}
@@ -273,7 +268,7 @@ proc delay_block_clocks {master pin top insertion cell limit} {
       continue
     }
 
-    # this round overshot by more than the last one fell short: take its buffers out again
+    # no nearer than the last round, so this one is undone
     foreach {inst buffer} $added {
       set iterm [$inst findITerm $pin]
       set feed [[$buffer findITerm A] getNet]
@@ -290,9 +285,9 @@ proc delay_block_clocks {master pin top insertion cell limit} {
   error "clock: $limit delay buffers in front of each $master/$pin still bring the blocks nearer the top"
 }
 
-# The blocks whose pins the tree reaches last get a stronger delay buffer, from the given cells, to bring their pins
-# nearest the earliest. Only stronger cells are taken: the block's timing view shows a small load on its clock pin,
-# but the buffer drives the block's whole clock root, where a weaker cell came out far slower than the view said.
+# stronger delay buffers for the latest block pins
+# weaker cells are left out, because the buffer drives the block's whole clock root, not the small pin load that
+# the view shows
 proc trim_block_clocks {master pin cells} {
   set block [ord::get_db_block]
   set blocks {}

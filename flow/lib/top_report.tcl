@@ -1,4 +1,4 @@
-# figures of a top stage: setup at the slow corner, hold at the fast one, and the clocks at registers and bank pins
+# top stage figures
 proc top_stage_figures {stage} {
   set lines {}
   lappend lines [format "%-28s %9.1f ps" "setup wns, slow" [worst_slack -max -corner slow]]

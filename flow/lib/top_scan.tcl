@@ -1,4 +1,4 @@
-# chain ports of the top's own flops: scan_in bits that reach no bank, and the scan_out bits beside them
+# scan ports of the top's own chains
 proc top_chain_ports {count} {
   set block [ord::get_db_block]
   set places {}
@@ -30,7 +30,7 @@ proc top_chain_ports {count} {
   return $places
 }
 
-# chains keep to one clock each, and every clock gets its share of the ports
+# top chains by clock
 proc stitch_top_chains {chain_file port_count} {
   set block [ord::get_db_block]
   set flops [scan_flops]
@@ -63,8 +63,8 @@ proc stitch_top_chains {chain_file port_count} {
     }
   }
 
-  # Each clock takes a block of port indices, in the order of the clocks' names, so that the constraints can budget
-  # each scan port against the clock of its chain. Inside a block, chains and ports are paired from west to east.
+  # each clock takes a block of ports in the order of the clocks' names, so that the constraints can budget
+  # every scan port against its chain's clock
   set all_ports [lsort -integer -index 0 [top_chain_ports $port_count]]
   set chains {}
   set ports {}
@@ -126,7 +126,7 @@ proc stitch_top_chains {chain_file port_count} {
   }
 }
 
-# the scan enable tree: buffers and inverters from the port, and the widest net on the way
+# scan enable tree
 proc scan_enable_tree {port} {
   set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
   set tree_nets 0
