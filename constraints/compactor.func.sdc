@@ -7,8 +7,7 @@ create_clock -name lite_clk -period 2000 -waveform {0 1000} [get_ports lite_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# mode
-# scan_en is held low in functional mode, which selects the data input of every scan flop
+# functional mode
 set_case_analysis 0 [get_ports scan_en]
 
 # drive and load
@@ -61,8 +60,8 @@ set_input_delay {*}$lite -max 500 [get_ports lite_rst_n]
 set_input_delay {*}$lite -min 0 [get_ports lite_rst_n]
 
 # test
-# The top's lite_clk chains take scan ports 15 to 17, because the layout gives each clock a block of ports in the
-# order of the clocks' names. Every other scan port carries a clk chain.
+# the top's lite_clk chains take scan ports 15 to 17, since the layout gives each clock a block of ports in the
+# order of the clocks' names
 set core_scan_in {}
 set core_scan_out {}
 set lite_scan_in {}
@@ -88,7 +87,5 @@ set_input_delay {*}$lite -min 0 $lite_scan_in
 set_output_delay {*}$lite -max 500 $lite_scan_out
 set_output_delay {*}$lite -min 0 $lite_scan_out
 
-# scan_en is held low in this mode, so no flop takes its SI input and a scan
-# input has no setup path here; shift mode times it at its own period. The
-# hold check stays. The banks' functional constraints make the same cut.
+# scan inputs have no setup path while scan_en is low, and shift mode times them. Their hold check stays.
 set_false_path -setup -from [get_ports {scan_in[*]}]

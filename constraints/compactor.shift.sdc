@@ -4,8 +4,7 @@ create_clock -name lite_clk -period 10000 [get_ports lite_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# mode
-# scan_en is held high while the tester shifts, which selects the scan input of every scan flop
+# shift mode
 set_case_analysis 1 [get_ports scan_en]
 
 # drive and load

@@ -3,8 +3,7 @@ create_clock -name clk -period 1000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# mode
-# scan_en is held low in functional mode, which selects the data input of every scan flop
+# functional mode
 set_case_analysis 0 [get_ports scan_en]
 
 # drive and load
@@ -42,16 +41,15 @@ set other_in [get_ports {rst_n scan_en}]
 set_input_delay {*}$core -max 500 $other_in
 set_input_delay {*}$core -min 0 $other_in
 
-# The top's scan ports stand on the outline's south edge, so the wire to a
-# bank's scan pins crosses a whole bank; the bank keeps 170 ps of its own
+# scan chain ends
+# the top's scan ports stand on the south edge, so the wire to a bank's scan pins crosses a whole bank, and the
+# bank keeps 170 ps
 set scan_in_ports [get_ports {scan_in[*]}]
 set_input_delay {*}$core -max 800 $scan_in_ports
 set_input_delay {*}$core -min 0 $scan_in_ports
 set_output_delay {*}$core -max 800 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 
-# scan_en is held low in this mode, so no flop takes its SI input, and a scan input has no setup path
-# here; shift mode times it at its own period. The hold check stays, since it is the same check on the same
-# tree as in shift mode, and the one that the layout's repairs see. With setup timed too, no padding met both:
-# the hold check at the fast corner asked for about as much delay as setup at the slow corner allowed.
+# scan inputs have no setup path while scan_en is low, and shift mode times them. Their hold check stays,
+# because with setup timed as well no padding met the hold at the fast corner and the setup at the slow one.
 set_false_path -setup -from $scan_in_ports

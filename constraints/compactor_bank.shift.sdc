@@ -3,8 +3,7 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# mode
-# scan_en is held high while the tester shifts, which selects the scan input of every scan flop
+# shift mode
 set_case_analysis 1 [get_ports scan_en]
 
 # drive and load
