@@ -13,7 +13,9 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -no_i
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set core_latency [register_latency clk]
-puts "cts: [attach_macro_clocks $macro_clocks BUFx8_ASAP7_75t_R $core_latency] macro clock pins on buffers of their own"
+# A macro's clock buffer hangs only on a net driven at least as strongly as itself. The tree builder sizes each net
+# for its own loads, and eight of these buffers on one BUFx4 net made the registers below it 28 ps late.
+puts "cts: [attach_macro_clocks $macro_clocks BUFx8_ASAP7_75t_R $core_latency 8] macro clock pins on buffers of their own"
 
 # bank branches
 # the tree balances each bank pin against the bank's latest flop, so equal delay buffers bring the banks' mean

@@ -46,9 +46,19 @@ proc feed_load {net} {
   error "clock: [$net getName] feeds nothing but macro buffers"
 }
 
+# drive strength of a clock net's buffer, as its cell name gives it
+proc feed_drive {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^BUFx(\d+)} [[[$iterm getInst] getMaster] getName] -> drive]} {
+      return $drive
+    }
+  }
+  return 0
+}
+
 # macro clock buffers on the best nearby feed
 # the fast corner counts twice, since the macros ask 50 ps of hold
-proc attach_macro_clocks {detached cell target} {
+proc attach_macro_clocks {detached cell target {least_drive 0}} {
   set db [ord::get_db]
   set block [ord::get_db_block]
   set leaves {}
@@ -114,6 +124,9 @@ proc attach_macro_clocks {detached cell target} {
     set chosen ""
     set least 1e18
     foreach feed $feeds {
+      if {[feed_drive $feed] < $least_drive} {
+        continue
+      }
       [$buffer findITerm A] disconnect
       set neighbour [feed_load $feed]
       estimate_parasitics -placement
@@ -129,6 +142,9 @@ proc attach_macro_clocks {detached cell target} {
         set least $error
         set chosen $feed
       }
+    }
+    if {$chosen eq ""} {
+      error "clock: no feed near [[$iterm getInst] getName] has a driver of strength $least_drive or more"
     }
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect $chosen
