@@ -1334,128 +1334,295 @@ the mean at SS and 20.3 ps at FF:
 Port budgets
 ------------
 
+Every port is constrained against the clock of its registers by a budget,
+the input or output delay that the constraints give it. A budget
+counts from the mean clock arrival at the level's own registers, so it does
+not move with the insertion delay. The level keeps the rest of the cycle
+less 30 ps of setup uncertainty. The minimum delays are 0 ns, and hold
+across both boundaries is checked in flat timing. Every input is driven by
+a BUFx4_ASAP7_75t_R and every output drives 10 fF. In the ``shift`` mode
+every port, functional or scan, has 0.50 ns against its clock at the 10 ns
+period.
+
 Top
 ~~~
 
-The top's budgets come from the requirements. The ready input of the retire
-port and the ready output of the ray port take the budgets of their
-neighbours on the west edge.
+The budgets of the functional ports come from the requirements. The ready
+input of the retire port and the ready output of the ray port take the
+budgets of their neighbours on the west edge, and the ports that no
+requirement names get 0.50 ns.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 16 25 25
+   :widths: 52 16 16 16
 
    * - Ports
      - Clock
-     - Input delay (ns)
-     - Output delay (ns)
-   * - ``ray_*``, ``retire_*``
+     - Input (ns)
+     - Output (ns)
+   * - ``ray_valid``, ``ray_data``, ``retire_ready``
      - ``clk``
      - 0.45
+     -
+   * - ``ray_ready``, ``retire_valid``, ``retire_wave``, ``retire_bytes``,
+       ``retire_error``
+     - ``clk``
+     -
      - 0.50
-   * - ``m_axi_*``
+   * - ``m_axi_awready``, ``m_axi_wready``, ``m_axi_bvalid``,
+       ``m_axi_bresp``
      - ``clk``
      - 0.55
+     -
+   * - ``m_axi_awvalid``, ``m_axi_awaddr``, ``m_axi_awlen``,
+       ``m_axi_awsize``, ``m_axi_awburst``, ``m_axi_wvalid``,
+       ``m_axi_wdata``, ``m_axi_wstrb``, ``m_axi_wlast``, ``m_axi_bready``
+     - ``clk``
+     -
      - 0.55
-   * - ``s_axil_*``
+   * - ``s_axil_awvalid``, ``s_axil_awaddr``, ``s_axil_wvalid``,
+       ``s_axil_wdata``, ``s_axil_wstrb``, ``s_axil_bready``,
+       ``s_axil_arvalid``, ``s_axil_araddr``, ``s_axil_rready``
      - ``lite_clk``
      - 0.80
+     -
+   * - ``s_axil_awready``, ``s_axil_wready``, ``s_axil_bvalid``,
+       ``s_axil_bresp``, ``s_axil_arready``, ``s_axil_rvalid``,
+       ``s_axil_rdata``, ``s_axil_rresp``
+     - ``lite_clk``
+     -
      - 0.80
-   * - ``rst_n``, ``lite_rst_n``
-     - own clock
+   * - ``rst_n``
+     - ``clk``
      - 0.50
      -
-   * - ``scan_*``
-     - ``clk``, both modes
+   * - ``lite_rst_n``
+     - ``lite_clk``
      - 0.50
+     -
+   * - ``scan_en``
+     - ``clk``
      - 0.50
-   * - ``scan_in[17:15]``, ``scan_out[17:15]``
-     - ``lite_clk``, both modes
+     -
+   * - ``scan_in[14:0]``, ``scan_in[117:18]``
+     - ``clk``
      - 0.50
+     -
+   * - ``scan_out[14:0]``, ``scan_out[117:18]``
+     - ``clk``
+     -
+     - 0.50
+   * - ``scan_in[17:15]``
+     - ``lite_clk``
+     - 0.50
+     -
+   * - ``scan_out[17:15]``
+     - ``lite_clk``
+     -
      - 0.50
 
-The burst-shape outputs (``m_axi_awlen``, ``m_axi_awsize``,
-``m_axi_awburst``) are constant.
+The compactor thus keeps 0.52 ns behind a ray or retire input and 0.47 ns
+in front of a ray or retire output, 0.42 ns on either side of the AXI4
+master, and 1.17 ns on either side of the AXI4-Lite slave. In ``func``,
+``scan_en`` is held at 0 by case analysis, and the setup check from
+``scan_in`` is cut because no flip-flop takes its scan input. The hold check
+from ``scan_in`` stays. The scan ports carry the clock of their chain (see
+Test). The burst-shape outputs (``m_axi_awlen``, ``m_axi_awsize``,
+``m_axi_awburst``) and ``m_axi_awaddr[5:0]`` are constant.
 
 Bank
 ~~~~
 
-One constraint set holds for all four placements. Delays are relative to the
-clock at the bank's registers, since the top's tree balances its registers
-on these paths to the bank's insertion delay. The sum of the top's part and
-the bank's part of each path is one cycle less 30 ps of setup uncertainty.
+One constraint set holds for all four placements, and every bank port runs
+on ``clk``. The bank's sign-off checks its side of each path against these
+budgets. The top's sign-off checks the other side against the bank's timing
+view, and flat timing checks the whole path.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 16 18 36
+   :widths: 28 9 11 11 11 30
 
    * - Ports
-     - Budget (ns)
+     - Clock
+     - Input (ns)
+     - Output (ns)
      - Left in the bank (ns)
      - Bank side of the path
-   * - ``bcast_*`` in
+   * - ``bcast_valid``, ``bcast_kind``, ``bcast_wave``, ``bcast_rotate``,
+       ``bcast_mask``, ``bcast_tag``, ``bcast_data``
+     - ``clk``
      - 0.60
+     -
      - 0.37
-     - port to the ``bank_input`` register at the port
-   * - ``drain_*`` out (``drain_valid`` to ``drain_waves``)
+     - port to the ``bank_input`` register, through the flag decode for
+       valid, kind and mask
+   * - ``drain_ready``
+     - ``clk``
+     - 0.55
+     -
+     - 0.42
+     - the output register's clock-gate enable and three flip-flops of the
+       drain path
+   * - ``drain_valid``, ``drain_last``, ``drain_data``, ``drain_strobe``,
+       ``drain_tag``, ``drain_waves``
+     - ``clk``
+     -
      - 0.55
      - 0.42
      - drain output register at the port
-   * - ``drain_ready`` in
-     - 0.55
-     - 0.42
-     - the output register's clock-gate enable and three flip-flops of
-       the drain path
-   * - ``status_*`` out
+   * - ``status_free``, ``status_hold``, ``status_waves``
+     - ``clk``
+     -
      - 0.55
      - 0.42
      - status registers at the port
-   * - ``rst_n`` in
-     - 0.50
-     - 0.47
-     - the bank's ``reset_stage`` at the port
-   * - ``scan_in`` in, ``scan_out`` out
-     - 0.80
-     - 0.17
-     - first and last flip-flop of each chain, in ``func``
-   * - ``scan_en``, ``scan_in`` in, ``scan_out`` out
+   * - ``rst_n``
+     - ``clk``
      - 0.50
      -
-     - ``shift`` mode, 10 ns period
+     - 0.47
+     - the bank's ``reset_stage`` at the port
+   * - ``scan_en``
+     - ``clk``
+     - 0.50
+     -
+     -
+     - every scan flip-flop and clock gate, timed in ``shift`` only
+   * - ``scan_in``
+     - ``clk``
+     - 0.80
+     -
+     - 0.17
+     - first flip-flop of each chain
+   * - ``scan_out``
+     - ``clk``
+     -
+     - 0.80
+     - 0.17
+     - last flip-flop of each chain
 
-The minimum input and output delays are 0 ns. Hold across the boundary is
-checked in flat timing.
+The scan budgets of 0.80 ns hold in ``func``, where the setup check from
+``scan_in`` is cut as at the top. In ``shift`` every bank port has 0.50 ns.
 
-Every bank output comes straight from a register and every bank input goes
-straight into one, except ``drain_ready``. The broadcast therefore gets
-most of the cycle for its wire. The launch
-registers at the band's centre reach the farthest bank pin 6 + 69 = 75 um
-east or west of the centre line and 35 um north or south of the band's
-centre line, plus about 10 um of the launch cluster's radius, about 120 um.
-The four orientations mirror the port edges about both centre lines, so
-this distance is the same in all four placements. One shared bit drives four
-pins over a tree of about 2 x 75 + 4 x 35 = 290 um. With the kit's signal
-wire figures (32 ohm/um, 0.17 fF/um) that is about 3.8 kohm along the
-longest branch and 49 fF in all. An Elmore estimate with one buffer stage
-gives about 160 ps, and the launch register's clock to output adds about
-80 ps at the slow corner. The estimate of 240 ps leaves 360 ps of the
-0.60 ns for detours and crosstalk.
+Every bank output comes straight from a register, and every bank input
+except ``drain_ready`` goes into a register at the port. The far end of
+each path is a register of the top in the band, or a scan port. The
+budgets follow from the distance between the bank pin and that end in the
+farthest placement. The table gives that distance in the routed top of run
+22, in x plus y, and the longest time that the top's side took in any
+placement in flat timing at SS. For an input that is the time from the mean
+clock arrival to the bank pin. For an output it is the time from the pin to
+the top's register or port, with its setup or output delay and the offset
+of its clock from the mean.
 
-The drain outputs go to the 2:1 merge register of their side, at most about
-65 um away in every placement. The status outputs go to the admission and
-retire logic, which sits west of the centre, so the east banks (``MY`` and
-``R180``) are the worst placement for them at about 120 um, an estimated
-200 ps with the compare and the setup. ``drain_ready`` comes from the merge
-register over the same 65 um. In the bank it reaches one clock-gate enable
-and three flip-flops (see Drain path), which keeps it off the picker, the
-directory and the macro addresses.
+.. list-table::
+   :header-rows: 1
+   :widths: 26 28 12 10 12 12
+
+   * - Ports
+     - Top's end
+     - Farthest placement
+     - Distance (um)
+     - Top's side (ps)
+     - Budget (ps)
+   * - ``bcast_data``, ``bcast_rotate``, ``bcast_kind``, ``bcast_wave``
+     - shared launch registers, x = 70 to 123 um
+     - ``u_bank1``
+     - 211
+     - 517
+     - 600
+   * - ``bcast_mask``, ``bcast_tag``, ``bcast_valid``
+     - launch registers of each bank, x = 95 to 172 um
+     - ``u_bank1``
+     - 156
+     - 436
+     - 600
+   * - ``drain_ready``
+     - ready register of the side's merge
+     - ``u_bank2``
+     - 48
+     - 245
+     - 550
+   * - ``drain_*`` out
+     - merge registers of the side
+     - ``u_bank2``
+     - 165
+     - 560
+     - 550
+   * - ``status_*``
+     - admission and retire registers
+     - ``u_bank3``
+     - 108
+     - 262
+     - 550
+   * - ``rst_n``
+     - the top's ``reset_stage``
+     - ``u_bank0``
+     - 95
+     - 327
+     - 500
+   * - ``scan_in``, ``scan_out``
+     - scan port on the south edge
+     - ``u_bank0``
+     - 275
+     - 784
+     - 800
+
+The four orientations mirror the port edge about both centre lines, so in
+every placement the bank pins stand 17 to 75 um east or west of the
+vertical centre line and 35 um north or south of the band's centre line.
+The top's registers are not placed symmetrically, and the distances differ
+by placement.
+
+The broadcast launch registers stand west of the centre, beside the
+compaction network that feeds them. The shared part of the record leaves
+from x = 70 to 123 um (the data from x = 70 to 96 um), and each bank's mask,
+tag and valid registers stand between x = 95 and 172 um. The east banks
+(``MY`` and ``R180``) are therefore the farthest placements, 211 um from a
+data register for ``u_bank1`` and 192 um for ``u_bank3``, against 78 and
+52 um for the west banks. One shared bit drives four pins, and layout puts
+up to eight buffers on the way to an east bank. The launch register's
+clock to output takes 110 to 130 ps at SS, and the buffered wire took about
+1.9 ps a micron, 517 ps in all to ``u_bank1``. That leaves 83 ps of the
+0.60 ns, and at the same rate the budget reaches about 250 um. The west
+banks took under 320 ps. In the bank, 0.37 ns covers the port buffer, the
+hold buffers and the wire to the ``bank_input`` register.
+
+The drain outputs go to the 2:1 merge register of their side,
+``u_drain_west`` for the west banks and ``u_drain_east`` for the east banks.
+The west side's registers spread from x = 119 to 195 um, east of the west
+banks' pins, so ``u_bank2`` is farthest at 165 um and ``u_bank0`` next at
+151 um. The east side's data and strobe registers are within 67 um of their
+banks, and its wave counts within 111 um. ``drain_data`` took at most
+485 ps. ``drain_valid`` and ``drain_last`` pass the merge logic before
+their registers and took up to 498 and 560 ps. ``drain_last`` of
+``u_bank0`` thus uses 10 ps more than its budget, while the bank's side of
+that path needs only 255 ps of its 0.42 ns, and the whole path keeps
++154 ps in flat timing.
+
+``drain_ready`` comes from the ready register of the side's merge, at most
+48 um away. In the bank it reaches one clock-gate enable and three
+flip-flops (see Drain path), which keeps it off the picker, the directory
+and the macro addresses.
+
+``status_free`` and ``status_hold`` go to the admission registers near the
+centre of the band, at most 55 um from any bank. ``status_waves`` goes to
+the retire logic, which spreads over the west part of the band, so
+``u_bank3`` (``R180``) is farthest at 108 um. The worst of the status
+outputs took 262 ps.
+
+The top's ``reset_stage`` stands near the centre of the band and drives the
+four ``rst_n`` pins through six or seven buffers. The farthest pin is 95 um
+away (``u_bank0``), and the slowest took 327 ps (``u_bank1``).
 
 The top's scan ports stand on the outline's south edge, each under the bank
 pin that it serves, so each wire crosses a whole south bank, and the band
-as well for a north bank. The chain ends are timed in ``func`` as well, and
-there the bank's ``scan_in`` and ``scan_out`` budget is 0.80 ns. That leaves
-0.17 ns in the bank and about 0.30 ns for the wire after the top's own
-0.50 ns at its port.
+as well for a north bank. That is 138 to 204 um to a south bank's pins and
+209 to 275 um to a north bank's. The chain ends are timed in ``func`` as
+well, where the bank's ``scan_in`` and ``scan_out`` budget of 0.80 ns leaves
+0.17 ns in the bank and 0.30 ns for the wire after the top's own 0.50 ns at
+its port. The scan wires run on M7, and the slowest ``scan_out`` wire took
+284 ps.
 
 Test
 ----
