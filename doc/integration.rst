@@ -1,0 +1,507 @@
+Ray write-back compactor: integration
+=====================================
+
+The compactor ``compactor`` is handed to chip integration as one hard macro
+of 288.144 x 346.680 um for the ray-tracing core. Inside it, four copies of
+the hardened bank ``compactor_bank`` fill the corners, and a band of top
+logic crosses the outline between them. It holds 41 SRAM macros of the kit
+(``fakeregfile_128x64``), nine in each bank and five in the write buffer,
+and is signed off in ASAP7 for 1.0 GHz at SS (0.63 V, 100 C). The core
+connects to it on its west, east and south edges, routes its own buses over
+it on reserved M7 tracks and feeds it from M9. The bank's views come with
+the top's, for the chip's own checks through the banks.
+
+Every figure below is from the released layout, run 22, unless the text
+says otherwise. The ports and their protocols are specified in *Ray
+write-back compactor: interface*, and the design in *Ray write-back
+compactor: specification*.
+
+Placement
+---------
+
+The outline is fixed. The band of top logic runs across the whole width
+from y = 138.240 to 208.440 um, and a channel of 11.970 um separates the
+west banks from the east banks. The channel south of the band carries the
+AXI4-Lite, clock and reset wires up to the band.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 20 30
+
+   * - Instance
+     - Origin (um)
+     - Orientation
+     - Port edge
+   * - ``u_bank0``
+     - 0, 208.440
+     - R0
+     - south, facing the band
+   * - ``u_bank1``
+     - 150.048, 208.440
+     - MY
+     - south, facing the band
+   * - ``u_bank2``
+     - 0, 0
+     - MX
+     - north, facing the band
+   * - ``u_bank3``
+     - 150.048, 0
+     - R180
+     - north, facing the band
+
+The views describe the compactor in R0, north up, and the positions below
+count from its south-west corner. A mirrored placement moves every pin and
+the reserved M7 tracks to the mirrored positions. The pins and the reserved
+tracks stand on the kit's track grid (M3 at 0.009 + 0.036k um, M4 at
+0.012 + 0.048k um, M5 at 0.012 + 0.048k um, M7 at 0.016 + 0.064k um). If the
+core keeps the same grid, the compactor's origin must lie on a multiple of
+0.576 um in x and 0.048 um in y for its pins and tracks to fall on the
+core's tracks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 12 10 26 16
+
+   * - Ports
+     - Edge
+     - Layer
+     - Pins
+     - Position (um)
+     - Pitch (um)
+   * - ray result and retire
+     - west
+     - M4
+     - 361
+     - y = 138.396 to 208.236
+     - 0.144
+   * - AXI4 master
+     - east
+     - M4
+     - 350
+     - y = 138.396 to 188.652
+     - 0.144
+   * - AXI4-Lite
+     - south
+     - M3 and M5, alternately
+     - 106
+     - x = 139.116 to 149.013
+     - 0.144 on each layer
+   * - ``clk``, ``lite_clk``
+     - south
+     - M5
+     - 2
+     - x = 149.052 and 144.012
+     -
+   * - ``rst_n``, ``lite_rst_n``
+     - south
+     - M3
+     - 2
+     - x = 148.725 and 144.549
+     -
+   * - ``scan_in``, ``scan_out`` of ``u_bank0``, ``u_bank2`` and the top's
+       odd chains
+     - south, under ``u_bank2``
+     - M7
+     - 118
+     - x = 46.544 to 136.400
+     - 0.768
+   * - ``scan_in``, ``scan_out`` of ``u_bank1``, ``u_bank3`` and the top's
+       even chains
+     - south, under ``u_bank3``
+     - M7
+     - 118
+     - x = 151.760 to 241.616
+     - 0.768
+   * - ``scan_en``
+     - south, under ``u_bank3``
+     - M7
+     - 1
+     - x = 242.384
+     -
+
+The west and east pins take every third M4 track along the band, and the
+ray result and retire pins share one range. The AXI4-Lite, clock and reset
+pins stand in the south channel. The scan pins take every twelfth M7 track
+over the south banks, on free tracks clear of the supply straps, and each
+stands below the bank pin that it serves, so its wire runs north on M7. The
+pins measure 0.084 x 0.024 um on M4, 0.018 x 0.037 um on M3, 0.024 x
+0.084 um on M5 and 0.032 x 0.400 um on M7.
+
+Reserved M7 tracks
+------------------
+
+Seen from above, one M7 track in three is left to the core across the whole
+outline. The reserved tracks stand at x = 0.016 + 0.192k um for k = 0 to
+1500, 1,501 tracks at a pitch of 0.192 um, each the minimum M7 width of
+0.032 um and open over the full height from y = 0 to 346.680 um. The core's
+north-south buses may run on them at minimum width. The compactor has no
+shape on any of them (run 22 counted none among its 5,947 M7 shapes), and
+its M7 signal wires keep to the free tracks, one M7 spacing away.
+
+The other two tracks of each three carry the compactor's own M7 wires, its
+scan wires and its M7 supply straps. A VSS and a VDD strap stand every
+0.768 um, from x = 0.048 to 0.080 um and from 0.112 to 0.144 um, plus
+0.768k um. Each VSS strap is 0.016 um from the reserved track to its west
+(x = 0.016 + 0.768k um), less than the M7 spacing of 0.032 um. A wire on
+those 376 tracks would break the spacing rule, so the core's buses can use
+1,125 of the reserved tracks as released. The straps stand 0.016 um west of
+the first two free tracks of every 12, where the specification places them
+(Layers and power), and moving them there would open the other 376.
+
+Supply
+------
+
+The compactor is fed over M9 from the core's grid above. Its supply pins
+are the M9 straps and the ends of the M8 straps, and no signal of the
+compactor uses M8 or M9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 12 40 26
+
+   * - Layer
+     - Net
+     - Width (um)
+     - Position (um)
+     - Extent
+   * - M9
+     - VSS
+     - 1.6
+     - x = 5 + 20k, 15 straps
+     - full height
+   * - M9
+     - VDD
+     - 1.6
+     - x = 15 + 20k, 14 straps
+     - full height
+   * - M8
+     - VSS
+     - 1.5
+     - y = 5 + 5k, 69 straps
+     - full width
+   * - M8
+     - VDD
+     - 1.5
+     - y = 7.5 + 5k, 68 straps
+     - full width
+   * - M7
+     - VSS, VDD
+     - 0.032
+     - one pair every 0.768 um (see Reserved M7 tracks)
+     - full height
+
+The core's grid must connect to every M9 strap along its length, either
+from the layer above or with M9 straps of its own on the same positions.
+The M7 straps join M8 to the band's grid and to the banks' M6 supply pins,
+which are 0.544 um wide with a pair every 5.4 um. The compactor draws
+381.5 mW in the workload at TT, 81.6 mW of it in each bank.
+
+The static IR-drop limit is 3% per rail, shared between the two levels
+because their drops add: 1.5% for the top and 1.5% for each bank (the
+specification, Layers and power). Each analysis held its own supply pins at
+the supply over their whole length. The top's held every M9 strap and took
+each bank as one load of 81.6 mW, and the bank's held its M6 pins. The
+compactor's 3% therefore starts at the M9 straps, and any drop in the
+core's grid up to them is outside it. Both analyses ran at TT (0.70 V) with
+the workload's power, so their percentages are of 0.70 V.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Level
+     - Fed at
+     - VDD drop
+     - VSS drop
+   * - bank
+     - M6 supply pins
+     - 7.43 mV, 1.06%
+     - 6.89 mV, 0.98%
+   * - top, banks as loads
+     - M9 straps
+     - 6.44 mV, 0.92%
+     - 6.36 mV, 0.91%
+   * - sum
+     -
+     - 13.87 mV, 1.98%
+     - 13.25 mV, 1.89%
+
+The same VDD sum is 2.20% of the 0.63 V of the SS corner, within the 3% as
+well.
+
+Clocks
+------
+
+``clk`` enters at the south edge, rises through the channel between the
+south banks to the centre of the band and branches to the top's registers
+and to the four bank clock pins. These stand on the band's edges at
+x = 123.813 um (west banks) and 164.313 um (east banks). Every bank pin has
+the same number of delay buffers in front of it, which brings the banks'
+mean register latency to the top's (the specification, Clocking plan). The
+macros' clock pins hang on the register tree.
+
+``lite_clk`` is divided from ``clk`` outside the compactor (the
+specification, Clocks). It drives 714 registers of the top only, and its
+root carries delay buffers that bring them to the latency of the top's
+``clk`` registers.
+
+The clock arrival at the registers, from flat timing of both levels with
+extracted parasitics, is given below. It is the late arrival with 5% OCV,
+counted from the edge at the input of the BUFx4_ASAP7_75t_R that the
+constraints put in front of each clock port. That driver brings the edge
+to the ``clk`` port 47.5 ps late at SS and 27.0 ps at FF. The ``clk`` rows
+are from the flat timing summary of run 22, the ``lite_clk`` row from a
+timing session on the same netlists and parasitics.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 22 22 22
+
+   * - Registers
+     - Count
+     - SS, mean (ps)
+     - SS, range (ps)
+     - FF, mean and range (ps)
+   * - top, ``clk``
+     - 4,868
+     - 510.2
+     - 483.8 to 532.9
+     - 268.4, 252.0 to 284.9
+   * - banks, ``clk``
+     - 4 x 8,280
+     - 501.9 to 506.5
+     - 484.0 to 534.5
+     - 268.6 to 276.9, 258.4 to 290.1
+   * - all ``clk``
+     - 37,988
+     - 504.9
+     - 483.8 to 534.5
+     - 272.3, 252.0 to 290.1
+   * - top, ``lite_clk``
+     - 714
+     - 512.0
+     - 509.0 to 514.8
+     - 273.6, 269.6 to 276.1
+
+Every ``clk`` register is within 29.6 ps of the mean at SS and 20.3 ps at
+FF. The bank row gives the range of the four banks' means and the extremes
+of all four.
+
+The integrator balances two things:
+
+* ``lite_clk`` must reach its port with each rising edge on the same
+  instant as every other rising edge of ``clk`` at its port, with the 50%
+  duty cycle that the constraints assume. The two clocks are timed as one
+  synchronous pair, and the paths between them have one ``clk`` cycle. With
+  the ports' edges taken as equal, these paths kept a hold slack of 46.1 ps
+  (``clk`` to ``lite_clk``) and 80.4 ps (``lite_clk`` to ``clk``) at FF and
+  a setup slack of 90.4 ps (``lite_clk`` to ``clk``) at SS, in the same
+  timing session. A skew between the two ports comes straight off these
+  margins, so ``lite_clk`` may arrive at most about 45 ps after ``clk`` or
+  80 ps before it, less the core's own margin.
+* The port budgets count from the mean clock arrival at the compactor's
+  registers, 504.9 ps at SS and 272.3 ps at FF in the table, or about
+  457 ps and 245 ps after the edge at the ``clk`` port itself. The core's
+  registers that talk to the compactor must be clocked at that latency, so
+  the core's tree takes the ``clk`` and ``lite_clk`` ports as sinks with
+  that insertion delay. The ``lite_clk`` root inside was delayed to match
+  ``clk``, so both ports need the same arrival. The timing views count
+  their arcs from the clock ports, with the trees inside.
+
+Resets
+------
+
+Both resets are active low and synchronous to their own clocks, so the core
+must deliver each one from a register or synchronizer on that clock. Their
+assertion and their release are timed as ordinary inputs (see Port
+budgets). The two can be asserted alone or together, in any order and
+overlap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 20 54
+
+   * - Reset
+     - Clock
+     - Minimum length
+     - Clears
+   * - ``rst_n``
+     - ``clk``
+     - sampled low at 2 ``clk`` edges
+     - the top pipeline, wave state, pointers and counts, ``DROPPED``, the
+       four banks, the drain arbiter, the write buffer, the response FIFO,
+       the AXI4 master and the retire port. The descriptor table and the
+       AXI4-Lite slave keep their state.
+   * - ``lite_rst_n``
+     - ``lite_clk``
+     - sampled low at 2 ``lite_clk`` edges (4 ``clk`` cycles)
+     - the AXI4-Lite slave and the descriptor table. Everything on ``clk``
+       keeps running, and a data record that meets an invalid descriptor
+       is dropped.
+
+Every ready output, and every valid output of the ``clk`` ports, falls right
+after the first edge that samples its reset low, and a handshake at that
+edge is void. The AXI4 master's valid outputs stay low from the cycle after
+that edge. After ``rst_n`` is released, ``ray_ready`` rises after the
+third edge that samples it high. The AXI4 interconnect is reset by
+``rst_n`` under AXI's reset rule. The AXI4-Lite master is reset by
+``lite_rst_n`` and must still be in reset at the second ``lite_clk`` edge
+that samples it low, because a response cut off by the reset is still high
+in the cycle after the first. The derivation is in the specification,
+Resets and Minimum reset length, and the ports in the interface
+specification, Clocks, resets and test.
+
+Scan
+----
+
+Every flip-flop of both levels is a scan flip-flop, in 118 chains, each with
+its own ``scan_in`` and ``scan_out`` bit. A chain stays inside one level and
+one clock. The top's chains take the low indices, with the ``lite_clk``
+chains on 15 to 17, and the banks' chains follow in bank order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 16 14 24
+
+   * - ``scan_in``, ``scan_out`` bits
+     - Level
+     - Clock
+     - Chains
+     - Flip-flops a chain
+   * - 0 to 14
+     - top
+     - ``clk``
+     - 15
+     - 324 or 325
+   * - 15 to 17
+     - top
+     - ``lite_clk``
+     - 3
+     - 238
+   * - 18 to 42
+     - ``u_bank0``
+     - ``clk``
+     - 25
+     - 331 or 332
+   * - 43 to 67
+     - ``u_bank1``
+     - ``clk``
+     - 25
+     - 331 or 332
+   * - 68 to 92
+     - ``u_bank2``
+     - ``clk``
+     - 25
+     - 331 or 332
+   * - 93 to 117
+     - ``u_bank3``
+     - ``clk``
+     - 25
+     - 331 or 332
+
+Bank chain ``k`` of ``u_bankN`` is on bit 18 + 25N + k, joined to the top's
+ports through buffers alone. The longest chains hold 332 flip-flops and the
+shortest 238, so a full load takes 332 shift cycles. The scan flip-flops
+have an inverting output only, so each stage inverts the data that it
+passes on, and the chain order of the routed levels gives the parity of
+every bit.
+
+``scan_en`` high selects the scan input of every flip-flop and opens every
+clock gate, and it must be low in functional use. The tester shifts at
+100 MHz with ``scan_en`` high and both clocks in phase on their ports, the
+``shift`` mode of the constraints. No lock-up elements were added and none
+are needed. Each chain stays inside one clock and is ordered by the clock
+arrival of its flip-flops, latest first (the specification, Test), and
+neither netlist holds a latch outside the clock gates. In run 22 the scan
+shift simulation passed on all 118 chains from the top's ports.
+
+Port budgets
+------------
+
+The budget of every port of both levels, with its clock and its
+derivation, is given in the specification, Port budgets. The budgets count
+from the mean clock arrival at the level's registers (see Clocks), their
+minimum is 0 ns, and every input is assumed to be driven by a
+BUFx4_ASAP7_75t_R and every output to drive 10 fF. The hand-off constraints
+hold the same budgets as numbers.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of the top into build/handoff/compactor/
+and those of the bank into build/handoff/compactor_bank/, with NAME the
+level's name, and lists every file in build/handoff/views.txt.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 16 24
+
+   * - File
+     - Contents
+     - Corner
+     - Use
+   * - NAME.gds
+     - The layout. The top's has the banks' layout merged in. The SRAM
+       macros stay as the kit gives them, an abstract without layout.
+     - none
+     - the chip's layout merge, DRC and LVS
+   * - NAME.lef
+     - The abstract. The top's is obstructed on M1 to M7 where the top has
+       shapes, leaves the reserved M7 tracks open and has its supply pins
+       on M8 and M9. The bank's is obstructed on M1 to M6 and has its
+       signal pins on M3 and its supply pins on M6.
+     - none
+     - placement and routing of the core around and over the compactor
+   * - NAME_SS.lib, NAME_TT.lib, NAME_FF.lib
+     - Timing models of the ports, written from the extracted routed
+       database, one corner each, with propagated clocks. No driving cell
+       is put on the clock port, so the clock arcs start at the port.
+     - SS (0.63 V, 100 C), TT (0.70 V, 25 C), FF (0.77 V, 0 C)
+     - the core's timing at its boundary with the compactor, setup at SS,
+       hold at FF and SS
+   * - NAME.v
+     - The final netlist. The top's instantiates the bank by its name.
+     - none
+     - the chip's netlist, LVS, simulation and flat timing
+   * - NAME_SS.spef, NAME_TT.spef, NAME_FF.spef
+     - The extracted parasitics of the routed level.
+     - one per corner by name
+     - flat timing of the chip with the netlist
+   * - NAME.func.sdc, NAME.shift.sdc
+     - Plain SDC with the clocks, uncertainty, derates, the case analysis
+       of ``scan_en`` and the port budgets as numbers. A comment gives the
+       clock latency from which the numbers count.
+     - all
+     - the compactor's own constraints in the chip's timing, ``func`` at
+       1.0 GHz and ``shift`` at 100 MHz
+
+ASAP7 has one extraction rule set, so the three SPEF files of a level carry
+the same parasitics, and they differ in name only. Run 22's sign-off reports
+show the same wire capacitance at the three corners (64.8 pF at the top,
+75.2 pF in a bank). The delays differ by corner through the cell views
+alone.
+
+The bank's views are for checks that pass through the banks, such as flat
+timing of the chip, LVS of the merged layout and simulation of the top's
+netlist with the bank's. The core routes only to the top's pins.
+
+Estimates
+---------
+
+The kit's macro comes with a typical view only (0.70 V, 25 C) and with an
+abstract but no layout. What rests on it is an estimate:
+
+* Every timing path that starts or ends at a macro, in both levels'
+  sign-off and in flat timing. At SS and FF the constraints use the
+  typical view with the derate doubled (0.90 early, 1.10 late), and flat
+  timing marks these paths as estimates. No port of either level reaches a
+  macro without a register between, so the port timing in the views does
+  not rest on the macro's view.
+* The macros' power in the IR analysis. Each macro draws the power of its
+  typical view in the workload (5.5 mW in run 22) plus the 3 mW that the
+  sign-off configuration adds for each macro, 8.5 mW in all. The drops
+  above rest on that figure.
+* The layout inside the macros. The GDS holds each macro as a reference
+  without layout, so DRC, LVS and density inside the macro areas are not
+  checked, here or in the chip's merge, until a layout of the macro takes
+  the place of the kit's abstract.
