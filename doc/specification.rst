@@ -1179,12 +1179,12 @@ Pins
    * - west
      - ray result (322) and retire (39)
      - 361
-     - 1,276 places on M4 and M6 along the band's 70 um, with a pin on
-       every second track
+     - M4 along the band's 70 um, a pin on every third track (0.144 um),
+       486 places
    * - east
      - AXI4 master
      - 350
-     - the same 1,276 places
+     - the same 486 places, 350 of them used from the band's south edge
    * - south
      - AXI4-Lite (106), clocks, resets
      - 110
