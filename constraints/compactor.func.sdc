@@ -8,6 +8,7 @@ set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # functional mode
+# scan_en is held low in functional use, which selects the data input of every scan flop
 set_case_analysis 0 [get_ports scan_en]
 
 # drive and load

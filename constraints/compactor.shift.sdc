@@ -5,6 +5,7 @@ set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # shift mode
+# scan_en is held high while the tester shifts, which selects the scan input of every scan flop
 set_case_analysis 1 [get_ports scan_en]
 
 # drive and load

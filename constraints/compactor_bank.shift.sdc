@@ -4,6 +4,7 @@ set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # shift mode
+# scan_en is held high while the tester shifts, which selects the scan input of every scan flop
 set_case_analysis 1 [get_ports scan_en]
 
 # drive and load
