@@ -7,18 +7,18 @@ compactor,bench_latency_bank3_cycles,6
 compactor,bench_one_bank_bytes_out_per_cycle,28.262
 compactor,bench_one_bank_records_per_cycle,1
 compactor,bench_records_per_cycle,1
-compactor,cell_area_um2,3765.28
+compactor,cell_area_um2,3739.36
 compactor,core_area_um2,20227.7
 compactor,die_area_um2,99893.8
 compactor,excepted_endpoints,118
 compactor,exceptions,3
-compactor,hold_slack_ns,0.016755
+compactor,hold_slack_ns,0.018087
 compactor,period_ns,1
-compactor,power_mw,381.525
-compactor,setup_slack_ns,0.044576
+compactor,power_mw,381.485
+compactor,setup_slack_ns,0.016629
 compactor,synth_cells,16385
 compactor,timed_endpoints,27164
-compactor,wire_length_um,406954
+compactor,wire_length_um,399934
 compactor_bank,bench_bytes_out_per_cycle,31.88
 compactor_bank,bench_latency_bank0_cycles,6
 compactor_bank,bench_latency_bank1_cycles,6
