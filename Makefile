@@ -519,8 +519,8 @@ check-abstract-fault: $(HANDOFF_BUILD)/$(TOP)/$(TOP).lef
 	@if $(call abstract_check,$(ABSTRACT_FAULT)/$(TOP).lef) > $(ABSTRACT_FAULT)/check.log 2>&1; then \
 	  cat $(ABSTRACT_FAULT)/check.log; echo "check-abstract-fault: the check passed a doctored abstract"; exit 1; fi
 	@grep -E '^(FAIL|abstract check)' $(ABSTRACT_FAULT)/check.log
-	@grep -q '^FAIL pin names' $(ABSTRACT_FAULT)/check.log && grep -q '^FAIL pin layers' $(ABSTRACT_FAULT)/check.log \
-	  && grep -q '^FAIL reserved tracks' $(ABSTRACT_FAULT)/check.log \
+	@test "$$(grep -c '^FAIL ' $(ABSTRACT_FAULT)/check.log)" -eq 3 && grep -q '^FAIL pin names:' $(ABSTRACT_FAULT)/check.log \
+	  && grep -q '^FAIL pin layer:' $(ABSTRACT_FAULT)/check.log && grep -q '^FAIL reserved tracks:' $(ABSTRACT_FAULT)/check.log \
 	  || { echo "check-abstract-fault: the check failed for other reasons"; exit 1; }
 	@echo "check-abstract-fault: the check failed as it should"
 
