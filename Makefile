@@ -363,7 +363,7 @@ $(FLAT_BUILD)/%/result.txt: $(FLAT_BUILD)/$(TOP).v $(FLAT_BUILD)/$(BANK).v $(FLA
   scripts/flat_timing.tcl $(TOP_SDC) constraints/$(TOP).shift.sdc
 	@mkdir -p $(@D)
 	@rm -f $@
-	-FLAT_OUT=$(@D) FLAT_TOP=$(TOP) FLAT_BANK=$(BANK) FLAT_MACRO=$(basename $(notdir $(MACRO_LIB))) \
+	-FLAT_OUT=$(@D) FLAT_MODE=$(call flat_mode,$*) FLAT_TOP=$(TOP) FLAT_BANK=$(BANK) FLAT_MACRO=$(basename $(notdir $(MACRO_LIB))) \
 	FLAT_LIBS="$(call corner_libs,RVT LVT SLVT,$(call flat_corner,$*)) $(MACRO_LIB)" \
 	FLAT_NETLISTS="$(FLAT_BUILD)/$(BANK).v $(FLAT_BUILD)/$(TOP).v" FLAT_TOP_SPEF=$(TOP_FINAL_SPEF) \
 	FLAT_BANK_SPEF=$(FLAT_BUILD)/$(BANK).spef FLAT_SDC=constraints/$(TOP).$(call flat_mode,$*).sdc \

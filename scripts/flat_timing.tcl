@@ -78,6 +78,19 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
+# The shift constraints hold scan_en at 1, and so the test enable of every clock gate, at which the timer then
+# stops the clock. The scan flops' own enables are held instead, so that the registers behind the gates are timed.
+if {$::env(FLAT_MODE) eq "shift"} {
+  set enables {}
+  foreach pin [get_pins -hierarchical */SE] {
+    if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend enables $pin
+    }
+  }
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 1 $enables
+}
+
 proc through_macro {pins} {
   foreach pin $pins {
     if {[get_property [$pin instance] ref_name] eq $::macro} { return 1 }

@@ -14,10 +14,6 @@ UNTIMED = {
     ("func", "scan_en", "setup"): "held by case analysis",
     ("func", "scan_en", "hold"): "held by case analysis",
     ("func", "scan_in", "setup"): "a false path in func",
-    ("shift", "scan_en", "setup"): "held by case analysis",
-    ("shift", "scan_en", "hold"): "held by case analysis",
-    ("shift", "scan_out", "setup"): "every chain ends behind a clock gate, whose clock the timer stops while scan_en holds the test enable",
-    ("shift", "scan_out", "hold"): "every chain ends behind a clock gate, whose clock the timer stops while scan_en holds the test enable",
 }
 
 
