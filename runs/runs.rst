@@ -342,3 +342,13 @@ typical-only view and are estimates.
      - 0
      - 181,159 routed
      - n/a
+   * - 23
+     - top, 3bf845b
+     - whole sign-off, failed exceptions only (two comments)
+     - +16.6
+     - 0
+     - +18.1
+     - n/a
+     - 0
+     - 24,675 routed
+     - 3,739
