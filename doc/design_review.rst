@@ -63,9 +63,10 @@ Verification.
      - ``clock_gate`` opens while its domain's registered reset is
        asserted, and the minimum reset length covers the gate's latch.
      - ``+test=core_reset`` (no byte from before the reset is written
-       after it) and ``+test=both_resets +seed=4``. In run 22 every bench
-       run also passed on the synthesized and final netlists of both
-       levels, from three random start states and from all ones.
+       after it) and ``+test=both_resets +seed=4``. Every bench run also
+       passed on the synthesized and final netlists of both levels, from
+       three random start states and from all ones, in the bank's
+       sign-off of run 20 and the top's of run 23.
    * - R5
      - serious
      - ``ray_ready`` is a register loaded with 1 at the edge that samples
@@ -87,10 +88,10 @@ Verification.
      - Each side's two drain buses are merged 2:1 next to their ports. The
        band's height is derived from the crossing wires: about 1,100 wires
        on the 2,550 tracks of a 70 um band.
-     - No bench or model run. The top's global route in run 22 puts 835
+     - No bench or model run. The top's global route in run 24 puts 826
        nets across the band's centre line on 4,379 tracks of M2, M4 and M6
-       (19%), with 4 overflowed routing cells in the band and none within
-       20 um of the centre. Detailed routing ends with no violation.
+       (19%), with 5 overflowed routing cells in the band, one of them
+       within 20 um of the centre. Detailed routing ends with no violation.
    * - R7
      - serious
      - About 350 pins on the south edge (118 scan inputs, 118 scan outputs,
@@ -99,10 +100,11 @@ Verification.
      - The scan pins and ``scan_en`` stand on free M7 tracks over the
        south banks and run north over them on M7. The channel keeps 110
        pins.
-     - No bench or model run. The routed top of run 22 has 237 pins on M7
+     - No bench or model run. The routed top of run 24 has 237 pins on M7
        along the south edge and 110 on M3 and M5 in the channel, and routes
-       with no violation. The project's checks hold the top's M7 pins and
-       wires off the reserved tracks.
+       with no violation. The project's checks hold the top's M7 pins,
+       wires and straps at least the M7 spacing away from the reserved
+       tracks.
    * - R8
      - minor
      - With 64 lines awaiting responses and a write-response latency of
@@ -145,9 +147,9 @@ Verification.
      - ``lite_clk`` gets a root delay that brings it to the top's ``clk``
        register latency at each corner. Hold repair on the crossing paths
        is the fallback.
-     - Flat timing of run 22 meets hold by 12.7 ps at FF in both modes.
-       The ``lite_clk`` registers are clocked at 509.1 to 514.8 ps at SS,
-       within the 483.7 to 532.8 ps of the top's ``clk`` registers.
+     - Flat timing of run 24 meets hold by 12.7 ps at FF in both modes.
+       The ``lite_clk`` registers are clocked at 498.9 to 504.3 ps at SS,
+       within the 480.6 to 531.2 ps of the top's ``clk`` registers.
    * - R12
      - serious
      - Waves 0 and 1 are open at one line-aligned base, which nothing
