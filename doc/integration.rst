@@ -11,7 +11,7 @@ connects to it on its west, east and south edges, routes its own buses over
 it on reserved M7 tracks and feeds it from M9. The bank's views come with
 the top's, for the chip's own checks through the banks.
 
-Every figure below is from the released layout, run 22, unless the text
+Every figure below is from the released layout, run 24, unless the text
 says otherwise. The ports and their protocols are specified in *Ray
 write-back compactor: interface*, and the design in *Ray write-back
 compactor: specification*.
@@ -134,19 +134,19 @@ Seen from above, one M7 track in three is left to the core across the whole
 outline. The reserved tracks stand at x = 0.016 + 0.192k um for k = 0 to
 1500, 1,501 tracks at a pitch of 0.192 um, each the minimum M7 width of
 0.032 um and open over the full height from y = 0 to 346.680 um. The core's
-north-south buses may run on them at minimum width. The compactor has no
-shape on any of them (run 22 counted none among its 5,947 M7 shapes), and
-its M7 signal wires keep to the free tracks, one M7 spacing away.
+north-south buses may use all of them at minimum width. The compactor has
+no shape on them or within the M7 spacing of 0.032 um of them (run 24
+counted none among its 5,719 M7 shapes), and its M7 signal wires keep to
+the free tracks.
 
 The other two tracks of each three carry the compactor's own M7 wires, its
-scan wires and its M7 supply straps. A VSS and a VDD strap stand every
-0.768 um, from x = 0.048 to 0.080 um and from 0.112 to 0.144 um, plus
-0.768k um. Each VSS strap is 0.016 um from the reserved track to its west
-(x = 0.016 + 0.768k um), less than the M7 spacing of 0.032 um. A wire on
-those 376 tracks would break the spacing rule, so the core's buses can use
-1,125 of the reserved tracks as released. The straps stand 0.016 um west of
-the first two free tracks of every 12, where the specification places them
-(Layers and power), and moving them there would open the other 376.
+scan wires and its M7 supply straps. The straps take the first two free
+tracks of every 12. A VSS strap spans x = 0.064 to 0.096 um and a VDD strap
+0.128 to 0.160 um, plus 0.768k um, which gives 376 VSS and 375 VDD straps
+within the outline. The VSS strap stands 0.032 um east of the reserved track
+at x = 0.016 + 0.768k um and the VDD strap 0.032 um west of the one at
+0.208 + 0.768k um, so every reserved track keeps the M7 spacing on both
+sides.
 
 Supply
 ------
@@ -194,7 +194,8 @@ The core's grid must connect to every M9 strap along its length, either
 from the layer above or with M9 straps of its own on the same positions.
 The M7 straps join M8 to the band's grid and to the banks' M6 supply pins,
 which are 0.544 um wide with a pair every 5.4 um. The compactor draws
-381.5 mW in the workload at TT, 81.6 mW of it in each bank.
+381.5 mW in the workload at TT in the top's sign-off of run 23, 81.6 mW of
+it in each bank (the bank's sign-off of run 20).
 
 The static IR-drop limit is 3% per rail, shared between the two levels
 because their drops add: 1.5% for the top and 1.5% for each bank (the
@@ -203,7 +204,9 @@ the supply over their whole length. The top's held every M9 strap and took
 each bank as one load of 81.6 mW, and the bank's held its M6 pins. The
 compactor's 3% therefore starts at the M9 straps, and any drop in the
 core's grid up to them is outside it. Both analyses ran at TT (0.70 V) with
-the workload's power, so their percentages are of 0.70 V.
+the workload's power, so their percentages are of 0.70 V. The bank's drop
+is from its sign-off of run 20, whose layout the released bank repeats, and
+the top's from the sign-off of run 23 on the released layout.
 
 .. list-table::
    :header-rows: 1
@@ -213,18 +216,18 @@ the workload's power, so their percentages are of 0.70 V.
      - Fed at
      - VDD drop
      - VSS drop
-   * - bank
+   * - bank (run 20)
      - M6 supply pins
      - 7.43 mV, 1.06%
      - 6.89 mV, 0.98%
-   * - top, banks as loads
+   * - top, banks as loads (run 23)
      - M9 straps
-     - 6.44 mV, 0.92%
-     - 6.36 mV, 0.91%
+     - 6.41 mV, 0.92%
+     - 6.33 mV, 0.90%
    * - sum
      -
-     - 13.87 mV, 1.98%
-     - 13.25 mV, 1.89%
+     - 13.84 mV, 1.98%
+     - 13.22 mV, 1.89%
 
 The same VDD sum is 2.20% of the 0.63 V of the SS corner, within the 3% as
 well.
@@ -235,10 +238,12 @@ Clocks
 ``clk`` enters at the south edge, rises through the channel between the
 south banks to the centre of the band and branches to the top's registers
 and to the four bank clock pins. These stand on the band's edges at
-x = 123.813 um (west banks) and 164.313 um (east banks). Every bank pin has
-the same number of delay buffers in front of it, which brings the banks'
-mean register latency to the top's (the specification, Clocking plan). The
-macros' clock pins hang on the register tree.
+x = 123.813 um (west banks) and 164.313 um (east banks). Every bank pin gets
+the same number of delay buffers, as many as bring the banks' mean register
+latency nearest the top's (the specification, Clocking plan), and in run 24
+that number is zero. The macros' clock pins hang on the register tree, each
+through a buffer of its own on a net driven by a buffer at least as strong
+(BUFx8).
 
 ``lite_clk`` is divided from ``clk`` outside the compactor (the
 specification, Clocks). It drives 714 registers of the top only, and its
@@ -249,8 +254,8 @@ The clock arrival at the registers, from flat timing of both levels with
 extracted parasitics, is given below. It is the late arrival with 5% OCV,
 counted from the edge at the input of the BUFx4_ASAP7_75t_R that the
 constraints put in front of each clock port. That driver brings the edge
-to the ``clk`` port 47.5 ps late at SS and 27.0 ps at FF. The ``clk`` rows
-are from the flat timing summary of run 22, the ``lite_clk`` row from a
+to the ``clk`` port 50.5 ps late at SS and 28.7 ps at FF. The ``clk`` rows
+are from the flat timing summary of run 24, the ``lite_clk`` row from a
 timing session on the same netlists and parasitics.
 
 .. list-table::
@@ -264,26 +269,26 @@ timing session on the same netlists and parasitics.
      - FF, mean and range (ps)
    * - top, ``clk``
      - 4,868
-     - 510.2
-     - 483.8 to 532.9
-     - 268.4, 252.0 to 284.9
+     - 496.0
+     - 480.6 to 531.2
+     - 266.8, 256.6 to 284.9
    * - banks, ``clk``
      - 4 x 8,280
-     - 501.9 to 506.5
-     - 484.0 to 534.5
-     - 268.6 to 276.9, 258.4 to 290.1
+     - 477.4 to 485.0
+     - 459.6 to 512.9
+     - 258.3 to 265.9, 248.1 to 279.1
    * - all ``clk``
      - 37,988
-     - 504.9
-     - 483.8 to 534.5
-     - 272.3, 252.0 to 290.1
+     - 483.1
+     - 459.6 to 531.2
+     - 262.4, 248.1 to 284.9
    * - top, ``lite_clk``
      - 714
-     - 512.0
-     - 509.0 to 514.8
-     - 273.6, 269.6 to 276.1
+     - 501.2
+     - 498.9 to 504.3
+     - 269.5, 265.8 to 271.8
 
-Every ``clk`` register is within 29.6 ps of the mean at SS and 20.3 ps at
+Every ``clk`` register is within 48.1 ps of the mean at SS and 22.5 ps at
 FF. The bank row gives the range of the four banks' means and the extremes
 of all four.
 
@@ -293,20 +298,21 @@ The integrator balances two things:
   instant as every other rising edge of ``clk`` at its port, with the 50%
   duty cycle that the constraints assume. The two clocks are timed as one
   synchronous pair, and the paths between them have one ``clk`` cycle. With
-  the ports' edges taken as equal, these paths kept a hold slack of 46.1 ps
-  (``clk`` to ``lite_clk``) and 80.4 ps (``lite_clk`` to ``clk``) at FF and
-  a setup slack of 90.4 ps (``lite_clk`` to ``clk``) at SS, in the same
-  timing session. A skew between the two ports comes straight off these
-  margins, so ``lite_clk`` may arrive at most about 45 ps after ``clk`` or
-  80 ps before it, less the core's own margin.
-* The port budgets count from the mean clock arrival at the compactor's
-  registers, 504.9 ps at SS and 272.3 ps at FF in the table, or about
-  457 ps and 245 ps after the edge at the ``clk`` port itself. The core's
-  registers that talk to the compactor must be clocked at that latency, so
-  the core's tree takes the ``clk`` and ``lite_clk`` ports as sinks with
-  that insertion delay. The ``lite_clk`` root inside was delayed to match
-  ``clk``, so both ports need the same arrival. The timing views count
-  their arcs from the clock ports, with the trees inside.
+  the ports' edges taken as equal, these paths kept a hold slack of 37.5 ps
+  (``clk`` to ``lite_clk``) and 61.6 ps (``lite_clk`` to ``clk``) at FF and
+  a setup slack of 93.1 ps (``lite_clk`` to ``clk``) at SS, in the same
+  timing sessions. A skew between the two ports comes straight off these
+  margins, so ``lite_clk`` may arrive at most about 37 ps after ``clk`` or
+  61 ps before it, less the core's own margin.
+* The port budgets count from the mean clock arrival at the top's
+  registers. The header of the hand-off constraints gives it after the
+  clock port, as the top's own timing measures it: 464.0 ps at SS and
+  249.8 ps at FF for ``clk``, 471.2 ps and 253.5 ps for ``lite_clk``. The
+  core's registers that talk to the compactor must be clocked at that
+  latency, so the core's tree takes the ``clk`` and ``lite_clk`` ports as
+  sinks with that insertion delay. The ``lite_clk`` root inside was delayed
+  to match ``clk``, so both ports need nearly the same arrival. The timing
+  views count their arcs from the clock ports, with the trees inside.
 
 Resets
 ------
@@ -476,9 +482,9 @@ level's name, and lists every file in build/handoff/views.txt.
        1.0 GHz and ``shift`` at 100 MHz
 
 ASAP7 has one extraction rule set, so the three SPEF files of a level carry
-the same parasitics, and they differ in name only. Run 22's sign-off reports
-show the same wire capacitance at the three corners (64.8 pF at the top,
-75.2 pF in a bank). The delays differ by corner through the cell views
+the same parasitics, and they differ in name only. The sign-off reports
+show the same wire capacitance at the three corners (62.9 pF at the top in
+run 23, 75.2 pF in a bank in run 20). The delays differ by corner through the cell views
 alone.
 
 The bank's views are for checks that pass through the banks, such as flat
@@ -498,9 +504,10 @@ abstract but no layout. What rests on it is an estimate:
   macro without a register between, so the port timing in the views does
   not rest on the macro's view.
 * The macros' power in the IR analysis. Each macro draws the power of its
-  typical view in the workload (5.5 mW in run 22) plus the 3 mW that the
-  sign-off configuration adds for each macro, 8.5 mW in all. The drops
-  above rest on that figure.
+  typical view in the workload plus the 3 mW that the specification allows
+  for each macro (Layers and power). That is 5.52 plus 3 = 8.52 mW for a
+  bank's macros (run 20) and 5.51 to 5.56 plus 3 = 8.51 to 8.56 mW for the
+  write buffer's (run 23). The drops above rest on these figures.
 * The layout inside the macros. The GDS holds each macro as a reference
   without layout, so DRC, LVS and density inside the macro areas are not
   checked, here or in the chip's merge, until a layout of the macro takes
