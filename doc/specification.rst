@@ -59,13 +59,13 @@ Sizes
      - nine per bank, five in the write buffer
    * - Scan chains
      - 25 per bank, 18 at the top, 118 in all
-     - at most 350 flip-flops each, longest 332 in run 22 (see Test)
+     - at most 350 flip-flops each, longest 332 in run 24 (see Test)
    * - Cells at synthesis
      - 33,793 per bank, 16,385 at the top, 151,557 in all
      - frozen RTL, run 22, counted under Cells by unit
    * - Cells routed
-     - 39,096 per bank, 24,775 at the top, 181,159 in all
-     - run 22, counted under Cells added by layout
+     - 39,096 per bank, 24,675 at the top, 181,059 in all
+     - run 24, counted under Cells added by layout
    * - Bank die
      - 138.078 x 138.240 um (19,088 um2), core 135.918 x 136.080 um
      - RTL freeze, derived under Bank size
@@ -730,7 +730,7 @@ of this design put about 9,000 cells of a bank in the line directory, about
 3,000 in its wave sets at ``WAVES`` = 8 and 2,500 in the rotator, with
 ``WAVES`` moving the total by about 1,500 cells a step. The frozen design
 has 33,793 cells per bank and 16,385 at the top at synthesis, 151,557 in
-all, and 181,159 when routed in run 22 (see Cells added by layout). The
+all, and 181,059 when routed in run 24 (see Cells added by layout). The
 tables below count the netlists of run 22. The bank is larger
 than its estimate, and nearly all of the difference is in the line
 directory. The top's synthesized cells are within its estimate, and the
@@ -977,10 +977,10 @@ keep a name from the netlist::
   python3 scripts/cell_counts.py def build/compactor/final.def \
     --netlist build/compactor/synth.v
 
-These figures depend on the layout run. The table is from the final
-databases of run 22, whose layout is that of run 20. ``make hold-classes``
-sorts the hold buffers of both levels by path class, and the record of
-run 20 lists them.
+These figures depend on the layout run. The bank's column is from the
+final database of run 20, whose layout runs 22 and 24 repeat, and the top's
+from that of run 24. ``make hold-classes`` sorts the hold buffers of both
+levels by path class, and the record of run 20 lists them for that run.
 
 .. list-table::
    :header-rows: 1
@@ -994,31 +994,33 @@ run 20 lists them.
      - 16,385
    * - Hold buffers
      - 1,610
-     - 2,280
+     - 2,609
    * - Timing and electrical repair
      - 2,531
-     - 5,010
+     - 4,618
    * - Clock tree
      - 717
-     - 471
+     - 441
    * - Port buffers
      - 723
-     - 301
+     - 297
    * - Tie cells split by layout
      - 63
-     - 328
+     - 325
    * - Routed
      - 39,096
-     - 24,775
+     - 24,675
    * - Taps and row ends
      - 2,982
      - 1,546
 
 Layout removed 341 of the bank's synthesized cells. The routed count leaves
-out taps, fillers and macros, and the compactor holds 4 x 39,096 + 24,775 =
-181,159 routed cells. The bank's layout adds 5,644 cells, within the 7,500
-that the estimate allowed. The top's adds 8,390, about a quarter of them
-hold buffers.
+out taps, fillers and macros, and the compactor holds 4 x 39,096 + 24,675 =
+181,059 routed cells. The bank's layout adds 5,644 cells. The estimate's
+7,500 cells were to hold these as well as the 6,944 cells of the input
+register, merge and drain units (see Cells by unit), and the two together
+exceed it by 5,088. The top's layout adds 8,290 cells, nearly a third of
+them hold buffers.
 
 Bank size
 ~~~~~~~~~
@@ -1142,13 +1144,13 @@ for the band's own wiring, power straps and detours, asks for 1,100 / 18.2 =
 60 um. The band is 70 um high. That is 2,550 tracks, of which the crossing
 wires take 43%, and it clears the write buffer macros (33.6 um) with 36 um of
 rows beside them. Before the merge of the drain buses, a second west drain
-bus put about 1,450 wires across the same cut. In run 22 the global route
-carries 835 nets across the band's centre line, 604 of them on the 2,560
-tracks of M4 and M6 (24%) and 271 on M2.
+bus put about 1,450 wires across the same cut. In run 24 the global route
+carries 826 nets across the band's centre line, 605 of them on the 2,560
+tracks of M4 and M6 (24%) and 243 on M2.
 
 The band is 288.144 x 70.200 um, 20,228 um2. The top's routed cells, taps
-and macros take about 5,200 um2 of it (its final report of run 22 gives
-81.7% of the outline with the banks counted whole), so the band is sized by
+and macros take about 5,200 um2 of it (its final report of run 24 gives
+81.6% of the outline with the banks counted whole), so the band is sized by
 its wires and not by its cells.
 
 The top's outline follows from the bank die, the channel and the band. The
@@ -1221,10 +1223,14 @@ many M7 and M8 straps it read 2.2% at the banks in run 15.
 
 The static IR-drop limit of 3% per rail is shared between the levels because
 their drops add. The top gets 1.5% (9.45 mV at 0.63 V) and each bank
-1.5%. The analysis takes 3 mW for each macro, 4.8 mA at 0.63 V, which is
-43 mA for a bank's nine macros and 24 mA for the write buffer's five.
+1.5%. Each macro is allowed 3 mW beyond the power of its typical view in
+the workload. Sign-off's IR analysis therefore gives each macro of a bank
+8.52 mW, the 5.52 mW of its typical view in the workload plus the 3 mW
+(run 20), and each write buffer macro 8.51 to 8.56 mW (run 23). At the
+0.70 V of the analysis that is about 12.2 mA a macro, 110 mA for a bank's
+nine macros and 61 mA for the write buffer's five.
 
-.. list-table:: Static IR drop, run 22
+.. list-table:: Static IR drop, bank in run 20, top in run 23
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -1234,11 +1240,11 @@ their drops add. The top gets 1.5% (9.45 mV at 0.63 V) and each bank
      - Sum
    * - VDD
      - 1.06% (7.43 mV)
-     - 0.92% (6.44 mV)
+     - 0.92% (6.41 mV)
      - 1.98%
    * - VSS
      - 0.98% (6.89 mV)
-     - 0.91% (6.36 mV)
+     - 0.90% (6.33 mV)
      - 1.89%
 
 Clocking plan
@@ -1260,45 +1266,49 @@ banks' mean register latency nearest the top's. One buffer moves a bank by
 20 to 30 ps, too coarse to balance each bank alone, and equal counts keep
 the four placements alike. The means are matched rather than the extremes,
 because routing moves the means of both levels alike but not the late
-leaves of the top's tree. In run 22 one buffer brought the banks' mean from
-490.6 to 518.8 ps against the top's 531.5 ps at the clock tree stage, and a
-second would have taken it to 549.1 ps, so each bank pin has one.
+leaves of the top's tree. In run 24 the banks' mean is 490.9 ps without a
+buffer against the top's 500.0 ps at the clock tree stage, and one buffer
+would have taken it to 519.2 ps, so the bank pins have none.
 
 With equal buffers the tree reached the north banks' pins about 13 ps after
 the south banks' (run 18), which leaves little room in the window of 50 ps
-around the mean of all registers. The banks reached last therefore get a
-stronger delay buffer (BUFx12f to BUFx24), chosen to bring each pin nearest
-the earliest. A weaker cell is never taken, because the bank's timing view
-shows a small load on its clock pin while the buffer drives the bank's
-whole clock root. In flat timing a weaker cell came out about 20 ps slower
-than the view said (run 18). In run 22 ``u_bank0`` and ``u_bank1`` have
-BUFx12f, ``u_bank2`` BUFx12 and ``u_bank3`` BUFx24, and the north pins are
-reached 3.6 to 5.4 ps after the south pins at SS.
+around the mean of all registers. The buffer that drives each bank pin is
+therefore replaced by a stronger one (BUFx12f to BUFx24) where that brings
+the pin nearest the earliest. A weaker cell is never taken, because the
+bank's timing view shows a small load on its clock pin while the buffer
+drives the bank's whole clock root. In flat timing a weaker cell came out
+about 20 ps slower than the view said (run 18). In run 24 each bank pin has
+a leaf buffer of its own. Those of ``u_bank0`` and ``u_bank1`` are BUFx12f
+and that of ``u_bank3`` BUFx24, while ``u_bank2`` keeps the tree's BUFx8,
+and the four pins are reached at 185.0 to 189.5 ps at SS.
 
 The tree builder builds each clock alone. ``lite_clk``, which drives 714
 registers at the top, gets a root delay that brings its registers to the
 mean latency of the top's ``clk`` registers at SS. Without it the
 descriptor read into the edge-1 registers would fail hold on every bit. Hold
-repair on the crossing paths is the fallback. In run 22 the root delay is
-seven buffers, and the ``lite_clk`` registers are clocked at 509.1 to
-514.8 ps at SS against 483.7 to 532.8 ps for the ``clk`` registers of the
+repair on the crossing paths is the fallback. In run 24 the root delay is
+seven buffers, and the ``lite_clk`` registers are clocked at 498.9 to
+504.3 ps at SS against 480.6 to 531.2 ps for the ``clk`` registers of the
 top.
 
 The macros' clock pins are joined to the register tree after the tree is
 built, and hold-delay cells are allowed, to keep the number of hold buffers
 at the macros down. Each macro clock pin gets a buffer of its own, fed from
 the net of one of its three nearest leaf buffers or from up to three levels
-above one. The net chosen brings the pin nearest the registers' mean
-latency, and the delay that the buffer's load adds to the registers below
-that net counts against it three times. Without that cost all ten of the
-write buffer's clock pins were hung on one net driven by a BUFx4 in run 19,
-and its registers came 70 ps after the mean. In run 22 the write buffer's
-clock pins are reached at 519.0 to 520.9 ps at SS.
+above one, and only from a net whose driver is at least as strong as the
+macro's own buffer (BUFx8). The tree builder sizes each net for its own
+loads, so a macro buffer on a weaker net makes the registers below it late.
+The net chosen brings the pin nearest the registers' mean latency, and the
+delay that the buffer's load adds to the registers below that net counts
+against it three times. Without that cost all ten of the write buffer's
+clock pins were hung on one net driven by a BUFx4 in run 19, and its
+registers came 70 ps after the mean. In run 24 the write buffer's clock
+pins are reached at 497.8 to 546.2 ps at SS.
 
-Flat timing of run 22 puts every register of both levels within 29.6 ps of
-the mean at SS and 20.3 ps at FF:
+Flat timing of run 24 puts every register of both levels within 48.1 ps of
+the mean at SS and 22.5 ps at FF:
 
-.. list-table:: Clock arrival at the registers, run 22 (ps)
+.. list-table:: Clock arrival at the registers, run 24 (ps)
    :header-rows: 1
    :widths: 20 16 32 32
 
@@ -1308,28 +1318,28 @@ the mean at SS and 20.3 ps at FF:
      - FF min, mean, max
    * - top (``clk``)
      - 4,868
-     - 483.8, 510.2, 532.9
-     - 252.0, 268.4, 284.9
+     - 480.6, 496.0, 531.2
+     - 256.6, 266.8, 284.9
    * - ``u_bank0``
      - 8,280
-     - 488.6, 506.5, 534.5
-     - 266.7, 276.9, 290.1
+     - 464.5, 482.3, 510.3
+     - 255.7, 265.9, 279.1
    * - ``u_bank1``
      - 8,280
-     - 487.2, 505.1, 533.0
-     - 265.4, 275.6, 288.8
+     - 462.2, 480.1, 508.1
+     - 253.6, 263.8, 277.0
    * - ``u_bank2``
      - 8,280
-     - 485.1, 503.0, 531.0
-     - 258.4, 268.6, 281.8
+     - 467.1, 485.0, 512.9
+     - 248.1, 258.3, 271.4
    * - ``u_bank3``
      - 8,280
-     - 484.0, 501.9, 529.8
-     - 260.2, 270.5, 283.6
+     - 459.6, 477.4, 505.4
+     - 248.8, 259.0, 272.1
    * - all
      - 37,988
-     - 483.8, 504.9, 534.5
-     - 252.0, 272.3, 290.1
+     - 459.6, 483.1, 531.2
+     - 248.1, 262.4, 284.9
 
 Port budgets
 ------------
