@@ -1519,7 +1519,7 @@ except ``drain_ready`` goes into a register at the port. The far end of
 each path is a register of the top in the band, or a scan port. The
 budgets follow from the distance between the bank pin and that end in the
 farthest placement. The table gives that distance in the routed top of run
-22, in x plus y, and the longest time that the top's side took in any
+24, in x plus y, and the longest time that the top's side took in any
 placement in flat timing at SS. For an input that is the time from the mean
 clock arrival to the bank pin. For an output it is the time from the pin to
 the top's register or port, with its setup or output delay and the offset
@@ -1536,46 +1536,46 @@ of its clock from the mean.
      - Top's side (ps)
      - Budget (ps)
    * - ``bcast_data``, ``bcast_rotate``, ``bcast_kind``, ``bcast_wave``
-     - shared launch registers, x = 70 to 123 um
+     - shared launch registers, x = 69 to 114 um
      - ``u_bank1``
-     - 211
-     - 517
+     - 214
+     - 524
      - 600
    * - ``bcast_mask``, ``bcast_tag``, ``bcast_valid``
-     - launch registers of each bank, x = 95 to 172 um
+     - launch registers of each bank, x = 89 to 173 um
      - ``u_bank1``
-     - 156
-     - 436
+     - 167
+     - 406
      - 600
    * - ``drain_ready``
      - ready register of the side's merge
      - ``u_bank2``
-     - 48
-     - 245
+     - 52
+     - 353
      - 550
    * - ``drain_*`` out
      - merge registers of the side
-     - ``u_bank2``
-     - 165
-     - 560
+     - ``u_bank0``
+     - 185
+     - 583
      - 550
    * - ``status_*``
      - admission and retire registers
      - ``u_bank3``
-     - 108
-     - 262
+     - 110
+     - 342
      - 550
    * - ``rst_n``
      - the top's ``reset_stage``
      - ``u_bank0``
-     - 95
-     - 327
+     - 108
+     - 432
      - 500
-   * - ``scan_in``, ``scan_out``
+   * - ``scan_out``
      - scan port on the south edge
      - ``u_bank0``
      - 275
-     - 784
+     - 664
      - 800
 
 The four orientations mirror the port edge about both centre lines, so in
@@ -1586,44 +1586,43 @@ by placement.
 
 The broadcast launch registers stand west of the centre, beside the
 compaction network that feeds them. The shared part of the record leaves
-from x = 70 to 123 um (the data from x = 70 to 96 um), and each bank's mask,
-tag and valid registers stand between x = 95 and 172 um. The east banks
-(``MY`` and ``R180``) are therefore the farthest placements, 211 um from a
-data register for ``u_bank1`` and 192 um for ``u_bank3``, against 78 and
-52 um for the west banks. One shared bit drives four pins, and layout puts
-up to eight buffers on the way to an east bank. The launch register's
-clock to output takes 110 to 130 ps at SS, and the buffered wire took about
-1.9 ps a micron, 517 ps in all to ``u_bank1``. That leaves 83 ps of the
-0.60 ns, and at the same rate the budget reaches about 250 um. The west
-banks took under 320 ps. In the bank, 0.37 ns covers the port buffer, the
+from x = 69 to 114 um (the data from x = 69 to 96 um), and each bank's mask,
+tag and valid registers stand between x = 89 and 173 um. The east banks
+(``MY`` and ``R180``) are therefore the farthest placements, 214 um from a
+data register for ``u_bank1`` and 192 um for ``u_bank3``, against 74 and
+80 um for the west banks. One shared bit drives four pins, and layout puts
+buffers on the way to each bank. The data took 524 ps to ``u_bank1``, about
+2.4 ps a micron with the launch register's own delay, which leaves 76 ps of
+the 0.60 ns. At the same rate the budget reaches about 245 um. The west
+banks took under 335 ps. In the bank, 0.37 ns covers the port buffer, the
 hold buffers and the wire to the ``bank_input`` register.
 
 The drain outputs go to the 2:1 merge register of their side,
 ``u_drain_west`` for the west banks and ``u_drain_east`` for the east banks.
-The west side's registers spread from x = 119 to 195 um, east of the west
-banks' pins, so ``u_bank2`` is farthest at 165 um and ``u_bank0`` next at
-151 um. The east side's data and strobe registers are within 67 um of their
-banks, and its wave counts within 111 um. ``drain_data`` took at most
-485 ps. ``drain_valid`` and ``drain_last`` pass the merge logic before
-their registers and took up to 498 and 560 ps. ``drain_last`` of
-``u_bank0`` thus uses 10 ps more than its budget, while the bank's side of
-that path needs only 255 ps of its 0.42 ns, and the whole path keeps
-+154 ps in flat timing.
+The west side's data registers spread from x = 105 to 211 um, mostly east
+of the west banks' pins, so ``u_bank0`` and ``u_bank2`` are both 185 um
+from their farthest register. The east side's data and strobe registers are
+within 69 um of their banks, and its wave counts within 89 um.
+``drain_data`` took at most 489 ps. ``drain_valid`` and ``drain_last`` pass
+the merge logic before their registers and took up to 509 and 583 ps.
+``drain_last`` of ``u_bank2`` thus uses 33 ps more than its budget, while
+the bank's side of that path needs only 216 ps of its 0.42 ns, and the
+whole path keeps +171 ps in flat timing.
 
 ``drain_ready`` comes from the ready register of the side's merge, at most
-48 um away. In the bank it reaches one clock-gate enable and three
+52 um away, and took at most 353 ps. In the bank it reaches one clock-gate enable and three
 flip-flops (see Drain path), which keeps it off the picker, the directory
 and the macro addresses.
 
 ``status_free`` and ``status_hold`` go to the admission registers near the
-centre of the band, at most 55 um from any bank. ``status_waves`` goes to
+centre of the band, at most 62 um from any bank. ``status_waves`` goes to
 the retire logic, which spreads over the west part of the band, so
-``u_bank3`` (``R180``) is farthest at 108 um. The worst of the status
-outputs took 262 ps.
+``u_bank3`` (``R180``) is farthest at 110 um. The worst of the status
+outputs took 342 ps.
 
-The top's ``reset_stage`` stands near the centre of the band and drives the
-four ``rst_n`` pins through six or seven buffers. The farthest pin is 95 um
-away (``u_bank0``), and the slowest took 327 ps (``u_bank1``).
+The top's ``reset_stage`` stands east of the centre of the band (x = 166 um)
+and drives the four ``rst_n`` pins through buffers. The farthest pin is
+108 um away (``u_bank0``), and the same pin took the longest, 432 ps.
 
 The top's scan ports stand on the outline's south edge, each under the bank
 pin that it serves, so each wire crosses a whole south bank, and the band
@@ -1631,8 +1630,8 @@ as well for a north bank. That is 138 to 204 um to a south bank's pins and
 209 to 275 um to a north bank's. The chain ends are timed in ``func`` as
 well, where the bank's ``scan_in`` and ``scan_out`` budget of 0.80 ns leaves
 0.17 ns in the bank and 0.30 ns for the wire after the top's own 0.50 ns at
-its port. The scan wires run on M7, and the slowest ``scan_out`` wire took
-284 ps.
+its port. The scan wires run on M7, and the slowest ``scan_out`` path took
+664 ps of the 0.80 ns, the 0.50 ns at the port included.
 
 Test
 ----
@@ -1654,7 +1653,7 @@ A bank has 8,280 flip-flops and 25 chains (up to 8,750), the top 5,582
 flip-flops and 18 chains (up to 6,300), 118 chains in all, each with its own
 ``scan_in`` and ``scan_out`` port. The top's ``clk`` and ``lite_clk``
 registers are on separate chains, and the 714 ``lite_clk`` registers take
-three of them, on ports 15 to 17. In run 22 a bank's chains hold 331 or 332
+three of them, on ports 15 to 17. In run 24 a bank's chains hold 331 or 332
 flip-flops, the top's ``clk`` chains 324 or 325 and its ``lite_clk`` chains
 238 each. Each clock takes a block of the top's
 ports in the order of the clocks' names, so that the constraints can budget
@@ -1834,7 +1833,8 @@ That is 31.88 bytes a cycle, as measured.
 
 The same runs on the synthesized and final netlists of both levels, from
 three random start states and from all ones, are part of sign-off and are
-not among these figures. All of them passed in run 22. A short
+not among these figures. All of them passed in the bank's sign-off of
+run 20 and the top's of run 23. A short
 four-state simulation checks that no control output is unknown after reset.
 The saturation of ``DROPPED`` at 2^32 - 1 is beyond the reach of any run.
 
