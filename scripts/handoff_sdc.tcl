@@ -63,8 +63,8 @@ set block [[ord::get_db_block] getName]
 set mode [lindex [split [file rootname [file tail $constraints]] .] end]
 set header [list \
   "# $block, $mode mode: the constraints of the released layout with every figure as a plain number" \
-  "# Each port budget counts from the mean arrival of its clock at the registers of $block, measured after" \
-  "# the clock port on the extracted layout:" \
+  "# Each port budget counts from the mean arrival of its clock at the registers of $block, measured on the" \
+  "# extracted layout from the clock's edge at the input of the driving cell set below on the clock port:" \
   {*}$latency \
   "# A session that takes the clocks from the ports adds that latency to each input delay and subtracts it from" \
   "# each output delay. Clocks are propagated once the tree is built." \
