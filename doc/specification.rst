@@ -1633,6 +1633,105 @@ well, where the bank's ``scan_in`` and ``scan_out`` budget of 0.80 ns leaves
 its port. The scan wires run on M7, and the slowest ``scan_out`` path took
 664 ps of the 0.80 ns, the 0.50 ns at the port included.
 
+Slack at the bank boundary
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Flat timing of both levels with extracted parasitics checks the whole of
+every path across a bank's ports in each of the four placements. The
+tables give the worst slack of the paths through each port group of each
+instance in ``func``, setup at SS and hold at FF, from the release run
+(run 24). Every figure is positive, so the one constraint set of the bank
+holds in all four placements. ``scan_en`` is held by case analysis in
+``func`` and the setup of ``scan_in`` is cut there, so those rows are
+absent from the setup table. The drain outputs of ``u_bank2``, where
+``drain_last`` takes more than its budget on the top's side (see above),
+keep at least +156.3 ps.
+
+.. list-table:: Setup slack at SS, run 24 (ps)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Ports
+     - ``u_bank0`` (R0)
+     - ``u_bank1`` (MY)
+     - ``u_bank2`` (MX)
+     - ``u_bank3`` (R180)
+   * - ``bcast_*`` in
+     - 331.4
+     - 190.8
+     - 378.1
+     - 199.0
+   * - ``drain_ready`` in
+     - 434.3
+     - 419.7
+     - 284.9
+     - 247.4
+   * - ``drain_*`` out
+     - 164.7
+     - 236.4
+     - 156.3
+     - 269.9
+   * - ``status_*`` out
+     - 522.4
+     - 378.8
+     - 437.0
+     - 397.9
+   * - ``rst_n`` in
+     - 250.1
+     - 411.8
+     - 245.3
+     - 484.0
+   * - ``scan_out`` out
+     - 211.3
+     - 215.2
+     - 232.1
+     - 237.4
+
+.. list-table:: Hold slack at FF, run 24 (ps)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Ports
+     - ``u_bank0`` (R0)
+     - ``u_bank1`` (MY)
+     - ``u_bank2`` (MX)
+     - ``u_bank3`` (R180)
+   * - ``bcast_*`` in
+     - 79.9
+     - 96.0
+     - 92.5
+     - 97.7
+   * - ``drain_ready`` in
+     - 89.5
+     - 92.5
+     - 157.1
+     - 161.4
+   * - ``drain_*`` out
+     - 83.2
+     - 66.3
+     - 83.7
+     - 59.4
+   * - ``status_*`` out
+     - 85.5
+     - 85.9
+     - 90.0
+     - 85.6
+   * - ``rst_n`` in
+     - 222.4
+     - 151.3
+     - 234.3
+     - 124.3
+   * - ``scan_in`` in
+     - 94.6
+     - 112.0
+     - 80.3
+     - 105.2
+   * - ``scan_out`` out
+     - 100.6
+     - 92.8
+     - 91.0
+     - 91.1
+
 Test
 ----
 
