@@ -418,7 +418,7 @@ clock gate, and it must be low in functional use. The tester shifts at
 ``shift`` mode of the constraints. No lock-up elements were added and none
 are needed. Each chain stays inside one clock and is ordered by the clock
 arrival of its flip-flops, latest first (the specification, Test), and
-neither netlist holds a latch outside the clock gates. In run 22 the scan
+neither netlist holds a latch outside the clock gates. In run 24 the scan
 shift simulation passed on all 118 chains from the top's ports.
 
 Port budgets
@@ -512,3 +512,136 @@ abstract but no layout. What rests on it is an estimate:
   without layout, so DRC, LVS and density inside the macro areas are not
   checked, here or in the chip's merge, until a layout of the macro takes
   the place of the kit's abstract.
+
+Flat timing results
+-------------------
+
+Flat timing reads the final netlists of both levels with their extracted
+parasitics, the bank's once for each of its four placements, and times the
+top's constraints in one session for each mode and corner, with 5% OCV and
+propagated clocks. The ``func`` figures are from the release run (run 24).
+The ``shift`` figures are from run 25, which timed the same databases after
+the release with the case analysis of ``scan_en`` moved from the port to the
+scan flops' own enables. Held at the port, it also held every clock gate's
+test enable at 1, and the timer then stopped the clock at every gate, so run
+24 timed only 5,158 endpoints in ``shift``. Nothing fails in either run.
+
+.. list-table:: Flat timing, slack in ps
+   :header-rows: 1
+   :widths: 12 10 14 14 14 14 22
+
+   * - Mode
+     - Corner
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Hold TNS
+     - Endpoints, setup and hold
+   * - ``func``
+     - SS
+     - +27.4
+     - 0
+     - +26.3
+     - 0
+     - 84,349 and 84,467
+   * - ``func``
+     - FF
+     - +193.8
+     - 0
+     - +12.7
+     - 0
+     - 84,349 and 84,467
+   * - ``shift``
+     - SS
+     - +7,818.5
+     - 0
+     - +26.3
+     - 0
+     - 85,678 and 85,678
+   * - ``shift``
+     - FF
+     - +8,619.2
+     - 0
+     - +12.7
+     - 0
+     - 85,678 and 85,678
+
+The worst path of each class in ``func``, setup at SS and hold at FF,
+follows. A path that starts or ends at an SRAM macro rests on the macro's
+typical view and is an estimate.
+
+.. list-table:: Worst path of each class, ``func``, runs 24 and 25 (ps)
+   :header-rows: 1
+   :widths: 24 12 12 52
+
+   * - Class
+     - Setup, SS
+     - Hold, FF
+     - Worst setup path
+   * - inside a bank
+     - +40.6
+     - +12.7
+     - ``u_drain_path.release_slot[2]`` to ``u_line_directory.next_free[99]``
+       of ``u_bank2``
+   * - inside the top
+     - +90.1
+     - +18.6
+     - ``u_drain_merge.grant`` to ``u_drain_merge.beat_data[100]``
+   * - top to bank
+     - +190.8
+     - +79.9
+     - ``u_bank_broadcast.bcast_data[147]`` to ``u_bank1``'s input register
+   * - bank to top
+     - +164.7
+     - +59.4
+     - ``u_bank0``'s ``u_drain_path.output_beat[331]`` to ``u_drain_west``
+   * - input port to register
+     - +40.3
+     - +22.0
+     - ``m_axi_bvalid`` to ``u_response_fifo.occupancy[0]``
+   * - register to output port
+     - +133.0
+     - +59.3
+     - ``u_core_reset_stage.reset`` to ``m_axi_wvalid``
+   * - into a macro (estimate)
+     - +66.3
+     - +23.4
+     - ``u_line_directory.force_index[6]`` to the mask macro's read address
+   * - out of a macro (estimate)
+     - +368.1
+     - +166.8
+     - ``u_bank0``'s mask macro to ``u_line_merge.filled_valid``
+   * - ``lite_clk`` to ``clk``
+     - +93.1
+     - +61.6
+     - the descriptor table to ``u_layout_lookup.lookup_moves[159]``
+   * - ``clk`` to ``lite_clk``
+     - +619.3
+     - +37.5
+     - ``u_layout_lookup.dropped_count[24]`` to ``s_axil_rdata[24]`` (hold)
+
+The worst setup path of all is a clock-gating check, the input
+``m_axi_bvalid`` into the enable of the write data's clock gate (+27.4 ps),
+which none of the classes above counts. Its first lines from the report of
+run 24::
+
+  Startpoint: m_axi_bvalid (input port clocked by clk)
+  Endpoint: u_axi_write_master.u_data_gate.u_icg
+     0.89 1032.47 ^ m_axi_bvalid (in)
+    28.67 1061.15 ^ hold9196/Y (HB1xp67_ASAP7_75t_R)
+    34.67 1095.82 ^ m_axi_bvalid_port_buffer3960/Y (BUFx2_ASAP7_75t_R)
+    21.43 1117.24 ^ _18125_/Y (AND2x4_ASAP7_75t_SL)
+    ...
+            27.43   slack (MET)
+
+The worst hold path of the design is inside each bank, a scan path from
+``u_drain_path.release_slot[2]`` to ``u_drain_path.read_slot[1]`` at
++12.7 ps, the same in all four placements::
+
+     0.39  239.10 ^ u_bank0/u_drain_path.release_slot[2]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_SL)
+    27.67  266.77 v u_bank0/u_drain_path.release_slot[2]$_DFF_P_/QN (SDFHx1_ASAP7_75t_SL)
+     0.08  266.85 v u_bank0/u_drain_path.read_slot[1]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_SL)
+           266.85   data arrival time
+
+The slack at each bank's boundary by port group and placement is given in
+the specification, Port budgets.

@@ -1765,7 +1765,7 @@ unread. Scan insertion after the floorplan replaces the flip-flops and
 connects them. Clock gates are ICG cells behind ``clock_gate``, whose test
 enable is ``scan_en``. In the ``shift`` mode both clocks run at 100 MHz and
 ``scan_en`` is high. A scan shift simulation runs through every chain, and
-in run 22 it passed on the bank's 25 chains and on all 118 through the top's
+in run 24 it passed on the bank's 25 chains and on all 118 through the top's
 ports.
 
 Verification
