@@ -352,3 +352,23 @@ typical-only view and are estimates.
      - 0
      - 24,675 routed
      - 3,739
+   * - 24
+     - both, 77d6e9a
+     - make release, clean checkout, SIGNOFF PASS at both levels
+     - +16.6 top, +27.4 flat
+     - 0
+     - +12.7 flat
+     - n/a
+     - 0
+     - 181,059 routed
+     - n/a
+   * - 25
+     - flat, 5a35040
+     - flat timing of run 24's databases, shift mode complete
+     - +27.4
+     - 0
+     - +12.7
+     - n/a
+     - n/a
+     - 181,059 routed
+     - n/a
