@@ -174,12 +174,13 @@ The ``func`` sessions of run 25 gave the figures of run 24 exactly.
 Not run
 -------
 
-CI was not run on the release commit. ``make record`` was not run, since
-the release compares its figures with the committed record. The fault
-targets of the project's checks other than the abstract's
-(``check-floorplan-fault``, ``check-gates-fault``, ``project-checks-fault``,
-the scan shift and four-state faults, ``equivalence-bank-fault``) were not
-run on this build.
+CI was not run on the release commit itself. On commit be09a8f, which
+adds only the records, documents and the script fixes named above, a clean
+clone passed all 15 CI steps in 844 s, the fault steps of the floorplan
+check, the placement gates, equivalence, scan shift and the four-state run
+among them. ``make record`` was not run, since the release compares its
+figures with the committed record. ``project-checks-fault`` was not run on
+this build.
 ``make model`` and ``make hold-classes`` were not run. The DRC deck samples
 windows (203 of the top's 1,015, 40 of the bank's 196), and LVS traces the
 metal to the cells' pins, since the kit has no LVS deck.
