@@ -385,12 +385,15 @@ IR_REPORTS ?= $(SIGNOFF_BUILD)/$(BANK)/report.json $(SIGNOFF_BUILD)/$(TOP)/repor
 BENCH_REPORT ?= $(SIGNOFF_BUILD)/$(TOP)/report.json
 PROJECT_CHECKS := slvt utilization channels aspect clock ir m7 latency
 
-# every register of both levels is held to sign-off's window for registers on port paths (ASAP7: 5% of the 1 ns
-# period), because every bank port path crosses the levels
-CLOCK_WINDOW_PS := 50
+# every register of both levels is held to a window around their mean, because every bank port path crosses the
+# levels; the release's bounds are tighter than sign-off's window of 50 ps for registers on port paths (ASAP7: 5%
+# of the 1 ns period)
+CLOCK_WINDOW_SS_PS := 35
+CLOCK_WINDOW_FF_PS := 25
 
 project_checks = $(PYTHON) scripts/project_checks.py --bank $(BANK) --banks $(BANK_COPIES) --lefs $(PNR_LEFS) $(BANK_BUILD)/$(BANK).lef \
-  --settings flow/lib/settings.tcl --clock-window $(CLOCK_WINDOW_PS) --track-check "$(CHECK_RUN) scripts/check_reservation.tcl"
+  --settings flow/lib/settings.tcl --clock-window SS=$(CLOCK_WINDOW_SS_PS) FF=$(CLOCK_WINDOW_FF_PS) \
+  --track-check "$(CHECK_RUN) scripts/check_reservation.tcl"
 
 project-checks:
 	@mkdir -p $(PROJECT_BUILD)

@@ -181,9 +181,16 @@ def read_clocks(path):
     return clocks
 
 
-def check_clock(flat, corners, window):
+def check_clock(flat, corners, windows):
+    missing = [corner for corner in corners if corner not in windows]
+    if missing:
+        raise CheckError(f"no clock window for {', '.join(missing)}")
+    unused = sorted(set(windows) - set(corners))
+    if unused:
+        raise CheckError(f"clock windows for corners that are not checked: {', '.join(unused)}")
     ok = True
     for corner in corners:
+        window = windows[corner]
         path = flat / f"func_{corner}" / "result.txt"
         clocks = read_clocks(path)
         count = sum(value[0] for value in clocks.values())
@@ -254,6 +261,13 @@ def check_latency(path, banks):
     return report("latency", ok, f"{figure} cycles, at most {LATENCY_CYCLES}", path)
 
 
+def corner_window(word):
+    corner, _, window = word.partition("=")
+    if not corner or not re.fullmatch(r"\d+(\.\d+)?", window):
+        raise argparse.ArgumentTypeError(f"{word} is no CORNER=PS")
+    return corner, float(window)
+
+
 def guarded(name, check, *arguments):
     try:
         return check(*arguments)
@@ -271,7 +285,7 @@ def main():
     parser.add_argument("--settings", type=pathlib.Path, required=True)
     parser.add_argument("--flat", type=pathlib.Path, required=True)
     parser.add_argument("--corners", nargs="+", default=["SS", "FF"])
-    parser.add_argument("--clock-window", type=float, required=True)
+    parser.add_argument("--clock-window", type=corner_window, nargs="+", required=True, metavar="CORNER=PS")
     parser.add_argument("--ir-reports", type=pathlib.Path, nargs="+", required=True)
     parser.add_argument("--bench-report", type=pathlib.Path, required=True)
     parser.add_argument("--track-check", required=True)
@@ -300,7 +314,7 @@ def main():
                                float(target.group(1)), float(tolerance.group(1))))
         results.append(guarded("channels", check_channels, arguments.top_def, sizes, arguments.bank))
     results.append(guarded("aspect", check_aspect, arguments.top_def))
-    results.append(guarded("clock", check_clock, arguments.flat, arguments.corners, arguments.clock_window))
+    results.append(guarded("clock", check_clock, arguments.flat, arguments.corners, dict(arguments.clock_window)))
     results.append(guarded("ir", check_ir, arguments.ir_reports))
     environment = {"RESERVATION_DEF": str(arguments.top_def), "RESERVATION_LEFS": " ".join(arguments.lefs)}
     results.append(guarded("m7", check_tracks, arguments.track_check, environment, arguments.out / "tracks.log"))
