@@ -383,7 +383,7 @@ TOP_FINAL_DEF ?= $(TOP_BUILD)/final.def
 BANK_FINAL_DEF ?= $(if $(wildcard $(BANK_ROUTED_DB)),$(BANK_BUILD)/final.def,$(BANK_BUILD)/5_route.def)
 IR_REPORTS ?= $(SIGNOFF_BUILD)/$(BANK)/report.json $(SIGNOFF_BUILD)/$(TOP)/report.json
 BENCH_REPORT ?= $(SIGNOFF_BUILD)/$(TOP)/report.json
-PROJECT_CHECKS := slvt utilization channels aspect clock ir m7 latency
+PROJECT_CHECKS := slvt utilization channels aspect hold_buffers clock ir m7 latency
 
 # every register of both levels is held to a window around their mean, because every bank port path crosses the
 # levels; the release's bounds are tighter than sign-off's window of 50 ps for registers on port paths (ASAP7: 5%
@@ -400,9 +400,9 @@ project-checks:
 	$(project_checks) --bank-def $(BANK_FINAL_DEF) --top-def $(TOP_FINAL_DEF) --flat $(FLAT_BUILD) \
 	  --ir-reports $(IR_REPORTS) --bench-report $(BENCH_REPORT) --out $(PROJECT_BUILD) 2>&1 | tee $(PROJECT_BUILD)/checks.log
 
-# each check must fail on its own planted fault: SLVT cells and a doubled core in the bank, a wider channel, a taller
-# die, a moved M7 blockage and an M7 pin on a reserved track at the top, banks clocked early, drops that add to over
-# 3% and a late bank in the bench
+# each check must fail on its own planted fault: SLVT cells, a doubled core and added hold buffers in the bank, a
+# wider channel, a taller die, a moved M7 blockage and an M7 pin on a reserved track at the top, banks clocked early,
+# drops that add to over 3% and a late bank in the bench
 PROJECT_FAULT := $(PROJECT_BUILD)/fault
 
 project-checks-fault:

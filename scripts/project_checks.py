@@ -12,9 +12,11 @@ CHANNEL_UM = 12.0
 ASPECT = 1.3
 IR_DROP_PCT = 3.0
 LATENCY_CYCLES = 7
+HOLD_BUFFERS = 5000
 
 PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 FILL = re.compile(r"^(FILLER|DECAP)")
+HOLD_BUFFER = re.compile(r"^hold[0-9]+$")
 SWAPPED = {"N": False, "S": False, "FN": False, "FS": False, "E": True, "W": True, "FE": True, "FW": True}
 
 
@@ -168,6 +170,22 @@ def check_aspect(top_def):
     return report("aspect", aspect <= ASPECT, f"{aspect:.3f} ({width:.3f} x {height:.3f} um), at most {ASPECT}", top_def)
 
 
+def check_hold_buffers(bank_def, top_def, banks):
+    counts = {}
+    for level, path in (("bank", bank_def), ("top", top_def)):
+        design = read_def(path)
+        if not design["components"]:
+            raise CheckError(f"{path} has no components")
+        counts[level] = sum(bool(HOLD_BUFFER.match(name)) for name, _, _ in design["components"])
+    total = banks * counts["bank"] + counts["top"]
+    figure = (f"bank {counts['bank']} x {banks} copies + top {counts['top']} = {total} hold buffers in the assembled "
+              f"design, at most {HOLD_BUFFERS}")
+    empty = [level for level, count in counts.items() if not count]
+    if empty:
+        figure += f" (none at all in the {' and the '.join(empty)})"
+    return report("hold_buffers", total <= HOLD_BUFFERS, figure, f"{bank_def}, {top_def}")
+
+
 def read_clocks(path):
     if not path.exists():
         raise CheckError(f"{path} is missing (run make flat-timing)")
@@ -314,6 +332,7 @@ def main():
                                float(target.group(1)), float(tolerance.group(1))))
         results.append(guarded("channels", check_channels, arguments.top_def, sizes, arguments.bank))
     results.append(guarded("aspect", check_aspect, arguments.top_def))
+    results.append(guarded("hold_buffers", check_hold_buffers, arguments.bank_def, arguments.top_def, arguments.banks))
     results.append(guarded("clock", check_clock, arguments.flat, arguments.corners, dict(arguments.clock_window)))
     results.append(guarded("ir", check_ir, arguments.ir_reports))
     environment = {"RESERVATION_DEF": str(arguments.top_def), "RESERVATION_LEFS": " ".join(arguments.lefs)}

@@ -5,9 +5,12 @@ import pathlib
 import re
 import sys
 
+from project_checks import HOLD_BUFFERS
 
-def doctor_bank(source, target):
-    # every cell turned to SLVT, and the rows repeated one core height up so that the core doubles
+
+def doctor_bank(source, target, banks):
+    # every cell turned to SLVT, the rows repeated one core height up so that the core doubles, and enough hold
+    # buffers added that the banks alone exceed the assembled design's bound
     text = source.read_text()
     start = text.index("\nCOMPONENTS ")
     end = text.index("\nEND COMPONENTS", start)
@@ -19,6 +22,16 @@ def doctor_bank(source, target):
     high = max(int(row[3]) for row in rows)
     height = high - low + (high - low) // max(len({row[3] for row in rows}) - 1, 1)
     copies = "".join(f"ROW {name}_copy {site} {x} {int(y) + height} {rest}\n" for name, site, x, y, rest in rows)
+
+    count = HOLD_BUFFERS // banks + 1
+    first = max((int(number) for number in re.findall(r"^\s*- hold(\d+) ", components, flags=re.M)), default=0) + 1
+    components, found = re.subn(r"^COMPONENTS (\d+) ;", lambda match: f"COMPONENTS {int(match.group(1)) + count} ;",
+                                components, count=1, flags=re.M)
+    if not found:
+        sys.exit(f"project_checks_fault: no count of components in {source}")
+    x, y = rows[0][2], rows[0][3]
+    components += "".join(f"\n    - hold{number} BUFx2_ASAP7_75t_R + SOURCE TIMING + PLACED ( {x} {y} ) N ;"
+                          for number in range(first, first + count))
     first_row = text.index("\nROW ") + 1
     target.write_text(text[:first_row] + copies + text[first_row:start] + components + text[end:])
 
@@ -84,7 +97,7 @@ def main():
     arguments = parser.parse_args()
 
     arguments.out.mkdir(parents=True, exist_ok=True)
-    doctor_bank(arguments.bank_def, arguments.out / "bank.def")
+    doctor_bank(arguments.bank_def, arguments.out / "bank.def", arguments.banks)
     doctor_top(arguments.top_def, arguments.out / "top.def", arguments.bank, arguments.moved, arguments.setup)
     write_reports(arguments.out, arguments.banks)
     print(f"project_checks_fault: doctored inputs in {arguments.out}")
