@@ -76,6 +76,8 @@ def main():
     parser.add_argument("--fast", default="FF")
     parser.add_argument("--banks", type=int, required=True)
     parser.add_argument("--paths", type=int, default=5)
+    parser.add_argument("--setup-bound", type=float, default=40.0)
+    parser.add_argument("--hold-bound", type=float, default=5.0)
     parser.add_argument("--inputs", type=pathlib.Path, nargs="+", required=True)
     arguments = parser.parse_args()
 
@@ -147,8 +149,16 @@ def main():
                      f" {ends[0][0]:>11} {ends[0][1]:>8} {ends[1][0]:>10} {ends[1][1]:>8}")
         if setup[0] < 0:
             faults.append(f"{mode} {corner}: setup WNS {setup[0]:.1f} ps")
+        elif (mode, corner) == (arguments.modes[0], arguments.slow) and setup[0] < arguments.setup_bound:
+            faults.append(f"{mode} {corner}: setup WNS {setup[0]:+.1f} ps, under the setup bound of "
+                          f"{arguments.setup_bound:+.1f} ps")
         if hold[0] < 0:
             faults.append(f"{mode} {corner}: hold WNS {hold[0]:.1f} ps")
+        elif hold[0] < arguments.hold_bound:
+            faults.append(f"{mode} {corner}: hold WNS {hold[0]:+.1f} ps, under the hold bound of "
+                          f"{arguments.hold_bound:+.1f} ps")
+    lines.append(f"bounds: setup WNS at least {arguments.setup_bound:+.1f} in {arguments.modes[0]} at {arguments.slow} "
+                 f"and met elsewhere, hold WNS at least {arguments.hold_bound:+.1f} in every mode and corner")
     lines.append("")
 
     # every session must hold a line for each bank, port group and check, with a path wherever one is timed
