@@ -322,7 +322,7 @@ four-state-fault:
 	@echo "four-state-fault: the check failed as it should"
 
 # flat timing of both levels on extracted parasitics, and the specification's targets that sign-off does not measure
-.PHONY: flat-timing flat-timing-sessions project-checks project-checks-fault
+.PHONY: flat-timing flat-timing-sessions flat-timing-fault project-checks project-checks-fault
 
 FLAT_BUILD := $(BUILD)/flat_timing
 FLAT_MODES := func shift
@@ -335,6 +335,7 @@ BANK_COPIES := 4
 TOP_FINAL_DB ?= $(TOP_BUILD)/final.odb
 TOP_FINAL_SPEF ?= $(TOP_BUILD)/final.spef
 BANK_FINAL_DB ?= $(firstword $(wildcard $(BANK_ROUTED_DB)) $(BANK_BUILD)/5_route.odb)
+FLAT_INPUTS = $(TOP_FINAL_DB) $(TOP_FINAL_SPEF) $(BANK_FINAL_DB) $(addprefix $(FLAT_BUILD)/,$(TOP).v $(BANK).v $(BANK).spef)
 
 $(FLAT_BUILD)/$(TOP).digest: FORCE
 	@test -f $(TOP_FINAL_DB) || { echo "flat-timing: $(TOP_FINAL_DB) is missing"; exit 1; }
@@ -375,7 +376,21 @@ flat-timing-sessions: $(FLAT_SESSIONS)
 flat-timing:
 	-$(MAKE) --no-print-directory -k flat-timing-sessions
 	$(PYTHON) scripts/flat_timing_summary.py --build $(FLAT_BUILD) --modes $(FLAT_MODES) --banks $(BANK_COPIES) \
-	  --inputs $(TOP_FINAL_DB) $(TOP_FINAL_SPEF) $(BANK_FINAL_DB) $(addprefix $(FLAT_BUILD)/,$(TOP).v $(BANK).v $(BANK).spef)
+	  --inputs $(FLAT_INPUTS)
+
+# the summary must fail on a copy of the results with func setup at SS lowered to +30 ps and func hold at FF to +3 ps
+FLAT_FAULT := $(FLAT_BUILD)/fault
+
+flat-timing-fault:
+	$(PYTHON) scripts/flat_timing_fault.py --build $(FLAT_BUILD) --modes $(FLAT_MODES) --out $(FLAT_FAULT)
+	@if $(PYTHON) scripts/flat_timing_summary.py --build $(FLAT_FAULT) --modes $(FLAT_MODES) --banks $(BANK_COPIES) \
+	  --inputs $(FLAT_INPUTS) > $(FLAT_FAULT)/summary.log 2>&1; then \
+	  cat $(FLAT_FAULT)/summary.log; echo "flat-timing-fault: the summary passed doctored results"; exit 1; fi
+	@grep -E '^(bounds|FAIL|flat timing)' $(FLAT_FAULT)/summary.log
+	@grep -q '^FAIL func SS: setup WNS .*, under the setup bound' $(FLAT_FAULT)/summary.log \
+	  && grep -q '^FAIL func FF: hold WNS .*, under the hold bound' $(FLAT_FAULT)/summary.log \
+	  || { echo "flat-timing-fault: the summary failed for other reasons"; exit 1; }
+	@echo "flat-timing-fault: the summary failed as it should"
 
 PROJECT_BUILD := $(BUILD)/project_checks
 SIGNOFF_BUILD ?= $(BUILD)/signoff
