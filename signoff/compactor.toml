@@ -70,6 +70,15 @@ what = "constant_output"
 names = ["m_axi_awaddr[0]", "m_axi_awaddr[1]", "m_axi_awaddr[2]", "m_axi_awaddr[3]", "m_axi_awaddr[4]", "m_axi_awaddr[5]"]
 reason = "every write is a whole 64-byte line, so the address is line aligned"
 
+# margins: setup at SS at least 40 ps, hold at least 5 ps beyond the 8 ps uncertainty
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.040
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
+
 # power
 [power]
 mode = "func"

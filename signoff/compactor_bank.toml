@@ -65,6 +65,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are swapped in and stitched by placement after synthesis, and the RTL ties scan_out low"
 
+# margins: setup at SS at least 50 ps, hold at least 5 ps beyond the 8 ps uncertainty
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.050
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
+
 # power
 [power]
 mode = "func"
