@@ -26,13 +26,15 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
 # broadcast, launched at the centre of the top
+# The top's registers reach every bank pin of the broadcast and drain_ready at least 56 ps after the bank's mean
+# register clock at FF, in all four placements, so the bank counts on 40 ps and the top's hold check keeps it.
 set broadcast [get_ports {bcast_*}]
 set_input_delay {*}$core -max 600 $broadcast
-set_input_delay {*}$core -min 0 $broadcast
+set_input_delay {*}$core -min 40 $broadcast
 
 # drain and status, registered in the bank
 set_input_delay {*}$core -max 550 [get_ports drain_ready]
-set_input_delay {*}$core -min 0 [get_ports drain_ready]
+set_input_delay {*}$core -min 40 [get_ports drain_ready]
 set bank_out [get_ports {drain_valid drain_last drain_data[*] drain_strobe[*] drain_tag[*] drain_waves[*] status_*}]
 set_output_delay {*}$core -max 550 $bank_out
 set_output_delay {*}$core -min 0 $bank_out

@@ -32,3 +32,6 @@ set_input_delay {*}$core -max 500 $inputs
 set_input_delay {*}$core -min 0 $inputs
 set_output_delay {*}$core -max 500 $outputs
 set_output_delay {*}$core -min 0 $outputs
+
+# the same top registers drive the broadcast and drain_ready in shift, and the period does not enter a hold check
+set_input_delay {*}$core -min 40 [get_ports {bcast_* drain_ready}]

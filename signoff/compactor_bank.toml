@@ -20,16 +20,27 @@ sdc = ["constraints/compactor_bank.shift.sdc"]
 name = "fakeregfile_128x64"
 model = ["tb/macro_monitor_pkg.sv", "tb/fakeregfile_128x64.sv"]
 
-# port budgets, the same in all four placements
+# port budgets, the same in all four placements; the top delivers the broadcast and drain_ready at least 40 ps after
+# the bank's mean register clock
 [[timing.port]]
 name = "bcast_*"
 modes = ["func"]
-input_ns = [0.0, 0.60]
+input_ns = [0.04, 0.60]
+
+[[timing.port]]
+name = "bcast_*"
+modes = ["shift"]
+input_ns = [0.04, 0.50]
 
 [[timing.port]]
 name = "drain_ready"
 modes = ["func"]
-input_ns = [0.0, 0.55]
+input_ns = [0.04, 0.55]
+
+[[timing.port]]
+name = "drain_ready"
+modes = ["shift"]
+input_ns = [0.04, 0.50]
 
 [[timing.port]]
 name = "drain_*"
