@@ -44,8 +44,8 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_electrical $scan_enable_port 0
-repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_last_gasp
-repair_timing -hold -hold_margin 10
+repair_timing -setup -setup_margin $top_setup_margin -skip_last_gasp
+repair_timing -hold -hold_margin $eco_hold_margin
 
 # legalize new and resized cells only
 set locked {}

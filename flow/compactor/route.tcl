@@ -21,8 +21,8 @@ band_cut_report $report_dir/band_cut.txt $report_dir/route_congestion.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_electrical $scan_enable_port 0
-repair_timing -setup -skip_pin_swap -setup_margin 10
-repair_timing -hold -hold_margin 20
+repair_timing -setup -setup_margin $top_setup_margin
+repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

@@ -52,8 +52,8 @@ read_sdc constraints/compactor.func.sdc
 source $platform/setRC.tcl
 
 # weak cells out, hold delay cells allowed
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
-unset_dont_use {HB*xp*_ASAP7*}
+set_dont_use $dont_use_cells
+unset_dont_use $hold_cells
 
 # reserved M7 tracks, every third from the west edge
 set m7_pitch 0.064

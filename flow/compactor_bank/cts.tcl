@@ -6,15 +6,17 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer M5
 
 # macros join the tree after it is built
+# The skew is bounded, since without a bound the routed bank's registers spread over 51 ps at SS, and with a bound
+# of 40 ps over 40 ps.
 set macro_clocks [detach_macro_clocks fakeregfile_128x64 $macro_clock_pins]
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -no_inverters
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -no_inverters -max_skew 40
 set_propagated_clock [all_clocks]
 
-# each macro clock pin gets its own buffer. A macro pin 60 um from its leaf, hung on it directly, put 25 fF on the
-# leaf's registers and 104 ps of clock slew at the typical corner.
+# each pair of facing macros gets a buffer beside its pins, since a macro pin hung on a leaf 60 um away put 25 fF on
+# the leaf's registers and 104 ps of clock slew at the typical corner
 estimate_parasitics -placement
 set core_latency [register_latency clk]
-puts "cts: [attach_macro_clocks $macro_clocks BUFx8_ASAP7_75t_R $core_latency] macro clock pins on buffers of their own"
+puts "cts: [branch_macro_clocks $macro_clocks BUFx12_ASAP7_75t_R BUFx4_ASAP7_75t_R $core_latency $macro_clock_lead 4 300] macro clock pins on branches of their own"
 
 # budgets on the built tree
 set ::clock_tree_built 1
@@ -25,7 +27,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 order_chains_by_clock $build_dir/scan_chains.txt $build_dir/scan_chains_final.txt
 estimate_parasitics -placement
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -setup_margin $bank_setup_margin
 repair_electrical scan_en 0
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

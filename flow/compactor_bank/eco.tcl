@@ -17,7 +17,7 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 repair_electrical scan_en 0
-repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_last_gasp -skip_cell_moves
+repair_timing -setup -setup_margin $bank_setup_margin -skip_last_gasp -skip_cell_moves
 repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves
 
 # legalize new and resized cells only

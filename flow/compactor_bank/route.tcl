@@ -12,7 +12,7 @@ estimate_parasitics -global_routing
 # repair on global routes
 global_route -start_incremental
 repair_electrical scan_en 0
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -setup_margin $bank_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

@@ -10,7 +10,9 @@ set tap_distance 25
 set hold_buffer_master BUFx2_ASAP7_75t_R
 
 # weak cells out, hold delay cells allowed
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* DFFASRHQNx1_ASAP7*}
+# The DC clock gates ask about 60 ps of enable setup at SS against 37 ps for the plain ones, and their enables come
+# from late inputs.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* DFFASRHQNx1_ASAP7* ICGx*DC_ASAP7*}
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # scan twins
@@ -58,10 +60,17 @@ set slvt_share_limit 0.28
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set clock_root_buffer BUFx12_ASAP7_75t_R
 set macro_clock_pins {rclk wclk}
-set hold_margin 10
+set hold_margin 5
+
+# macros clocked ahead of the registers, for their 50 ps of hold
+set macro_clock_lead 20
+
+# setup repair past the sign-off goals of 40 ps at the top and 50 ps in the bank. The top keeps 20 ps more, since
+# flat timing counts its port budgets from the mean of every register, which the banks' flops put 12 ps later.
+set top_setup_margin 60
+set bank_setup_margin 55
 
 # routed design
-set eco_setup_margin 10
 set eco_hold_margin 5
 
 # fillers in every flavour, since each gap is filled in its neighbours' flavour

@@ -35,126 +35,6 @@ proc ungated_root {net} {
   return $net
 }
 
-# a register-side load on a feed net
-proc feed_load {net} {
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && ![string match *_clock_buffer [$inst getName]]} {
-      return [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-    }
-  }
-  error "clock: [$net getName] feeds nothing but macro buffers"
-}
-
-# drive strength of a clock net's buffer, as its cell name gives it
-proc feed_drive {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [regexp {^BUFx(\d+)} [[[$iterm getInst] getMaster] getName] -> drive]} {
-      return $drive
-    }
-  }
-  return 0
-}
-
-# macro clock buffers on the best nearby feed
-# the fast corner counts twice, since the macros ask 50 ps of hold
-proc attach_macro_clocks {detached cell target {least_drive 0}} {
-  set db [ord::get_db]
-  set block [ord::get_db_block]
-  set leaves {}
-  foreach inst [$block getInsts] {
-    if {![regexp {^BUF} [[$inst getMaster] getName]]} {
-      continue
-    }
-    set net [[$inst findITerm Y] getNet]
-    if {$net eq "NULL"} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "CLK" && ![[[$iterm getInst] getMaster] isBlock]} {
-        lassign [$inst getLocation] x y
-        lappend leaves [list $inst [ungated_root $net] $x $y]
-        break
-      }
-    }
-  }
-  set count 0
-  foreach {iterm original} $detached {
-    lassign [$iterm getAvgXY] found x y
-    set near {}
-    foreach leaf $leaves {
-      lassign $leaf inst root leaf_x leaf_y
-      if {$root eq $original} {
-        lappend near [list $inst [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]]
-      }
-    }
-    if {[llength $near] == 0} {
-      error "clock: no leaf of [$original getName] for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-
-    # feeds of the three nearest leaves
-    set feeds {}
-    foreach leaf [lrange [lsort -real -index 1 $near] 0 2] {
-      set driver [lindex $leaf 0]
-      for {set level 0} {$level < 4 && $driver ne ""} {incr level} {
-        set feed [[$driver findITerm A] getNet]
-        if {$feed ni $feeds} {
-          lappend feeds $feed
-        }
-        set driver ""
-        foreach candidate [$feed getITerms] {
-          if {[$candidate isOutputSignal] && [regexp {^BUF} [[[$candidate getInst] getMaster] getName]]} {
-            set driver [$candidate getInst]
-          }
-        }
-      }
-    }
-
-    set name "[[$iterm getInst] getName]_[[$iterm getMTerm] getName]_clock"
-    regsub -all {[^A-Za-z0-9_]} $name _ name
-    # a buffer named as its net leaves the macro pin unannotated when the timer reads the parasitics
-    set buffer [odb::dbInst_create $block [$db findMaster $cell] ${name}_buffer]
-    set net [odb::dbNet_create $block $name]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-    $iterm connect $net
-    $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth]}] $y
-    $buffer setPlacementStatus PLACED
-    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    set chosen ""
-    set least 1e18
-    foreach feed $feeds {
-      if {[feed_drive $feed] < $least_drive} {
-        continue
-      }
-      [$buffer findITerm A] disconnect
-      set neighbour [feed_load $feed]
-      estimate_parasitics -placement
-      set before [get_property $neighbour arrival_max_rise]
-      [$buffer findITerm A] connect $feed
-      estimate_parasitics -placement
-      set error [expr {abs([get_property $pin arrival_max_rise] - [dict get $target late mean]) \
-        + 2 * abs([get_property $pin arrival_min_rise] - [dict get $target early mean])}]
-
-      # the delay that the load adds to the feed's registers counts three times
-      set error [expr {$error + 3 * abs([get_property $neighbour arrival_max_rise] - $before)}]
-      if {$error < $least} {
-        set least $error
-        set chosen $feed
-      }
-    }
-    if {$chosen eq ""} {
-      error "clock: no feed near [[$iterm getInst] getName] has a driver of strength $least_drive or more"
-    }
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $chosen
-    incr count
-  }
-  global_connect
-  estimate_parasitics -placement
-  return $count
-}
-
 # top flop latency of one clock
 proc register_latency {port} {
   set late {}
@@ -242,15 +122,20 @@ proc read_block_insertion {file} {
   return $figures
 }
 
-# mean offset of block flops from top flops
+# mean offset of block flops from top flops, slow and fast corners together
 proc clock_mean_offset {blocks pin top insertion} {
-  set sum 0.0
+  set late 0.0
+  set early 0.0
   foreach inst $blocks {
-    set sum [expr {$sum + [get_property [get_pins [$inst getName]/$pin] arrival_max_rise]}]
+    set block_pin [get_pins [$inst getName]/$pin]
+    set late [expr {$late + [get_property $block_pin arrival_max_rise]}]
+    set early [expr {$early + [get_property $block_pin arrival_min_rise]}]
   }
-  set blocks_mean [expr {$sum / [llength $blocks] + [dict get $insertion late mean]}]
-  puts [format "clock: top flops at %.1f ps, block flops at %.1f ps on average" [dict get $top late mean] $blocks_mean]
-  return [expr {abs([dict get $top late mean] - $blocks_mean)}]
+  set late [expr {$late / [llength $blocks] + [dict get $insertion late mean]}]
+  set early [expr {$early / [llength $blocks] + [dict get $insertion early mean]}]
+  puts [format "clock: top flops at %.1f ps slow and %.1f ps fast, block flops at %.1f and %.1f ps on average" \
+    [dict get $top late mean] [dict get $top early mean] $late $early]
+  return [expr {abs([dict get $top late mean] - $late) + abs([dict get $top early mean] - $early)}]
 }
 
 # equal delay buffers in front of every block pin
@@ -336,4 +221,257 @@ proc trim_block_clocks {master pin cells} {
     estimate_parasitics -placement
     puts [format "clock: %s/%s on %s, %.1f ps after the earliest block pin" [$inst getName] $pin $best $best_late]
   }
+}
+
+# macro clock pins in clusters on branches of their own
+# Each cluster of nearby pins gets one buffer beside them, hung on the tree net that brings the pins nearest the
+# target, and delay buffers in front when every near net is early. No register net carries a macro's load, and the
+# pins stand a set time ahead of the registers, since the macros ask 50 ps of hold and have setup to spare.
+proc branch_macro_clocks {detached cell delay_cell target lead least_drive reach} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set target_late [expr {[dict get $target late mean] - $lead}]
+  set target_early [expr {[dict get $target early mean] - $lead}]
+
+  # clusters of pins on one net, within reach of the first
+  set clusters {}
+  foreach {iterm original} $detached {
+    lassign [$iterm getAvgXY] found x y
+    set placed 0
+    for {set index 0} {$index < [llength $clusters]} {incr index} {
+      lassign [lindex $clusters $index] net first_x first_y members
+      if {$net eq $original && abs($x - $first_x) + abs($y - $first_y) <= [ord::microns_to_dbu 20]} {
+        lappend members $iterm
+        lset clusters $index [list $net $first_x $first_y $members]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend clusters [list $original $x $y [list $iterm]]
+    }
+  }
+
+  # tree nets that drive only buffers
+  set feeds {}
+  foreach net [$block getNets] {
+    set driver ""
+    set loads 0
+    set buffers_only 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+        if {![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+          set buffers_only 0
+        }
+      }
+    }
+    if {$driver eq "" || !$buffers_only || $loads == 0 || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    if {![regexp {^BUFx(\d+)} [[$driver getMaster] getName] -> drive] || $drive < $least_drive} {
+      continue
+    }
+    lappend feeds [list $net [ungated_root $net] $driver]
+  }
+
+  set count 0
+  foreach cluster $clusters {
+    lassign $cluster original first_x first_y members
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $members {
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set x [expr {$sum_x / [llength $members]}]
+    set y [expr {$sum_y / [llength $members]}]
+    set first [lindex $members 0]
+    set name "[[$first getInst] getName]_clock"
+    regsub -all {[^A-Za-z0-9_]} $name _ name
+    set buffer [odb::dbInst_create $block [$db findMaster $cell] ${name}_buffer]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    foreach iterm $members {
+      $iterm connect $net
+    }
+    $buffer setLocation [expr {int($x) - [[$buffer getMaster] getWidth]}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    set pin [get_pins [[$first getInst] getName]/[[$first getMTerm] getName]]
+
+    # nearest feeds of the same root
+    set near {}
+    foreach feed $feeds {
+      lassign $feed feed_net root driver
+      if {$root ne $original} {
+        continue
+      }
+      lassign [$driver getLocation] driver_x driver_y
+      set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+      if {$distance <= [ord::microns_to_dbu $reach]} {
+        lappend near [list $feed_net $distance]
+      }
+    }
+    # the nearest few when none is within reach
+    if {[llength $near] == 0} {
+      foreach feed $feeds {
+        lassign $feed feed_net root driver
+        if {$root eq $original} {
+          lassign [$driver getLocation] driver_x driver_y
+          lappend near [list $feed_net [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]
+        }
+      }
+      set near [lrange [lsort -integer -index 1 $near] 0 7]
+    }
+    if {[llength $near] == 0} {
+      error "clock: no tree net of [$original getName] for [[$first getInst] getName]"
+    }
+
+    # the feed nearest the target
+    set chosen ""
+    set least 1e18
+    foreach candidate $near {
+      set feed [lindex $candidate 0]
+      [$buffer findITerm A] connect $feed
+      estimate_parasitics -placement
+      set error [expr {abs($target_late - [get_property $pin arrival_max_rise]) \
+        + abs($target_early - [get_property $pin arrival_min_rise])}]
+      [$buffer findITerm A] disconnect
+      if {$error < $least} {
+        set least $error
+        set chosen $feed
+      }
+    }
+    [$buffer findITerm A] connect $chosen
+    estimate_parasitics -placement
+
+    # delay buffers while each brings the pins nearer the target
+    set added 0
+    while {$added < 12} {
+      set late [get_property $pin arrival_max_rise]
+      if {$late >= $target_late} {
+        break
+      }
+      set label ${name}_delay_[expr {$added + 1}]
+      set inserted [insert_buffer -load_pins [get_pins [$buffer getName]/A] -buffer_cell $delay_cell \
+        -location [list [ord::dbu_to_microns [expr {int($x)}]] [ord::dbu_to_microns [expr {int($y)}]]] \
+        -buffer_name $label -net_name $label]
+      set delay [$block findInst [get_full_name $inserted]]
+      set own [[$delay findITerm Y] getNet]
+      $own setSigType CLOCK
+      estimate_parasitics -placement
+      if {abs([get_property $pin arrival_max_rise] - $target_late) < $target_late - $late} {
+        incr added
+        continue
+      }
+
+      # overshot by more than it gained, so this one is undone
+      set feed [[$delay findITerm A] getNet]
+      [$buffer findITerm A] disconnect
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $own
+      [$buffer findITerm A] connect $feed
+      estimate_parasitics -placement
+      break
+    }
+    set late [get_property $pin arrival_max_rise]
+    puts [format "clock: %d pins of %s on %s with %d delay buffers, %.1f ps slow and %.1f ps fast against %.1f and %.1f" \
+      [llength $members] [[$first getInst] getName] [$chosen getName] $added $late [get_property $pin arrival_min_rise] \
+      $target_late $target_early]
+    incr count [llength $members]
+  }
+  global_connect
+  estimate_parasitics -placement
+  return $count
+}
+
+# finer delay in front of every block pin
+# One more buffer goes ahead of the first delay buffer, which it drives as the views show it. Each cell is tried,
+# and the one that brings the blocks' mean nearest the top's stays, or none.
+proc fine_delay_block_clocks {master pin top insertion cells} {
+  set block [ord::get_db_block]
+  set blocks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend blocks $inst
+    }
+  }
+  set best ""
+  set least [clock_mean_offset $blocks $pin $top $insertion]
+  foreach cell $cells {
+    set added {}
+    foreach inst $blocks {
+      set first ""
+      set net [[$inst findITerm $pin] getNet]
+      while {[$net getFirstOutput] ne "NULL"} {
+        set driver [[$net getFirstOutput] getInst]
+        if {![regexp {_delay_[0-9]+_buffer[0-9]*$} [$driver getName]]} {
+          break
+        }
+        set first $driver
+        set net [[$driver findITerm A] getNet]
+      }
+      if {$first eq ""} {
+        puts "clock: no delay buffer in front of [$inst getName]/$pin, so no finer one"
+        return none
+      }
+      lassign [[$first findITerm A] getAvgXY] found x y
+      regsub -all {[^A-Za-z0-9_]} "[$inst getName]_${pin}_fine" _ label
+      unset_dont_touch [get_cells [$first getName]]
+      set inserted [insert_buffer -load_pins [get_pins [$first getName]/A] -buffer_cell $cell \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name ${label}_buffer -net_name $label]
+      set buffer [$block findInst [get_full_name $inserted]]
+      [[$first findITerm A] getNet] setSigType CLOCK
+      lappend added $first $buffer
+    }
+    estimate_parasitics -placement
+    set offset [clock_mean_offset $blocks $pin $top $insertion]
+    if {$offset < $least} {
+      set least $offset
+      set best $cell
+    }
+    foreach {first buffer} $added {
+      set iterm [$first findITerm A]
+      set feed [[$buffer findITerm A] getNet]
+      set own [[$buffer findITerm Y] getNet]
+      $iterm disconnect
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $own
+      $iterm connect $feed
+      set_dont_touch [get_cells [$first getName]]
+    }
+    estimate_parasitics -placement
+  }
+  if {$best eq ""} {
+    return none
+  }
+
+  # the chosen cell, for good
+  foreach inst $blocks {
+    set first ""
+    set net [[$inst findITerm $pin] getNet]
+    while {[$net getFirstOutput] ne "NULL"} {
+      set driver [[$net getFirstOutput] getInst]
+      if {![regexp {_delay_[0-9]+_buffer[0-9]*$} [$driver getName]]} {
+        break
+      }
+      set first $driver
+      set net [[$driver findITerm A] getNet]
+    }
+    lassign [[$first findITerm A] getAvgXY] found x y
+    regsub -all {[^A-Za-z0-9_]} "[$inst getName]_${pin}_fine" _ label
+    unset_dont_touch [get_cells [$first getName]]
+    set inserted [insert_buffer -load_pins [get_pins [$first getName]/A] -buffer_cell $best \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name ${label}_buffer -net_name $label]
+    set_dont_touch [get_cells [$first getName]]
+    set_dont_touch $inserted
+    [[$first findITerm A] getNet] setSigType CLOCK
+  }
+  estimate_parasitics -placement
+  clock_mean_offset $blocks $pin $top $insertion
+  return $best
 }
