@@ -7,9 +7,9 @@ and mode changes, and the budgets of area, pins, timing, clocks and power.
 Each case below failed on the architecture as it then stood, and each fix
 is part of *Ray write-back compactor: specification* and
 *Ray write-back compactor: interface*. R12 and R13 were found in a second
-pass over the fixed architecture. Figures are given for the design as it
-now stands (``WAVES`` = 4, 25 scan chains a bank and 18 at the top). Bench
-runs are named by their plusargs, and they and the ordering models are
+pass over the fixed architecture, and R14 in the timing of the routed top.
+Figures are given for the design as it now stands (``WAVES`` = 4, 25 scan
+chains a bank and 18 at the top). Bench runs are named by their plusargs, and they and the ordering models are
 described in *Ray write-back compactor: specification*, section
 Verification.
 
@@ -184,6 +184,22 @@ Verification.
        bytes win, as the interface states.
      - ``+test=predecessor`` and both models (without the predecessor rule
        a line reaches memory out of order)
+   * - R14
+     - minor
+     - On the routed top of release 1.0, ``m_axi_bvalid`` reached the
+       enable of the write data's clock gate through the response FIFO's
+       same-cycle credit and the address load. The gate drove 288 registers
+       through a tree of its own, so it was clocked about 144 ps ahead of the
+       registers' mean while the input's budget counts from that mean. The
+       path kept +16.6 ps at sign-off, and +37.8 ps in flat timing once the
+       rest of the layout had been brought to its margins.
+     - The W data and AW line registers are clocked whenever a beat or an
+       address waits, which registers alone decide, and the load condition
+       selects at the registers. No AXI4 input reaches a clock gate's
+       enable. What the ports show, cycle by cycle, is unchanged.
+     - Every bench run (throughput 31.88 bytes a cycle as before), sign-off's
+       rtl and equiv checks, and flat timing of run 26 (+47.1 ps on the
+       worst input path)
 
 The review also worked these parts through and found them sound: byte
 placement with one rotate amount for both banks of a record, the

@@ -189,17 +189,22 @@ module axi_write_master
     end
   end
 
+  // The gate opens on a waiting beat, which registers alone decide, and the load selects at the registers. The
+  // AXI4 ready and response inputs then end at register inputs, not at the enable of a gate that the tree clocks
+  // early.
   clock_gate u_data_gate (
     .clk       (clk),
-    .enable    (data_load),
+    .enable    (candidate_valid),
     .reset     (core_reset),
     .scan_en   (scan_en),
     .gated_clk (gated_data_clk)
   );
 
   always_ff @(posedge gated_data_clk) begin
-    m_axi_wdata <= skid_valid ? skid_data : read_data;
-    m_axi_wstrb <= skid_valid ? skid_strobe : read_strobe;
+    if (data_load) begin
+      m_axi_wdata <= skid_valid ? skid_data : read_data;
+      m_axi_wstrb <= skid_valid ? skid_strobe : read_strobe;
+    end
   end
 
   // AW skid register
@@ -239,16 +244,19 @@ module axi_write_master
     end
   end
 
+  // opened on registers alone, as the W output register is
   clock_gate u_address_gate (
     .clk       (clk),
-    .enable    (address_out_load),
+    .enable    (address_skid_valid | address_ready),
     .reset     (core_reset),
     .scan_en   (scan_en),
     .gated_clk (gated_address_clk)
   );
 
   always_ff @(posedge gated_address_clk) begin
-    line <= address_skid_valid ? address_skid_line : {second_tag[1:0], first_word};
+    if (address_out_load) begin
+      line <= address_skid_valid ? address_skid_line : {second_tag[1:0], first_word};
+    end
   end
 
   // the line's waves go to the response FIFO as its address enters the AW stage
