@@ -88,10 +88,11 @@ if {$antennas > 0} {
   detailed_route -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
 }
 
-set drc [open $report_dir/eco_drc.rpt]
-set violations [regexp -all -line {^violation type:} [read $drc]]
-close $drc
+set violations [router_violations $report_dir/eco_drc.rpt]
 puts "eco: $violations router violations"
+if {$violations > 0} {
+  error "eco: $violations router violations left"
+}
 
 # fillers, supplies, track check
 filler_placement $filler_cells

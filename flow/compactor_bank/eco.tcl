@@ -50,7 +50,16 @@ dict for {name pins} $after {
 }
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added, $stale nets routed again"
 global_route -end_incremental
+
+# as in the routing stage, the changed nets first reach the macro pins without the bar-end blockages
+puts "eco: [unblock_supply_bar_ends fakeregfile_128x64] supply bar ends of the macros opened"
+detailed_route -output_drc $report_dir/eco_drc_layout.rpt
+puts "eco: [block_supply_bar_ends fakeregfile_128x64 $::env(PNR_KIT_MACRO_LEF)] supply bar ends blocked again"
 detailed_route -output_drc $report_dir/eco_drc.rpt
+set violations [router_violations $report_dir/eco_drc.rpt]
+if {$violations > 0} {
+  error "eco: $violations router violations left"
+}
 
 # fillers
 filler_placement $filler_cells

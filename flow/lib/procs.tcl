@@ -175,6 +175,41 @@ proc block_supply_bar_ends {master_name kit_lef} {
   return $count
 }
 
+# bar-end blockages off again, for a routing pass that needs the pins' free side
+proc unblock_supply_bar_ends {master_name} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend boxes [$inst getBBox]
+    }
+  }
+  set count 0
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] ne "M4"} {
+      continue
+    }
+    foreach macro $boxes {
+      if {[$box xMin] >= [$macro xMin] && [$box xMax] <= [$macro xMax]
+          && [$box yMin] >= [$macro yMin] && [$box yMax] <= [$macro yMax]} {
+        odb::dbObstruction_destroy $obstruction
+        incr count
+        break
+      }
+    }
+  }
+  return $count
+}
+
+# router violations left in a report
+proc router_violations {report} {
+  set in [open $report]
+  set count [regexp -all -line {^violation type:} [read $in]]
+  close $in
+  return $count
+}
+
 # the scan enable's case analysis is lifted for repair, because a constant net shows the timer no slew and
 # its tree would miss the limits in shift mode
 proc repair_electrical {scan_enable value} {
