@@ -593,8 +593,10 @@ def count_netlist(arguments):
 
 LAYOUT_CLASSES = [
     ("hold buffers", re.compile(r"^hold\d+$")),
-    ("clock tree", re.compile(r"^(clkbuf_|clkinv_|clkload|delaybuf_|cts_)|_clock_buffer$|_clk_delay|clk_delay\d+$")),
-    ("timing and electrical repair", re.compile(r"^(rebuffer|split|wire|max_length|max_cap|load_slew|place|gain|fanout|resize)\d+$")),
+    ("clock tree", re.compile(r"^(clkbuf_|clkinv_|clkload|delaybuf_|cts_)|_clock_buffer$|_clk_delay|clk_delay\d+$"
+                              r"|_clock_delay_\d+$|^clone_\d+_.*_u_icg$|^clkgate_enable\d+$")),
+    ("timing and electrical repair", re.compile(r"^(rebuffer|split|wire|max_length|max_cap|load_slew|place|gain|fanout|resize"
+                                                r"|remap)\d+$|^clone_\d+_")),
     ("port buffers", re.compile(r"^(input|output)\d+$|_port_buffer\d+$")),
     ("antenna diodes", re.compile(r"^ANTENNA")),
 ]
