@@ -135,9 +135,9 @@ Verification.
        synthesis and placement. The bank core is sized with the layout's
        cells (135.918 x 136.080 um). Macro clock pins join the register
        tree after it is built, and hold-delay cells are allowed.
-     - No bench or model run. In run 22 a bank has 33,793 cells at
-       synthesis and 39,096 routed, of which layout added 5,644, 1,610 of
-       them hold buffers, and its core is 48.5% used. The specification,
+     - No bench or model run. In run 27 a bank has 33,793 cells at
+       synthesis and 38,398 routed, of which layout added 5,237, 609 of
+       them hold buffers, and its core is 48.1% used. The specification,
        Cells by unit, sets these counts against the estimate of 22,000.
    * - R11
      - minor
@@ -147,9 +147,11 @@ Verification.
      - ``lite_clk`` gets a root delay that brings it to the top's ``clk``
        register latency at each corner. Hold repair on the crossing paths
        is the fallback.
-     - Flat timing of run 24 meets hold by 12.7 ps at FF in both modes.
-       The ``lite_clk`` registers are clocked at 498.9 to 504.3 ps at SS,
-       within the 480.6 to 531.2 ps of the top's ``clk`` registers.
+     - Flat timing of run 27 meets hold by 10.0 ps at FF in both modes,
+       and the crossing paths keep +48.0 ps (``lite_clk`` to ``clk``) and
+       +44.0 ps (``clk`` to ``lite_clk``) of hold at FF. The ``lite_clk``
+       registers are clocked at 491.4 to 498.1 ps at SS, the top's ``clk``
+       registers at 451.4 to 484.6 ps.
    * - R12
      - serious
      - Waves 0 and 1 are open at one line-aligned base, which nothing

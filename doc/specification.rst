@@ -61,11 +61,11 @@ Sizes
      - 25 per bank, 18 at the top, 118 in all
      - at most 350 flip-flops each, longest 332 in run 24 (see Test)
    * - Cells at synthesis
-     - 33,793 per bank, 16,385 at the top, 151,557 in all
-     - frozen RTL, run 22, counted under Cells by unit
+     - 33,793 per bank, 16,668 at the top, 151,840 in all
+     - RTL of commit 8ef52d7, run 27, counted under Cells by unit
    * - Cells routed
-     - 39,096 per bank, 24,675 at the top, 181,059 in all
-     - run 24, counted under Cells added by layout
+     - 38,398 per bank, 24,156 at the top, 177,748 in all
+     - run 27, counted under Cells added by layout
    * - Bank die
      - 138.078 x 138.240 um (19,088 um2), core 135.918 x 136.080 um
      - RTL freeze, derived under Bank size
@@ -669,6 +669,14 @@ loaded at r+4, one beat a cycle. Under stalls a beat may wait in the W skid
 register, and beat 1 may be offered while its address waits behind an earlier
 stalled one.
 
+The W and AW output registers are clocked whenever a beat or an address
+waits, a condition of registers alone, and their load condition selects at
+the registers. The L2's ready and response inputs therefore end at register
+inputs and never at a clock gate's enable. A gate that drives hundreds of
+registers is clocked well ahead of them, about 144 ps for the W register in
+run 24, where ``m_axi_bvalid`` into that gate's enable was the top's worst
+path (design review R14).
+
 Response FIFO
 ~~~~~~~~~~~~~
 
@@ -728,10 +736,12 @@ The requirement's trial sums, which were estimates, gave about 22,000 cells
 per bank and 18,000 at the top as placed, 106,000 in all. The first estimate
 of this design put about 9,000 cells of a bank in the line directory, about
 3,000 in its wave sets at ``WAVES`` = 8 and 2,500 in the rotator, with
-``WAVES`` moving the total by about 1,500 cells a step. The frozen design
-has 33,793 cells per bank and 16,385 at the top at synthesis, 151,557 in
-all, and 181,059 when routed in run 24 (see Cells added by layout). The
-tables below count the netlists of run 22. The bank is larger
+``WAVES`` moving the total by about 1,500 cells a step. The design has
+33,793 cells per bank and 16,668 at the top at synthesis, 151,840 in all,
+and 177,748 when routed in run 27 (see Cells added by layout). The tables
+below count the bank's netlist of run 22, which run 27 repeats, and the
+top's of run 27, whose W and AW output registers gained their load
+selection with design review R14. The bank is larger
 than its estimate, and nearly all of the difference is in the line
 directory. The top's synthesized cells are within its estimate, and the
 cells that layout adds take it past it.
@@ -863,7 +873,7 @@ wave report and the drain read outside the slots add 4,774 cells.
 The rotator is within its estimate. The estimate left about 7,500 cells of
 the bank for the input register, the merge, the drain and the buffers that
 layout adds. These four units have 6,944 cells at synthesis, and layout adds
-5,644 to the bank in run 22. The picker searches the 128 slots twice, for
+5,237 to the bank in run 27. The picker searches the 128 slots twice, for
 full and for partial lines (see Picker and hold request).
 
 The first estimate gave the top no split by unit. Its units at synthesis:
@@ -885,78 +895,78 @@ The first estimate gave the top no split by unit. Its units at synthesis:
    * - ``descriptor_table``
      - 624
      - 16
-     - 477
-     - 1,117
+     - 444
+     - 1,084
    * - ``lite_slave``
      - 89
      - 0
-     - 974
-     - 1,063
+     - 1,013
+     - 1,102
    * - ``layout_lookup``
      - 448
      - 1
-     - 1,217
-     - 1,666
+     - 1,186
+     - 1,635
    * - ``byte_compactor``
      - 256
      - 1
-     - 1,286
-     - 1,543
+     - 1,276
+     - 1,533
    * - ``append_pointer``
      - 341
      - 5
-     - 484
-     - 830
+     - 477
+     - 823
    * - ``bank_broadcast``
      - 528
      - 1
-     - 1,328
-     - 1,857
+     - 1,338
+     - 1,867
    * - ``admission``
      - 9
      - 0
-     - 17
-     - 26
+     - 16
+     - 25
    * - ``drain_side``, west and east
      - 1,304
      - 4
-     - 2,015
-     - 3,323
+     - 2,016
+     - 3,324
    * - ``drain_merge``
      - 323
      - 1
-     - 659
-     - 983
+     - 657
+     - 981
    * - ``write_buffer``
      - 25
      - 0
-     - 124
-     - 149
+     - 121
+     - 146
    * - ``axi_write_master``
      - 694
      - 5
-     - 1,046
-     - 1,745
+     - 1,371
+     - 2,070
    * - ``response_fifo``
      - 544
      - 128
-     - 588
-     - 1,260
+     - 590
+     - 1,262
    * - ``wave_retire``
      - 112
      - 0
-     - 335
-     - 447
+     - 330
+     - 442
    * - ``reset_stage`` (two) and shared logic
      - 2
      - 0
+     - 54
      - 56
-     - 58
    * - Top
      - 5,582
      - 163
-     - 10,640
-     - 16,385
+     - 10,923
+     - 16,668
 
 ``front_end`` holds the first seven units and has no cells of its own. Two
 thirds of the top's flip-flops are in five units: the broadcast launch, the
@@ -977,10 +987,10 @@ keep a name from the netlist::
   python3 scripts/cell_counts.py def build/compactor/final.def \
     --netlist build/compactor/synth.v
 
-These figures depend on the layout run. The bank's column is from the
-final database of run 20, whose layout runs 22 and 24 repeat, and the top's
-from that of run 24. ``make hold-classes`` sorts the hold buffers of both
-levels by path class, and the record of run 20 lists them for that run.
+These figures depend on the layout run, and both columns are from run 27.
+``make hold-classes`` sorts the hold buffers of both levels by path class,
+and the record of run 26 lists them before and after the changes of that
+run.
 
 .. list-table::
    :header-rows: 1
@@ -990,37 +1000,37 @@ levels by path class, and the record of run 20 lists them for that run.
      - Bank
      - Top
    * - From synthesis
-     - 33,452
-     - 16,385
+     - 33,161
+     - 16,405
    * - Hold buffers
-     - 1,610
-     - 2,609
+     - 609
+     - 1,636
    * - Timing and electrical repair
-     - 2,531
-     - 4,618
-   * - Clock tree
-     - 717
-     - 441
+     - 3,067
+     - 4,835
+   * - Clock tree, clock gate copies and macro clock buffers
+     - 775
+     - 405
    * - Port buffers
      - 723
-     - 297
+     - 550
    * - Tie cells split by layout
      - 63
      - 325
    * - Routed
-     - 39,096
-     - 24,675
+     - 38,398
+     - 24,156
    * - Taps and row ends
      - 2,982
      - 1,546
 
-Layout removed 341 of the bank's synthesized cells. The routed count leaves
-out taps, fillers and macros, and the compactor holds 4 x 39,096 + 24,675 =
-181,059 routed cells. The bank's layout adds 5,644 cells. The estimate's
-7,500 cells were to hold these as well as the 6,944 cells of the input
-register, merge and drain units (see Cells by unit), and the two together
-exceed it by 5,088. The top's layout adds 8,290 cells, nearly a third of
-them hold buffers.
+Layout removed 632 of the bank's synthesized cells and 263 of the top's.
+The routed count leaves out taps, fillers and macros, and the compactor
+holds 4 x 38,398 + 24,156 = 177,748 routed cells, 4,072 hold buffers among
+them. The bank's layout adds 5,237 cells. The estimate's 7,500 cells were
+to hold these as well as the 6,944 cells of the input register, merge and
+drain units (see Cells by unit), and the two together exceed it by 4,681.
+The top's layout adds 7,751 cells, a fifth of them hold buffers.
 
 Bank size
 ~~~~~~~~~
@@ -1257,58 +1267,68 @@ the four orientations place them symmetrically. The top's tree is balanced
 against each bank's internal insertion delay, taken from the bank's timing
 view.
 
-The tree builder balances a bank's clock pin against the latest flip-flop in
-the bank's view, so the banks' flops would come before the top's. In run 22
-a bank's flops are clocked 268 to 314 ps after its pin at SS, 286 ps on
-average, so the latest stands 28 ps after the mean. Every bank clock pin
-therefore gets the same number of delay buffers, as many as bring the
-banks' mean register latency nearest the top's. One buffer moves a bank by
-20 to 30 ps, too coarse to balance each bank alone, and equal counts keep
-the four placements alike. The means are matched rather than the extremes,
-because routing moves the means of both levels alike but not the late
-leaves of the top's tree. In run 24 the banks' mean is 490.9 ps without a
-buffer against the top's 500.0 ps at the clock tree stage, and one buffer
-would have taken it to 519.2 ps, so the bank pins have none.
+The tree builder may copy the top's clock gates, so that each copy clocks a
+nearby group of registers from the last levels of the tree. A gate that
+drives a large group through a tree of its own is clocked well ahead of its
+registers, and the skew between such groups and the rest drew most of the
+top's hold buffers in release 1.0 (runs/26_margins_and_hold.rst). The
+bank's tree is built with its skew bounded at 40 ps, which narrows its
+routed registers' spread from 51 to 40 ps at SS. Clock gates of the DC
+kind are not used at either level, because they ask about 60 ps of enable
+setup at SS against 37 ps for the plain ones.
 
-With equal buffers the tree reached the north banks' pins about 13 ps after
-the south banks' (run 18), which leaves little room in the window of 50 ps
-around the mean of all registers. The buffer that drives each bank pin is
-therefore replaced by a stronger one (BUFx12f to BUFx24) where that brings
-the pin nearest the earliest. A weaker cell is never taken, because the
-bank's timing view shows a small load on its clock pin while the buffer
-drives the bank's whole clock root. In flat timing a weaker cell came out
-about 20 ps slower than the view said (run 18). In run 24 each bank pin has
-a leaf buffer of its own. Those of ``u_bank0`` and ``u_bank1`` are BUFx12f
-and that of ``u_bank3`` BUFx24, while ``u_bank2`` keeps the tree's BUFx8,
-and the four pins are reached at 185.0 to 189.5 ps at SS.
+The tree builder balances a bank's clock pin against the latest flip-flop in
+the bank's view, so the banks' flops would come before the top's unless
+delay is added in front of their pins. In run 27 a bank's flops are clocked
+275 to 313 ps after its pin at SS, 293 ps on average. Every bank clock pin
+gets the same number of delay buffers, as many as bring the banks' mean
+register latency nearest the top's at SS and FF together. One buffer moves
+a bank by 25 to 35 ps, too coarse to balance each bank alone, and equal
+counts keep the four placements alike. When whole buffers leave the banks
+early, one more buffer ahead of them, of the size that comes nearest, closes
+the rest. The means are matched rather than the extremes, because routing
+moves the means of both levels alike but not the late leaves. In run 27 the
+banks' flops are already 16 ps after the top's at the clock tree stage
+(490.3 against 474.0 ps at SS), so the bank pins have no delay buffer.
+
+The buffer that drives each bank pin is replaced by a stronger one (BUFx12f
+to BUFx24) where that brings the pin nearest the earliest, so the north and
+south banks come alike. A weaker cell is never taken, because the bank's
+timing view shows a small load on its clock pin while the buffer drives the
+bank's whole clock root. In flat timing a weaker cell came out about 20 ps
+slower than the view said (run 18). In run 27 the pins of ``u_bank0`` and
+``u_bank1`` are driven by BUFx16f and those of ``u_bank2`` and ``u_bank3``
+by BUFx24, and the four pins are reached at 179.1 to 181.5 ps at SS.
 
 The tree builder builds each clock alone. ``lite_clk``, which drives 714
 registers at the top, gets a root delay that brings its registers to the
-mean latency of the top's ``clk`` registers at SS. Without it the
-descriptor read into the edge-1 registers would fail hold on every bit. Hold
-repair on the crossing paths is the fallback. In run 24 the root delay is
-seven buffers, and the ``lite_clk`` registers are clocked at 498.9 to
-504.3 ps at SS against 480.6 to 531.2 ps for the ``clk`` registers of the
-top.
+mean latency of the top's ``clk`` registers at SS at the clock tree stage.
+Without it the descriptor read into the edge-1 registers would fail hold on
+every bit. Hold repair on the crossing paths is the fallback. In run 27 the
+root delay is seven buffers. Routing made the ``clk`` tree faster, so the
+``lite_clk`` registers are clocked at 491.4 to 498.1 ps at SS against 451.4
+to 484.6 ps for the ``clk`` registers of the top.
 
 The macros' clock pins are joined to the register tree after the tree is
 built, and hold-delay cells are allowed, to keep the number of hold buffers
-at the macros down. Each macro clock pin gets a buffer of its own, fed from
-the net of one of its three nearest leaf buffers or from up to three levels
-above one, and only from a net whose driver is at least as strong as the
-macro's own buffer (BUFx8). The tree builder sizes each net for its own
-loads, so a macro buffer on a weaker net makes the registers below it late.
-The net chosen brings the pin nearest the registers' mean latency, and the
-delay that the buffer's load adds to the registers below that net counts
-against it three times. Without that cost all ten of the write buffer's
-clock pins were hung on one net driven by a BUFx4 in run 19, and its
-registers came 70 ps after the mean. In run 24 the write buffer's clock
-pins are reached at 497.8 to 546.2 ps at SS.
+at the macros down. The pins of facing macros form a cluster, and each
+cluster gets one BUFx12 beside its pins. The buffer hangs on the tree net
+that brings the pins nearest a point 20 ps ahead of the registers' mean
+latency, with delay buffers in front where they bring it nearer. Only nets
+that drive buffers alone qualify, from BUFx8 up at the top and from BUFx4 up
+in the bank, so no register net carries a macro's load. Hung on the nets
+of their nearest leaves, the write buffer's macro buffers made the
+registers below them late and the macros themselves 48 ps late in release
+1.0. The macros ask 50 ps of hold at their inputs, and their setup was the
+level's margin to spare (+66.3 ps into the mask macro of a bank in run 24,
+an estimate). In run 27 the bank's macros are reached at 290 to 314 ps
+after the bank pin at SS against its registers' mean of 320 ps, and the
+write buffer's at 440.5 to 445.2 ps against the top's 462.5 ps.
 
-Flat timing of run 24 puts every register of both levels within 48.1 ps of
-the mean at SS and 22.5 ps at FF:
+Flat timing of run 27 puts every register of both levels within 27.9 ps of
+the mean at SS and 22.6 ps at FF:
 
-.. list-table:: Clock arrival at the registers, run 24 (ps)
+.. list-table:: Clock arrival at the registers, run 27 (ps)
    :header-rows: 1
    :widths: 20 16 32 32
 
@@ -1318,28 +1338,28 @@ the mean at SS and 22.5 ps at FF:
      - FF min, mean, max
    * - top (``clk``)
      - 4,868
-     - 480.6, 496.0, 531.2
-     - 256.6, 266.8, 284.9
+     - 451.4, 462.5, 484.7
+     - 239.1, 247.1, 258.2
    * - ``u_bank0``
      - 8,280
-     - 464.5, 482.3, 510.3
-     - 255.7, 265.9, 279.1
+     - 465.3, 482.7, 502.5
+     - 250.9, 265.6, 283.9
    * - ``u_bank1``
      - 8,280
-     - 462.2, 480.1, 508.1
-     - 253.6, 263.8, 277.0
+     - 464.1, 481.6, 501.4
+     - 249.8, 264.6, 282.8
    * - ``u_bank2``
      - 8,280
-     - 467.1, 485.0, 512.9
-     - 248.1, 258.3, 271.4
+     - 465.5, 482.9, 502.7
+     - 248.5, 263.3, 281.6
    * - ``u_bank3``
      - 8,280
-     - 459.6, 477.4, 505.4
-     - 248.8, 259.0, 272.1
+     - 462.3, 479.7, 499.5
+     - 245.4, 260.2, 278.5
    * - all
      - 37,988
-     - 459.6, 483.1, 531.2
-     - 248.1, 262.4, 284.9
+     - 451.4, 479.3, 502.7
+     - 239.1, 261.3, 283.9
 
 Port budgets
 ------------
@@ -1348,8 +1368,9 @@ Every port is constrained against the clock of its registers by a budget,
 the input or output delay that the constraints give it. A budget
 counts from the mean clock arrival at the level's own registers, so it does
 not move with the insertion delay. The level keeps the rest of the cycle
-less 30 ps of setup uncertainty. The minimum delays are 0 ns, and hold
-across both boundaries is checked in flat timing. Every input is driven by
+less 30 ps of setup uncertainty. The minimum delays are 0 ns, except at the
+bank's broadcast and ``drain_ready`` inputs (see Bank), and hold across
+both boundaries is checked in flat timing. Every input is driven by
 a BUFx4_ASAP7_75t_R and every output drives 10 fF. In the ``shift`` mode
 every port, functional or scan, has 0.50 ns against its clock at the 10 ns
 period.
@@ -1514,6 +1535,17 @@ view, and flat timing checks the whole path.
 The scan budgets of 0.80 ns hold in ``func``, where the setup check from
 ``scan_in`` is cut as at the top. In ``shift`` every bank port has 0.50 ns.
 
+The broadcast and ``drain_ready`` inputs have a minimum delay of 40 ps in
+both modes, every other bank port 0. In flat timing of run 24 the top's
+registers reached every pin of these ports at least 56.6 ps after the bank's
+mean register clock at FF, in all four placements, and the top's own hold
+check against the bank's views keeps that. With a minimum of 0 the bank had
+padded these inputs with 430 hold buffers for a hold that the top already
+delivers. At the top's own ports the minimum delays stay 0, which the locked
+limits require. The cost of that is the hold padding of the ray-result
+inputs, 873 buffers at the top in run 27 (runs/26_margins_and_hold.rst),
+since most of their registers are clocked after the top's mean.
+
 Every bank output comes straight from a register, and every bank input
 except ``drain_ready`` goes into a register at the port. The far end of
 each path is a register of the top in the band, or a scan port. The
@@ -1640,14 +1672,14 @@ Flat timing of both levels with extracted parasitics checks the whole of
 every path across a bank's ports in each of the four placements. The
 tables give the worst slack of the paths through each port group of each
 instance in ``func``, setup at SS and hold at FF, from the release run
-(run 24). Every figure is positive, so the one constraint set of the bank
-holds in all four placements. ``scan_en`` is held by case analysis in
-``func`` and the setup of ``scan_in`` is cut there, so those rows are
-absent from the setup table. The drain outputs of ``u_bank2``, where
-``drain_last`` takes more than its budget on the top's side (see above),
-keep at least +156.3 ps.
+(run 27). Every figure is positive, so the one constraint set of the bank
+holds in all four placements, its minimum input delay of 40 ps included.
+``scan_en`` is held by case analysis in ``func`` and the setup of
+``scan_in`` is cut there, so those rows are absent from the setup table.
+The drain outputs of ``u_bank2``, where ``drain_last`` takes more than its
+budget on the top's side (see above), keep at least +236.9 ps.
 
-.. list-table:: Setup slack at SS, run 24 (ps)
+.. list-table:: Setup slack at SS, run 27 (ps)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -1657,37 +1689,37 @@ keep at least +156.3 ps.
      - ``u_bank2`` (MX)
      - ``u_bank3`` (R180)
    * - ``bcast_*`` in
-     - 331.4
-     - 190.8
-     - 378.1
-     - 199.0
+     - 452.7
+     - 224.1
+     - 449.4
+     - 219.2
    * - ``drain_ready`` in
-     - 434.3
-     - 419.7
-     - 284.9
-     - 247.4
+     - 503.4
+     - 503.7
+     - 480.8
+     - 498.8
    * - ``drain_*`` out
-     - 164.7
-     - 236.4
-     - 156.3
-     - 269.9
+     - 231.3
+     - 304.9
+     - 236.9
+     - 303.6
    * - ``status_*`` out
-     - 522.4
-     - 378.8
-     - 437.0
-     - 397.9
+     - 564.9
+     - 523.9
+     - 462.7
+     - 520.6
    * - ``rst_n`` in
-     - 250.1
-     - 411.8
-     - 245.3
-     - 484.0
+     - 305.2
+     - 289.5
+     - 304.7
+     - 285.6
    * - ``scan_out`` out
-     - 211.3
-     - 215.2
-     - 232.1
-     - 237.4
+     - 246.6
+     - 182.8
+     - 183.7
+     - 175.5
 
-.. list-table:: Hold slack at FF, run 24 (ps)
+.. list-table:: Hold slack at FF, run 27 (ps)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -1697,40 +1729,40 @@ keep at least +156.3 ps.
      - ``u_bank2`` (MX)
      - ``u_bank3`` (R180)
    * - ``bcast_*`` in
-     - 79.9
-     - 96.0
-     - 92.5
-     - 97.7
+     - 31.5
+     - 64.9
+     - 41.9
+     - 52.5
    * - ``drain_ready`` in
-     - 89.5
-     - 92.5
-     - 157.1
-     - 161.4
+     - 49.7
+     - 49.9
+     - 62.8
+     - 56.3
    * - ``drain_*`` out
-     - 83.2
-     - 66.3
-     - 83.7
-     - 59.4
+     - 88.2
+     - 72.1
+     - 110.4
+     - 83.1
    * - ``status_*`` out
-     - 85.5
-     - 85.9
-     - 90.0
-     - 85.6
+     - 89.9
+     - 101.6
+     - 104.1
+     - 102.8
    * - ``rst_n`` in
-     - 222.4
-     - 151.3
-     - 234.3
-     - 124.3
+     - 201.0
+     - 215.4
+     - 206.5
+     - 222.5
    * - ``scan_in`` in
-     - 94.6
-     - 112.0
-     - 80.3
-     - 105.2
+     - 93.4
+     - 104.8
+     - 71.0
+     - 133.4
    * - ``scan_out`` out
-     - 100.6
-     - 92.8
-     - 91.0
-     - 91.1
+     - 85.3
+     - 81.3
+     - 67.7
+     - 64.6
 
 Test
 ----
