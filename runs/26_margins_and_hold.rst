@@ -82,6 +82,34 @@ the top it keeps 20 ps more than the goal because flat timing counts the
 top's port budgets from the mean of every register, which the banks' flops
 put about 12 ps later than the top's own.
 
+Sign-off of the kept layout
+---------------------------
+
+The first ``make record`` on commit 8ef52d7 failed the bank's routing check,
+on three write data nets of one data macro that hold repair had buffered
+after routing::
+
+  FAIL  routing      5 of 9 items passed, 835 s
+        fail rules/Metal_Spacing/M4: 9 in .../routing/violations.txt: VDD and net8570 at 38.285 117.756 um, ...
+  SIGNOFF FAIL compactor_bank (not signed off): 27 passed; failed: routing
+
+The ECO stage had routed the changed nets with the macros' bar-end
+blockages in place from the start, and the router left 11 violations
+without the flow stopping. The ECO stage now routes the changed nets first
+without those blockages and then again with them, as the routing stage does,
+and stops on any violation left (commit 1f64351). The bank's routing then
+came out clean and nothing else changed. ``make record`` on that commit::
+
+  SIGNOFF PASS compactor_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  figures: ... setup_slack_ns=0.064032 hold_slack_ns=0.010145 ...
+  SIGNOFF PASS compactor: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  figures: ... setup_slack_ns=0.065038 hold_slack_ns=0.009564 ...
+
+Flat timing of the same databases gives +46.4 ps of setup in ``func`` at SS
+and +10.0 ps of hold at FF, with every register within 27.9 ps of the mean
+at SS and 22.6 ps at FF, and ``make project-checks`` passes all nine checks
+(4,072 hold buffers).
+
 Hold buffers by class
 ---------------------
 

@@ -372,3 +372,23 @@ typical-only view and are estimates.
      - n/a
      - 181,059 routed
      - n/a
+   * - 26
+     - bank, 8ef52d7
+     - whole sign-off (record), FAIL on routing (11 ECO violations)
+     - +64.0
+     - 0
+     - +10.1
+     - n/a
+     - 11 (bank)
+     - 177,748 routed
+     - n/a
+   * - 26
+     - both, 1f64351
+     - whole sign-off (record), SIGNOFF PASS at both levels
+     - +64.0 bank, +65.0 top, +46.4 flat
+     - 0
+     - +10.0 flat
+     - n/a
+     - 0
+     - 177,748 routed
+     - 6,275 bank, 3,746 top
