@@ -11,7 +11,7 @@ connects to it on its west, east and south edges, routes its own buses over
 it on reserved M7 tracks and feeds it from M9. The bank's views come with
 the top's, for the chip's own checks through the banks.
 
-Every figure below is from the released layout, run 24, unless the text
+Every figure below is from the released layout, run 27, unless the text
 says otherwise. The ports and their protocols are specified in *Ray
 write-back compactor: interface*, and the design in *Ray write-back
 compactor: specification*.
@@ -90,13 +90,19 @@ core's tracks.
      - south
      - M5
      - 2
-     - x = 149.052 and 144.012
+     - x = 149.052 and 145.452
      -
-   * - ``rst_n``, ``lite_rst_n``
+   * - ``rst_n``
      - south
      - M3
-     - 2
-     - x = 148.725 and 144.549
+     - 1
+     - x = 147.573
+     -
+   * - ``lite_rst_n``
+     - south
+     - M5
+     - 1
+     - x = 144.588
      -
    * - ``scan_in``, ``scan_out`` of ``u_bank0``, ``u_bank2`` and the top's
        odd chains
@@ -194,19 +200,18 @@ The core's grid must connect to every M9 strap along its length, either
 from the layer above or with M9 straps of its own on the same positions.
 The M7 straps join M8 to the band's grid and to the banks' M6 supply pins,
 which are 0.544 um wide with a pair every 5.4 um. The compactor draws
-381.5 mW in the workload at TT in the top's sign-off of run 23, 81.6 mW of
-it in each bank (the bank's sign-off of run 20).
+379.7 mW in the workload at TT in the top's sign-off of run 27, 81.1 mW of
+it in each bank.
 
 The static IR-drop limit is 3% per rail, shared between the two levels
 because their drops add: 1.5% for the top and 1.5% for each bank (the
 specification, Layers and power). Each analysis held its own supply pins at
 the supply over their whole length. The top's held every M9 strap and took
-each bank as one load of 81.6 mW, and the bank's held its M6 pins. The
+each bank as one load of 81.1 mW, and the bank's held its M6 pins. The
 compactor's 3% therefore starts at the M9 straps, and any drop in the
 core's grid up to them is outside it. Both analyses ran at TT (0.70 V) with
-the workload's power, so their percentages are of 0.70 V. The bank's drop
-is from its sign-off of run 20, whose layout the released bank repeats, and
-the top's from the sign-off of run 23 on the released layout.
+the workload's power, so their percentages are of 0.70 V. Both drops are
+from the sign-off of run 27.
 
 .. list-table::
    :header-rows: 1
@@ -216,20 +221,20 @@ the top's from the sign-off of run 23 on the released layout.
      - Fed at
      - VDD drop
      - VSS drop
-   * - bank (run 20)
+   * - bank
      - M6 supply pins
      - 7.43 mV, 1.06%
      - 6.89 mV, 0.98%
-   * - top, banks as loads (run 23)
+   * - top, banks as loads
      - M9 straps
-     - 6.41 mV, 0.92%
-     - 6.33 mV, 0.90%
+     - 6.38 mV, 0.91%
+     - 6.29 mV, 0.90%
    * - sum
      -
-     - 13.84 mV, 1.98%
-     - 13.22 mV, 1.89%
+     - 13.81 mV, 1.97%
+     - 13.18 mV, 1.88%
 
-The same VDD sum is 2.20% of the 0.63 V of the SS corner, within the 3% as
+The same VDD sum is 2.19% of the 0.63 V of the SS corner, within the 3% as
 well.
 
 Clocks
@@ -240,23 +245,29 @@ south banks to the centre of the band and branches to the top's registers
 and to the four bank clock pins. These stand on the band's edges at
 x = 123.813 um (west banks) and 164.313 um (east banks). Every bank pin gets
 the same number of delay buffers, as many as bring the banks' mean register
-latency nearest the top's (the specification, Clocking plan), and in run 24
-that number is zero. The macros' clock pins hang on the register tree, each
-through a buffer of its own on a net driven by a buffer at least as strong
-(BUFx8).
+latency nearest the top's (the specification, Clocking plan). In run 27 the
+banks' registers were already 16 ps after the top's at the clock tree
+stage, and the bank pins have none. The pins of ``u_bank0`` and ``u_bank1``
+are driven by BUFx16f and those of ``u_bank2`` and ``u_bank3`` by BUFx24.
+The top's clock gates may be copied by the tree builder, each copy clocking
+a nearby group of registers. The macros' clock pins hang in clusters, each
+cluster on a BUFx12 of its own. The buffer sits on the tree net that brings
+the cluster nearest 20 ps ahead of the registers' mean, and only nets that
+drive buffers alone qualify.
 
 ``lite_clk`` is divided from ``clk`` outside the compactor (the
 specification, Clocks). It drives 714 registers of the top only, and its
-root carries delay buffers that bring them to the latency of the top's
-``clk`` registers.
+root carries seven delay buffers that bring them to the latency of the
+top's ``clk`` registers at the clock tree stage.
 
 The clock arrival at the registers, from flat timing of both levels with
 extracted parasitics, is given below. It is the late arrival with 5% OCV,
 counted from the edge at the input of the BUFx4_ASAP7_75t_R that the
 constraints put in front of each clock port. That driver brings the edge
-to the ``clk`` port 50.5 ps late at SS and 28.7 ps at FF. The ``clk`` rows
-are from the flat timing summary of run 24, the ``lite_clk`` row from a
-timing session on the same netlists and parasitics.
+to the ``clk`` port 50.5 ps late at SS and 29.0 ps at FF, and to the
+``lite_clk`` port 57.0 ps and 33.1 ps late. The ``clk`` rows are from the
+flat timing summary of run 27, the ``lite_clk`` row from a timing session
+on the same netlists and parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -269,28 +280,30 @@ timing session on the same netlists and parasitics.
      - FF, mean and range (ps)
    * - top, ``clk``
      - 4,868
-     - 496.0
-     - 480.6 to 531.2
-     - 266.8, 256.6 to 284.9
+     - 462.5
+     - 451.4 to 484.7
+     - 247.1, 239.1 to 258.2
    * - banks, ``clk``
      - 4 x 8,280
-     - 477.4 to 485.0
-     - 459.6 to 512.9
-     - 258.3 to 265.9, 248.1 to 279.1
+     - 479.7 to 482.9
+     - 462.3 to 502.7
+     - 260.2 to 265.6, 245.4 to 283.9
    * - all ``clk``
      - 37,988
-     - 483.1
-     - 459.6 to 531.2
-     - 262.4, 248.1 to 284.9
+     - 479.3
+     - 451.4 to 502.7
+     - 261.3, 239.1 to 283.9
    * - top, ``lite_clk``
      - 714
-     - 501.2
-     - 498.9 to 504.3
-     - 269.5, 265.8 to 271.8
+     - 494.3
+     - 491.3 to 498.0
+     - 264.5, 261.5 to 269.1
 
-Every ``clk`` register is within 48.1 ps of the mean at SS and 22.5 ps at
+Every ``clk`` register is within 27.9 ps of the mean at SS and 22.6 ps at
 FF. The bank row gives the range of the four banks' means and the extremes
-of all four.
+of all four. Routing made the top's ``clk`` tree faster than its
+``lite_clk`` tree, and the ``lite_clk`` registers come 31.8 ps after the
+top's ``clk`` registers at SS and 17.4 ps at FF.
 
 The integrator balances two things:
 
@@ -298,21 +311,25 @@ The integrator balances two things:
   instant as every other rising edge of ``clk`` at its port, with the 50%
   duty cycle that the constraints assume. The two clocks are timed as one
   synchronous pair, and the paths between them have one ``clk`` cycle. With
-  the ports' edges taken as equal, these paths kept a hold slack of 37.5 ps
-  (``clk`` to ``lite_clk``) and 61.6 ps (``lite_clk`` to ``clk``) at FF and
-  a setup slack of 93.1 ps (``lite_clk`` to ``clk``) at SS, in the same
-  timing sessions. A skew between the two ports comes straight off these
-  margins, so ``lite_clk`` may arrive at most about 37 ps after ``clk`` or
-  61 ps before it, less the core's own margin.
+  the ports' edges taken as equal, these paths kept a hold slack of 44.0 ps
+  (``clk`` to ``lite_clk``) and 48.0 ps (``lite_clk`` to ``clk``) at FF and
+  a setup slack of 104.3 ps (``lite_clk`` to ``clk``) at SS in flat timing
+  of run 27. A skew between the two ports comes straight off these margins,
+  and ``lite_clk`` may arrive at most about 44 ps after ``clk`` or 48 ps
+  before it, less the core's own margin.
 * The port budgets count from the mean clock arrival at the top's
-  registers. The header of the hand-off constraints gives it after the
-  clock port, as the top's own timing measures it: 464.0 ps at SS and
-  249.8 ps at FF for ``clk``, 471.2 ps and 253.5 ps for ``lite_clk``. The
-  core's registers that talk to the compactor must be clocked at that
-  latency, so the core's tree takes the ``clk`` and ``lite_clk`` ports as
-  sinks with that insertion delay. The ``lite_clk`` root inside was delayed
-  to match ``clk``, so both ports need nearly the same arrival. The timing
-  views count their arcs from the clock ports, with the trees inside.
+  registers. The header of the hand-off constraints of the ``func`` mode
+  gives it for each clock, counted from the same driver input as the table
+  above and taken midway between the early and the late arrival: 432.4 ps
+  at SS and 231.4 ps at FF for ``clk``, 464.2 ps and 248.6 ps for
+  ``lite_clk``. The ``shift`` constraints give their own figures in the same
+  place. The core's registers that talk to the compactor must be clocked at
+  that latency, so the core's tree takes the ``clk`` and ``lite_clk`` ports
+  as sinks with that insertion delay. Balanced that way, the ``lite_clk``
+  port receives its edge 31.8 ps before the ``clk`` port at SS and 17.2 ps
+  at FF, which leaves 30.8 ps of the 48.0 ps hold slack from ``lite_clk``
+  to ``clk`` at FF. The timing views count their arcs from the clock ports,
+  with the trees inside.
 
 Resets
 ------
@@ -426,10 +443,16 @@ Port budgets
 
 The budget of every port of both levels, with its clock and its
 derivation, is given in the specification, Port budgets. The budgets count
-from the mean clock arrival at the level's registers (see Clocks), their
-minimum is 0 ns, and every input is assumed to be driven by a
-BUFx4_ASAP7_75t_R and every output to drive 10 fF. The hand-off constraints
-hold the same budgets as numbers.
+from the mean clock arrival at the level's registers (see Clocks), and
+every input is assumed to be driven by a BUFx4_ASAP7_75t_R and every output
+to drive 10 fF. The minimum delays are 0 ns in both modes, except at the
+bank's broadcast (``bcast_*``) and ``drain_ready`` inputs, where the bank
+counts on 40 ps. The top's hold check against the bank's views holds the
+top to that, and flat timing checks the whole path. The top's own ports
+keep a minimum of 0, because the locked limits bound the constraints'
+minimum input delay at 0. The cost is hold padding at the ray-result
+inputs, and in run 27 the top's functional ports carry 873 of its hold
+buffers. The hand-off constraints hold the same budgets as numbers.
 
 Hand-off views
 --------------
@@ -475,8 +498,9 @@ level's name, and lists every file in build/handoff/views.txt.
      - flat timing of the chip with the netlist
    * - NAME.func.sdc, NAME.shift.sdc
      - Plain SDC with the clocks, uncertainty, derates, the case analysis
-       of ``scan_en`` and the port budgets as numbers. A comment gives the
-       clock latency from which the numbers count.
+       of ``scan_en`` and the port budgets as numbers. A comment at its head
+       gives, for each clock, the mean latency at the level's registers at
+       SS and at FF from which the numbers count (see Clocks).
      - all
      - the compactor's own constraints in the chip's timing, ``func`` at
        1.0 GHz and ``shift`` at 100 MHz
@@ -519,14 +543,15 @@ Flat timing results
 Flat timing reads the final netlists of both levels with their extracted
 parasitics, the bank's once for each of its four placements, and times the
 top's constraints in one session for each mode and corner, with 5% OCV and
-propagated clocks. The ``func`` figures are from the release run (run 24).
-The ``shift`` figures are from run 25, which timed the same databases after
-the release with the case analysis of ``scan_en`` moved from the port to the
-scan flops' own enables. Held at the port, it also held every clock gate's
-test enable at 1, and the timer then stopped the clock at every gate, so run
-24 timed only 5,158 endpoints in ``shift``. Nothing fails in either run.
+propagated clocks. Both modes are from the release run (run 27). In
+``shift`` the case analysis holds the scan flops' own enables at 1 instead
+of the ``scan_en`` port. Held at the port, it would also hold every clock
+gate's test enable, and the timer would then stop the clock at every gate
+and leave the registers behind the gates untimed. Nothing fails, and the
+figures meet the release's bounds of at least +40 ps of setup in ``func``
+at SS and at least +5 ps of hold in every mode and corner.
 
-.. list-table:: Flat timing, slack in ps
+.. list-table:: Flat timing, run 27, slack in ps
    :header-rows: 1
    :widths: 12 10 14 14 14 14 22
 
@@ -539,38 +564,38 @@ test enable at 1, and the timer then stopped the clock at every gate, so run
      - Endpoints, setup and hold
    * - ``func``
      - SS
-     - +27.4
+     - +46.4
      - 0
-     - +26.3
+     - +23.4
      - 0
-     - 84,349 and 84,467
+     - 84,473 and 84,591
    * - ``func``
      - FF
-     - +193.8
+     - +214.7
      - 0
-     - +12.7
+     - +10.0
      - 0
-     - 84,349 and 84,467
+     - 84,473 and 84,591
    * - ``shift``
      - SS
-     - +7,818.5
+     - +7,580.8
      - 0
-     - +26.3
+     - +23.4
      - 0
-     - 85,678 and 85,678
+     - 85,926 and 85,926
    * - ``shift``
      - FF
-     - +8,619.2
+     - +8,523.4
      - 0
-     - +12.7
+     - +10.0
      - 0
-     - 85,678 and 85,678
+     - 85,926 and 85,926
 
 The worst path of each class in ``func``, setup at SS and hold at FF,
 follows. A path that starts or ends at an SRAM macro rests on the macro's
 typical view and is an estimate.
 
-.. list-table:: Worst path of each class, ``func``, runs 24 and 25 (ps)
+.. list-table:: Worst path of each class, ``func``, run 27 (ps)
    :header-rows: 1
    :widths: 24 12 12 52
 
@@ -579,69 +604,78 @@ typical view and is an estimate.
      - Hold, FF
      - Worst setup path
    * - inside a bank
-     - +40.6
-     - +12.7
-     - ``u_drain_path.release_slot[2]`` to ``u_line_directory.next_free[99]``
-       of ``u_bank2``
+     - +73.6
+     - +10.2
+     - ``u_drain_path.read_slot[0]`` to ``u_drain_path.skid_beat[33]`` of
+       ``u_bank0``
    * - inside the top
-     - +90.1
-     - +18.6
-     - ``u_drain_merge.grant`` to ``u_drain_merge.beat_data[100]``
+     - +127.2
+     - +10.0
+     - ``u_append_pointer.pointer_start[4]`` to
+       ``u_bank_broadcast.bcast_valid[3]``
    * - top to bank
-     - +190.8
-     - +79.9
-     - ``u_bank_broadcast.bcast_data[147]`` to ``u_bank1``'s input register
+     - +219.2
+     - +31.5
+     - ``u_bank_broadcast.bcast_data[141]`` to ``u_bank3``'s input register
    * - bank to top
-     - +164.7
-     - +59.4
+     - +231.3
+     - +72.1
      - ``u_bank0``'s ``u_drain_path.output_beat[331]`` to ``u_drain_west``
    * - input port to register
-     - +40.3
-     - +22.0
-     - ``m_axi_bvalid`` to ``u_response_fifo.occupancy[0]``
+     - +46.4
+     - +21.1
+     - ``m_axi_bvalid`` to ``u_response_fifo.occupancy[2]``
    * - register to output port
-     - +133.0
-     - +59.3
-     - ``u_core_reset_stage.reset`` to ``m_axi_wvalid``
+     - +175.5
+     - +44.1
+     - ``u_bank3``'s ``u_drain_path.output_beat[30]`` to ``scan_out[105]``
    * - into a macro (estimate)
-     - +66.3
-     - +23.4
-     - ``u_line_directory.force_index[6]`` to the mask macro's read address
+     - +125.7
+     - +20.1
+     - ``u_line_directory.g_slot[107].u_slot.tag[24]`` to the mask macro's
+       read address, in ``u_bank0`` and ``u_bank2``
    * - out of a macro (estimate)
-     - +368.1
-     - +166.8
-     - ``u_bank0``'s mask macro to ``u_line_merge.filled_valid``
+     - +360.8
+     - +153.8
+     - ``u_bank1``'s mask macro to ``u_line_merge.filled_valid``
    * - ``lite_clk`` to ``clk``
-     - +93.1
-     - +61.6
-     - the descriptor table to ``u_layout_lookup.lookup_moves[159]``
+     - +104.3
+     - +48.0
+     - the descriptor table to ``u_layout_lookup.lookup_moves[156]``
    * - ``clk`` to ``lite_clk``
-     - +619.3
-     - +37.5
-     - ``u_layout_lookup.dropped_count[24]`` to ``s_axil_rdata[24]`` (hold)
+     - +590.6
+     - +44.0
+     - ``u_layout_lookup.dropped_count[9]`` to ``s_axil_rdata[9]`` (hold)
 
-The worst setup path of all is a clock-gating check, the input
-``m_axi_bvalid`` into the enable of the write data's clock gate (+27.4 ps),
-which none of the classes above counts. Its first lines from the report of
-run 24::
+The worst setup path of all is the input ``m_axi_bvalid`` into the response
+FIFO's count, ``u_response_fifo.occupancy[2]``, at +46.4 ps. Flat timing
+counts the input budget from the register whose clock arrival is nearest
+the mean of both levels, here one of ``u_bank3`` at 479.4 ps, 16.9 ps after
+the top's own mean. The first lines of the path from the report of run 27::
 
   Startpoint: m_axi_bvalid (input port clocked by clk)
-  Endpoint: u_axi_write_master.u_data_gate.u_icg
-     0.89 1032.47 ^ m_axi_bvalid (in)
-    28.67 1061.15 ^ hold9196/Y (HB1xp67_ASAP7_75t_R)
-    34.67 1095.82 ^ m_axi_bvalid_port_buffer3960/Y (BUFx2_ASAP7_75t_R)
-    21.43 1117.24 ^ _18125_/Y (AND2x4_ASAP7_75t_SL)
+  Endpoint: u_response_fifo.occupancy[2]$_DFFE_PP_
+     0.50  479.38 ^ u_bank3/u_drain_path.read_mask[25]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+   550.00 1029.38 v input external delay
+     1.27 1030.65 v m_axi_bvalid (in)
+    33.45 1064.09 v m_axi_bvalid_port_buffer4199/Y (BUFx2_ASAP7_75t_R)
+    25.76 1089.85 v remap7009/Y (OA21x2_ASAP7_75t_SL)
     ...
-            27.43   slack (MET)
+            46.44   slack (MET)
 
-The worst hold path of the design is inside each bank, a scan path from
-``u_drain_path.release_slot[2]`` to ``u_drain_path.read_slot[1]`` at
-+12.7 ps, the same in all four placements::
+The worst hold path of the design is a scan path of the top between two
+write data registers, ``u_axi_write_master.m_axi_wdata[31]`` to
+``u_axi_write_master.m_axi_wdata[36]``, at +10.0 ps. Both are clocked by
+the same copy of the write data's clock gate::
 
-     0.39  239.10 ^ u_bank0/u_drain_path.release_slot[2]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_SL)
-    27.67  266.77 v u_bank0/u_drain_path.release_slot[2]$_DFF_P_/QN (SDFHx1_ASAP7_75t_SL)
-     0.08  266.85 v u_bank0/u_drain_path.read_slot[1]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_SL)
-           266.85   data arrival time
+    18.55  220.80 ^ clone_9_u_axi_write_master_u_data_gate_u_icg/GCLK (ICGx4_ASAP7_75t_SL)
+     2.02  222.82 ^ u_axi_write_master.m_axi_wdata[31]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_SL)
+    26.07  248.89 v u_axi_write_master.m_axi_wdata[31]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_SL)
+     0.08  248.97 v u_axi_write_master.m_axi_wdata[36]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_SL)
+           248.97   data arrival time
+
+The worst hold path inside a bank, from ``u_drain_path.read_slot[3]`` to
+``u_drain_path.read_slot[1]``, keeps +10.2 ps in all four placements.
 
 The slack at each bank's boundary by port group and placement is given in
-the specification, Port budgets.
+the specification, Slack at the bank boundary.
