@@ -392,3 +392,13 @@ typical-only view and are estimates.
      - 0
      - 177,748 routed
      - 6,275 bank, 3,746 top
+   * - 27
+     - both, be69ebd
+     - make release, clean checkout, SIGNOFF PASS at both levels
+     - +64.0 bank, +65.0 top, +46.4 flat
+     - 0
+     - +10.0 flat
+     - n/a
+     - 0
+     - 177,748 routed
+     - 6,275 bank, 3,746 top
