@@ -17,3 +17,4 @@ include tools/equivalence.mk
 POPPY ?= poppy
 SCAN_SHIFT_RUN = POPPY=$(POPPY) THREADS=$(THREADS) tools/scan_shift.sh
 FOUR_STATE_RUN = POPPY=$(POPPY) THREADS=$(THREADS) SIM_CELL_MODELS="$(SIM_CELL_MODELS)" tools/four_state.sh
+UNIT_SIM_RUN = POPPY=$(POPPY) THREADS=$(THREADS) SIM_CELL_MODELS="$(SIM_CELL_MODELS)" tools/unit_sim.sh
