@@ -321,6 +321,94 @@ four-state-fault:
 	  || { cat $(FOUR_STATE_BUILD)/fault.log; echo "four-state-fault: the check failed for other reasons"; exit 1; }
 	@echo "four-state-fault: the check failed as it should"
 
+# unit checks: testbenches of single units and proofs on their counters, for corners that no bench run reaches
+.PHONY: unit-checks unit-checks-fault
+UNIT_BUILD := $(BUILD)/unit
+UNIT_CASES := tests/cases/unit
+UNIT_BENCHES := wave_retire byte_count
+UNIT_PROOFS := append_pointer dropped lite_read
+UNIT_CHECKS := $(addprefix bench-,$(UNIT_BENCHES)) $(addprefix proof-,$(UNIT_PROOFS))
+SBY ?= sby
+UNIT_PROOF_RUN = SBY=$(SBY) scripts/unit_proof.sh
+
+UNIT_RTL_wave_retire := rtl/top/wave_retire.sv
+UNIT_RTL_byte_count := rtl/top/append_pointer.sv rtl/top/wave_retire.sv
+
+# a fault run points these at its own folder and at the faulty copy of one source (SOURCE=COPY)
+UNIT_WORK ?= $(UNIT_BUILD)
+UNIT_SWAP ?=
+unit_swapped = $(if $(UNIT_SWAP),$(patsubst $(firstword $(subst =, ,$(UNIT_SWAP))),$(lastword $(subst =, ,$(UNIT_SWAP))),$(1)),$(1))
+
+unit-bench-%: FORCE
+	$(UNIT_SIM_RUN) $(UNIT_WORK)/$* $* unit_$*_tb \
+	  $(call unit_swapped,rtl/common/compactor_pkg.sv rtl/common/clock_gate.sv $(UNIT_RTL_$*)) $(UNIT_CASES)/$*_tb.sv
+
+unit-proof-%: FORCE
+	$(UNIT_PROOF_RUN) $(UNIT_WORK)/proof $(UNIT_CASES)/$*.sby $(UNIT_SWAP)
+
+# every check runs, and the list of failed ones ends the run
+unit-checks:
+	@failed=""; \
+	for check in $(UNIT_CHECKS); do \
+	  $(MAKE) --no-print-directory unit-$$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "unit-checks: FAIL in$$failed"; exit 1; fi; \
+	echo "unit-checks: PASS, $(words $(UNIT_CHECKS)) checks"
+
+# Each check must fail on a fault planted in a scratch copy of the RTL, and a check must also fail when its tool is
+# missing or ends without a verdict. The first fault is the surviving mutant of the sign-off draw in wave_retire.
+UNIT_FAULT := $(UNIT_BUILD)/fault
+UNIT_RTL_FAULTS := retire_bytes_bit_24 line_count_bit_7 byte_count_bit_24 byte_count_carry_31 dropped_wraps \
+  dropped_read_bit_31
+UNIT_TOOL_FAULTS := missing_simulator silent_simulator missing_prover silent_prover
+
+unit_fault_check_retire_bytes_bit_24 := bench-wave_retire
+unit_fault_file_retire_bytes_bit_24 := rtl/top/wave_retire.sv
+unit_fault_line_retire_bytes_bit_24 := FAIL edge [0-9]+: wave [0-3] reported 0x[0-9a-f]{8} bytes, expected 0x[0-9a-f]{8}
+unit_fault_check_line_count_bit_7 := bench-wave_retire
+unit_fault_file_line_count_bit_7 := rtl/top/wave_retire.sv
+unit_fault_line_line_count_bit_7 := FAIL edge [0-9]+: wave [0-3] reported with [0-9]+ lines unanswered
+unit_fault_check_byte_count_bit_24 := bench-byte_count
+unit_fault_file_byte_count_bit_24 := rtl/top/append_pointer.sv
+unit_fault_line_byte_count_bit_24 := FAIL edge [0-9]+: wave [0-3] reported 0x[0-9a-f]{8} bytes after appending [0-9]+
+unit_fault_check_byte_count_carry_31 := proof-append_pointer
+unit_fault_file_byte_count_carry_31 := rtl/top/append_pointer.sv
+unit_fault_line_byte_count_carry_31 := failed assertion .*byte_count_data
+unit_fault_check_dropped_wraps := proof-dropped
+unit_fault_file_dropped_wraps := rtl/top/layout_lookup.sv
+unit_fault_line_dropped_wraps := failed assertion .*count_saturated
+unit_fault_check_dropped_read_bit_31 := proof-lite_read
+unit_fault_file_dropped_read_bit_31 := rtl/top/lite_slave.sv
+unit_fault_line_dropped_read_bit_31 := failed assertion .*read_dropped
+
+unit_fault_check_missing_simulator := bench-wave_retire
+unit_fault_args_missing_simulator := POPPY=$(UNIT_FAULT)/missing_simulator/none
+unit_fault_line_missing_simulator := ^unit wave_retire: FAIL, .* was not found
+unit_fault_check_silent_simulator := bench-wave_retire
+unit_fault_args_silent_simulator := POPPY=true
+unit_fault_line_silent_simulator := ^unit wave_retire: FAIL \(exit 0, no verdict\)
+unit_fault_check_missing_prover := proof-dropped
+unit_fault_args_missing_prover := SBY=$(UNIT_FAULT)/missing_prover/none
+unit_fault_line_missing_prover := ^unit proof dropped: FAIL, .* was not found
+unit_fault_check_silent_prover := proof-dropped
+unit_fault_args_silent_prover := SBY=true
+unit_fault_line_silent_prover := ^unit proof dropped prove: FAIL \(no result\)
+
+unit-checks-fault: $(addprefix unit-fault-,$(UNIT_RTL_FAULTS) $(UNIT_TOOL_FAULTS))
+	@echo "unit-checks-fault: every check failed on its fault"
+
+unit-fault-%: FORCE
+	@rm -rf $(UNIT_FAULT)/$* && mkdir -p $(UNIT_FAULT)/$*
+	$(if $(unit_fault_file_$*),$(PYTHON) scripts/unit_fault.py $* $(UNIT_FAULT)/$*/$(notdir $(unit_fault_file_$*)))
+	@if $(MAKE) --no-print-directory unit-$(unit_fault_check_$*) UNIT_WORK=$(UNIT_FAULT)/$* $(unit_fault_args_$*) \
+	  $(if $(unit_fault_file_$*),UNIT_SWAP=$(unit_fault_file_$*)=$(UNIT_FAULT)/$*/$(notdir $(unit_fault_file_$*))) \
+	  > $(UNIT_FAULT)/$*.log 2>&1; then \
+	  cat $(UNIT_FAULT)/$*.log; echo "unit-checks-fault: $(unit_fault_check_$*) passed with the fault $*"; exit 1; fi
+	@grep -E '^(ERROR|unit)|failed assertion' $(UNIT_FAULT)/$*.log | head -n 6
+	@grep -qE '$(unit_fault_line_$*)' $(UNIT_FAULT)/$*.log \
+	  || { echo "unit-checks-fault: $(unit_fault_check_$*) failed on $* for other reasons"; exit 1; }
+	@echo "unit-checks-fault: $(unit_fault_check_$*) failed on $* as it should"
+
 # flat timing of both levels on extracted parasitics, and the specification's targets that sign-off does not measure
 .PHONY: flat-timing flat-timing-sessions flat-timing-fault project-checks project-checks-fault
 
