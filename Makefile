@@ -326,7 +326,7 @@ four-state-fault:
 UNIT_BUILD := $(BUILD)/unit
 UNIT_CASES := tests/cases/unit
 UNIT_BENCHES := wave_retire byte_count
-UNIT_PROOFS := append_pointer dropped lite_read
+UNIT_PROOFS := append_pointer broadcast dropped lite_read
 UNIT_CHECKS := $(addprefix bench-,$(UNIT_BENCHES)) $(addprefix proof-,$(UNIT_PROOFS))
 SBY ?= sby
 UNIT_PROOF_RUN = SBY=$(SBY) scripts/unit_proof.sh
@@ -358,8 +358,8 @@ unit-checks:
 # Each check must fail on a fault planted in a scratch copy of the RTL, and a check must also fail when its tool is
 # missing or ends without a verdict. The first fault is the surviving mutant of the sign-off draw in wave_retire.
 UNIT_FAULT := $(UNIT_BUILD)/fault
-UNIT_RTL_FAULTS := retire_bytes_bit_24 line_count_bit_7 byte_count_bit_24 byte_count_carry_31 dropped_wraps \
-  dropped_read_bit_31
+UNIT_RTL_FAULTS := retire_bytes_bit_24 line_count_bit_7 byte_count_bit_24 byte_count_carry_31 tag_carry_31 \
+  dropped_wraps dropped_read_bit_31
 UNIT_TOOL_FAULTS := missing_simulator silent_simulator missing_prover silent_prover
 
 unit_fault_check_retire_bytes_bit_24 := bench-wave_retire
@@ -374,6 +374,9 @@ unit_fault_line_byte_count_bit_24 := FAIL edge [0-9]+: wave [0-3] reported 0x[0-
 unit_fault_check_byte_count_carry_31 := proof-append_pointer
 unit_fault_file_byte_count_carry_31 := rtl/top/append_pointer.sv
 unit_fault_line_byte_count_carry_31 := failed assertion .*byte_count_data
+unit_fault_check_tag_carry_31 := proof-broadcast
+unit_fault_file_tag_carry_31 := rtl/top/bank_broadcast.sv
+unit_fault_line_tag_carry_31 := failed assertion .*data_tag
 unit_fault_check_dropped_wraps := proof-dropped
 unit_fault_file_dropped_wraps := rtl/top/layout_lookup.sv
 unit_fault_line_dropped_wraps := failed assertion .*count_saturated

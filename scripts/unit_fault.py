@@ -25,6 +25,11 @@ FAULTS = {
         "assign bytes_high_plus = bytes_high + 26'd1;",
         "assign bytes_high_plus = {1'b0, bytes_high[24:0] + 25'd1};",
     ),
+    "tag_carry_31": (
+        "rtl/top/bank_broadcast.sv",
+        "assign wrapped_tag = first_tag + 32'd1;",
+        "assign wrapped_tag = {1'b0, first_tag[30:0] + 31'd1};",
+    ),
     "dropped_wraps": (
         "rtl/top/layout_lookup.sv",
         "end else if (lookup_drop && dropped_count != '1) begin",
