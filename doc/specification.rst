@@ -1967,7 +1967,98 @@ three random start states and from all ones, are part of sign-off and are
 not among these figures. All of them passed in the bank's sign-off of
 run 20 and the top's of run 23. A short
 four-state simulation checks that no control output is unknown after reset.
-The saturation of ``DROPPED`` at 2^32 - 1 is beyond the reach of any run.
+No run reaches the saturation of ``DROPPED`` at 2^32 - 1, which a proof covers
+(Unit checks and proofs).
+
+Unit checks and proofs
+~~~~~~~~~~~~~~~~~~~~~~
+
+Some counters reach their upper bits, wrap or saturation only after far more
+traffic than the bench runs carry in their 40 seconds. Bit 24 of a wave's byte
+count needs 524,288 full records, and ``DROPPED`` saturates after 2^32 - 1
+drops. In the bench runs a wave appends at most 65,536 bytes, a wave counts
+at most 126 lines on their way to the L2, and ``DROPPED`` reaches 122.
+Testbenches of single modules in the simulator and proofs in SBY reach these
+corners, and ``make unit-checks`` runs them all. The proofs read the RTL with
+Yosys's SystemVerilog frontend and model the kit's clock gate as a latch that
+is transparent while the clock is low. They hold from any register state, so
+they cover every carry of a counter and its wrap or saturation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 34 26 8
+
+   * - Check
+     - Module
+     - Rule
+     - Reaches
+     - Time
+   * - ``wave_retire`` testbench
+     - ``wave_retire``
+     - ``retire_bytes`` is the byte count that the wave held when its report
+       rose. A wave is reported once, as soon as it is closed and every line
+       that carries its bytes is answered, and the report holds until its
+       handshake.
+     - every bit of the count set and clear in each of the four waves,
+       2^24 and 2^32 - 1, 190 lines of one wave counted at once, a core
+       reset in mid-traffic
+     - 0.1 s
+   * - byte count testbench
+     - ``append_pointer`` and ``wave_retire``
+     - Each accepted data record starts at its wave's pointer and adds its
+       byte count, which the wave reports at retire modulo 2^32.
+     - 2^24 + 77 bytes in each wave (2.3 million records), a pointer that
+       wraps past 2^40
+     - 13 s
+   * - ``append_pointer`` proof
+     - ``append_pointer``
+     - An open clears the byte count and loads the pointer, a data record
+       adds its byte count to both (modulo 2^32 and 2^40), and nothing else
+       changes them. Each record leaves with its wave's pointer.
+     - every carry of both, and both wraps
+     - 2 s
+   * - ``bank_broadcast`` proof
+     - ``bank_broadcast``
+     - Each bank receives exactly the lanes whose bytes land in its line,
+       with that line's tag.
+     - the tag of the next group of lines carried through all 32 bits, and
+       the wrap at 2^40
+     - 3 s
+   * - ``DROPPED`` proof
+     - ``layout_lookup``
+     - Every record that is not accepted adds one, one edge after its
+       judgement, up to 2^32 - 1, where the count stays. Only the core reset
+       clears it.
+     - saturation and every carry
+     - 1 s
+   * - register proof
+     - ``lite_slave``
+     - A read returns its register's value at the address handshake in all
+       32 bits, and an unmapped offset reads 0 with SLVERR. A write to
+       ``DROPPED`` is answered OKAY and one to an unmapped offset SLVERR,
+       and neither reaches the descriptor table.
+     - ``DROPPED`` up to 2^32 - 1 at the port, and writes to ``DROPPED``,
+       which no run makes
+     - 1 s
+
+The byte count is kept in ``append_pointer`` and reaches ``wave_retire``
+unchanged through the ports of ``front_end`` and ``compactor``, so the byte
+count testbench holds both modules with nothing between them. The times are
+those of one thread.
+
+``make unit-checks-fault`` requires each check to fail on a fault planted in
+a scratch copy of the RTL: bit 24 of the retired byte count held at 0 (a
+mutant of the sign-off draw that no bench run kills), bit 7 of the line
+count held at 0, bit 24 of the appended byte count held at 0, the carry into
+bit 31 of the byte count and of the next tag dropped, ``DROPPED`` wrapping
+instead of saturating, and bit 31 of a ``DROPPED`` read lost. A check also
+fails when the simulator or SBY is missing or ends without its verdict.
+
+The bench runs take a bank's free count from 128 down to 5, so every bit of
+it toggles, and they fill the response FIFO to its 128 lines, the write
+buffer's ring to its last credit and the picker's wait to its 16th cycle.
+That the free count never reaches zero with a record still to allocate rests
+on the derivation under Admission.
 
 Ordering models
 ~~~~~~~~~~~~~~~
