@@ -385,10 +385,10 @@ unit_fault_file_dropped_read_bit_31 := rtl/top/lite_slave.sv
 unit_fault_line_dropped_read_bit_31 := failed assertion .*read_dropped
 
 unit_fault_check_missing_simulator := bench-wave_retire
-unit_fault_args_missing_simulator := POPPY=$(UNIT_FAULT)/missing_simulator/none
+unit_fault_args_missing_simulator := UNIT_SIMULATOR=$(UNIT_FAULT)/missing_simulator/none
 unit_fault_line_missing_simulator := ^unit wave_retire: FAIL, .* was not found
 unit_fault_check_silent_simulator := bench-wave_retire
-unit_fault_args_silent_simulator := POPPY=true
+unit_fault_args_silent_simulator := UNIT_SIMULATOR=true
 unit_fault_line_silent_simulator := ^unit wave_retire: FAIL \(exit 0, no verdict\)
 unit_fault_check_missing_prover := proof-dropped
 unit_fault_args_missing_prover := SBY=$(UNIT_FAULT)/missing_prover/none
