@@ -1,0 +1,19 @@
+module ICGx1_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable;
+
+  // open while the clock is low, so the enable holds through the high phase
+  always_latch begin
+    if (!CLK) begin
+      enable <= ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable;
+
+endmodule

@@ -1,0 +1,13 @@
+(* blackbox *)
+module fakeregfile_128x64 (
+  input         rclk,
+  input         wclk,
+  input         ren_in,
+  input  [6:0]  raddr_in,
+  output [63:0] rdata_out,
+  input         wen_in,
+  input  [6:0]  waddr_in,
+  input  [63:0] wdata_in,
+  input  [63:0] wmask_in
+);
+endmodule

@@ -1,0 +1,213 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import os
+import shlex
+import sys
+
+ROOT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", ".."))
+HERE = os.path.relpath(os.path.dirname(os.path.abspath(__file__)), ROOT)
+
+
+def bank_files():
+    with open(os.path.join(ROOT, "designs", "compactor_bank.json")) as design:
+        return json.load(design)["files"]
+
+
+UNITS = {
+    "drain_picker": {
+        "files": ["rtl/common/compactor_pkg.sv", "rtl/bank/drain_picker.sv"],
+        "reset": "reset=1",
+        "constants": [],
+        "boxes": [],
+    },
+    "directory_slot": {
+        "files": ["rtl/common/compactor_pkg.sv", "rtl/common/clock_gate.sv", "rtl/bank/directory_slot.sv",
+                  f"{HERE}/icg_cell.sv"],
+        "reset": "reset=1",
+        "constants": ["scan_en=0"],
+        "boxes": [],
+    },
+    "compactor_bank": {
+        "files": None,
+        "reset": "rst_n=0",
+        "constants": ["scan_en=0"],
+        "boxes": ["fakeregfile_128x64"],
+    },
+}
+
+# every unit holds its reset for 2 cycles, because rst_n at its minimum length sets the bank's registered reset for 2
+# edges
+RESET_CYCLES = 2
+
+
+def fail(message):
+    print(f"mutants: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
+class Netlist:
+    def __init__(self, path, top):
+        with open(path) as design:
+            modules = json.load(design)["modules"]
+        if top not in modules:
+            fail(f"no module {top} in {path}")
+        self.top = top
+        self.cells = modules[top]["cells"]
+        self.netnames = modules[top]["netnames"]
+        self.driver = {}
+        for name, cell in self.cells.items():
+            for pin, bits in cell["connections"].items():
+                if cell["port_directions"].get(pin) == "output":
+                    for bit in bits:
+                        if not isinstance(bit, str):
+                            self.driver[bit] = (name, pin)
+
+    def bits(self, net):
+        if net not in self.netnames:
+            fail(f"no net {net} in {self.top}")
+        return self.netnames[net]["bits"]
+
+    def driven(self, bits, kind, pin):
+        owners = {self.driver.get(bit) for bit in bits}
+        if len(owners) != 1 or None in owners:
+            return None
+        name, driven_pin = owners.pop()
+        return name if driven_pin == pin and self.cells[name]["type"] == kind else None
+
+    def source(self, name):
+        return os.path.basename(self.cells[name]["attributes"].get("src", "").split("|")[0])
+
+
+def offset_reads(netlist, steps):
+    # one read of full_offset[group] for each step of the full picker's round-robin loop
+    last = netlist.bits("full_last_group")
+    found = {}
+    for name, cell in netlist.cells.items():
+        if cell["type"] != "$memrd_v2" or not netlist.source(name).startswith("drain_picker.sv:107."):
+            continue
+        address = cell["connections"]["ADDR"]
+        if address == last:
+            step = 8
+        else:
+            adder = netlist.driven(address, "$add", "Y")
+            if adder is None or netlist.cells[adder]["connections"]["A"] != last:
+                fail(f"read {name} has an address that is not full_last_group plus a step")
+            step = sum(1 << index for index, bit in enumerate(netlist.cells[adder]["connections"]["B"]) if bit == "1")
+        if step in found:
+            fail(f"two reads for step {step}")
+        found[step] = name
+    if sorted(found) != list(range(1, 9)):
+        fail(f"expected reads for steps 1 to 8, found {sorted(found)}")
+    return [(found[step], "DATA", 3, "const0", f"step {step}, address full_last_group + {step % 8}")
+            for step in steps]
+
+
+def reset_hold(netlist, register, reset="reset"):
+    # the multiplexer that proc leaves for the reset branch of one register
+    register_bits = netlist.bits(register)
+    flops = [name for name, cell in netlist.cells.items()
+             if cell["type"] == "$dff" and cell["connections"]["Q"] == register_bits]
+    if len(flops) != 1:
+        fail(f"{register} is not driven by one register")
+    selector = netlist.driven(netlist.cells[flops[0]]["connections"]["D"], "$mux", "Y")
+    if selector is None or netlist.cells[selector]["connections"]["S"] != netlist.bits(reset):
+        fail(f"the data of {register} does not come from a multiplexer on {reset}")
+    return [(selector, "S", 0, "const0", f"selects the reset branch of {register}")]
+
+
+def valid_and_not_eligible(netlist):
+    valid = netlist.bits("valid")
+    eligible = netlist.bits("eligible")
+    found = []
+    for name, cell in netlist.cells.items():
+        if cell["type"] != "$and" or cell["connections"]["A"] != valid:
+            continue
+        inverter = netlist.driven(cell["connections"]["B"], "$not", "Y")
+        if inverter and netlist.cells[inverter]["connections"]["A"] == eligible:
+            found.append(name)
+    if len(found) != 1:
+        fail(f"expected one 'valid & ~eligible', found {len(found)}")
+    return [(found[0], "Y", 0, "const1", "'valid & ~eligible' in becomes_eligible")]
+
+
+def gate_enable(netlist, gate):
+    driver = netlist.driven(netlist.bits(f"{gate}.open"), "$or", "Y")
+    if driver is None:
+        fail(f"{gate}.open is not driven by an OR")
+    return [(driver, "Y", 0, "const1", f"{gate}.open")]
+
+
+MUTANTS = {
+    "picker_step1": ("drain_picker", "bank 3: bit 3 of full_offset[group] at 0 in the first group tried",
+                     lambda netlist: offset_reads(netlist, [1])),
+    "slot_followed_reset": ("directory_slot", "bank 93 and 98: reset lost as the condition of followed",
+                            lambda netlist: reset_hold(netlist, "followed")),
+    "slot_eligible": ("directory_slot", "bank 104: 'valid & ~eligible' at 1 in becomes_eligible",
+                      valid_and_not_eligible),
+    "bank_waves_reset": ("compactor_bank", "bank 92: reset lost as the condition of slot 125's waves",
+                         lambda netlist: reset_hold(netlist, "u_line_directory.g_slot[125].u_slot.waves")),
+    "bank_none": ("compactor_bank", "no mutation", lambda netlist: []),
+    "picker_all": ("drain_picker", "bit 3 of full_offset[group] at 0 in every group tried",
+                   lambda netlist: offset_reads(netlist, range(1, 9))),
+    "slot_valid_reset": ("directory_slot", "reset lost as the condition of valid",
+                         lambda netlist: reset_hold(netlist, "valid")),
+    "slot_tag_gate_open": ("directory_slot", "the tag's clock gate always open",
+                           lambda netlist: gate_enable(netlist, "u_tag_gate")),
+}
+
+
+def settings(name):
+    unit_name = MUTANTS[name][0]
+    unit = UNITS[unit_name]
+    files = unit["files"] or bank_files() + [f"{HERE}/icg_cell.sv"]
+    reset_port, reset_level = unit["reset"].split("=")
+    values = {
+        "top": unit_name,
+        "files": " ".join(files),
+        "reset_port": reset_port,
+        "reset_level": reset_level,
+        "reset_cycles": str(RESET_CYCLES),
+        "constants": " ".join(unit["constants"]),
+        "boxes": " ".join(unit["boxes"]),
+        "description": MUTANTS[name][1],
+    }
+    for key, value in values.items():
+        print(f"{key}={shlex.quote(value)}")
+
+
+def locate(name, path, module):
+    unit_name, description, finder = MUTANTS[name]
+    netlist = Netlist(path, unit_name)
+    print(f"# {name}: {description}")
+    for cell, pin, bit, mode, where in finder(netlist):
+        print(f"# {cell} ({netlist.cells[cell]['type']}, {netlist.source(cell)}), {where}: pin {pin} bit {bit}, {mode}")
+        print(f"mutate -mode {mode} -module {module} -cell {cell} -port {pin} -portbit {bit}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="units and mutants of the equivalence proofs")
+    commands = parser.add_subparsers(dest="command", required=True)
+    commands.add_parser("list")
+    show = commands.add_parser("settings", help="shell assignments of the mutant's unit")
+    show.add_argument("mutant")
+    find = commands.add_parser("locate", help="Yosys commands that apply the mutant")
+    find.add_argument("mutant")
+    find.add_argument("netlist", help="the unit's flat netlist as Yosys's JSON")
+    find.add_argument("--module", help="module that takes the mutation, by default the unit")
+    args = parser.parse_args()
+
+    if args.command == "list":
+        for name, (unit, description, _) in MUTANTS.items():
+            print(f"{name:22} {unit:16} {description}")
+        return
+    if args.mutant not in MUTANTS:
+        fail(f"no mutant {args.mutant}")
+    if args.command == "settings":
+        settings(args.mutant)
+    else:
+        locate(args.mutant, args.netlist, args.module or MUTANTS[args.mutant][0])
+
+
+if __name__ == "__main__":
+    main()
