@@ -12,6 +12,7 @@ VIEW_RUN = QT_QPA_PLATFORM=offscreen $(OPENROAD_OPEN) -no_splash -no_init -exit 
 CHECK_RUN = $(OPENROAD_OPEN) -no_splash -no_init -exit -threads $(THREADS)
 
 include tools/equivalence.mk
+include tools/mutant_proof.mk
 
 # simulation
 POPPY ?= poppy
