@@ -321,6 +321,39 @@ four-state-fault:
 	  || { cat $(FOUR_STATE_BUILD)/fault.log; echo "four-state-fault: the check failed for other reasons"; exit 1; }
 	@echo "four-state-fault: the check failed as it should"
 
+# Equivalence from reset of bank mutants that the bench does not catch, each proved on the smallest unit whose
+# outputs agree, against the released rtl. Bank mutant 92 changes a bank output, so proofs-difference shows its trace
+# instead, after the same bounded search on two unchanged banks has found nothing.
+.PHONY: proofs proofs-fault proofs-difference
+PROOF_BUILD := $(BUILD)/proofs
+PROOFS := picker_step1 slot_followed_reset slot_eligible
+PROOF_FAULTS := picker_all slot_valid_reset slot_tag_gate_open
+PROOF_DIFFERENCE_CYCLES ?= 4
+
+proofs:
+	@failed=""; \
+	for mutant in $(PROOFS); do \
+	  $(MUTANT_PROOF_RUN) $$mutant $(PROOF_BUILD)/$$mutant proved || failed="$$failed $$mutant"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "proofs: FAIL, not proved:$$failed"; exit 1; fi; \
+	echo "proofs: PASS, $(words $(PROOFS)) mutants proved equivalent"
+
+# each must be found unequal: the first bank mutant on all eight group reads, a slot whose valid bit ignores the
+# reset, and a slot whose tag clock gate is always open
+proofs-fault:
+	@failed=""; \
+	for mutant in $(PROOF_FAULTS); do \
+	  $(MUTANT_PROOF_RUN) $$mutant $(PROOF_BUILD)/fault/$$mutant differs || failed="$$failed $$mutant"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "proofs-fault: FAIL, not found unequal:$$failed"; exit 1; fi; \
+	echo "proofs-fault: PASS, $(words $(PROOF_FAULTS)) observable mutants found unequal"
+
+proofs-difference:
+	PYTHON=$(PYTHON) tests/cases/proofs/difference.sh bank_none $(PROOF_BUILD)/difference/bank_none none \
+	  $(PROOF_DIFFERENCE_CYCLES)
+	PYTHON=$(PYTHON) tests/cases/proofs/difference.sh bank_waves_reset $(PROOF_BUILD)/difference/bank_waves_reset found \
+	  $(PROOF_DIFFERENCE_CYCLES)
+
 # flat timing of both levels on extracted parasitics, and the specification's targets that sign-off does not measure
 .PHONY: flat-timing flat-timing-sessions flat-timing-fault project-checks project-checks-fault
 
