@@ -2085,3 +2085,123 @@ The pipeline model frees a slot at the edge of its last-beat handshake. The
 design frees it one edge later and moves the bank's report and the top's wave
 count with it, so a line is still counted in both places for one cycle and
 never in neither.
+
+Equivalence proofs of mutants
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's mutant check replaces a mutant that its own proof shows to change
+no output, and leaves the rest to the bench. Five bank mutants of its draw
+survived the bench, and run 21 held them unobservable on reasoning alone.
+Each of them is proved equivalent here, or shown to differ with a trace.
+
+A proof compares a unit with a copy in which the mutation is applied to the
+cell that sign-off names, in the flat netlist as Yosys reads the released
+RTL. The copy is made at every run. The equivalence checker compares it with
+the released RTL from reset. Both start in the same arbitrary state, the
+unit's reset input is held for 2 cycles, and every input is then free,
+later resets included, with ``scan_en`` at 0. ``rst_n`` at its minimum
+length sets the bank's registered reset for 2 edges, so a unit inside the
+bank also has its reset held for 2 cycles. In every proof the clock gate cell
+is a model of its own, a latch that is open while ``clk`` is low and an AND
+with ``clk``.
+
+The inputs of a unit are free in its proof, so a proof on
+``directory_slot`` holds for all 128 slots. The checker finds the relations
+between the two copies' registers by itself, and no invariant is written by
+hand. The proofs rest on these facts of the design:
+
+* Bank 3. The held full pick and ``full_last_group`` load together and the
+  reset clears ``full_pick_valid``, so a valid held full pick lies in group
+  ``full_last_group``. The compare of the loop's first step, at group
+  ``full_last_group + 1``, therefore never matches, whatever the offset.
+  The proof needs both reset cycles. With one, the held pick of the start
+  state can lie in that group, the pick loaded during the reset differs,
+  and ``issue_slot`` differs in the next cycle while ``issue_valid`` is
+  low.
+* Banks 93 and 98. ``followed`` is read only through ``tail``, which needs
+  ``valid``, and an allocation clears it.
+* Bank 104. ``eligible`` differs only in an invalid slot, where every
+  output is gated by ``valid``, and an allocation clears it. The state
+  clock gate opens more often, but each register keeps its own load
+  condition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 20 20 14
+
+   * - Mutant (place in the RTL)
+     - Unit
+     - Method
+     - Result
+     - Time (one thread)
+   * - 3, ``drain_picker.sv`` line 107, bit 3 of ``full_offset[group]`` at 0
+       in the read of the first step
+     - ``drain_picker``
+     - equivalence checker from reset
+     - proved
+     - 4 s
+   * - 93 and 98, ``directory_slot.sv`` line 92, the reset lost as the
+       condition of ``followed`` in slots 73 and 85
+     - ``directory_slot``
+     - equivalence checker from reset
+     - proved
+     - 1 s
+   * - 104, ``directory_slot.sv`` line 65, ``valid & ~eligible`` at 1 in
+       slot 43
+     - ``directory_slot``
+     - equivalence checker from reset
+     - proved
+     - 1 s
+   * - 92, ``directory_slot.sv`` line 92, the reset lost as the condition of
+       ``waves`` in slot 125
+     - ``compactor_bank``, macros cut at their pins
+     - bounded search in SBY (ABC ``bmc3``), 4 cycles
+     - differs at ``drain_waves``
+     - 65 s
+
+Mutant 92 changes the raw ``waves`` output of an invalid slot, so neither
+``directory_slot`` nor ``line_directory``, whose ``read_waves`` follows any
+``read_slot``, has equal outputs, and the bank's outputs differ as well. At
+a reset edge that meets an allocation or a join of slot 125, the mutant
+loads the slot's waves while the released design keeps them. The drain
+output register loads at every edge of the reset, because its clock gate is
+open, from the slot that ``read_slot`` names. In the trace, the bank powers
+up with its registered reset set, ``read_slot`` at 125 and a record of wave
+0 that allocates slot 125. At the first edge the mutant's slot takes the
+wave set 0001 and the released one keeps 0011, and the second edge loads
+them into the drain output register. ``drain_waves`` is then 0011 in the
+released bank and 0001 in the mutant while ``drain_valid`` is low, and the
+register keeps them until the first beat of the next line. In operation the
+same needs ``read_slot`` at 125, which holds after a line of slot 125 was
+the last one drained, and a record that allocates or joins slot 125 at the
+bank's first reset edge. The bench sees the bank only through the top and
+cannot observe this. The equivalence checker gave no answer and no trace on
+this mutant within its budget of 600 s.
+
+Each check is shown to fail where it must. ``make proofs-fault`` requires
+the checker to find these mutants unequal:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 22 28
+
+   * - Mutation
+     - Unit
+     - Result
+   * - bit 3 of ``full_offset[group]`` at 0 in all eight steps, as caught
+       by the bench in run 21
+     - ``drain_picker``
+     - unequal, 5 s
+   * - the reset lost as the condition of ``valid``
+     - ``directory_slot``
+     - unequal, 1 s
+   * - the tag's clock gate always open, which shows that a gated register
+       loads only with its gate's enable
+     - ``directory_slot``
+     - unequal, 1 s
+
+``make proofs-difference`` runs the same bounded search on two unchanged
+banks first, which must find no difference, and then requires the trace of
+mutant 92. A proof that ends without an answer within its budget (300 s by
+default) fails ``make proofs``. The three targets run in CI's flow lane and
+took 2.5 minutes together on one thread.
