@@ -672,8 +672,8 @@ check-abstract-fault: $(HANDOFF_BUILD)/$(TOP)/$(TOP).lef
 # misses are all listed as pending ends in SIGNOFF OPEN, which the command passes and this target does not.
 .PHONY: signoff release views signoff-bank signoff-top record record-bank record-top
 SIGNOFF_JOBS ?= 6
-SIGNOFF_STEPS := signoff-bank signoff-top flat-timing scan-shift-bank scan-shift-top four-state equivalence-bank \
-  check-floorplan project-checks handoff
+SIGNOFF_STEPS := signoff-bank signoff-top flat-timing scan-shift-bank scan-shift-top four-state unit-checks proofs \
+  equivalence-bank check-floorplan project-checks handoff
 
 views: gds-bank abstract-bank gds-top
 
