@@ -34,6 +34,28 @@ UNITS = {
         "constants": ["scan_en=0"],
         "boxes": ["fakeregfile_128x64"],
     },
+    "picker_reset_rule": {
+        "files": ["rtl/common/compactor_pkg.sv", "rtl/bank/drain_picker.sv", f"{HERE}/picker_reset_rule.sv"],
+        "reset": "reset=1",
+        "reset_cycles": 1,
+        "constants": [],
+        "boxes": [],
+    },
+    "slot_reset_rule": {
+        "files": ["rtl/common/compactor_pkg.sv", "rtl/common/clock_gate.sv", "rtl/bank/directory_slot.sv",
+                  f"{HERE}/icg_cell.sv", f"{HERE}/slot_reset_rule.sv"],
+        "reset": "reset=1",
+        "reset_cycles": 1,
+        "constants": ["scan_en=0"],
+        "boxes": [],
+    },
+    "buffer_rules": {
+        "files": ["rtl/common/compactor_pkg.sv", "rtl/common/sram_128x64.sv", "rtl/top/write_buffer.sv",
+                  f"{HERE}/buffer_rules.sv"],
+        "reset": "core_reset=1",
+        "constants": ["beat_issued=0"],
+        "boxes": ["fakeregfile_128x64"],
+    },
 }
 
 # every unit holds its reset for 2 cycles, because rst_n at its minimum length sets the bank's registered reset for 2
@@ -103,7 +125,7 @@ def offset_reads(netlist, steps):
             for step in steps]
 
 
-def reset_hold(netlist, register, reset="reset"):
+def reset_branch(netlist, register, reset):
     # the multiplexer that proc leaves for the reset branch of one register
     register_bits = netlist.bits(register)
     flops = [name for name, cell in netlist.cells.items()
@@ -113,7 +135,19 @@ def reset_hold(netlist, register, reset="reset"):
     selector = netlist.driven(netlist.cells[flops[0]]["connections"]["D"], "$mux", "Y")
     if selector is None or netlist.cells[selector]["connections"]["S"] != netlist.bits(reset):
         fail(f"the data of {register} does not come from a multiplexer on {reset}")
-    return [(selector, "S", 0, "const0", f"selects the reset branch of {register}")]
+    return selector
+
+
+def reset_hold(netlist, register, reset="reset", mode="const0"):
+    selector = reset_branch(netlist, register, reset)
+    return [(selector, "S", 0, mode, f"selects the reset branch of {register}")]
+
+
+def reset_value(netlist, register, bit, reset="reset"):
+    # bit of the value that the reset branch loads, inverted
+    selector = reset_branch(netlist, register, reset)
+    loaded = netlist.cells[selector]["connections"]["B"][bit]
+    return [(selector, "B", bit, "inv", f"bit {bit} of the value loaded in the reset branch of {register} ({loaded})")]
 
 
 def valid_and_not_eligible(netlist):
@@ -131,6 +165,17 @@ def valid_and_not_eligible(netlist):
     return [(found[0], "Y", 0, "const1", "'valid & ~eligible' in becomes_eligible")]
 
 
+def ready_mask(netlist):
+    # the wrapper's AND of each ready output with ~reset_seen
+    found = []
+    for output in ("ready_full", "ready_partial"):
+        gate = netlist.driven(netlist.bits(output), "$and", "Y")
+        if gate is None or netlist.cells[gate]["connections"]["A"] != netlist.bits(f"slot_{output}"):
+            fail(f"{output} is not the slot's output masked by an AND")
+        found.append((gate, "B", 0, "const1", f"{output} unmasked"))
+    return found
+
+
 def gate_enable(netlist, gate):
     driver = netlist.driven(netlist.bits(f"{gate}.open"), "$or", "Y")
     if driver is None:
@@ -141,12 +186,35 @@ def gate_enable(netlist, gate):
 MUTANTS = {
     "picker_step1": ("drain_picker", "bank 3: bit 3 of full_offset[group] at 0 in the first group tried",
                      lambda netlist: offset_reads(netlist, [1])),
-    "slot_followed_reset": ("directory_slot", "bank 93 and 98: reset lost as the condition of followed",
+    "slot_followed_reset": ("directory_slot",
+                            "bank 93 and 98, bank 93 (seed 2): reset lost as the condition of followed",
                             lambda netlist: reset_hold(netlist, "followed")),
-    "slot_eligible": ("directory_slot", "bank 104: 'valid & ~eligible' at 1 in becomes_eligible",
+    "slot_eligible": ("directory_slot", "bank 104, bank 18 (seed 2): 'valid & ~eligible' at 1 in becomes_eligible",
                       valid_and_not_eligible),
     "bank_waves_reset": ("compactor_bank", "bank 92: reset lost as the condition of slot 125's waves",
                          lambda netlist: reset_hold(netlist, "u_line_directory.g_slot[125].u_slot.waves")),
+    "slot_full_reset": ("directory_slot", "bank 98 (seed 2): reset lost as the condition of full",
+                        lambda netlist: reset_hold(netlist, "full")),
+    "picker_partial_offer": ("drain_picker", "top 11 (seed 2): reset lost as the condition of partial_offer",
+                             lambda netlist: reset_hold(netlist, "partial_offer")),
+    "picker_partial_offer_rule": ("picker_reset_rule", "top 11 (seed 2): reset lost as the condition of "
+                                  "partial_offer", lambda netlist: reset_hold(netlist, "u_picker.partial_offer",
+                                                                              reset="u_picker.reset")),
+    "slot_ready_after_reset": ("slot_reset_rule", "no ready output in the cycle after a reset edge", ready_mask),
+    "slot_ready_valid_reset": ("slot_reset_rule", "ready outputs unmasked, and reset lost as the condition of valid",
+                               lambda netlist: ready_mask(netlist) + reset_hold(netlist, "u_slot.valid",
+                                                                                reset="u_slot.reset")),
+    "picker_pick_valid_rule": ("picker_reset_rule", "reset lost as the condition of partial_pick_valid",
+                               lambda netlist: reset_hold(netlist, "u_picker.partial_pick_valid",
+                                                          reset="u_picker.reset")),
+    "bank_waves_bit0": ("compactor_bank", "bank 23 (seed 2): bit 0 of slot 0's waves inverted while the reset holds "
+                        "them", lambda netlist: reset_value(netlist, "u_line_directory.g_slot[0].u_slot.waves", 0)),
+    "buffer_credit": ("buffer_rules", "top 23 (seed 2): the ring's credit reset to 129, W stalled",
+                      lambda netlist: reset_value(netlist, "u_buffer.credit", 0, reset="u_buffer.core_reset")),
+    "bank_followed_reset_inverted": ("compactor_bank",
+                                     "bank 107 (seed 2): reset inverted as the condition of slot 84's followed",
+                                     lambda netlist: reset_hold(netlist, "u_line_directory.g_slot[84].u_slot.followed",
+                                                                mode="inv")),
     "bank_none": ("compactor_bank", "no mutation", lambda netlist: []),
     "picker_all": ("drain_picker", "bit 3 of full_offset[group] at 0 in every group tried",
                    lambda netlist: offset_reads(netlist, range(1, 9))),
@@ -154,6 +222,10 @@ MUTANTS = {
                          lambda netlist: reset_hold(netlist, "valid")),
     "slot_tag_gate_open": ("directory_slot", "the tag's clock gate always open",
                            lambda netlist: gate_enable(netlist, "u_tag_gate")),
+    "slot_full_reset_inverted": ("directory_slot", "reset inverted as the condition of full",
+                                 lambda netlist: reset_hold(netlist, "full", mode="inv")),
+    "slot_followed_reset_inverted": ("directory_slot", "bank 107 (seed 2): reset inverted as the condition of followed",
+                                     lambda netlist: reset_hold(netlist, "followed", mode="inv")),
 }
 
 
@@ -167,7 +239,7 @@ def settings(name):
         "files": " ".join(files),
         "reset_port": reset_port,
         "reset_level": reset_level,
-        "reset_cycles": str(RESET_CYCLES),
+        "reset_cycles": str(unit.get("reset_cycles", RESET_CYCLES)),
         "constants": " ".join(unit["constants"]),
         "boxes": " ".join(unit["boxes"]),
         "description": MUTANTS[name][1],
