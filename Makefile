@@ -412,38 +412,62 @@ unit-fault-%: FORCE
 	  || { echo "unit-checks-fault: $(unit_fault_check_$*) failed on $* for other reasons"; exit 1; }
 	@echo "unit-checks-fault: $(unit_fault_check_$*) failed on $* as it should"
 
-# Equivalence from reset of bank mutants that the bench does not catch, each proved on the smallest unit whose
-# outputs agree, against the released rtl. Bank mutant 92 changes a bank output, so proofs-difference shows its trace
-# instead, after the same bounded search on two unchanged banks has found nothing.
+# Equivalence from reset of mutants that the bench does not catch, each proved on the smallest unit whose outputs
+# agree, against the released rtl. Where the unit needs the rules of its surroundings, a wrapper in the proof folder
+# holds them and SBY proves it. Mutants that change an output show their trace in proofs-difference instead, after the
+# same search on two unchanged units has found nothing.
 .PHONY: proofs proofs-fault proofs-difference
 PROOF_BUILD := $(BUILD)/proofs
-PROOFS := picker_step1 slot_followed_reset slot_eligible
-PROOF_FAULTS := picker_all slot_valid_reset slot_tag_gate_open
+PROOFS := picker_step1 slot_followed_reset slot_eligible slot_full_reset slot_ready_after_reset
+PROOFS_SBY := picker_partial_offer_rule
+PROOF_FAULTS := picker_all slot_valid_reset slot_tag_gate_open slot_full_reset_inverted \
+  slot_followed_reset_inverted slot_ready_valid_reset picker_partial_offer
+PROOF_FAULTS_SBY := picker_pick_valid_rule
 PROOF_DIFFERENCE_CYCLES ?= 4
+PROOF_SBY_RUN = PYTHON=$(PYTHON) SBY=$(SBY) MUTANT_PROOF_BUDGET_S=$(MUTANT_PROOF_BUDGET_S) tests/cases/proofs/prove.sh
+PROOF_PAIR_SOURCES := rtl/common/compactor_pkg.sv tb/macro_monitor_pkg.sv tb/fakeregfile_128x64.sv \
+  tests/cases/proofs/bank_pair_tb.sv
 
 proofs:
 	@failed=""; \
 	for mutant in $(PROOFS); do \
 	  $(MUTANT_PROOF_RUN) $$mutant $(PROOF_BUILD)/$$mutant proved || failed="$$failed $$mutant"; \
 	done; \
+	for mutant in $(PROOFS_SBY); do \
+	  $(PROOF_SBY_RUN) $$mutant $(PROOF_BUILD)/$$mutant proved || failed="$$failed $$mutant"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "proofs: FAIL, not proved:$$failed"; exit 1; fi; \
-	echo "proofs: PASS, $(words $(PROOFS)) mutants proved equivalent"
+	echo "proofs: PASS, $(words $(PROOFS) $(PROOFS_SBY)) mutants proved equivalent"
 
 # each must be found unequal: the first bank mutant on all eight group reads, a slot whose valid bit ignores the
-# reset, and a slot whose tag clock gate is always open
+# reset, a slot whose tag clock gate is always open, slots whose full or followed bit loads only in reset, a slot that
+# is ready after a reset edge, the picker's partial offer kept through the reset without the bank's rules, and with
+# them a partial pick kept through the reset
 proofs-fault:
 	@failed=""; \
 	for mutant in $(PROOF_FAULTS); do \
 	  $(MUTANT_PROOF_RUN) $$mutant $(PROOF_BUILD)/fault/$$mutant differs || failed="$$failed $$mutant"; \
 	done; \
+	for mutant in $(PROOF_FAULTS_SBY); do \
+	  $(PROOF_SBY_RUN) $$mutant $(PROOF_BUILD)/fault/$$mutant differs || failed="$$failed $$mutant"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "proofs-fault: FAIL, not found unequal:$$failed"; exit 1; fi; \
-	echo "proofs-fault: PASS, $(words $(PROOF_FAULTS)) observable mutants found unequal"
+	echo "proofs-fault: PASS, $(words $(PROOF_FAULTS) $(PROOF_FAULTS_SBY)) observable mutants found unequal"
 
+# the write buffer's credit needs 128 reservations, so its search runs 133 cycles
 proofs-difference:
 	PYTHON=$(PYTHON) tests/cases/proofs/difference.sh bank_none $(PROOF_BUILD)/difference/bank_none none \
 	  $(PROOF_DIFFERENCE_CYCLES)
 	PYTHON=$(PYTHON) tests/cases/proofs/difference.sh bank_waves_reset $(PROOF_BUILD)/difference/bank_waves_reset found \
 	  $(PROOF_DIFFERENCE_CYCLES)
+	PYTHON=$(PYTHON) tests/cases/proofs/difference.sh buffer_credit $(PROOF_BUILD)/difference/buffer_credit found 133
+	PYTHON=$(PYTHON) tests/cases/proofs/pair.sh bank_none $(PROOF_BUILD)/pair/bank_none
+	$(UNIT_SIM_RUN) $(PROOF_BUILD)/pair/bank_none bank_pair bank_pair_tb $(PROOF_PAIR_SOURCES) \
+	  $(PROOF_BUILD)/pair/bank_none/pair.v
+	PYTHON=$(PYTHON) tests/cases/proofs/pair.sh bank_followed_reset_inverted \
+	  $(PROOF_BUILD)/pair/bank_followed_reset_inverted
+	$(UNIT_SIM_RUN) $(PROOF_BUILD)/pair/bank_followed_reset_inverted bank_pair bank_pair_tb $(PROOF_PAIR_SOURCES) \
+	  $(PROOF_BUILD)/pair/bank_followed_reset_inverted/pair.v +differs
 
 # flat timing of both levels on extracted parasitics, and the specification's targets that sign-off does not measure
 .PHONY: flat-timing flat-timing-sessions flat-timing-fault project-checks project-checks-fault
