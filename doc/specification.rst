@@ -2182,8 +2182,11 @@ Equivalence proofs of mutants
 
 Sign-off's mutant check replaces a mutant that its own proof shows to change
 no output, and leaves the rest to the bench. Five bank mutants of its draw
-survived the bench, and run 21 held them unobservable on reasoning alone.
-Each of them is proved equivalent here, or shown to differ with a trace.
+survived the bench, and run 21 held them unobservable on reasoning alone. A
+second draw, with seed 2, left bank mutants 18, 23, 93, 98 and 107 and top
+mutants 11 and 23 among its survivors. Each of them is proved equivalent
+here, or shown to differ with a trace. Mutants of the second draw are
+written with "(seed 2)" below.
 
 A proof compares a unit with a copy in which the mutation is applied to the
 cell that sign-off names, in the flat netlist as Yosys reads the released
@@ -2199,7 +2202,13 @@ with ``clk``.
 The inputs of a unit are free in its proof, so a proof on
 ``directory_slot`` holds for all 128 slots. The checker finds the relations
 between the two copies' registers by itself, and no invariant is written by
-hand. The proofs rest on these facts of the design:
+hand. The cells of the second draw were located in sign-off's own mutated
+netlist, where each mutation is gated by a select bit. Bank 18 (seed 2) is
+the same cell as bank 104 (``valid & ~eligible``, ORed with its select bit
+before the AND with ``eligible_now``), and bank 93 (seed 2) is the same cell
+as banks 93 and 98 (the select of the reset hold multiplexer of
+``followed``), so the existing proofs cover them. The proofs rest on these
+facts of the design:
 
 * Bank 3. The held full pick and ``full_last_group`` load together and the
   reset clears ``full_pick_valid``, so a valid held full pick lies in group
@@ -2211,10 +2220,36 @@ hand. The proofs rest on these facts of the design:
   low.
 * Banks 93 and 98. ``followed`` is read only through ``tail``, which needs
   ``valid``, and an allocation clears it.
+* Bank 98 (seed 2). ``full`` is read only through ``ready_full`` and
+  ``ready_partial``, which need ``valid``, and an allocation clears it.
 * Bank 104. ``eligible`` differs only in an invalid slot, where every
   output is gated by ``valid``, and an allocation clears it. The state
   clock gate opens more often, but each register keeps its own load
   condition.
+* Top 11 (seed 2). ``partial_offer`` differs only after a reset edge that
+  meets a ready slot. The bank's reset lasts 2 edges or more, and at every
+  edge after the first no slot is valid, so the last edge clears the offer
+  in both designs.
+
+The fact behind top 11 (seed 2) needs the rules of the picker's
+surroundings, which a bare ``drain_picker`` lacks. On ``drain_picker`` the
+checker finds the mutant unequal. In its trace ``ready_partial`` of slot 0
+is high in the last reset cycle, the mutant's ``partial_offer`` is 1 after
+the reset, and ``issue_valid`` and ``issue_partial`` are 1 in the mutant
+two cycles later. The proof therefore takes the picker inside a wrapper
+that holds two rules. Every reset of the picker lasts at least 2 edges,
+because the bank's reset is a register of ``rst_n``, which must be low for
+at least 2 cycles (Reset behaviour at the ports), and the top drives each
+bank's ``rst_n`` from its own registered core reset. No ``ready_full`` or
+``ready_partial`` bit is high in the cycle after a reset edge. A second
+proof shows this for ``directory_slot`` from reset with one reset cycle,
+later resets free, by finding the slot equal to a copy whose ready outputs
+are masked in that cycle. The checker gave no answer on the wrapped picker
+within 300 s, nor on the whole bank with a wrapper that stretches each
+``rst_n`` pulse to 2 cycles within 900 s, so the wrapped picker is proved in
+SBY with ABC's ``pdr``, an unbounded proof on a miter of the two copies
+that share their power-up state. The mutant also differs on a bank whose
+``rst_n`` is low for a single cycle, which the port rules exclude.
 
 .. list-table::
    :header-rows: 1
@@ -2232,23 +2267,56 @@ hand. The proofs rest on these facts of the design:
      - proved
      - 4 s
    * - 93 and 98, ``directory_slot.sv`` line 92, the reset lost as the
-       condition of ``followed`` in slots 73 and 85
+       condition of ``followed`` in slots 73 and 85, and 93 (seed 2) in slot
+       26
+     - ``directory_slot``
+     - equivalence checker from reset
+     - proved
+     - 1 s
+   * - 98 (seed 2), ``directory_slot.sv`` line 92, the reset lost as the
+       condition of ``full`` in slot 72
      - ``directory_slot``
      - equivalence checker from reset
      - proved
      - 1 s
    * - 104, ``directory_slot.sv`` line 65, ``valid & ~eligible`` at 1 in
-       slot 43
+       slot 43, and 18 (seed 2) in slot 123
      - ``directory_slot``
      - equivalence checker from reset
      - proved
      - 1 s
+   * - top 11 (seed 2), ``drain_picker.sv`` line 82, the reset lost as the
+       condition of ``partial_offer`` in bank 1
+     - ``drain_picker`` with the bank's reset rules
+     - SBY (ABC ``pdr``) from reset, with the slot's ready outputs proved low
+       after a reset edge by the equivalence checker
+     - proved
+     - 33 s and 1 s
    * - 92, ``directory_slot.sv`` line 92, the reset lost as the condition of
        ``waves`` in slot 125
      - ``compactor_bank``, macros cut at their pins
      - bounded search in SBY (ABC ``bmc3``), 4 cycles
      - differs at ``drain_waves``
      - 65 s
+   * - 23 (seed 2), ``directory_slot.sv`` line 92, bit 0 of ``waves`` inverted
+       while the reset holds them, in slot 0
+     - ``compactor_bank``, macros cut at their pins
+     - bounded search in SBY (ABC ``bmc3``), 4 cycles
+     - differs at ``drain_waves``
+     - 51 s
+   * - 107 (seed 2), ``directory_slot.sv`` line 92, the reset inverted as the
+       condition of ``followed`` in slot 84
+     - ``compactor_bank``, with the project's macro model
+     - simulation of both banks side by side from reset, 200 cycles
+     - differs at ``drain_valid`` and ``status_free``
+     - 10 s
+   * - top 23 (seed 2), ``write_buffer.sv`` line 54, bit 0 of the reset value
+       of ``credit`` inverted (129 in place of 128)
+     - ``write_buffer``, macros cut at their pins, reservations only with
+       credit, W stalled
+     - bounded search in SBY (ABC ``bmc3``), 133 cycles
+     - differs at ``has_credit``
+     - 5 s
 
 Mutant 92 changes the raw ``waves`` output of an invalid slot, so neither
 ``directory_slot`` nor ``line_directory``, whose ``read_waves`` follows any
@@ -2269,8 +2337,62 @@ bank's first reset edge. The bench sees the bank only through the top and
 cannot observe this. The equivalence checker gave no answer and no trace on
 this mutant within its budget of 600 s.
 
+Mutant 23 (seed 2) differs in the same way. Its slot 0 inverts bit 0 of its
+waves at every reset edge, and the drain output register takes the slot's
+waves at each of them. In the trace the bank powers up with its registered
+reset set, ``read_slot`` at 0 and slot 0's waves at 0010. The first edge
+gives the mutant's slot 0011, the second edge loads that into the drain
+output register and sets the slot back to 0010, and ``drain_waves`` is 0010
+in the released bank and 0011 in the mutant while ``drain_valid`` is low. In
+operation a reset of an even number of edges, such as ``rst_n`` at its
+minimum length after a power-up with the registered reset clear, leaves
+``drain_waves`` different until the next line's first beat, whenever
+``read_slot`` is 0. Its search takes about a minute, like that of mutant 92,
+and is not part of ``make proofs-difference``.
+
+Mutant 107 (seed 2) lets slot 84's ``followed`` load only while the reset is
+high, so the bit stays at its reset value, 0 here, once the slot has a
+successor. The slot then still counts as the tail of its tag, and a later
+line of that tag links to the OR of two tails' indices. Reaching slot 84
+takes 85 allocations, too deep for the bounded search, so both banks are
+simulated side by side with one directed stimulus, every register at 0 at
+power-up and ``rst_n`` low for 2 cycles:
+
+#. Slots 0 to 83 take half lines of tags of their own, and slot 84 a half
+   line of a shared tag. Slot 0's line is filled, drained and released.
+#. With ``drain_ready`` low, slot 84's line is filled and issued, and it
+   stays in the drain path.
+#. A second line of the shared tag takes slot 0, links to slot 84 and is
+   filled. The released bank sets slot 84's ``followed``.
+#. A third line of the shared tag takes slot 85 and is filled. The released
+   bank links it to slot 0. In the mutant slots 0 and 84 are both tails,
+   and the link goes to slot 84 (0 OR 84).
+#. With ``drain_ready`` high, slot 84's line drains at edge 142 and slot 0's
+   at edge 149 in both banks. The mutant's third line no longer waits for
+   slot 0's release and drains at edges 150 and 151, the released bank's
+   at edges 155 and 156.
+
+``drain_valid`` differs first at edge 150 and ``status_free`` from edge
+153. The same run on two unchanged banks shows no difference. A bench check
+would need a bank with 85 live lines and three lines of one tag, the first
+in slot 84 and the second in a slot whose index lacks one of the bits set in
+84.
+
+Mutant 23 (seed 2) at the top changes the ring's credit, which the drain
+merge needs before it reserves a beat. The search holds ``beat_issued`` low,
+as with the W channel stalled, and lets the buffer reserve a beat only while
+``has_credit`` is high, as the drain merge does. From the first cycle with
+credit (edge 3) the buffer reserves a beat in every cycle, 128 in all, and
+at edge 131 ``has_credit`` is 0 in the released buffer and 1 in the mutant,
+which would take a 129th beat. This search does not follow the difference
+to the compactor's ports. By the RTL, not checked here, the AXI4 master
+reads a line as soon as both of its beats are in the ring, so the 129th
+beat lands on ring address 0 after the beat there has been read, and the
+extra credit moves the time at which the drain merge takes a beat rather
+than the data that is written.
+
 Each check is shown to fail where it must. ``make proofs-fault`` requires
-the checker to find these mutants unequal:
+these mutants to be found unequal:
 
 .. list-table::
    :header-rows: 1
@@ -2290,9 +2412,30 @@ the checker to find these mutants unequal:
        loads only with its gate's enable
      - ``directory_slot``
      - unequal, 1 s
+   * - the reset inverted as the condition of ``full``
+     - ``directory_slot``
+     - unequal, 1 s
+   * - the reset inverted as the condition of ``followed``, bank 107 (seed
+       2) on its own unit
+     - ``directory_slot``
+     - unequal, 2 s
+   * - the ready outputs unmasked and the reset lost as the condition of
+       ``valid``
+     - ``directory_slot`` with its ready outputs masked after a reset edge
+     - unequal, 1 s
+   * - the reset lost as the condition of ``partial_offer``, top 11 (seed 2)
+       without the bank's reset rules
+     - ``drain_picker``
+     - unequal, 2 s
+   * - the reset lost as the condition of ``partial_pick_valid``, in SBY
+     - ``drain_picker`` with the bank's reset rules
+     - unequal, 3 s
 
 ``make proofs-difference`` runs the same bounded search on two unchanged
-banks first, which must find no difference, and then requires the trace of
-mutant 92. A proof that ends without an answer within its budget (300 s by
+banks first, which must find no difference, and then requires the traces of
+mutant 92 and of top mutant 23 (seed 2). It then simulates two unchanged
+banks, which must not differ, and the bank of mutant 107 (seed 2), which
+must. A proof that ends without an answer within its budget (300 s by
 default) fails ``make proofs``. The three targets run in CI's flow lane and
-took 2.5 minutes together on one thread.
+took 3.2 minutes together on one thread (39 s, 14 s and 136 s), 43 s more
+than before the mutants of the second draw.
