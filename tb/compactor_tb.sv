@@ -250,6 +250,7 @@ module compactor_tb;
     int              beats;
     logic [63:0]     strobes;
     bit              advanced;
+    logic [1:0]      response;
   } burst_t;
 
   typedef struct {
@@ -259,9 +260,10 @@ module compactor_tb;
   } beat_t;
 
   typedef struct {
-    int     burst;
-    bit     error;
-    longint due;
+    int         burst;
+    bit         error;
+    logic [1:0] response;
+    longint     due;
   } response_t;
 
   burst_t    bursts_open[$];
@@ -269,6 +271,7 @@ module compactor_tb;
   response_t responses[$];
   int        bursts_issued;
   int        bursts_with_error;
+  int        error_responses [4];
   logic      awvalid_previous;
   logic      wvalid_previous;
   logic [ADDRESS_BITS-1:0] awaddr_previous;
@@ -623,6 +626,7 @@ module compactor_tb;
           miss(problem);
         response.burst = burst.burst;
         response.error = burst.error;
+        response.response = burst.response;
         // the response handshake can fall exactly the drawn number of edges after the last beat's
         response.due = cycle + rng.range(b_latency_min, b_latency_max) - 1;
         if (responses.size() > 0 && responses[$].due > response.due)
@@ -642,11 +646,15 @@ module compactor_tb;
     burst.address = longint'(m_axi_awaddr) & ~longint'(63);
     burst.burst = bursts_issued;
     burst.error = rng.chance(b_error_percent);
+    burst.response = 2'b00;
     burst.beats = 0;
     burst.strobes = '0;
     burst.advanced = 0;
-    if (burst.error)
+    if (burst.error) begin
+      burst.response = 2'(1 + bursts_with_error % 3);
+      error_responses[burst.response]++;
       bursts_with_error++;
+    end
     bursts_issued++;
     bursts_open.push_back(burst);
     apply_waiting_beats();
@@ -861,7 +869,7 @@ module compactor_tb;
       m_axi_wready_drive = rng.chance(w_ready_percent) && (!wready_after_aw || aw_seen);
       if (responses.size() > 0 && responses[0].due <= cycle) begin
         m_axi_bvalid_drive = 1'b1;
-        m_axi_bresp_drive = responses[0].error ? 2'b10 : 2'b00;
+        m_axi_bresp_drive = responses[0].response;
       end else begin
         m_axi_bvalid_drive = 1'b0;
         m_axi_bresp_drive = 2'b00;
@@ -1614,6 +1622,14 @@ module compactor_tb;
         lite_check(address);
       end
     end
+
+    if (b_error_percent > 0) begin
+      $display("run %s: error responses EXOKAY %0d, SLVERR %0d, DECERR %0d", test_name, error_responses[1],
+               error_responses[2], error_responses[3]);
+      for (int code = 1; code < 4; code++)
+        if (error_responses[code] == 0)
+          miss($sformatf("no burst answered with response %0d", code));
+    end
   endtask
 
   // R1 and the protocol errors, each pair in consecutive cycles
@@ -2275,6 +2291,8 @@ module compactor_tb;
     b_latency_max = 40;
     b_error_percent = 0;
     gen_next_base = 64'h01_2340_0000;
+    for (int code = 0; code < 4; code++)
+      error_responses[code] = 0;
     gen_open_target = 4;
     gen_length_min = 10;
     gen_length_max = 50;
