@@ -272,6 +272,8 @@ module compactor_tb;
   int        bursts_issued;
   int        bursts_with_error;
   int        error_responses [4];
+  longint    last_response;
+  int        responses_back_to_back;
   logic      awvalid_previous;
   logic      wvalid_previous;
   logic [ADDRESS_BITS-1:0] awaddr_previous;
@@ -716,7 +718,13 @@ module compactor_tb;
         miss_once("ray_ready_reset", "ray_ready high in the cycle after rst_n was sampled low");
       if (m_axi_bready !== 1'b0)
         miss_once("bready_reset", "m_axi_bready high in the cycle after rst_n was sampled low");
+      if (retire_valid !== 1'b0 || m_axi_awvalid !== 1'b0 || m_axi_wvalid !== 1'b0)
+        miss_once("valid_reset", $sformatf("retire_valid %b, m_axi_awvalid %b, m_axi_wvalid %b in the cycle after rst_n was sampled low",
+                                           retire_valid, m_axi_awvalid, m_axi_wvalid));
     end
+    if (core_reset_seen && !core_low && core_high_edges >= 2 && m_axi_bready !== 1'b1)
+      miss_once("bready_high", $sformatf("m_axi_bready %b %0d edges after rst_n was sampled high", m_axi_bready,
+                                         core_high_edges));
     if (core_reset_seen && core_low_edges >= 2) begin
       if (m_axi_awvalid !== 1'b0 || m_axi_wvalid !== 1'b0)
         miss_once("master_valid_reset", "AXI4 master valid high two cycles into rst_n");
@@ -764,6 +772,9 @@ module compactor_tb;
       if (m_axi_wvalid === 1'b1 && m_axi_wready)
         data_handshake();
       if (m_axi_bvalid && m_axi_bready === 1'b1) begin
+        if (last_response == cycle - 1)
+          responses_back_to_back++;
+        last_response = cycle;
         void'(responses.pop_front());
         model.burst_responded();
         last_progress = cycle;
@@ -1912,6 +1923,23 @@ module compactor_tb;
       wait_l2_idle(2000);
     end
 
+    // reset while retire_valid waits for retire_ready
+    retire_ready_percent = 0;
+    push_record(open_record(1, take_base(1)));
+    push_record(next_data(1, 0));
+    push_record(next_data(1, 7));
+    push_record(close_record(1));
+    gen_state[1] = GEN_CLOSING;
+    wait_queue_empty();
+    for (int waited = 0; waited < 2000 && retire_valid !== 1'b1; waited++)
+      @(negedge clk);
+    if (retire_valid !== 1'b1)
+      miss("no retire offered before the reset meant to meet it");
+    core_reset_pulse(CORE_RESET_CYCLES);
+    clear_generator();
+    retire_ready_percent = 100;
+    wait_core_ready(200);
+
     // reset asserted in each cycle of a DROPPED read and of a descriptor write
     for (int offset = 0; offset < 10; offset++) begin
       for (int i = 0; i < 3; i++)
@@ -1945,6 +1973,9 @@ module compactor_tb;
     end
     lite_write_checked(12'h010, layout_plan[4], 4'hF);
     wait_cycles(8);
+    $display("run %s: %0d write responses in the cycle after another", test_name, responses_back_to_back);
+    if (responses_back_to_back == 0)
+      miss("no write response followed another in the next cycle");
   endtask
 
   // four waves fill the banks behind a stalled L2 until admission stops
@@ -2291,6 +2322,8 @@ module compactor_tb;
     b_latency_max = 40;
     b_error_percent = 0;
     gen_next_base = 64'h01_2340_0000;
+    last_response = -10;
+    responses_back_to_back = 0;
     for (int code = 0; code < 4; code++)
       error_responses[code] = 0;
     gen_open_target = 4;
