@@ -140,6 +140,7 @@ package compactor_model_pkg;
     longint unsigned wave_base [16];
     int unsigned     wave_bytes [16];
     bit              wave_error [16];
+    longint          wave_error_cycle [16];
     int              wave_incarnation [16];
     int              next_incarnation;
     bit              incarnation_live [int];
@@ -148,6 +149,7 @@ package compactor_model_pkg;
 
     int unsigned dropped;
     longint      serial;
+    longint      capture_cycle;
     int          core_resets;
 
     // expected bytes, every writer since the last core reset
@@ -290,8 +292,11 @@ package compactor_model_pkg;
     function void count_drop(int wave, bit set_error);
       if (dropped != 32'hFFFF_FFFF)
         dropped++;
-      if (set_error && wave < WAVES)
+      if (set_error && wave < WAVES) begin
+        if (!wave_error[wave])
+          wave_error_cycle[wave] = capture_cycle;
         wave_error[wave] = 1;
+      end
     endfunction
 
     // judge one captured record, in capture order
@@ -303,6 +308,7 @@ package compactor_model_pkg;
       wave = int'(record[WAVE_LSB +: 4]);
       layout = int'(record[LAYOUT_LSB +: 4]);
       serial++;
+      capture_cycle = cycle;
 
       if (wave >= WAVES) begin
         count_drop(wave, 0);
@@ -647,10 +653,12 @@ package compactor_model_pkg;
       bursts_responded++;
     endfunction
 
-    function string retire(int wave, int unsigned bytes, bit error);
+    // a drop judged at or after the edge at which retire_valid rose (rise) is in DROPPED only
+    function string retire(int wave, int unsigned bytes, bit error, longint rise = -1);
       int incarnation;
       bit must;
       bit may;
+      bit dropped_before;
       string problem;
       if (wave >= WAVES)
         return $sformatf("retire of wave %0d, beyond WAVES", wave);
@@ -660,7 +668,8 @@ package compactor_model_pkg;
       problem = "";
       if (bytes != wave_bytes[wave])
         problem = $sformatf("retire of wave %0d reports %0d bytes, expected %0d", wave, bytes, wave_bytes[wave]);
-      must = wave_error[wave] || response_error_must.exists(incarnation);
+      dropped_before = wave_error[wave] && (rise < 0 || wave_error_cycle[wave] + 1 < rise);
+      must = dropped_before || response_error_must.exists(incarnation);
       may = must || response_error_may.exists(incarnation);
       if (problem == "" && must && !error)
         problem = $sformatf("retire of wave %0d without its error bit (dropped record or error response)", wave);

@@ -241,6 +241,13 @@ module compactor_tb;
   logic   retire_error_previous;
   bit     retire_seen [16];
   int     retire_wait [16];
+  longint retire_rise;
+  longint retire_edge [16];
+  longint retire_pulse;
+  ray_item_t timed_items[$];
+  longint timed_capture;
+  logic [RECORD_BITS-1:0] probe_record;
+  longint probe_capture;
 
   // L2 model
   typedef struct {
@@ -582,12 +589,13 @@ module compactor_tb;
     string problem;
     int wave;
     wave = int'(retire_wave);
-    problem = model.retire(wave, retire_bytes, retire_error);
+    problem = model.retire(wave, retire_bytes, retire_error, retire_rise);
     if (problem != "")
       miss(problem);
     if (wave < 16) begin
       gen_state[wave] = GEN_FREE;
       retire_seen[wave] = 1;
+      retire_edge[wave] = cycle;
       if (reopen_armed[wave]) begin
         reopen_armed[wave] = 0;
         reopen_cycle[wave] = cycle;
@@ -694,6 +702,8 @@ module compactor_tb;
     end
     if (kind == KIND_OPEN && reopen_cycle[int'(ray_data[WAVE_LSB +: 4])] == cycle - 1)
       reopen_consecutive++;
+    if (ray_data === probe_record)
+      probe_capture = cycle;
     appended_before = model.data_bytes;
     model.capture(ray_data, cycle);
     records_captured++;
@@ -763,6 +773,8 @@ module compactor_tb;
       if (ray_valid && ray_ready === 1'b1)
         records_void++;
     end else if (core_reset_seen) begin
+      if (retire_valid === 1'b1 && !retire_valid_previous)
+        retire_rise = cycle - 1;
       if (retire_valid === 1'b1 && retire_ready)
         retire_handshake();
       if (ray_valid && ray_ready === 1'b1)
@@ -852,6 +864,8 @@ module compactor_tb;
       retire_ready_drive = rng.chance(50);
     end else if (core_low) begin
       retire_ready_drive = 1'b0;
+    end else if (retire_pulse >= 0) begin
+      retire_ready_drive = cycle + 1 == retire_pulse;
     end else if (retire_hold_left > 0) begin
       retire_hold_left--;
       retire_ready_drive = 1'b0;
@@ -894,6 +908,11 @@ module compactor_tb;
     end else if (idle_presented) begin
       if (ray_queue.size() > 0 && ray_queue[0].idle)
         void'(ray_queue.pop_front());
+    end
+    if (timed_capture == cycle + 1) begin
+      while (timed_items.size() > 0)
+        ray_queue.push_front(timed_items.pop_back());
+      timed_capture = -1;
     end
     while (front_items.size() > 0)
       ray_queue.push_front(front_items.pop_back());
@@ -1729,6 +1748,49 @@ module compactor_tb;
     if (reopen_consecutive != 3)
       miss($sformatf("%0d of 3 opens followed their retire handshake in the next cycle", reopen_consecutive));
 
+    // A retire handshake at edge h that retire_ready allows alone, and an open of the same wave captured at
+    // h-1, h or h+1, so judged at h (a second open, dropped), h+1 or h+2 (accepted). A data record of the
+    // closed wave follows the rise of retire_valid, so its drop is counted in DROPPED only.
+    for (int round = 0; round < 3; round++) begin
+      longint handshake;
+      int waited;
+      wave = round + 1;
+      retire_pulse = 0;
+      push_record(open_record(wave, take_base(0)));
+      for (int i = 0; i < 4; i++)
+        push_record(next_data(wave, i % 2 == 0 ? 4 : 0));
+      push_record(close_record(wave));
+      gen_state[wave] = GEN_CLOSING;
+      waited = 0;
+      while (retire_valid !== 1'b1 && waited < 3000) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (retire_valid !== 1'b1)
+        miss($sformatf("wave %0d did not offer its retire", wave));
+      push_record(next_data(wave, 0));
+      wait_queue_empty();
+      wait_cycles(3);
+      @(negedge clk);
+      handshake = cycle + 3;
+      retire_pulse = handshake;
+      probe_record = open_record(wave, take_base(round == 1));
+      probe_capture = -1;
+      timed_items.push_back('{0, probe_record});
+      timed_items.push_back('{0, next_data(wave, 0)});
+      timed_items.push_back('{0, next_data(wave, 6)});
+      timed_items.push_back('{0, close_record(wave)});
+      timed_capture = handshake + round - 1;
+      wait_cycles(6);
+      retire_pulse = -1;
+      if (retire_edge[wave] != handshake || probe_capture != handshake + round - 1)
+        miss($sformatf("retire of wave %0d at edge %0d and its open at %0d, planned at %0d and %0d", wave,
+                       retire_edge[wave], probe_capture, handshake, handshake + round - 1));
+      wait_queue_empty();
+      wait_retired(3000);
+    end
+    read_dropped_check();
+
     // open, data, close of several waves interleaved cycle by cycle
     for (int w = 0; w < 4; w++)
       push_record(open_record(w, take_base(w % 2 == 1)));
@@ -2322,6 +2384,11 @@ module compactor_tb;
     b_latency_max = 40;
     b_error_percent = 0;
     gen_next_base = 64'h01_2340_0000;
+    retire_rise = -1;
+    retire_pulse = -1;
+    timed_capture = -1;
+    probe_record = '1;
+    probe_capture = -1;
     last_response = -10;
     responses_back_to_back = 0;
     for (int code = 0; code < 4; code++)
@@ -2349,6 +2416,7 @@ module compactor_tb;
       retire_wait[w] = 0;
       reopen_armed[w] = 0;
       reopen_cycle[w] = -10;
+      retire_edge[w] = -1;
     end
     clear_generator();
     plan_layouts();
