@@ -119,6 +119,15 @@ package compactor_model_pkg;
     longint      filled_cycle;
   endclass
 
+  // a register write or a table clear, at the lite edge where it takes effect
+  typedef struct {
+    longint      cycle;
+    bit          clear;
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [3:0]  strobe;
+  } descriptor_event_t;
+
   // bytes that one record puts into one bank
   typedef struct {
     longint       serial;
@@ -133,6 +142,13 @@ package compactor_model_pkg;
     logic [31:0] layout_mask [LAYOUTS];
     bit          layout_mask_known [LAYOUTS];
     logic [15:0] layout_valid;
+    descriptor_event_t descriptor_events[$];
+    longint      mask_written [LAYOUTS];
+    longint      layout_captured [LAYOUTS];
+    longint      table_cleared;
+    longint      data_captured;
+    int          rewrites_met;
+    int          clears_met;
 
     // wave table
     wave_state_t     wave_state [16];
@@ -191,8 +207,14 @@ package compactor_model_pkg;
       for (int i = 0; i < LAYOUTS; i++) begin
         layout_mask[i] = '0;
         layout_mask_known[i] = 0;
+        mask_written[i] = -10;
+        layout_captured[i] = -10;
       end
       layout_valid = '0;
+      table_cleared = -10;
+      data_captured = -10;
+      rewrites_met = 0;
+      clears_met = 0;
       for (int w = 0; w < 16; w++) begin
         wave_state[w] = WAVE_IDLE;
         wave_pointer[w] = 0;
@@ -258,10 +280,39 @@ package compactor_model_pkg;
       return 1;
     endfunction
 
+    // lite_rst_n clears every mask, count and valid bit
     function void lite_reset();
       layout_valid = '0;
-      for (int i = 0; i < LAYOUTS; i++)
-        layout_mask_known[i] = 0;
+      for (int i = 0; i < LAYOUTS; i++) begin
+        layout_mask[i] = '0;
+        layout_mask_known[i] = 1;
+      end
+    endfunction
+
+    // A write takes effect at the lite edge after the later of its AW and W handshakes, and lite_rst_n
+    // clears the table at the lite edge after the one that samples it low. A record is looked up one edge
+    // after its capture, so events at or before its capture edge are the ones it sees.
+    function void schedule_write(longint cycle, logic [11:0] address, logic [31:0] data, logic [3:0] strobe);
+      descriptor_events.push_back('{cycle, 0, address, data, strobe});
+    endfunction
+
+    function void schedule_clear(longint cycle);
+      descriptor_events.push_back('{cycle, 1, 12'h0, 32'h0, 4'h0});
+    endfunction
+
+    function void apply_descriptor_events(longint cycle);
+      while (descriptor_events.size() > 0 && descriptor_events[0].cycle <= cycle) begin
+        descriptor_event_t entry;
+        entry = descriptor_events.pop_front();
+        if (entry.clear) begin
+          lite_reset();
+          table_cleared = entry.cycle;
+        end else begin
+          write_register(entry.address, entry.data, entry.strobe);
+          if (entry.address < 12'h040 && entry.address[1:0] == 2'b00)
+            mask_written[entry.address >> 2] = entry.cycle;
+        end
+      end
     endfunction
 
     function void core_reset();
@@ -309,6 +360,16 @@ package compactor_model_pkg;
       layout = int'(record[LAYOUT_LSB +: 4]);
       serial++;
       capture_cycle = cycle;
+
+      // records of an open wave on both sides of a mask write or a table clear
+      if (kind == KIND_DATA && wave < WAVES && wave_state[wave] == WAVE_OPEN) begin
+        if (mask_written[layout] == cycle && layout_captured[layout] == cycle - 1)
+          rewrites_met++;
+        if (table_cleared == cycle && data_captured == cycle - 1)
+          clears_met++;
+        layout_captured[layout] = cycle;
+        data_captured = cycle;
+      end
 
       if (wave >= WAVES) begin
         count_drop(wave, 0);

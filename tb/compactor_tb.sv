@@ -173,7 +173,7 @@ module compactor_tb;
   endfunction
 
   // ray driver, retire sink and L2 settings
-  typedef enum int {GEN_NONE, GEN_WORKLOAD, GEN_RANDOM, GEN_ONE_BANK, GEN_FILLER} generator_t;
+  typedef enum int {GEN_NONE, GEN_WORKLOAD, GEN_RANDOM, GEN_ONE_BANK} generator_t;
 
   generator_t generator;
   int ray_gap_percent;
@@ -321,9 +321,8 @@ module compactor_tb;
   int        gen_length_min;
   int        gen_length_max;
   int        gen_error_percent;
-  bit        layout_blocked [LAYOUTS];
-  longint    layout_last_use [LAYOUTS];
   int        layout_choices[$];
+  int        layout_rewrites;
   int        layout_invalid;
 
   // lite master and checks
@@ -333,6 +332,11 @@ module compactor_tb;
   logic [31:0] lite_rdata_previous;
   logic [1:0] lite_rresp_previous;
   int        lite_transfers;
+  bit        lite_address_held;
+  bit        lite_data_held;
+  logic [11:0] lite_held_address;
+  logic [31:0] lite_held_data;
+  logic [3:0]  lite_held_strobe;
 
   // generator helpers
   function automatic longint take_base(bit aligned);
@@ -394,13 +398,9 @@ module compactor_tb;
   endfunction
 
   function automatic int pick_layout();
-    int candidates[$];
-    foreach (layout_choices[i])
-      if (!layout_blocked[layout_choices[i]])
-        candidates.push_back(layout_choices[i]);
-    if (candidates.size() == 0)
+    if (layout_choices.size() == 0)
       return 0;
-    return candidates[rng.below(candidates.size())];
+    return layout_choices[rng.below(layout_choices.size())];
   endfunction
 
   function automatic void open_new_wave(int wave, longint base, int length, int layout);
@@ -505,8 +505,6 @@ module compactor_tb;
       return;
     end
     layout = rng.chance(60) ? gen_layout[wave] : pick_layout();
-    if (layout_blocked[layout])
-      layout = pick_layout();
     push_record(next_data(wave, layout));
     gen_left[wave]--;
   endfunction
@@ -549,7 +547,6 @@ module compactor_tb;
       GEN_WORKLOAD: generate_workload();
       GEN_RANDOM: generate_random();
       GEN_ONE_BANK: generate_one_bank();
-      GEN_FILLER: push_record(next_data(int'(FILLER_WAVE), 0));
       default: ;
     endcase
   endfunction
@@ -693,13 +690,9 @@ module compactor_tb;
   function automatic void capture();
     longint appended_before;
     logic [1:0] kind;
-    int layout;
     kind = ray_data[KIND_LSB +: 2];
-    layout = int'(ray_data[LAYOUT_LSB +: 4]);
-    if (kind == KIND_DATA) begin
-      layout_last_use[layout] = cycle;
+    if (kind == KIND_DATA)
       wave_data_captured[int'(ray_data[WAVE_LSB +: 4])]++;
-    end
     if (kind == KIND_OPEN && reopen_cycle[int'(ray_data[WAVE_LSB +: 4])] == cycle - 1)
       reopen_consecutive++;
     if (ray_data === probe_record)
@@ -766,6 +759,8 @@ module compactor_tb;
                {m_axi_wdata, m_axi_wstrb, m_axi_wlast} !== {wdata_previous, wstrb_previous, wlast_previous})
         miss("W payload changed while waiting for m_axi_wready");
     end
+
+    model.apply_descriptor_events(cycle);
 
     // reset sampled at this edge
     if (core_low) begin
@@ -932,8 +927,6 @@ module compactor_tb;
     end else if (ray_queue.size() > 0 && !rng.chance(ray_gap_percent)) begin
       ray_valid_drive = 1'b1;
       ray_data_drive = ray_queue[0].data;
-      if (ray_queue[0].data[KIND_LSB +: 2] == KIND_DATA)
-        layout_last_use[int'(ray_queue[0].data[LAYOUT_LSB +: 4])] = cycle;
     end else begin
       ray_valid_drive = 1'b0;
       ray_data_drive = noise();
@@ -1152,11 +1145,31 @@ module compactor_tb;
                {s_axil_rdata, s_axil_rresp} !== {lite_rdata_previous, lite_rresp_previous})
         miss("R payload changed while waiting for rready");
     end
+    // the register model follows the slave's own writes and clear
     if (lite_low) begin
-      if (lite_low_edges == 0) begin
-        model.lite_reset();
-        lite_reset_count++;
+      lite_address_held = 0;
+      lite_data_held = 0;
+      if (lite_low_edges == 0)
+        model.schedule_clear(cycle + 2);
+    end else if (lite_reset_seen) begin
+      if (s_axil_awvalid && s_axil_awready === 1'b1) begin
+        lite_address_held = 1;
+        lite_held_address = s_axil_awaddr;
       end
+      if (s_axil_wvalid && s_axil_wready === 1'b1) begin
+        lite_data_held = 1;
+        lite_held_data = s_axil_wdata;
+        lite_held_strobe = s_axil_wstrb;
+      end
+      if (lite_address_held && lite_data_held) begin
+        model.schedule_write(cycle + 2, lite_held_address, lite_held_data, lite_held_strobe);
+        lite_address_held = 0;
+        lite_data_held = 0;
+      end
+    end
+    if (lite_low) begin
+      if (lite_low_edges == 0)
+        lite_reset_count++;
       lite_reset_seen = 1;
       lite_low_edges <= lite_low_edges + 1;
       lite_high_edges <= 0;
@@ -1243,7 +1256,6 @@ module compactor_tb;
       if (model.register_writable(address)) begin
         if (response !== 2'b00)
           miss($sformatf("AXI4-Lite write to 0x%0h answered %0d", address, response));
-        model.write_register(address, data, strobe);
       end else if (response !== 2'b10) begin
         miss($sformatf("AXI4-Lite write to 0x%0h answered %0d, expected SLVERR", address, response));
       end
@@ -1547,24 +1559,53 @@ module compactor_tb;
       miss($sformatf("bytes_out_per_cycle %0.3f below 31.8", bytes_rate));
   endtask
 
-  // rewrites a layout in use while its records are held back
+  // Rewrites a layout while an open wave sends records of it in every cycle. The new mask has another byte
+  // count, so a record that sees the table one edge early or late, or a count that lags its mask, moves the
+  // wave's pointer.
   task automatic rewrite_layout(int layout);
     logic [31:0] value;
+    logic [31:0] merged;
     logic [3:0] strobe;
-    layout_blocked[layout] = 1;
-    while (cycle - layout_last_use[layout] < 6 ||
-           (ray_valid && int'(ray_data[LAYOUT_LSB +: 4]) == layout))
-      @(posedge clk);
-    value = 32'(rng.next64());
-    strobe = rng.chance(70) ? 4'hF : 4'(rng.range(1, 15));
-    lite_write_checked(12'(4 * layout), value, strobe);
-    if (rng.chance(30)) begin
-      logic [31:0] valid_bits;
-      valid_bits = {16'h0, model.layout_valid};
-      lite_write_checked(12'h040, valid_bits, 4'b0011);
+    int wave;
+    int saved_gap;
+    bit written;
+
+    wave = open_wave_pick();
+    if (wave < 0) begin
+      wave = free_wave();
+      if (wave >= 0)
+        open_new_wave(wave, take_base(1), int'(rng.range(gen_length_min, gen_length_max)), pick_layout());
     end
-    wait_cycles(6);
-    layout_blocked[layout] = 0;
+    strobe = rng.chance(70) ? 4'hF : 4'(rng.range(1, 15));
+    do begin
+      value = 32'(rng.next64());
+      for (int b = 0; b < 4; b++)
+        merged[8*b +: 8] = strobe[b] ? value[8*b +: 8] : model.layout_mask[layout][8*b +: 8];
+    end while (count_ones({32'h0, merged}) == count_ones({32'h0, model.layout_mask[layout]}));
+
+    saved_gap = ray_gap_percent;
+    ray_gap_percent = 0;
+    written = 0;
+    fork
+      begin
+        wait_cycles(4);
+        lite_write_checked(12'(4 * layout), value, strobe);
+        if (rng.chance(30)) begin
+          logic [31:0] valid_bits;
+          valid_bits = {16'h0, model.layout_valid};
+          lite_write_checked(12'h040, valid_bits, 4'b0011);
+        end
+        wait_cycles(4);
+        written = 1;
+      end
+      while (!written) begin
+        while (wave >= 0 && ray_queue.size() < 3)
+          push_record(next_data(wave, layout));
+        @(negedge clk);
+      end
+    join
+    ray_gap_percent = saved_gap;
+    layout_rewrites++;
   endtask
 
   // the L2 stops both write channels while the open waves send full records, so the write buffer ring
@@ -1582,11 +1623,11 @@ module compactor_tb;
     saved_length_min = gen_length_min;
     saved_length_max = gen_length_max;
     generator = GEN_WORKLOAD;
-    gen_length_min = 1000;
-    gen_length_max = 1000;
+    gen_length_min = cycles;
+    gen_length_max = cycles;
     for (int w = 0; w < WAVES; w++)
       if (gen_state[w] == GEN_OPEN)
-        gen_left[w] = 1000;
+        gen_left[w] = cycles;
     saved_aw = aw_ready_percent;
     saved_w = w_ready_percent;
     saved_gap = ray_gap_percent;
@@ -1653,6 +1694,10 @@ module compactor_tb;
       end
     end
 
+    $display("run %s: %0d of %0d layout rewrites met by records on both sides of their edge", test_name,
+             model.rewrites_met, layout_rewrites);
+    if (model.rewrites_met == 0)
+      miss("no layout rewrite met records of its layout on both sides of the edge at which it took effect");
     if (b_error_percent > 0) begin
       $display("run %s: error responses EXOKAY %0d, SLVERR %0d, DECERR %0d", test_name, error_responses[1],
                error_responses[2], error_responses[3]);
@@ -1821,19 +1866,28 @@ module compactor_tb;
     b_latency_min = 20;
     b_latency_max = 80;
 
-    // lite reset alone in mid-wave: waves 0 and 1 are open, only wave 0 meets the empty table
+    // lite reset alone in mid-wave: waves 0 and 1 are open, only wave 0 meets the empty table, with a record
+    // in every cycle around the edge that clears it
     start_waves(2, 0);
     for (int i = 0; i < 40; i++)
       push_record(next_data(i % 2, i % 3 == 0 ? 0 : 7));
     wait_queue_empty();
-    generator = GEN_FILLER;
-    wait_cycles(3);
+    for (int i = 0; i < 24; i++)
+      push_record(next_data(0, i % 2 == 0 ? 0 : 7));
     lite_reset_pulse(LITE_RESET_CYCLES);
-    wait_cycles(6);
-    generator = GEN_NONE;
     wait_queue_empty();
+    if (model.clears_met == 0)
+      miss("no records on both sides of the edge at which lite_rst_n cleared the table");
     for (int i = 0; i < 6; i++)
       push_record(next_data(0, 0));
+    wait_queue_empty();
+
+    // every mask reads 0, and a layout made valid without its mask appends nothing
+    for (int i = 0; i < LAYOUTS; i++)
+      lite_check(12'(4 * i));
+    lite_write_checked(12'h040, 32'h0000_0200, 4'hF);
+    for (int i = 0; i < 6; i++)
+      push_record(next_data(1, 9));
     wait_queue_empty();
     program_layouts();
     wait_cycles(4);
@@ -2384,6 +2438,7 @@ module compactor_tb;
     b_latency_max = 40;
     b_error_percent = 0;
     gen_next_base = 64'h01_2340_0000;
+    layout_rewrites = 0;
     retire_rise = -1;
     retire_pulse = -1;
     timed_capture = -1;
@@ -2393,6 +2448,8 @@ module compactor_tb;
     responses_back_to_back = 0;
     for (int code = 0; code < 4; code++)
       error_responses[code] = 0;
+    lite_address_held = 0;
+    lite_data_held = 0;
     gen_open_target = 4;
     gen_length_min = 10;
     gen_length_max = 50;
@@ -2402,10 +2459,6 @@ module compactor_tb;
     for (int b = 0; b < BANKS; b++) begin
       latency_max[b] = 0;
       bank_writes_checked[b] = 0;
-    end
-    for (int i = 0; i < LAYOUTS; i++) begin
-      layout_blocked[i] = 0;
-      layout_last_use[i] = -100;
     end
     ready_drops = 0;
     for (int b = 0; b < BANKS; b++)
