@@ -316,7 +316,7 @@ module compactor_tb;
   gen_wave_t gen_state [16];
   int        gen_left [16];
   int        gen_layout [16];
-  longint    gen_next_base;
+  longint    gen_regions;
   int        gen_open_target;
   int        gen_length_min;
   int        gen_length_max;
@@ -339,10 +339,33 @@ module compactor_tb;
   logic [3:0]  lite_held_strobe;
 
   // generator helpers
+  // Bases spread over all 40 address bits, each in a 128 KB region of its own with bits 31:30 at 01. Every
+  // fourth starts 256 bytes below the middle of its region, so its pointer carries into bit 16. Every eighth
+  // starts 256 bytes below a multiple of 2^32 instead, where bits 31:30 are 11 or 00: first 2^40 (the wrap),
+  // 2^38, 3 x 2^38 and 2^39, then odd multiples.
   function automatic longint take_base(bit aligned);
     longint base;
-    base = gen_next_base;
-    gen_next_base += 64'h1_0000;
+    longint spread;
+    longint multiple;
+    longint special;
+    spread = (gen_regions * 64'h9E3B5 + 64'h5A3C7) & 64'h1F_FFFF;
+    special = gen_regions / 8;
+    if (gen_regions % 8 == 7) begin
+      case (special)
+        0: multiple = 256;
+        1: multiple = 64;
+        2: multiple = 192;
+        3: multiple = 128;
+        default: multiple = 2 * ((special * 53) % 127) + 1;
+      endcase
+      base = (multiple << 32) - 256;
+    end else begin
+      base = ((spread >> 13) << 32) | 64'h4000_0000 | ((spread & 64'h1FFF) << 17);
+      if (gen_regions % 4 == 3)
+        base += 64'h1_0000 - 256;
+    end
+    base &= (64'd1 << ADDRESS_BITS) - 1;
+    gen_regions++;
     if (!aligned)
       base += rng.below(64);
     return base;
@@ -1707,6 +1730,20 @@ module compactor_tb;
     end
   endtask
 
+  // four waves at the given bases, their records interleaved, of 32, 8, 16 and 4 bytes
+  task automatic address_waves(longint bases [4]);
+    for (int w = 0; w < 4; w++)
+      push_record(open_record(w, bases[w]));
+    for (int i = 0; i < 32; i++)
+      push_record(next_data(i % 4, i % 16 < 4 ? 0 : (i % 16 < 8 ? 5 : (i % 16 < 12 ? 7 : 4))));
+    for (int w = 0; w < 4; w++) begin
+      push_record(close_record(w));
+      gen_state[w] = GEN_CLOSING;
+    end
+    wait_queue_empty();
+    wait_retired(3000);
+  endtask
+
   // R1 and the protocol errors, each pair in consecutive cycles
   task automatic run_protocol();
     int wave;
@@ -1767,6 +1804,11 @@ module compactor_tb;
     wait_queue_empty();
     wait_retired(3000);
     read_dropped_check();
+
+    // pointers that carry into bits 16, 32 and 38, and one that wraps at 2^40 inside its first record
+    address_waves('{40'h01_2345_FFD4, 40'h0A_FFFF_FFB0, 40'h3F_FFFF_FF9C, 40'hFF_FFFF_FFF0});
+    // carries into bit 39 and into bit 38 with bit 39 set, and two waves whose lines differ only in bit 39
+    address_waves('{40'h7F_FFFF_FFE0, 40'hBF_FFFF_FFC4, 40'h12_3456_7880, 40'h92_3456_7880});
 
     // retire then open: the open goes in the cycle after the retire handshake
     for (int round = 0; round < 3; round++) begin
@@ -2437,7 +2479,7 @@ module compactor_tb;
     b_latency_min = 4;
     b_latency_max = 40;
     b_error_percent = 0;
-    gen_next_base = 64'h01_2340_0000;
+    gen_regions = 0;
     layout_rewrites = 0;
     retire_rise = -1;
     retire_pulse = -1;
