@@ -1815,9 +1815,16 @@ against the model:
   other byte is written.
 * Every wave that was opened and closed retires once, with its byte count
   and error bit, and only after the responses of all lines that carry its
-  bytes.
+  bytes. The error bit covers the records judged before the edge at which
+  ``retire_valid`` rose, and a record judged at the retire handshake still
+  finds its wave closed.
+* Every record is judged with the descriptor that the table holds at its
+  lookup, edge 1. A register write takes effect at the lite edge after the
+  later of its AW and W handshakes, and ``lite_rst_n`` clears every mask,
+  count and valid bit at the lite edge after the one that samples it low.
 * The AXI4 burst shape, the address alignment and the valid and ready rules
-  hold on every port.
+  hold on every port. ``m_axi_bready`` is high from edge R0+2 of every
+  ``rst_n`` reset on.
 * No byte from before a core reset is written after it.
 * A bank that holds no line stages its next line in slot 0, the lowest free
   slot, and drains each staged line once. Between two drain reads of one
@@ -1842,11 +1849,19 @@ checking the memory image, the retire reports, the merges seen in each bank
 and ``DROPPED``. A run also fails if a bank saw no merge or no wave
 retired. The bench changes its inputs at the falling edge of ``clk`` and
 holds each reset low for exactly its minimum, so ``rst_n`` is sampled low at
-2 ``clk`` edges and ``lite_rst_n`` at 2 ``lite_clk`` edges. It requires the
-AXI4 master's valid outputs to be low from the second edge of a ``rst_n``
-reset, and ``s_axil_bvalid`` and ``s_axil_rvalid`` from the third
-``lite_clk`` edge of a ``lite_rst_n`` reset. Its L2 model stores the data
-of a write that it answers with SLVERR. The runs are selected by plusargs:
+2 ``clk`` edges and ``lite_rst_n`` at 2 ``lite_clk`` edges. It requires
+``ray_ready``, ``retire_valid``, ``m_axi_awvalid``, ``m_axi_wvalid`` and
+``m_axi_bready`` to be low from edge R1+1 of a ``rst_n`` reset, and
+``s_axil_bvalid`` and ``s_axil_rvalid`` from the third ``lite_clk`` edge of
+a ``lite_rst_n`` reset. Its L2 model answers the bursts that a run marks
+as errors with EXOKAY, SLVERR and DECERR in turn, and stores their data.
+
+Wave bases are spread over all 40 address bits, each in a 128 KB region of
+its own. Every fourth base lies 256 bytes below the middle of its region,
+so its pointer carries into bit 16. Every eighth lies 256 bytes below a
+multiple of 2^32 instead, first 2^40, 2^38, 3 x 2^38 and 2^39, so that its
+pointer carries through bit 32, into bit 38 or 39, or wraps to zero. The
+runs are selected by plusargs:
 
 .. list-table::
    :header-rows: 1
@@ -1867,11 +1882,18 @@ of a write that it answers with SLVERR. The runs are selected by plusargs:
        close and open, open then open, data, close and kind 3 to an idle
        wave, kind 3 and an invalid descriptor in an open wave, wave IDs of
        ``WAVES`` or more, an open in the cycle after its retire handshake,
-       and four waves interleaved cycle by cycle.
+       and four waves interleaved cycle by cycle. Pointers that carry into
+       bits 16, 32, 38 and 39, one that wraps at 2^40 inside a record, and
+       two waves open together whose lines differ only in address bit 39.
+       A retire handshake that ``retire_ready`` allows in one cycle, with
+       an open of the same wave captured one edge before, at and one edge
+       after it, and a data record of the closed wave after
+       ``retire_valid`` rose.
      - R1, R3
    * - ``+test=random +seed=1``
      - Random waves of up to 60 records with 3% erroneous records and 10%
-       idle input cycles, descriptors rewritten while records use them,
+       idle input cycles, a layout rewritten to a mask of another byte
+       count while an open wave sends records of it in every cycle,
        AXI4-Lite reads and writes including unmapped offsets, response
        latencies of 1 to 120 cycles and ``retire_ready`` high in 70% of
        cycles.
@@ -1883,21 +1905,25 @@ of a write that it answers with SLVERR. The runs are selected by plusargs:
    * - ``+test=random +seed=3 +aw_ready=40 +w_ready=50 +b_error=5
        +retire_hold=3``
      - As seed 1, with AW ready in 40% and W ready in 50% of cycles, 5% of
-       bursts answered with SLVERR, and ``retire_ready`` held low for 20
-       to 200 cycles at a rate of 3%.
+       bursts answered with an error response, and ``retire_ready`` held
+       low for 20 to 200 cycles at a rate of 3%.
      - none
    * - ``+test=lite_reset``
-     - ``lite_rst_n`` alone in mid-wave, after which an open wave meets the
-       cleared table and retires with its error bit. The reset in each
-       cycle of an AXI4-Lite write and of a read, each followed at once by
-       an access. ``wstrb`` and unmapped offsets.
+     - ``lite_rst_n`` alone in mid-wave, with a record of an open wave in
+       every cycle around the edge that clears the table, after which the
+       wave meets the cleared table and retires with its error bit. Every
+       mask then reads 0, and a layout made valid without its mask appends
+       nothing. The reset in each cycle of an AXI4-Lite write and of a
+       read, each followed at once by an access. ``wstrb`` and unmapped
+       offsets.
      - R3, R5
    * - ``+test=core_reset``
      - ``rst_n`` alone in mid-traffic with partial and full lines, bursts
-       and responses outstanding, then new bytes to the same addresses. The
-       reset in each of 40 cycles of a short wave's life with a record in
-       the first cycle after it, and in each cycle of a ``DROPPED`` read and
-       of a descriptor write.
+       and responses outstanding and responses back to back, then new
+       bytes to the same addresses. The reset in each of 40 cycles of a
+       short wave's life with a record in the first cycle after it, once
+       while ``retire_valid`` waits for ``retire_ready``, and in each cycle
+       of a ``DROPPED`` read and of a descriptor write.
      - R4, R5
    * - ``+test=both_resets +seed=4``
      - Random AXI4-Lite inputs before the first reset. Both resets together
