@@ -119,6 +119,15 @@ package compactor_model_pkg;
     longint      filled_cycle;
   endclass
 
+  // a register write or a table clear, at the lite edge where it takes effect
+  typedef struct {
+    longint      cycle;
+    bit          clear;
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [3:0]  strobe;
+  } descriptor_event_t;
+
   // bytes that one record puts into one bank
   typedef struct {
     longint       serial;
@@ -133,6 +142,13 @@ package compactor_model_pkg;
     logic [31:0] layout_mask [LAYOUTS];
     bit          layout_mask_known [LAYOUTS];
     logic [15:0] layout_valid;
+    descriptor_event_t descriptor_events[$];
+    longint      mask_written [LAYOUTS];
+    longint      layout_captured [LAYOUTS];
+    longint      table_cleared;
+    longint      data_captured;
+    int          rewrites_met;
+    int          clears_met;
 
     // wave table
     wave_state_t     wave_state [16];
@@ -140,6 +156,7 @@ package compactor_model_pkg;
     longint unsigned wave_base [16];
     int unsigned     wave_bytes [16];
     bit              wave_error [16];
+    longint          wave_error_cycle [16];
     int              wave_incarnation [16];
     int              next_incarnation;
     bit              incarnation_live [int];
@@ -148,6 +165,7 @@ package compactor_model_pkg;
 
     int unsigned dropped;
     longint      serial;
+    longint      capture_cycle;
     int          core_resets;
 
     // expected bytes, every writer since the last core reset
@@ -189,8 +207,14 @@ package compactor_model_pkg;
       for (int i = 0; i < LAYOUTS; i++) begin
         layout_mask[i] = '0;
         layout_mask_known[i] = 0;
+        mask_written[i] = -10;
+        layout_captured[i] = -10;
       end
       layout_valid = '0;
+      table_cleared = -10;
+      data_captured = -10;
+      rewrites_met = 0;
+      clears_met = 0;
       for (int w = 0; w < 16; w++) begin
         wave_state[w] = WAVE_IDLE;
         wave_pointer[w] = 0;
@@ -256,10 +280,39 @@ package compactor_model_pkg;
       return 1;
     endfunction
 
+    // lite_rst_n clears every mask, count and valid bit
     function void lite_reset();
       layout_valid = '0;
-      for (int i = 0; i < LAYOUTS; i++)
-        layout_mask_known[i] = 0;
+      for (int i = 0; i < LAYOUTS; i++) begin
+        layout_mask[i] = '0;
+        layout_mask_known[i] = 1;
+      end
+    endfunction
+
+    // A write takes effect at the lite edge after the later of its AW and W handshakes, and lite_rst_n
+    // clears the table at the lite edge after the one that samples it low. A record is looked up one edge
+    // after its capture, so events at or before its capture edge are the ones it sees.
+    function void schedule_write(longint cycle, logic [11:0] address, logic [31:0] data, logic [3:0] strobe);
+      descriptor_events.push_back('{cycle, 0, address, data, strobe});
+    endfunction
+
+    function void schedule_clear(longint cycle);
+      descriptor_events.push_back('{cycle, 1, 12'h0, 32'h0, 4'h0});
+    endfunction
+
+    function void apply_descriptor_events(longint cycle);
+      while (descriptor_events.size() > 0 && descriptor_events[0].cycle <= cycle) begin
+        descriptor_event_t entry;
+        entry = descriptor_events.pop_front();
+        if (entry.clear) begin
+          lite_reset();
+          table_cleared = entry.cycle;
+        end else begin
+          write_register(entry.address, entry.data, entry.strobe);
+          if (entry.address < 12'h040 && entry.address[1:0] == 2'b00)
+            mask_written[entry.address >> 2] = entry.cycle;
+        end
+      end
     endfunction
 
     function void core_reset();
@@ -290,8 +343,11 @@ package compactor_model_pkg;
     function void count_drop(int wave, bit set_error);
       if (dropped != 32'hFFFF_FFFF)
         dropped++;
-      if (set_error && wave < WAVES)
+      if (set_error && wave < WAVES) begin
+        if (!wave_error[wave])
+          wave_error_cycle[wave] = capture_cycle;
         wave_error[wave] = 1;
+      end
     endfunction
 
     // judge one captured record, in capture order
@@ -303,6 +359,17 @@ package compactor_model_pkg;
       wave = int'(record[WAVE_LSB +: 4]);
       layout = int'(record[LAYOUT_LSB +: 4]);
       serial++;
+      capture_cycle = cycle;
+
+      // records of an open wave on both sides of a mask write or a table clear
+      if (kind == KIND_DATA && wave < WAVES && wave_state[wave] == WAVE_OPEN) begin
+        if (mask_written[layout] == cycle && layout_captured[layout] == cycle - 1)
+          rewrites_met++;
+        if (table_cleared == cycle && data_captured == cycle - 1)
+          clears_met++;
+        layout_captured[layout] = cycle;
+        data_captured = cycle;
+      end
 
       if (wave >= WAVES) begin
         count_drop(wave, 0);
@@ -647,10 +714,12 @@ package compactor_model_pkg;
       bursts_responded++;
     endfunction
 
-    function string retire(int wave, int unsigned bytes, bit error);
+    // a drop judged at or after the edge at which retire_valid rose (rise) is in DROPPED only
+    function string retire(int wave, int unsigned bytes, bit error, longint rise = -1);
       int incarnation;
       bit must;
       bit may;
+      bit dropped_before;
       string problem;
       if (wave >= WAVES)
         return $sformatf("retire of wave %0d, beyond WAVES", wave);
@@ -660,7 +729,8 @@ package compactor_model_pkg;
       problem = "";
       if (bytes != wave_bytes[wave])
         problem = $sformatf("retire of wave %0d reports %0d bytes, expected %0d", wave, bytes, wave_bytes[wave]);
-      must = wave_error[wave] || response_error_must.exists(incarnation);
+      dropped_before = wave_error[wave] && (rise < 0 || wave_error_cycle[wave] + 1 < rise);
+      must = dropped_before || response_error_must.exists(incarnation);
       may = must || response_error_may.exists(incarnation);
       if (problem == "" && must && !error)
         problem = $sformatf("retire of wave %0d without its error bit (dropped record or error response)", wave);

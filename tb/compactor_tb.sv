@@ -173,7 +173,7 @@ module compactor_tb;
   endfunction
 
   // ray driver, retire sink and L2 settings
-  typedef enum int {GEN_NONE, GEN_WORKLOAD, GEN_RANDOM, GEN_ONE_BANK, GEN_FILLER} generator_t;
+  typedef enum int {GEN_NONE, GEN_WORKLOAD, GEN_RANDOM, GEN_ONE_BANK} generator_t;
 
   generator_t generator;
   int ray_gap_percent;
@@ -241,6 +241,13 @@ module compactor_tb;
   logic   retire_error_previous;
   bit     retire_seen [16];
   int     retire_wait [16];
+  longint retire_rise;
+  longint retire_edge [16];
+  longint retire_pulse;
+  ray_item_t timed_items[$];
+  longint timed_capture;
+  logic [RECORD_BITS-1:0] probe_record;
+  longint probe_capture;
 
   // L2 model
   typedef struct {
@@ -250,6 +257,7 @@ module compactor_tb;
     int              beats;
     logic [63:0]     strobes;
     bit              advanced;
+    logic [1:0]      response;
   } burst_t;
 
   typedef struct {
@@ -259,9 +267,10 @@ module compactor_tb;
   } beat_t;
 
   typedef struct {
-    int     burst;
-    bit     error;
-    longint due;
+    int         burst;
+    bit         error;
+    logic [1:0] response;
+    longint     due;
   } response_t;
 
   burst_t    bursts_open[$];
@@ -269,6 +278,9 @@ module compactor_tb;
   response_t responses[$];
   int        bursts_issued;
   int        bursts_with_error;
+  int        error_responses [4];
+  longint    last_response;
+  int        responses_back_to_back;
   logic      awvalid_previous;
   logic      wvalid_previous;
   logic [ADDRESS_BITS-1:0] awaddr_previous;
@@ -304,14 +316,13 @@ module compactor_tb;
   gen_wave_t gen_state [16];
   int        gen_left [16];
   int        gen_layout [16];
-  longint    gen_next_base;
+  longint    gen_regions;
   int        gen_open_target;
   int        gen_length_min;
   int        gen_length_max;
   int        gen_error_percent;
-  bit        layout_blocked [LAYOUTS];
-  longint    layout_last_use [LAYOUTS];
   int        layout_choices[$];
+  int        layout_rewrites;
   int        layout_invalid;
 
   // lite master and checks
@@ -321,12 +332,40 @@ module compactor_tb;
   logic [31:0] lite_rdata_previous;
   logic [1:0] lite_rresp_previous;
   int        lite_transfers;
+  bit        lite_address_held;
+  bit        lite_data_held;
+  logic [11:0] lite_held_address;
+  logic [31:0] lite_held_data;
+  logic [3:0]  lite_held_strobe;
 
   // generator helpers
+  // Bases spread over all 40 address bits, each in a 128 KB region of its own with bits 31:30 at 01. Every
+  // fourth starts 256 bytes below the middle of its region, so its pointer carries into bit 16. Every eighth
+  // starts 256 bytes below a multiple of 2^32 instead, where bits 31:30 are 11 or 00: first 2^40 (the wrap),
+  // 2^38, 3 x 2^38 and 2^39, then odd multiples.
   function automatic longint take_base(bit aligned);
     longint base;
-    base = gen_next_base;
-    gen_next_base += 64'h1_0000;
+    longint spread;
+    longint multiple;
+    longint special;
+    spread = (gen_regions * 64'h9E3B5 + 64'h5A3C7) & 64'h1F_FFFF;
+    special = gen_regions / 8;
+    if (gen_regions % 8 == 7) begin
+      case (special)
+        0: multiple = 256;
+        1: multiple = 64;
+        2: multiple = 192;
+        3: multiple = 128;
+        default: multiple = 2 * ((special * 53) % 127) + 1;
+      endcase
+      base = (multiple << 32) - 256;
+    end else begin
+      base = ((spread >> 13) << 32) | 64'h4000_0000 | ((spread & 64'h1FFF) << 17);
+      if (gen_regions % 4 == 3)
+        base += 64'h1_0000 - 256;
+    end
+    base &= (64'd1 << ADDRESS_BITS) - 1;
+    gen_regions++;
     if (!aligned)
       base += rng.below(64);
     return base;
@@ -382,13 +421,9 @@ module compactor_tb;
   endfunction
 
   function automatic int pick_layout();
-    int candidates[$];
-    foreach (layout_choices[i])
-      if (!layout_blocked[layout_choices[i]])
-        candidates.push_back(layout_choices[i]);
-    if (candidates.size() == 0)
+    if (layout_choices.size() == 0)
       return 0;
-    return candidates[rng.below(candidates.size())];
+    return layout_choices[rng.below(layout_choices.size())];
   endfunction
 
   function automatic void open_new_wave(int wave, longint base, int length, int layout);
@@ -493,8 +528,6 @@ module compactor_tb;
       return;
     end
     layout = rng.chance(60) ? gen_layout[wave] : pick_layout();
-    if (layout_blocked[layout])
-      layout = pick_layout();
     push_record(next_data(wave, layout));
     gen_left[wave]--;
   endfunction
@@ -537,7 +570,6 @@ module compactor_tb;
       GEN_WORKLOAD: generate_workload();
       GEN_RANDOM: generate_random();
       GEN_ONE_BANK: generate_one_bank();
-      GEN_FILLER: push_record(next_data(int'(FILLER_WAVE), 0));
       default: ;
     endcase
   endfunction
@@ -577,12 +609,13 @@ module compactor_tb;
     string problem;
     int wave;
     wave = int'(retire_wave);
-    problem = model.retire(wave, retire_bytes, retire_error);
+    problem = model.retire(wave, retire_bytes, retire_error, retire_rise);
     if (problem != "")
       miss(problem);
     if (wave < 16) begin
       gen_state[wave] = GEN_FREE;
       retire_seen[wave] = 1;
+      retire_edge[wave] = cycle;
       if (reopen_armed[wave]) begin
         reopen_armed[wave] = 0;
         reopen_cycle[wave] = cycle;
@@ -623,6 +656,7 @@ module compactor_tb;
           miss(problem);
         response.burst = burst.burst;
         response.error = burst.error;
+        response.response = burst.response;
         // the response handshake can fall exactly the drawn number of edges after the last beat's
         response.due = cycle + rng.range(b_latency_min, b_latency_max) - 1;
         if (responses.size() > 0 && responses[$].due > response.due)
@@ -642,11 +676,15 @@ module compactor_tb;
     burst.address = longint'(m_axi_awaddr) & ~longint'(63);
     burst.burst = bursts_issued;
     burst.error = rng.chance(b_error_percent);
+    burst.response = 2'b00;
     burst.beats = 0;
     burst.strobes = '0;
     burst.advanced = 0;
-    if (burst.error)
+    if (burst.error) begin
+      burst.response = 2'(1 + bursts_with_error % 3);
+      error_responses[burst.response]++;
       bursts_with_error++;
+    end
     bursts_issued++;
     bursts_open.push_back(burst);
     apply_waiting_beats();
@@ -675,15 +713,13 @@ module compactor_tb;
   function automatic void capture();
     longint appended_before;
     logic [1:0] kind;
-    int layout;
     kind = ray_data[KIND_LSB +: 2];
-    layout = int'(ray_data[LAYOUT_LSB +: 4]);
-    if (kind == KIND_DATA) begin
-      layout_last_use[layout] = cycle;
+    if (kind == KIND_DATA)
       wave_data_captured[int'(ray_data[WAVE_LSB +: 4])]++;
-    end
     if (kind == KIND_OPEN && reopen_cycle[int'(ray_data[WAVE_LSB +: 4])] == cycle - 1)
       reopen_consecutive++;
+    if (ray_data === probe_record)
+      probe_capture = cycle;
     appended_before = model.data_bytes;
     model.capture(ray_data, cycle);
     records_captured++;
@@ -708,7 +744,13 @@ module compactor_tb;
         miss_once("ray_ready_reset", "ray_ready high in the cycle after rst_n was sampled low");
       if (m_axi_bready !== 1'b0)
         miss_once("bready_reset", "m_axi_bready high in the cycle after rst_n was sampled low");
+      if (retire_valid !== 1'b0 || m_axi_awvalid !== 1'b0 || m_axi_wvalid !== 1'b0)
+        miss_once("valid_reset", $sformatf("retire_valid %b, m_axi_awvalid %b, m_axi_wvalid %b in the cycle after rst_n was sampled low",
+                                           retire_valid, m_axi_awvalid, m_axi_wvalid));
     end
+    if (core_reset_seen && !core_low && core_high_edges >= 2 && m_axi_bready !== 1'b1)
+      miss_once("bready_high", $sformatf("m_axi_bready %b %0d edges after rst_n was sampled high", m_axi_bready,
+                                         core_high_edges));
     if (core_reset_seen && core_low_edges >= 2) begin
       if (m_axi_awvalid !== 1'b0 || m_axi_wvalid !== 1'b0)
         miss_once("master_valid_reset", "AXI4 master valid high two cycles into rst_n");
@@ -741,12 +783,16 @@ module compactor_tb;
         miss("W payload changed while waiting for m_axi_wready");
     end
 
+    model.apply_descriptor_events(cycle);
+
     // reset sampled at this edge
     if (core_low) begin
       core_reset_edge();
       if (ray_valid && ray_ready === 1'b1)
         records_void++;
     end else if (core_reset_seen) begin
+      if (retire_valid === 1'b1 && !retire_valid_previous)
+        retire_rise = cycle - 1;
       if (retire_valid === 1'b1 && retire_ready)
         retire_handshake();
       if (ray_valid && ray_ready === 1'b1)
@@ -756,6 +802,9 @@ module compactor_tb;
       if (m_axi_wvalid === 1'b1 && m_axi_wready)
         data_handshake();
       if (m_axi_bvalid && m_axi_bready === 1'b1) begin
+        if (last_response == cycle - 1)
+          responses_back_to_back++;
+        last_response = cycle;
         void'(responses.pop_front());
         model.burst_responded();
         last_progress = cycle;
@@ -833,6 +882,8 @@ module compactor_tb;
       retire_ready_drive = rng.chance(50);
     end else if (core_low) begin
       retire_ready_drive = 1'b0;
+    end else if (retire_pulse >= 0) begin
+      retire_ready_drive = cycle + 1 == retire_pulse;
     end else if (retire_hold_left > 0) begin
       retire_hold_left--;
       retire_ready_drive = 1'b0;
@@ -861,7 +912,7 @@ module compactor_tb;
       m_axi_wready_drive = rng.chance(w_ready_percent) && (!wready_after_aw || aw_seen);
       if (responses.size() > 0 && responses[0].due <= cycle) begin
         m_axi_bvalid_drive = 1'b1;
-        m_axi_bresp_drive = responses[0].error ? 2'b10 : 2'b00;
+        m_axi_bresp_drive = responses[0].response;
       end else begin
         m_axi_bvalid_drive = 1'b0;
         m_axi_bresp_drive = 2'b00;
@@ -875,6 +926,11 @@ module compactor_tb;
     end else if (idle_presented) begin
       if (ray_queue.size() > 0 && ray_queue[0].idle)
         void'(ray_queue.pop_front());
+    end
+    if (timed_capture == cycle + 1) begin
+      while (timed_items.size() > 0)
+        ray_queue.push_front(timed_items.pop_back());
+      timed_capture = -1;
     end
     while (front_items.size() > 0)
       ray_queue.push_front(front_items.pop_back());
@@ -894,8 +950,6 @@ module compactor_tb;
     end else if (ray_queue.size() > 0 && !rng.chance(ray_gap_percent)) begin
       ray_valid_drive = 1'b1;
       ray_data_drive = ray_queue[0].data;
-      if (ray_queue[0].data[KIND_LSB +: 2] == KIND_DATA)
-        layout_last_use[int'(ray_queue[0].data[LAYOUT_LSB +: 4])] = cycle;
     end else begin
       ray_valid_drive = 1'b0;
       ray_data_drive = noise();
@@ -1114,11 +1168,31 @@ module compactor_tb;
                {s_axil_rdata, s_axil_rresp} !== {lite_rdata_previous, lite_rresp_previous})
         miss("R payload changed while waiting for rready");
     end
+    // the register model follows the slave's own writes and clear
     if (lite_low) begin
-      if (lite_low_edges == 0) begin
-        model.lite_reset();
-        lite_reset_count++;
+      lite_address_held = 0;
+      lite_data_held = 0;
+      if (lite_low_edges == 0)
+        model.schedule_clear(cycle + 2);
+    end else if (lite_reset_seen) begin
+      if (s_axil_awvalid && s_axil_awready === 1'b1) begin
+        lite_address_held = 1;
+        lite_held_address = s_axil_awaddr;
       end
+      if (s_axil_wvalid && s_axil_wready === 1'b1) begin
+        lite_data_held = 1;
+        lite_held_data = s_axil_wdata;
+        lite_held_strobe = s_axil_wstrb;
+      end
+      if (lite_address_held && lite_data_held) begin
+        model.schedule_write(cycle + 2, lite_held_address, lite_held_data, lite_held_strobe);
+        lite_address_held = 0;
+        lite_data_held = 0;
+      end
+    end
+    if (lite_low) begin
+      if (lite_low_edges == 0)
+        lite_reset_count++;
       lite_reset_seen = 1;
       lite_low_edges <= lite_low_edges + 1;
       lite_high_edges <= 0;
@@ -1205,7 +1279,6 @@ module compactor_tb;
       if (model.register_writable(address)) begin
         if (response !== 2'b00)
           miss($sformatf("AXI4-Lite write to 0x%0h answered %0d", address, response));
-        model.write_register(address, data, strobe);
       end else if (response !== 2'b10) begin
         miss($sformatf("AXI4-Lite write to 0x%0h answered %0d, expected SLVERR", address, response));
       end
@@ -1509,24 +1582,53 @@ module compactor_tb;
       miss($sformatf("bytes_out_per_cycle %0.3f below 31.8", bytes_rate));
   endtask
 
-  // rewrites a layout in use while its records are held back
+  // Rewrites a layout while an open wave sends records of it in every cycle. The new mask has another byte
+  // count, so a record that sees the table one edge early or late, or a count that lags its mask, moves the
+  // wave's pointer.
   task automatic rewrite_layout(int layout);
     logic [31:0] value;
+    logic [31:0] merged;
     logic [3:0] strobe;
-    layout_blocked[layout] = 1;
-    while (cycle - layout_last_use[layout] < 6 ||
-           (ray_valid && int'(ray_data[LAYOUT_LSB +: 4]) == layout))
-      @(posedge clk);
-    value = 32'(rng.next64());
-    strobe = rng.chance(70) ? 4'hF : 4'(rng.range(1, 15));
-    lite_write_checked(12'(4 * layout), value, strobe);
-    if (rng.chance(30)) begin
-      logic [31:0] valid_bits;
-      valid_bits = {16'h0, model.layout_valid};
-      lite_write_checked(12'h040, valid_bits, 4'b0011);
+    int wave;
+    int saved_gap;
+    bit written;
+
+    wave = open_wave_pick();
+    if (wave < 0) begin
+      wave = free_wave();
+      if (wave >= 0)
+        open_new_wave(wave, take_base(1), int'(rng.range(gen_length_min, gen_length_max)), pick_layout());
     end
-    wait_cycles(6);
-    layout_blocked[layout] = 0;
+    strobe = rng.chance(70) ? 4'hF : 4'(rng.range(1, 15));
+    do begin
+      value = 32'(rng.next64());
+      for (int b = 0; b < 4; b++)
+        merged[8*b +: 8] = strobe[b] ? value[8*b +: 8] : model.layout_mask[layout][8*b +: 8];
+    end while (count_ones({32'h0, merged}) == count_ones({32'h0, model.layout_mask[layout]}));
+
+    saved_gap = ray_gap_percent;
+    ray_gap_percent = 0;
+    written = 0;
+    fork
+      begin
+        wait_cycles(4);
+        lite_write_checked(12'(4 * layout), value, strobe);
+        if (rng.chance(30)) begin
+          logic [31:0] valid_bits;
+          valid_bits = {16'h0, model.layout_valid};
+          lite_write_checked(12'h040, valid_bits, 4'b0011);
+        end
+        wait_cycles(4);
+        written = 1;
+      end
+      while (!written) begin
+        while (wave >= 0 && ray_queue.size() < 3)
+          push_record(next_data(wave, layout));
+        @(negedge clk);
+      end
+    join
+    ray_gap_percent = saved_gap;
+    layout_rewrites++;
   endtask
 
   // the L2 stops both write channels while the open waves send full records, so the write buffer ring
@@ -1544,11 +1646,11 @@ module compactor_tb;
     saved_length_min = gen_length_min;
     saved_length_max = gen_length_max;
     generator = GEN_WORKLOAD;
-    gen_length_min = 1000;
-    gen_length_max = 1000;
+    gen_length_min = cycles;
+    gen_length_max = cycles;
     for (int w = 0; w < WAVES; w++)
       if (gen_state[w] == GEN_OPEN)
-        gen_left[w] = 1000;
+        gen_left[w] = cycles;
     saved_aw = aw_ready_percent;
     saved_w = w_ready_percent;
     saved_gap = ray_gap_percent;
@@ -1614,6 +1716,32 @@ module compactor_tb;
         lite_check(address);
       end
     end
+
+    $display("run %s: %0d of %0d layout rewrites met by records on both sides of their edge", test_name,
+             model.rewrites_met, layout_rewrites);
+    if (model.rewrites_met == 0)
+      miss("no layout rewrite met records of its layout on both sides of the edge at which it took effect");
+    if (b_error_percent > 0) begin
+      $display("run %s: error responses EXOKAY %0d, SLVERR %0d, DECERR %0d", test_name, error_responses[1],
+               error_responses[2], error_responses[3]);
+      for (int code = 1; code < 4; code++)
+        if (error_responses[code] == 0)
+          miss($sformatf("no burst answered with response %0d", code));
+    end
+  endtask
+
+  // four waves at the given bases, their records interleaved, of 32, 8, 16 and 4 bytes
+  task automatic address_waves(longint bases [4]);
+    for (int w = 0; w < 4; w++)
+      push_record(open_record(w, bases[w]));
+    for (int i = 0; i < 32; i++)
+      push_record(next_data(i % 4, i % 16 < 4 ? 0 : (i % 16 < 8 ? 5 : (i % 16 < 12 ? 7 : 4))));
+    for (int w = 0; w < 4; w++) begin
+      push_record(close_record(w));
+      gen_state[w] = GEN_CLOSING;
+    end
+    wait_queue_empty();
+    wait_retired(3000);
   endtask
 
   // R1 and the protocol errors, each pair in consecutive cycles
@@ -1677,6 +1805,11 @@ module compactor_tb;
     wait_retired(3000);
     read_dropped_check();
 
+    // pointers that carry into bits 16, 32 and 38, and one that wraps at 2^40 inside its first record
+    address_waves('{40'h01_2345_FFD4, 40'h0A_FFFF_FFB0, 40'h3F_FFFF_FF9C, 40'hFF_FFFF_FFF0});
+    // carries into bit 39 and into bit 38 with bit 39 set, and two waves whose lines differ only in bit 39
+    address_waves('{40'h7F_FFFF_FFE0, 40'hBF_FFFF_FFC4, 40'h12_3456_7880, 40'h92_3456_7880});
+
     // retire then open: the open goes in the cycle after the retire handshake
     for (int round = 0; round < 3; round++) begin
       wave = round + 1;
@@ -1701,6 +1834,49 @@ module compactor_tb;
 
     if (reopen_consecutive != 3)
       miss($sformatf("%0d of 3 opens followed their retire handshake in the next cycle", reopen_consecutive));
+
+    // A retire handshake at edge h that retire_ready allows alone, and an open of the same wave captured at
+    // h-1, h or h+1, so judged at h (a second open, dropped), h+1 or h+2 (accepted). A data record of the
+    // closed wave follows the rise of retire_valid, so its drop is counted in DROPPED only.
+    for (int round = 0; round < 3; round++) begin
+      longint handshake;
+      int waited;
+      wave = round + 1;
+      retire_pulse = 0;
+      push_record(open_record(wave, take_base(0)));
+      for (int i = 0; i < 4; i++)
+        push_record(next_data(wave, i % 2 == 0 ? 4 : 0));
+      push_record(close_record(wave));
+      gen_state[wave] = GEN_CLOSING;
+      waited = 0;
+      while (retire_valid !== 1'b1 && waited < 3000) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (retire_valid !== 1'b1)
+        miss($sformatf("wave %0d did not offer its retire", wave));
+      push_record(next_data(wave, 0));
+      wait_queue_empty();
+      wait_cycles(3);
+      @(negedge clk);
+      handshake = cycle + 3;
+      retire_pulse = handshake;
+      probe_record = open_record(wave, take_base(round == 1));
+      probe_capture = -1;
+      timed_items.push_back('{0, probe_record});
+      timed_items.push_back('{0, next_data(wave, 0)});
+      timed_items.push_back('{0, next_data(wave, 6)});
+      timed_items.push_back('{0, close_record(wave)});
+      timed_capture = handshake + round - 1;
+      wait_cycles(6);
+      retire_pulse = -1;
+      if (retire_edge[wave] != handshake || probe_capture != handshake + round - 1)
+        miss($sformatf("retire of wave %0d at edge %0d and its open at %0d, planned at %0d and %0d", wave,
+                       retire_edge[wave], probe_capture, handshake, handshake + round - 1));
+      wait_queue_empty();
+      wait_retired(3000);
+    end
+    read_dropped_check();
 
     // open, data, close of several waves interleaved cycle by cycle
     for (int w = 0; w < 4; w++)
@@ -1732,19 +1908,28 @@ module compactor_tb;
     b_latency_min = 20;
     b_latency_max = 80;
 
-    // lite reset alone in mid-wave: waves 0 and 1 are open, only wave 0 meets the empty table
+    // lite reset alone in mid-wave: waves 0 and 1 are open, only wave 0 meets the empty table, with a record
+    // in every cycle around the edge that clears it
     start_waves(2, 0);
     for (int i = 0; i < 40; i++)
       push_record(next_data(i % 2, i % 3 == 0 ? 0 : 7));
     wait_queue_empty();
-    generator = GEN_FILLER;
-    wait_cycles(3);
+    for (int i = 0; i < 24; i++)
+      push_record(next_data(0, i % 2 == 0 ? 0 : 7));
     lite_reset_pulse(LITE_RESET_CYCLES);
-    wait_cycles(6);
-    generator = GEN_NONE;
     wait_queue_empty();
+    if (model.clears_met == 0)
+      miss("no records on both sides of the edge at which lite_rst_n cleared the table");
     for (int i = 0; i < 6; i++)
       push_record(next_data(0, 0));
+    wait_queue_empty();
+
+    // every mask reads 0, and a layout made valid without its mask appends nothing
+    for (int i = 0; i < LAYOUTS; i++)
+      lite_check(12'(4 * i));
+    lite_write_checked(12'h040, 32'h0000_0200, 4'hF);
+    for (int i = 0; i < 6; i++)
+      push_record(next_data(1, 9));
     wait_queue_empty();
     program_layouts();
     wait_cycles(4);
@@ -1896,6 +2081,23 @@ module compactor_tb;
       wait_l2_idle(2000);
     end
 
+    // reset while retire_valid waits for retire_ready
+    retire_ready_percent = 0;
+    push_record(open_record(1, take_base(1)));
+    push_record(next_data(1, 0));
+    push_record(next_data(1, 7));
+    push_record(close_record(1));
+    gen_state[1] = GEN_CLOSING;
+    wait_queue_empty();
+    for (int waited = 0; waited < 2000 && retire_valid !== 1'b1; waited++)
+      @(negedge clk);
+    if (retire_valid !== 1'b1)
+      miss("no retire offered before the reset meant to meet it");
+    core_reset_pulse(CORE_RESET_CYCLES);
+    clear_generator();
+    retire_ready_percent = 100;
+    wait_core_ready(200);
+
     // reset asserted in each cycle of a DROPPED read and of a descriptor write
     for (int offset = 0; offset < 10; offset++) begin
       for (int i = 0; i < 3; i++)
@@ -1929,6 +2131,9 @@ module compactor_tb;
     end
     lite_write_checked(12'h010, layout_plan[4], 4'hF);
     wait_cycles(8);
+    $display("run %s: %0d write responses in the cycle after another", test_name, responses_back_to_back);
+    if (responses_back_to_back == 0)
+      miss("no write response followed another in the next cycle");
   endtask
 
   // four waves fill the banks behind a stalled L2 until admission stops
@@ -2274,7 +2479,19 @@ module compactor_tb;
     b_latency_min = 4;
     b_latency_max = 40;
     b_error_percent = 0;
-    gen_next_base = 64'h01_2340_0000;
+    gen_regions = 0;
+    layout_rewrites = 0;
+    retire_rise = -1;
+    retire_pulse = -1;
+    timed_capture = -1;
+    probe_record = '1;
+    probe_capture = -1;
+    last_response = -10;
+    responses_back_to_back = 0;
+    for (int code = 0; code < 4; code++)
+      error_responses[code] = 0;
+    lite_address_held = 0;
+    lite_data_held = 0;
     gen_open_target = 4;
     gen_length_min = 10;
     gen_length_max = 50;
@@ -2285,10 +2502,6 @@ module compactor_tb;
       latency_max[b] = 0;
       bank_writes_checked[b] = 0;
     end
-    for (int i = 0; i < LAYOUTS; i++) begin
-      layout_blocked[i] = 0;
-      layout_last_use[i] = -100;
-    end
     ready_drops = 0;
     for (int b = 0; b < BANKS; b++)
       bank_empty[b] = 0;
@@ -2298,6 +2511,7 @@ module compactor_tb;
       retire_wait[w] = 0;
       reopen_armed[w] = 0;
       reopen_cycle[w] = -10;
+      retire_edge[w] = -1;
     end
     clear_generator();
     plan_layouts();
