@@ -125,6 +125,9 @@ package compactor_model_pkg;
     longint       capture_cycle;
     logic [63:0]  positions;
     logic [511:0] values;
+    longint       line;
+    int           wave;
+    int           incarnation;
   } bank_write_t;
 
   class compactor_model;
@@ -369,6 +372,9 @@ package compactor_model_pkg;
         entry[b].capture_cycle = cycle;
         entry[b].positions = '0;
         entry[b].values = '0;
+        entry[b].line = -1;
+        entry[b].wave = wave;
+        entry[b].incarnation = incarnation;
       end
 
       lane = 0;
@@ -396,6 +402,7 @@ package compactor_model_pkg;
           if (!burst_seen.exists(line))
             watch_write(line, position, incarnation, cycle);
           touched[bank] = 1;
+          entry[bank].line = line;
           entry[bank].positions[position] = 1'b1;
           entry[bank].values[8*position +: 8] = record[8*j +: 8];
           lane++;

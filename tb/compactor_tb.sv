@@ -969,6 +969,7 @@ module compactor_tb;
       miss($sformatf("record %0d reached bank %0d's data macros %0d cycles after capture, expected %0d",
                      expected.serial, bank, latency, MERGE_LATENCY));
     bank_writes_checked[bank]++;
+    note_staged(bank, writes[0].address, expected);
 
     // the column comes from the instance path, because equal bytes in two columns make a guess
     // from the data depend on the order in which the macros log their writes
@@ -1007,11 +1008,199 @@ module compactor_tb;
                      expected.serial, expected.positions));
   endfunction
 
+  // slot occupancy of every bank, followed through the access log of its macros
+  // A drained slot is released one edge after the handshake of its second beat, which the bench cannot see. It is
+  // taken as possibly free from its drain read and as certainly free once that beat is written into the write buffer
+  // ring, which is two registers behind the bank's port.
+  localparam int SUCCESSOR_READ_GAP = 7;
+  localparam int CLOSE_TO_BANK = 5;
+
+  typedef enum int {SLOT_FREE, SLOT_STAGED, SLOT_DRAINED} slot_state_t;
+
+  typedef struct {
+    int               slot;
+    int               generation;
+    longint           line;
+    logic [WAVES-1:0] waves;
+    logic [63:0]      mask;
+  } drained_line_t;
+
+  slot_state_t      slot_state [BANKS][SLOTS];
+  int               slot_generation [BANKS][SLOTS];
+  longint           slot_line [BANKS][SLOTS];
+  longint           slot_order [BANKS][SLOTS];
+  logic [WAVES-1:0] slot_waves [BANKS][SLOTS];
+  int               slot_incarnation [BANKS][SLOTS][WAVES];
+  logic [63:0]      slot_mask [BANKS][SLOTS];
+  bit               slot_forcible [BANKS][SLOTS];
+  int               slots_held [BANKS];
+  longint           line_drained_at [BANKS][longint];
+  drained_line_t    drained_lines [BANKS][$];
+  longint           allocation_serial;
+  bit               ring_second;
+  logic [63:0]      ring_first;
+  longint           allocations_judged;
+  longint           allocations_decided;
+  longint           lines_checked_in_ring;
+
+  function automatic void clear_slots();
+    for (int b = 0; b < BANKS; b++) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        slot_state[b][s] = SLOT_FREE;
+        slot_forcible[b][s] = 0;
+      end
+      slots_held[b] = 0;
+      line_drained_at[b].delete();
+      drained_lines[b].delete();
+    end
+    ring_second = 0;
+  endfunction
+
+  // a new line takes the lowest free slot; slots that may have been released leave the answer open below them
+  function automatic void judge_allocation(int bank, int slot, longint line);
+    int lowest_free;
+    bit open_below;
+    lowest_free = -1;
+    open_below = 0;
+    for (int s = 0; s < SLOTS && lowest_free < 0; s++) begin
+      if (slot_state[bank][s] == SLOT_FREE)
+        lowest_free = s;
+      else if (slot_state[bank][s] == SLOT_DRAINED && s != slot)
+        open_below = 1;
+    end
+    allocations_judged++;
+    if (!open_below && lowest_free >= 0)
+      allocations_decided++;
+    if (lowest_free >= 0 && slot > lowest_free)
+      miss_once("lowest_free", $sformatf("bank %0d staged line 0x%0h in slot %0d while slot %0d was free",
+                                         bank, line, slot, lowest_free));
+  endfunction
+
+  function automatic void note_staged(int bank, int slot, bank_write_t record);
+    if (slot < 0 || slot >= SLOTS || record.line < 0)
+      return;
+    if (slot_state[bank][slot] == SLOT_STAGED) begin
+      if (slot_line[bank][slot] != record.line)
+        miss_once("slot_line", $sformatf("bank %0d merged record %0d of line 0x%0h into slot %0d, which holds line 0x%0h",
+                                         bank, record.serial, record.line, slot, slot_line[bank][slot]));
+    end else begin
+      judge_allocation(bank, slot, record.line);
+      if (slot_state[bank][slot] == SLOT_FREE)
+        slots_held[bank]++;
+      allocation_serial++;
+      slot_state[bank][slot] = SLOT_STAGED;
+      slot_generation[bank][slot]++;
+      slot_line[bank][slot] = record.line;
+      slot_order[bank][slot] = allocation_serial;
+      slot_waves[bank][slot] = '0;
+      slot_mask[bank][slot] = '0;
+      slot_forcible[bank][slot] = 0;
+    end
+    slot_waves[bank][slot][record.wave] = 1'b1;
+    slot_incarnation[bank][slot][record.wave] = record.incarnation;
+    slot_mask[bank][slot] |= record.positions;
+  endfunction
+
+  // lines of one address leave in the order of their slots, and a partial line needs its waves closed or a force
+  function automatic void note_drain_read(int bank, int slot);
+    longint line;
+    drained_line_t drained;
+    int open_wave;
+    if (slot_state[bank][slot] != SLOT_STAGED)
+      return;
+    line = slot_line[bank][slot];
+    for (int s = 0; s < SLOTS; s++)
+      if (s != slot && slot_state[bank][s] == SLOT_STAGED && slot_line[bank][s] == line &&
+          slot_order[bank][s] < slot_order[bank][slot])
+        miss_once("line_order", $sformatf("bank %0d drained slot %0d of line 0x%0h while the older slot %0d of that line was still staged",
+                                          bank, slot, line, s));
+    if (line_drained_at[bank].exists(line) && cycle - line_drained_at[bank][line] < SUCCESSOR_READ_GAP)
+      miss_once("line_order", $sformatf("bank %0d drained slot %0d of line 0x%0h %0d cycles after the line's previous slot",
+                                        bank, slot, line, cycle - line_drained_at[bank][line]));
+    line_drained_at[bank][line] = cycle;
+
+    open_wave = -1;
+    if (slot_mask[bank][slot] != '1)
+      for (int w = 0; w < WAVES; w++)
+        if (slot_waves[bank][slot][w] && (!model.close_cycle.exists(slot_incarnation[bank][slot][w]) ||
+            model.close_cycle[slot_incarnation[bank][slot][w]] + CLOSE_TO_BANK >= cycle))
+          open_wave = w;
+    if (open_wave >= 0 && !slot_forcible[bank][slot])
+      miss_once("partial_drain", $sformatf("bank %0d drained partial slot %0d of line 0x%0h with wave %0d open, and the slot could not have been forced",
+                                           bank, slot, line, open_wave));
+
+    slot_state[bank][slot] = SLOT_DRAINED;
+    drained.slot = slot;
+    drained.generation = slot_generation[bank][slot];
+    drained.line = line;
+    drained.waves = slot_waves[bank][slot];
+    drained.mask = slot_mask[bank][slot];
+    drained_lines[bank].push_back(drained);
+  endfunction
+
+  // each line reaches the write buffer ring with the wave set and byte mask staged in its slot
+  function automatic void note_ring_write(logic [63:0] data);
+    int bank;
+    longint line;
+    logic [WAVES-1:0] waves;
+    drained_line_t drained;
+    ring_second = !ring_second;
+    if (ring_second) begin
+      ring_first = data;
+      return;
+    end
+    bank = int'(ring_first[33:32]);
+    line = longint'({data[33:32], ring_first[63:32]});
+    waves = data[34 +: WAVES];
+    if (drained_lines[bank].size() == 0) begin
+      miss_once("ring_line", $sformatf("line 0x%0h reached the write buffer with no drain read seen in bank %0d", line, bank));
+      return;
+    end
+    drained = drained_lines[bank].pop_front();
+    lines_checked_in_ring++;
+    if (drained.line != line)
+      miss_once("ring_line", $sformatf("bank %0d drained line 0x%0h from slot %0d, and line 0x%0h reached the write buffer",
+                                       bank, drained.line, drained.slot, line));
+    else if (drained.waves != waves)
+      miss_once("ring_waves", $sformatf("line 0x%0h from slot %0d of bank %0d reached the write buffer with wave set %b, staged with %b",
+                                        line, drained.slot, bank, waves, drained.waves));
+    else if (drained.mask != {data[31:0], ring_first[31:0]})
+      miss_once("ring_mask", $sformatf("line 0x%0h from slot %0d of bank %0d reached the write buffer with byte mask %016h, staged with %016h",
+                                       line, drained.slot, bank, {data[31:0], ring_first[31:0]}, drained.mask));
+    if (slot_state[bank][drained.slot] == SLOT_DRAINED && slot_generation[bank][drained.slot] == drained.generation) begin
+      slot_state[bank][drained.slot] = SLOT_FREE;
+      slots_held[bank]--;
+    end
+  endfunction
+
+  // a bank with fewer than ADMIT_FREE_SLOTS free forces its lowest valid slot
+  function automatic void note_force_window();
+    for (int b = 0; b < BANKS; b++)
+      if (slots_held[b] > SLOTS - ADMIT_FREE_SLOTS)
+        for (int s = 0; s < SLOTS; s++)
+          if (slot_state[b][s] == SLOT_STAGED) begin
+            slot_forcible[b][s] = 1;
+            break;
+          end
+  endfunction
+
+  function automatic int staged_slot(int bank, longint line);
+    for (int s = 0; s < SLOTS; s++)
+      if (slot_state[bank][s] == SLOT_STAGED && slot_line[bank][s] == line)
+        return s;
+    return -1;
+  endfunction
+
   always @(negedge clk) begin
     macro_monitor_pkg::write_event_t by_bank [BANKS][$];
     bit discard;
-    for (int b = 0; b < BANKS; b++)
+    int drain_reads [BANKS][$];
+    logic [63:0] ring_words [$];
+    for (int b = 0; b < BANKS; b++) begin
       by_bank[b].delete();
+      drain_reads[b].delete();
+    end
+    ring_words.delete();
     discard = !core_reset_seen || rst_n !== 1'b1 || core_high_edges < 4;
     if (discard) begin
       ring_writes = 0;
@@ -1019,6 +1208,7 @@ module compactor_tb;
       for (int b = 0; b < BANKS; b++)
         for (int slot = 0; slot < SLOTS; slot++)
           slot_loaded[b][slot] = 0;
+      clear_slots();
     end
 
     // beat 0 of a line leaves the write buffer ring only once both of its beats are in it; reads are taken
@@ -1042,6 +1232,7 @@ module compactor_tb;
             miss_once("drain_twice", $sformatf("bank %0d drained slot %0d with no line staged in it since its last drain",
                                                bank, read_entry.address));
           slot_loaded[bank][read_entry.address] = 0;
+          drain_reads[bank].push_back(read_entry.address);
         end
       end
     end
@@ -1052,6 +1243,7 @@ module compactor_tb;
       event_entry = macro_monitor_pkg::write_events.pop_front();
       if (!discard && path_has(event_entry.path, "buffer_sram_tag")) begin
         ring_writes++;
+        ring_words.push_back(event_entry.data);
       end
       if (!discard && path_has(event_entry.path, "data_sram") && event_entry.mask == '0)
         miss_once("empty_write", $sformatf("data macro write with an empty mask: %s", event_entry.path));
@@ -1072,6 +1264,16 @@ module compactor_tb;
     for (int b = 0; b < BANKS; b++)
       if (by_bank[b].size() > 0)
         match_bank_writes(b, by_bank[b]);
+
+    // slot occupancy after this edge; a merge here was allocated at the edge before, so it is judged first
+    if (!discard) begin
+      for (int b = 0; b < BANKS; b++)
+        foreach (drain_reads[b][i])
+          note_drain_read(b, drain_reads[b][i]);
+      foreach (ring_words[i])
+        note_ring_write(ring_words[i]);
+      note_force_window();
+    end
   end
 
   // handshakes seen at the last lite edge, for the master
@@ -1467,6 +1669,8 @@ module compactor_tb;
              bank_writes_checked[1], bank_writes_checked[2], bank_writes_checked[3]);
     $display("run %s: %0d partial first bursts judged, %0d excused by bank pressure", test_name,
              model.partial_bursts_judged, model.pressure_excused);
+    $display("run %s: %0d allocations judged for the lowest free slot (%0d decided), %0d lines checked in the write buffer",
+             test_name, allocations_judged, allocations_decided, lines_checked_in_ring);
     for (int b = 0; b < BANKS; b++)
       if (bank_writes_checked[b] == 0)
         miss($sformatf("no merge seen in bank %0d", b));
