@@ -21,6 +21,7 @@ module compactor_tb;
   localparam int LINE_DRAIN_BOUND = 2 * 2 * STAGED_LINES + 400;
   localparam int RETIRE_BOUND = LINE_DRAIN_BOUND + 800;
   localparam int FILL_RECORDS = 1088;
+  localparam int FILL_PARTIAL_SLOT = 120;
   localparam int OVERLAP_STALL_LINES = 280;
   localparam int DEEP_FILL_RECORDS = 1200;
   // a held partial line is picked about 8 edges after its close, loses 16 cycles at the mask port, and the
@@ -2391,6 +2392,7 @@ module compactor_tb;
   // land.
   task automatic fill_bank(int bank, bit hold_open, int early_wave);
     int blocked;
+    longint partial_base [4];
     settle();
     aw_ready_percent = 0;
     w_ready_percent = 0;
@@ -2400,7 +2402,8 @@ module compactor_tb;
     for (int i = 0; i < FILL_RECORDS; i++)
       push_record(next_data(0, 0));
     for (int w = 1; w < 4; w++) begin
-      push_record(open_record(w, take_base(1) + 64 * bank + 16));
+      partial_base[w] = take_base(1) + 64 * bank + 16;
+      push_record(open_record(w, partial_base[w]));
       push_record(next_data(w, 4));
       gen_state[w] = GEN_OPEN;
       if (w == early_wave)
@@ -2413,6 +2416,17 @@ module compactor_tb;
     while (blocked < 200) begin
       @(posedge clk);
       blocked = ray_ready !== 1'b1 ? blocked + 1 : 0;
+    end
+    // the mutants of these slots are only reached while the fill puts the partial lines there
+    for (int w = 1; w < 4; w++) begin
+      int slot;
+      slot = staged_slot(bank, partial_base[w] >> 6);
+      if (slot < 0)
+        miss($sformatf("fill of bank %0d has not staged wave %0d's partial line, meant for slot %0d", bank, w,
+                       FILL_PARTIAL_SLOT + w - 1));
+      else if (slot != FILL_PARTIAL_SLOT + w - 1)
+        miss($sformatf("fill of bank %0d put wave %0d's partial line in slot %0d, not in slot %0d", bank, w, slot,
+                       FILL_PARTIAL_SLOT + w - 1));
     end
     aw_ready_percent = 100;
     w_ready_percent = 100;
