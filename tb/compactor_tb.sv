@@ -22,6 +22,9 @@ module compactor_tb;
   localparam int RETIRE_BOUND = LINE_DRAIN_BOUND + 800;
   localparam int FILL_RECORDS = 1088;
   localparam int FILL_PARTIAL_SLOT = 120;
+  localparam int DEPTH_LINES = 20;
+  localparam int RING_LINES = 64;
+  localparam int GROUP_SLOTS = 16;
   localparam int OVERLAP_STALL_LINES = 280;
   localparam int DEEP_FILL_RECORDS = 1200;
   // a held partial line is picked about 8 edges after its close, loses 16 cycles at the mask port, and the
@@ -2383,6 +2386,133 @@ module compactor_tb;
       gen_state[w] = GEN_FREE;
   endtask
 
+  // a line's slot is free once its second beat is in the write buffer ring
+  function automatic bit line_in_bank(longint line);
+    for (int s = 0; s < SLOTS; s++)
+      if (slot_state[int'(line & 3)][s] != SLOT_FREE && slot_line[int'(line & 3)][s] == line)
+        return 1;
+    return 0;
+  endfunction
+
+  task automatic wait_line_gone(longint line);
+    int waited;
+    wait_queue_empty();
+    wait_cycles(MERGE_LATENCY + 2);
+    waited = 0;
+    while (line_in_bank(line)) begin
+      @(posedge clk);
+      waited++;
+      if (waited > LINE_DRAIN_BOUND) begin
+        miss($sformatf("line 0x%0h did not leave bank %0d within the drain bound", line, line & 3));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_wave_idle(int wave);
+    int waited;
+    waited = 0;
+    while (model.wave_state[wave] != WAVE_IDLE) begin
+      @(posedge clk);
+      waited++;
+      if (waited > RETIRE_BOUND) begin
+        miss($sformatf("wave %0d did not retire within %0d cycles", wave, RETIRE_BOUND));
+        return;
+      end
+    end
+  endtask
+
+  // lines still staged in all banks together, drained ones counted until they reach the ring
+  task automatic wait_banks_hold(int lines);
+    int waited;
+    waited = 0;
+    while (slots_held[0] + slots_held[1] + slots_held[2] + slots_held[3] > lines) begin
+      @(posedge clk);
+      waited++;
+      if (waited > LINE_DRAIN_BOUND) begin
+        miss($sformatf("%0d lines still staged in the banks after the drain bound, expected at most %0d",
+                       slots_held[0] + slots_held[1] + slots_held[2] + slots_held[3], lines));
+        return;
+      end
+    end
+  endtask
+
+  // first line address at or above a fresh base whose bank is the given one
+  function automatic longint fresh_line(int bank);
+    return ((take_base(1) >> 8) << 2) + longint'(bank);
+  endfunction
+
+  // one line filled by waves 3 and 1 together; wave 1's second half comes after the full line has left, so it
+  // takes the slot that line freed, and stays there while wave 1 is open
+  task automatic held_line(longint line);
+    push_record(next_data(3, 0));
+    push_record(next_data(1, 0));
+    push_record(next_data(3, 0));
+    wait_line_gone(line);
+    push_record(next_data(1, 0));
+  endtask
+
+  // Slot 0 of every bank is held while two-wave lines stack above it behind a stalled L2, and then every slot of
+  // the first picker group becomes a hole with the slots below held: the full line in it leaves ahead of a full
+  // line of wave 0 above it, and the held half that follows must take the hole. Wave 1 stays open until the end
+  // of the hold, longer than the drain bound after the L2 comes back.
+  task automatic held_slots(ref longint hold_end);
+    longint line;
+
+    // wave 0 starts a line, and waves 3 and 1 follow in that bank; only wave 2's line stays from the fill
+    if (model.wave_pointer[0] % 64 != 0)
+      push_record(next_data(0, 0));
+    wait_queue_empty();
+    wait_cycles(MERGE_LATENCY + 2);
+    wait_banks_hold(1);
+    line = fresh_line(int'((model.wave_pointer[0] >> 6) & 3));
+    push_record(open_record(3, line << 6));
+    push_record(open_record(1, line << 6));
+    gen_state[1] = GEN_OPEN;
+    gen_state[3] = GEN_OPEN;
+    for (int b = 0; b < BANKS; b++) begin
+      held_line(line);
+      line++;
+    end
+
+    // wave 0 fills the write buffer ring first
+    aw_ready_percent = 0;
+    w_ready_percent = 0;
+    for (int i = 0; i < 2 * RING_LINES; i++)
+      push_record(next_data(0, 0));
+    for (int i = 0; i < BANKS * DEPTH_LINES; i++) begin
+      push_record(next_data(3, 0));
+      push_record(next_data(1, 0));
+      push_record(next_data(3, 0));
+      push_record(next_data(1, 0));
+      line++;
+    end
+    wait_queue_empty();
+    wait_cycles(20);
+    aw_ready_percent = 100;
+    w_ready_percent = 100;
+    hold_end = cycle + LINE_DRAIN_BOUND + 300;
+    wait_cycles(2 * (RING_LINES + BANKS * DEPTH_LINES) + 100);
+
+    // holes
+    for (int depth = 1; depth < GROUP_SLOTS; depth++)
+      for (int b = 0; b < BANKS; b++) begin
+        longint above;
+        above = longint'(model.wave_pointer[0] >> 6);
+        push_record(next_data(3, 0));
+        push_record(next_data(1, 0));
+        push_record(next_data(3, 0));
+        push_record(next_data(0, 0));
+        push_record(next_data(0, 0));
+        wait_line_gone(line);
+        wait_line_gone(above);
+        push_record(next_data(1, 0));
+        line++;
+      end
+    push_record(close_record(3));
+    gen_state[3] = GEN_CLOSING;
+  endtask
+
   // full lines fill every bank behind a stalled L2 until the partial lines of waves 1 to 3 take slots 120
   // to 122 of the given bank. Wave early_wave (1 or 3) closes at once and the other of the two after the
   // banks have drained, so its line must stay until its own close. With hold_open, wave 2 stays open for
@@ -2393,6 +2523,7 @@ module compactor_tb;
   task automatic fill_bank(int bank, bit hold_open, int early_wave);
     int blocked;
     longint partial_base [4];
+    longint hold_end;
     settle();
     aw_ready_percent = 0;
     w_ready_percent = 0;
@@ -2434,8 +2565,14 @@ module compactor_tb;
     wait_cycles(600);
     push_record(close_record(4 - early_wave));
     wait_queue_empty();
+    hold_end = cycle + LINE_DRAIN_BOUND + 300;
+    if (hold_open) begin
+      wait_wave_idle(1);
+      wait_wave_idle(3);
+      held_slots(hold_end);
+    end
     // wave 0 trickles on to keep the watchdog fed
-    for (int i = 0; i < (hold_open ? (LINE_DRAIN_BOUND + 300) / 50 : 4); i++) begin
+    for (int i = 0; i < (hold_open ? (hold_end - cycle) / 50 : 4); i++) begin
       push_record(next_data(0, 0));
       wait_cycles(50);
     end
@@ -2445,6 +2582,8 @@ module compactor_tb;
     wait_cycles(400);
     push_record(close_record(0));
     push_record(close_record(2));
+    if (hold_open)
+      push_record(close_record(1));
     wait_queue_empty();
     wait_retired(5000);
   endtask
