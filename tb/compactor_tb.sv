@@ -25,6 +25,8 @@ module compactor_tb;
   localparam int DEPTH_LINES = 20;
   localparam int RING_LINES = 64;
   localparam int GROUP_SLOTS = 16;
+  localparam int SUCCESSOR_DEPTH = 16;
+  localparam int BLOCKER_RECORDS = 12;
   localparam int OVERLAP_STALL_LINES = 280;
   localparam int DEEP_FILL_RECORDS = 1200;
   // a held partial line is picked about 8 edges after its close, loses 16 cycles at the mask port, and the
@@ -2333,6 +2335,7 @@ module compactor_tb;
     end
     hold_round(0);
     hold_round(3);
+    successor_sweep(1);
   endtask
 
   // A closed partial line whose every cycle at the mask port goes to the one-byte records of wave 2 behind
@@ -2369,6 +2372,65 @@ module compactor_tb;
       miss($sformatf("bank %0d: %0d empty input cycles for one held partial line, expected 1",
                      bank, ready_drops - drops_before));
     wait_retired(4000);
+  endtask
+
+  // A successor at every depth from slot 2 up: a full line of waves 0 and 3 leaves from the lowest free slot, a
+  // closed partial line of wave 2 takes that slot again, and a full line of wave 1 at the same address stacks
+  // above the halves that wave 3 leaves behind. One-byte records of wave 3 keep the mask port from the partial
+  // line until the full line could have been read. Wave 3 writes the lines of the other banks alone.
+  task automatic successor_sweep(int bank);
+    longint line;
+    longint other;
+    int latency_min;
+    int latency_max;
+    latency_min = b_latency_min;
+    latency_max = b_latency_max;
+    b_latency_min = 4;
+    b_latency_max = 8;
+    line = fresh_line(bank);
+    other = fresh_line(bank);
+    push_record(open_record(3, line << 6));
+    for (int depth = 0; depth < SUCCESSOR_DEPTH; depth++) begin
+      wait_wave_idle(0);
+      wait_wave_idle(1);
+      wait_wave_idle(2);
+
+      // a full line resets the slot last drained to the lowest free one
+      push_record(open_record(0, line << 6));
+      push_record(next_data(0, 0));
+      push_record(next_data(3, 0));
+      push_record(next_data(0, 0));
+      push_record(close_record(0));
+      wait_line_gone(line);
+
+      // predecessor, its successor, and the held half between them
+      push_record(open_record(2, other << 6));
+      push_record(open_record(1, other << 6));
+      push_record(next_data(2, 0));
+      push_record(close_record(2));
+      push_record(next_data(3, 1));
+      push_record(next_data(1, 0));
+      push_record(next_data(3, 1));
+      push_record(next_data(1, 0));
+      for (int i = 0; i < BLOCKER_RECORDS; i++)
+        push_record(next_data(3, 1));
+      push_record(close_record(1));
+      push_record(next_data(3, 7));
+      push_record(next_data(3, 3));
+
+      // the lines of the other banks
+      for (int i = 0; i < 2 * (BANKS - 1); i++)
+        push_record(next_data(3, 0));
+      line += BANKS;
+      other += BANKS;
+    end
+    push_record(close_record(3));
+    for (int w = 0; w < 4; w++)
+      gen_state[w] = GEN_CLOSING;
+    wait_queue_empty();
+    wait_retired(5000);
+    b_latency_min = latency_min;
+    b_latency_max = latency_max;
   endtask
 
   // every wave closed and retired, nothing left in the L2 model
