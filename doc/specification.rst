@@ -1819,9 +1819,17 @@ against the model:
 * The AXI4 burst shape, the address alignment and the valid and ready rules
   hold on every port.
 * No byte from before a core reset is written after it.
-* A bank that holds no line stages its next line in slot 0, the lowest free
-  slot, and drains each staged line once. Between two drain reads of one
-  slot, a record is merged into it.
+* Every line that a bank stages takes the lowest free slot, and each staged
+  line is drained once. Between two drain reads of one slot, a record is
+  merged into it.
+* Every drained line enters the write buffer ring with the wave set and the
+  byte mask of the records merged into its slot.
+* Lines of one address are drained in the order in which their slots were
+  allocated, and a successor's macro read comes at least 7 cycles after its
+  predecessor's (Order of slots with one tag).
+* A partial line is drained only when every wave in its set has closed, or
+  as a forced drain, which needs fewer than ``ADMIT_FREE_SLOTS`` free slots
+  in the bank and takes its lowest staged slot (Forced drain).
 * The write buffer reads beat 0 of a line only after both beats of the line
   have been written into its ring.
 * When a closed partial line loses the mask port to 16 records, its bank
@@ -1833,6 +1841,17 @@ project's macro model, which logs each access with its instance path. It
 prints ``FIGURE latency_bankK_cycles`` for K from 0 to 3. Each is the largest
 number of cycles from a record's capture in the input register to the
 merged write of its bytes in bank K. The design gives 6 and the bound is 7.
+
+The bench follows the slots of every bank through these accesses. A merged
+write into a free slot is an allocation, and the read of data macro 0 is the
+line's drain read. The slot is released one cycle after the handshake of the
+line's second beat, which the bench cannot see, so a drained slot counts as
+possibly free until that beat's tag word is written into the write buffer
+ring, two registers behind the bank's port. An allocation must take the
+lowest slot that is certainly free, or a possibly free slot below it. The
+tag word of the second beat carries the line's wave set. The predecessor's
+second beat is accepted no earlier than 3 cycles after its read, which gives
+the 7 cycles between the reads of two lines of one address.
 
 Testbench runs
 ~~~~~~~~~~~~~~
@@ -1914,14 +1933,27 @@ of a write that it answers with SLVERR. The runs are selected by plusargs:
        of the same address, and short records of a third wave to another
        line of the bank that keep the mask port busy. Then one round in
        bank 0 and one in bank 3 with no marker behind the close, so that
-       the partial line needs a hold request.
+       the partial line needs a hold request. Then 16 rounds in bank 1
+       stage a successor in every slot from 2 to 17. In each round a full
+       line leaves from the lowest free slot, a closed partial line takes
+       that slot again, and a full line of the same address is staged
+       above the halves of another wave that stay in the bank. One-byte
+       records keep the mask port from the partial line until the full
+       line could have been read.
      - R13
    * - ``+test=one_bank``
      - Short waves whose partial lines all sit in bank 0 beside one long
        wave. Throughput is measured over 2,000 cycles. Then banks 0, 2 and
        3 are filled behind a stalled L2 until three partial lines sit in
-       slots 120 to 122. One of them stays open until the bank has
-       drained, and another takes more records and stays open after them.
+       slots 120 to 122, which the run checks. One of them stays open
+       until the bank has drained, and another takes more records and
+       stays open after them. In the last fill a wave that stays open holds
+       slot 0 of every bank. Behind a stalled L2, lines then fill the next
+       25 slots of every bank, the upper 20 of them written by two waves,
+       and the wave stays open for longer than the drain bound after the
+       L2 comes back. Each slot from 1 to 15 of every bank is then made a
+       hole below a full line that leaves, with the slots under it held,
+       and the next line must take the hole.
      - R9
 
 The bank's sign-off uses the same bench and runs, with the bank checked at
