@@ -21,6 +21,12 @@ module compactor_tb;
   localparam int LINE_DRAIN_BOUND = 2 * 2 * STAGED_LINES + 400;
   localparam int RETIRE_BOUND = LINE_DRAIN_BOUND + 800;
   localparam int FILL_RECORDS = 1088;
+  localparam int FILL_PARTIAL_SLOT = 120;
+  localparam int DEPTH_LINES = 20;
+  localparam int RING_LINES = 64;
+  localparam int GROUP_SLOTS = 16;
+  localparam int SUCCESSOR_DEPTH = 16;
+  localparam int BLOCKER_RECORDS = 12;
   localparam int OVERLAP_STALL_LINES = 280;
   localparam int DEEP_FILL_RECORDS = 1200;
   // a held partial line is picked about 8 edges after its close, loses 16 cycles at the mask port, and the
@@ -1023,6 +1029,7 @@ module compactor_tb;
       miss($sformatf("record %0d reached bank %0d's data macros %0d cycles after capture, expected %0d",
                      expected.serial, bank, latency, MERGE_LATENCY));
     bank_writes_checked[bank]++;
+    note_staged(bank, writes[0].address, expected);
 
     // the column comes from the instance path, because equal bytes in two columns make a guess
     // from the data depend on the order in which the macros log their writes
@@ -1061,11 +1068,199 @@ module compactor_tb;
                      expected.serial, expected.positions));
   endfunction
 
+  // slot occupancy of every bank, followed through the access log of its macros
+  // A drained slot is released one edge after the handshake of its second beat, which the bench cannot see. It is
+  // taken as possibly free from its drain read and as certainly free once that beat is written into the write buffer
+  // ring, which is two registers behind the bank's port.
+  localparam int SUCCESSOR_READ_GAP = 7;
+  localparam int CLOSE_TO_BANK = 5;
+
+  typedef enum int {SLOT_FREE, SLOT_STAGED, SLOT_DRAINED} slot_state_t;
+
+  typedef struct {
+    int               slot;
+    int               generation;
+    longint           line;
+    logic [WAVES-1:0] waves;
+    logic [63:0]      mask;
+  } drained_line_t;
+
+  slot_state_t      slot_state [BANKS][SLOTS];
+  int               slot_generation [BANKS][SLOTS];
+  longint           slot_line [BANKS][SLOTS];
+  longint           slot_order [BANKS][SLOTS];
+  logic [WAVES-1:0] slot_waves [BANKS][SLOTS];
+  int               slot_incarnation [BANKS][SLOTS][WAVES];
+  logic [63:0]      slot_mask [BANKS][SLOTS];
+  bit               slot_forcible [BANKS][SLOTS];
+  int               slots_held [BANKS];
+  longint           line_drained_at [BANKS][longint];
+  drained_line_t    drained_lines [BANKS][$];
+  longint           allocation_serial;
+  bit               ring_second;
+  logic [63:0]      ring_first;
+  longint           allocations_judged;
+  longint           allocations_decided;
+  longint           lines_checked_in_ring;
+
+  function automatic void clear_slots();
+    for (int b = 0; b < BANKS; b++) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        slot_state[b][s] = SLOT_FREE;
+        slot_forcible[b][s] = 0;
+      end
+      slots_held[b] = 0;
+      line_drained_at[b].delete();
+      drained_lines[b].delete();
+    end
+    ring_second = 0;
+  endfunction
+
+  // a new line takes the lowest free slot; slots that may have been released leave the answer open below them
+  function automatic void judge_allocation(int bank, int slot, longint line);
+    int lowest_free;
+    bit open_below;
+    lowest_free = -1;
+    open_below = 0;
+    for (int s = 0; s < SLOTS && lowest_free < 0; s++) begin
+      if (slot_state[bank][s] == SLOT_FREE)
+        lowest_free = s;
+      else if (slot_state[bank][s] == SLOT_DRAINED && s != slot)
+        open_below = 1;
+    end
+    allocations_judged++;
+    if (!open_below && lowest_free >= 0)
+      allocations_decided++;
+    if (lowest_free >= 0 && slot > lowest_free)
+      miss_once("lowest_free", $sformatf("bank %0d staged line 0x%0h in slot %0d while slot %0d was free",
+                                         bank, line, slot, lowest_free));
+  endfunction
+
+  function automatic void note_staged(int bank, int slot, bank_write_t record);
+    if (slot < 0 || slot >= SLOTS || record.line < 0)
+      return;
+    if (slot_state[bank][slot] == SLOT_STAGED) begin
+      if (slot_line[bank][slot] != record.line)
+        miss_once("slot_line", $sformatf("bank %0d merged record %0d of line 0x%0h into slot %0d, which holds line 0x%0h",
+                                         bank, record.serial, record.line, slot, slot_line[bank][slot]));
+    end else begin
+      judge_allocation(bank, slot, record.line);
+      if (slot_state[bank][slot] == SLOT_FREE)
+        slots_held[bank]++;
+      allocation_serial++;
+      slot_state[bank][slot] = SLOT_STAGED;
+      slot_generation[bank][slot]++;
+      slot_line[bank][slot] = record.line;
+      slot_order[bank][slot] = allocation_serial;
+      slot_waves[bank][slot] = '0;
+      slot_mask[bank][slot] = '0;
+      slot_forcible[bank][slot] = 0;
+    end
+    slot_waves[bank][slot][record.wave] = 1'b1;
+    slot_incarnation[bank][slot][record.wave] = record.incarnation;
+    slot_mask[bank][slot] |= record.positions;
+  endfunction
+
+  // lines of one address leave in the order of their slots, and a partial line needs its waves closed or a force
+  function automatic void note_drain_read(int bank, int slot);
+    longint line;
+    drained_line_t drained;
+    int open_wave;
+    if (slot_state[bank][slot] != SLOT_STAGED)
+      return;
+    line = slot_line[bank][slot];
+    for (int s = 0; s < SLOTS; s++)
+      if (s != slot && slot_state[bank][s] == SLOT_STAGED && slot_line[bank][s] == line &&
+          slot_order[bank][s] < slot_order[bank][slot])
+        miss_once("line_order", $sformatf("bank %0d drained slot %0d of line 0x%0h while the older slot %0d of that line was still staged",
+                                          bank, slot, line, s));
+    if (line_drained_at[bank].exists(line) && cycle - line_drained_at[bank][line] < SUCCESSOR_READ_GAP)
+      miss_once("line_order", $sformatf("bank %0d drained slot %0d of line 0x%0h %0d cycles after the line's previous slot",
+                                        bank, slot, line, cycle - line_drained_at[bank][line]));
+    line_drained_at[bank][line] = cycle;
+
+    open_wave = -1;
+    if (slot_mask[bank][slot] != '1)
+      for (int w = 0; w < WAVES; w++)
+        if (slot_waves[bank][slot][w] && (!model.close_cycle.exists(slot_incarnation[bank][slot][w]) ||
+            model.close_cycle[slot_incarnation[bank][slot][w]] + CLOSE_TO_BANK >= cycle))
+          open_wave = w;
+    if (open_wave >= 0 && !slot_forcible[bank][slot])
+      miss_once("partial_drain", $sformatf("bank %0d drained partial slot %0d of line 0x%0h with wave %0d open, and the slot could not have been forced",
+                                           bank, slot, line, open_wave));
+
+    slot_state[bank][slot] = SLOT_DRAINED;
+    drained.slot = slot;
+    drained.generation = slot_generation[bank][slot];
+    drained.line = line;
+    drained.waves = slot_waves[bank][slot];
+    drained.mask = slot_mask[bank][slot];
+    drained_lines[bank].push_back(drained);
+  endfunction
+
+  // each line reaches the write buffer ring with the wave set and byte mask staged in its slot
+  function automatic void note_ring_write(logic [63:0] data);
+    int bank;
+    longint line;
+    logic [WAVES-1:0] waves;
+    drained_line_t drained;
+    ring_second = !ring_second;
+    if (ring_second) begin
+      ring_first = data;
+      return;
+    end
+    bank = int'(ring_first[33:32]);
+    line = longint'({data[33:32], ring_first[63:32]});
+    waves = data[34 +: WAVES];
+    if (drained_lines[bank].size() == 0) begin
+      miss_once("ring_line", $sformatf("line 0x%0h reached the write buffer with no drain read seen in bank %0d", line, bank));
+      return;
+    end
+    drained = drained_lines[bank].pop_front();
+    lines_checked_in_ring++;
+    if (drained.line != line)
+      miss_once("ring_line", $sformatf("bank %0d drained line 0x%0h from slot %0d, and line 0x%0h reached the write buffer",
+                                       bank, drained.line, drained.slot, line));
+    else if (drained.waves != waves)
+      miss_once("ring_waves", $sformatf("line 0x%0h from slot %0d of bank %0d reached the write buffer with wave set %b, staged with %b",
+                                        line, drained.slot, bank, waves, drained.waves));
+    else if (drained.mask != {data[31:0], ring_first[31:0]})
+      miss_once("ring_mask", $sformatf("line 0x%0h from slot %0d of bank %0d reached the write buffer with byte mask %016h, staged with %016h",
+                                       line, drained.slot, bank, {data[31:0], ring_first[31:0]}, drained.mask));
+    if (slot_state[bank][drained.slot] == SLOT_DRAINED && slot_generation[bank][drained.slot] == drained.generation) begin
+      slot_state[bank][drained.slot] = SLOT_FREE;
+      slots_held[bank]--;
+    end
+  endfunction
+
+  // a bank with fewer than ADMIT_FREE_SLOTS free forces its lowest valid slot
+  function automatic void note_force_window();
+    for (int b = 0; b < BANKS; b++)
+      if (slots_held[b] > SLOTS - ADMIT_FREE_SLOTS)
+        for (int s = 0; s < SLOTS; s++)
+          if (slot_state[b][s] == SLOT_STAGED) begin
+            slot_forcible[b][s] = 1;
+            break;
+          end
+  endfunction
+
+  function automatic int staged_slot(int bank, longint line);
+    for (int s = 0; s < SLOTS; s++)
+      if (slot_state[bank][s] == SLOT_STAGED && slot_line[bank][s] == line)
+        return s;
+    return -1;
+  endfunction
+
   always @(negedge clk) begin
     macro_monitor_pkg::write_event_t by_bank [BANKS][$];
     bit discard;
-    for (int b = 0; b < BANKS; b++)
+    int drain_reads [BANKS][$];
+    logic [63:0] ring_words [$];
+    for (int b = 0; b < BANKS; b++) begin
       by_bank[b].delete();
+      drain_reads[b].delete();
+    end
+    ring_words.delete();
     discard = !core_reset_seen || rst_n !== 1'b1 || core_high_edges < 4;
     if (discard) begin
       ring_writes = 0;
@@ -1073,6 +1268,7 @@ module compactor_tb;
       for (int b = 0; b < BANKS; b++)
         for (int slot = 0; slot < SLOTS; slot++)
           slot_loaded[b][slot] = 0;
+      clear_slots();
     end
 
     // beat 0 of a line leaves the write buffer ring only once both of its beats are in it; reads are taken
@@ -1096,6 +1292,7 @@ module compactor_tb;
             miss_once("drain_twice", $sformatf("bank %0d drained slot %0d with no line staged in it since its last drain",
                                                bank, read_entry.address));
           slot_loaded[bank][read_entry.address] = 0;
+          drain_reads[bank].push_back(read_entry.address);
         end
       end
     end
@@ -1106,6 +1303,7 @@ module compactor_tb;
       event_entry = macro_monitor_pkg::write_events.pop_front();
       if (!discard && path_has(event_entry.path, "buffer_sram_tag")) begin
         ring_writes++;
+        ring_words.push_back(event_entry.data);
       end
       if (!discard && path_has(event_entry.path, "data_sram") && event_entry.mask == '0)
         miss_once("empty_write", $sformatf("data macro write with an empty mask: %s", event_entry.path));
@@ -1126,6 +1324,16 @@ module compactor_tb;
     for (int b = 0; b < BANKS; b++)
       if (by_bank[b].size() > 0)
         match_bank_writes(b, by_bank[b]);
+
+    // slot occupancy after this edge; a merge here was allocated at the edge before, so it is judged first
+    if (!discard) begin
+      for (int b = 0; b < BANKS; b++)
+        foreach (drain_reads[b][i])
+          note_drain_read(b, drain_reads[b][i]);
+      foreach (ring_words[i])
+        note_ring_write(ring_words[i]);
+      note_force_window();
+    end
   end
 
   // handshakes seen at the last lite edge, for the master
@@ -1540,6 +1748,8 @@ module compactor_tb;
              bank_writes_checked[1], bank_writes_checked[2], bank_writes_checked[3]);
     $display("run %s: %0d partial first bursts judged, %0d excused by bank pressure", test_name,
              model.partial_bursts_judged, model.pressure_excused);
+    $display("run %s: %0d allocations judged for the lowest free slot (%0d decided), %0d lines checked in the write buffer",
+             test_name, allocations_judged, allocations_decided, lines_checked_in_ring);
     for (int b = 0; b < BANKS; b++)
       if (bank_writes_checked[b] == 0)
         miss($sformatf("no merge seen in bank %0d", b));
@@ -2330,6 +2540,7 @@ module compactor_tb;
     end
     hold_round(0);
     hold_round(3);
+    successor_sweep(1);
   endtask
 
   // A closed partial line whose every cycle at the mask port goes to the one-byte records of wave 2 behind
@@ -2368,6 +2579,65 @@ module compactor_tb;
     wait_retired(4000);
   endtask
 
+  // A successor at every depth from slot 2 up: a full line of waves 0 and 3 leaves from the lowest free slot, a
+  // closed partial line of wave 2 takes that slot again, and a full line of wave 1 at the same address stacks
+  // above the halves that wave 3 leaves behind. One-byte records of wave 3 keep the mask port from the partial
+  // line until the full line could have been read. Wave 3 writes the lines of the other banks alone.
+  task automatic successor_sweep(int bank);
+    longint line;
+    longint other;
+    int latency_min;
+    int latency_max;
+    latency_min = b_latency_min;
+    latency_max = b_latency_max;
+    b_latency_min = 4;
+    b_latency_max = 8;
+    line = fresh_line(bank);
+    other = fresh_line(bank);
+    push_record(open_record(3, line << 6));
+    for (int depth = 0; depth < SUCCESSOR_DEPTH; depth++) begin
+      wait_wave_idle(0);
+      wait_wave_idle(1);
+      wait_wave_idle(2);
+
+      // a full line resets the slot last drained to the lowest free one
+      push_record(open_record(0, line << 6));
+      push_record(next_data(0, 0));
+      push_record(next_data(3, 0));
+      push_record(next_data(0, 0));
+      push_record(close_record(0));
+      wait_line_gone(line);
+
+      // predecessor, its successor, and the held half between them
+      push_record(open_record(2, other << 6));
+      push_record(open_record(1, other << 6));
+      push_record(next_data(2, 0));
+      push_record(close_record(2));
+      push_record(next_data(3, 1));
+      push_record(next_data(1, 0));
+      push_record(next_data(3, 1));
+      push_record(next_data(1, 0));
+      for (int i = 0; i < BLOCKER_RECORDS; i++)
+        push_record(next_data(3, 1));
+      push_record(close_record(1));
+      push_record(next_data(3, 7));
+      push_record(next_data(3, 3));
+
+      // the lines of the other banks
+      for (int i = 0; i < 2 * (BANKS - 1); i++)
+        push_record(next_data(3, 0));
+      line += BANKS;
+      other += BANKS;
+    end
+    push_record(close_record(3));
+    for (int w = 0; w < 4; w++)
+      gen_state[w] = GEN_CLOSING;
+    wait_queue_empty();
+    wait_retired(5000);
+    b_latency_min = latency_min;
+    b_latency_max = latency_max;
+  endtask
+
   // every wave closed and retired, nothing left in the L2 model
   task automatic settle();
     generator = GEN_NONE;
@@ -2383,6 +2653,133 @@ module compactor_tb;
       gen_state[w] = GEN_FREE;
   endtask
 
+  // a line's slot is free once its second beat is in the write buffer ring
+  function automatic bit line_in_bank(longint line);
+    for (int s = 0; s < SLOTS; s++)
+      if (slot_state[int'(line & 3)][s] != SLOT_FREE && slot_line[int'(line & 3)][s] == line)
+        return 1;
+    return 0;
+  endfunction
+
+  task automatic wait_line_gone(longint line);
+    int waited;
+    wait_queue_empty();
+    wait_cycles(MERGE_LATENCY + 2);
+    waited = 0;
+    while (line_in_bank(line)) begin
+      @(posedge clk);
+      waited++;
+      if (waited > LINE_DRAIN_BOUND) begin
+        miss($sformatf("line 0x%0h did not leave bank %0d within the drain bound", line, line & 3));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_wave_idle(int wave);
+    int waited;
+    waited = 0;
+    while (model.wave_state[wave] != WAVE_IDLE) begin
+      @(posedge clk);
+      waited++;
+      if (waited > RETIRE_BOUND) begin
+        miss($sformatf("wave %0d did not retire within %0d cycles", wave, RETIRE_BOUND));
+        return;
+      end
+    end
+  endtask
+
+  // lines still staged in all banks together, drained ones counted until they reach the ring
+  task automatic wait_banks_hold(int lines);
+    int waited;
+    waited = 0;
+    while (slots_held[0] + slots_held[1] + slots_held[2] + slots_held[3] > lines) begin
+      @(posedge clk);
+      waited++;
+      if (waited > LINE_DRAIN_BOUND) begin
+        miss($sformatf("%0d lines still staged in the banks after the drain bound, expected at most %0d",
+                       slots_held[0] + slots_held[1] + slots_held[2] + slots_held[3], lines));
+        return;
+      end
+    end
+  endtask
+
+  // first line address at or above a fresh base whose bank is the given one
+  function automatic longint fresh_line(int bank);
+    return ((take_base(1) >> 8) << 2) + longint'(bank);
+  endfunction
+
+  // one line filled by waves 3 and 1 together; wave 1's second half comes after the full line has left, so it
+  // takes the slot that line freed, and stays there while wave 1 is open
+  task automatic held_line(longint line);
+    push_record(next_data(3, 0));
+    push_record(next_data(1, 0));
+    push_record(next_data(3, 0));
+    wait_line_gone(line);
+    push_record(next_data(1, 0));
+  endtask
+
+  // Slot 0 of every bank is held while two-wave lines stack above it behind a stalled L2, and then every slot of
+  // the first picker group becomes a hole with the slots below held: the full line in it leaves ahead of a full
+  // line of wave 0 above it, and the held half that follows must take the hole. Wave 1 stays open until the end
+  // of the hold, longer than the drain bound after the L2 comes back.
+  task automatic held_slots(ref longint hold_end);
+    longint line;
+
+    // wave 0 starts a line, and waves 3 and 1 follow in that bank; only wave 2's line stays from the fill
+    if (model.wave_pointer[0] % 64 != 0)
+      push_record(next_data(0, 0));
+    wait_queue_empty();
+    wait_cycles(MERGE_LATENCY + 2);
+    wait_banks_hold(1);
+    line = fresh_line(int'((model.wave_pointer[0] >> 6) & 3));
+    push_record(open_record(3, line << 6));
+    push_record(open_record(1, line << 6));
+    gen_state[1] = GEN_OPEN;
+    gen_state[3] = GEN_OPEN;
+    for (int b = 0; b < BANKS; b++) begin
+      held_line(line);
+      line++;
+    end
+
+    // wave 0 fills the write buffer ring first
+    aw_ready_percent = 0;
+    w_ready_percent = 0;
+    for (int i = 0; i < 2 * RING_LINES; i++)
+      push_record(next_data(0, 0));
+    for (int i = 0; i < BANKS * DEPTH_LINES; i++) begin
+      push_record(next_data(3, 0));
+      push_record(next_data(1, 0));
+      push_record(next_data(3, 0));
+      push_record(next_data(1, 0));
+      line++;
+    end
+    wait_queue_empty();
+    wait_cycles(20);
+    aw_ready_percent = 100;
+    w_ready_percent = 100;
+    hold_end = cycle + LINE_DRAIN_BOUND + 300;
+    wait_cycles(2 * (RING_LINES + BANKS * DEPTH_LINES) + 100);
+
+    // holes
+    for (int depth = 1; depth < GROUP_SLOTS; depth++)
+      for (int b = 0; b < BANKS; b++) begin
+        longint above;
+        above = longint'(model.wave_pointer[0] >> 6);
+        push_record(next_data(3, 0));
+        push_record(next_data(1, 0));
+        push_record(next_data(3, 0));
+        push_record(next_data(0, 0));
+        push_record(next_data(0, 0));
+        wait_line_gone(line);
+        wait_line_gone(above);
+        push_record(next_data(1, 0));
+        line++;
+      end
+    push_record(close_record(3));
+    gen_state[3] = GEN_CLOSING;
+  endtask
+
   // full lines fill every bank behind a stalled L2 until the partial lines of waves 1 to 3 take slots 120
   // to 122 of the given bank. Wave early_wave (1 or 3) closes at once and the other of the two after the
   // banks have drained, so its line must stay until its own close. With hold_open, wave 2 stays open for
@@ -2392,6 +2789,8 @@ module compactor_tb;
   // land.
   task automatic fill_bank(int bank, bit hold_open, int early_wave);
     int blocked;
+    longint partial_base [4];
+    longint hold_end;
     settle();
     aw_ready_percent = 0;
     w_ready_percent = 0;
@@ -2401,7 +2800,8 @@ module compactor_tb;
     for (int i = 0; i < FILL_RECORDS; i++)
       push_record(next_data(0, 0));
     for (int w = 1; w < 4; w++) begin
-      push_record(open_record(w, take_base(1) + 64 * bank + 16));
+      partial_base[w] = take_base(1) + 64 * bank + 16;
+      push_record(open_record(w, partial_base[w]));
       push_record(next_data(w, 4));
       gen_state[w] = GEN_OPEN;
       if (w == early_wave)
@@ -2415,14 +2815,31 @@ module compactor_tb;
       @(posedge clk);
       blocked = ray_ready !== 1'b1 ? blocked + 1 : 0;
     end
+    // the mutants of these slots are only reached while the fill puts the partial lines there
+    for (int w = 1; w < 4; w++) begin
+      int slot;
+      slot = staged_slot(bank, partial_base[w] >> 6);
+      if (slot < 0)
+        miss($sformatf("fill of bank %0d has not staged wave %0d's partial line, meant for slot %0d", bank, w,
+                       FILL_PARTIAL_SLOT + w - 1));
+      else if (slot != FILL_PARTIAL_SLOT + w - 1)
+        miss($sformatf("fill of bank %0d put wave %0d's partial line in slot %0d, not in slot %0d", bank, w, slot,
+                       FILL_PARTIAL_SLOT + w - 1));
+    end
     aw_ready_percent = 100;
     w_ready_percent = 100;
     wait_queue_empty();
     wait_cycles(600);
     push_record(close_record(4 - early_wave));
     wait_queue_empty();
+    hold_end = cycle + LINE_DRAIN_BOUND + 300;
+    if (hold_open) begin
+      wait_wave_idle(1);
+      wait_wave_idle(3);
+      held_slots(hold_end);
+    end
     // wave 0 trickles on to keep the watchdog fed
-    for (int i = 0; i < (hold_open ? (LINE_DRAIN_BOUND + 300) / 50 : 4); i++) begin
+    for (int i = 0; i < (hold_open ? (hold_end - cycle) / 50 : 4); i++) begin
       push_record(next_data(0, 0));
       wait_cycles(50);
     end
@@ -2432,6 +2849,8 @@ module compactor_tb;
     wait_cycles(400);
     push_record(close_record(0));
     push_record(close_record(2));
+    if (hold_open)
+      push_record(close_record(1));
     wait_queue_empty();
     wait_retired(5000);
   endtask
