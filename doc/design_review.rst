@@ -8,6 +8,9 @@ Each case below failed on the architecture as it then stood, and each fix
 is part of *Ray write-back compactor: specification* and
 *Ray write-back compactor: interface*. R12 and R13 were found in a second
 pass over the fixed architecture, and R14 in the timing of the routed top.
+V1 to V5, at the end, are faults that every bench run of release 1.1 would
+have let pass, found by reading the specification, the interface and the
+bench against each other.
 Figures are given for the design as it now stands (``WAVES`` = 4, 25 scan
 chains a bank and 18 at the top). Bench runs are named by their plusargs, and they and the ordering models are
 described in *Ray write-back compactor: specification*, section
@@ -214,3 +217,75 @@ throughput of long waves, the pipeline timing estimates (pointer loop about
 0.45 ns, tag match to the macro address about 0.7 ns, mask read to full test
 about 0.5 ns), the split of the IR-drop limit and the room for the bank's
 ports on M3 and M5.
+
+Verification of release 1.1
+---------------------------
+
+Each case below is a fault of the design that every bench run of release
+1.1 passed. The fix is a check or stimulus of the bench, and each was seen to
+fail on a copy of the RTL with the fault applied by hand. The design itself
+did not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 28 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - V1
+     - serious
+     - Every wave base lay in one 64 KB block above 0x01_2340_0000, so the
+       pointer's upper carries, ``m_axi_awaddr[39:26]`` and the bank's
+       compare of ``tag[31:18]`` saw one value. A lost carry above bit 15,
+       an address bit tied to 0 or a tag compare that ignores its upper
+       bits passed.
+     - Bases spread over all 40 address bits, some carrying into bits 16,
+       32, 38 and 39, one wave that wraps at 2^40 inside a record, and two
+       open waves whose lines differ only in bit 39.
+     - ``+test=protocol`` and the random runs; the byte count and
+       ``bank_broadcast`` proofs
+   * - V2
+     - serious
+     - No record met a descriptor change. A rewrite left its layout unused
+       for 6 cycles either side, and every lite reset was followed by
+       reprogramming. A write that takes effect an edge early or late, a
+       byte count registered a cycle after its mask, or a table that
+       ``lite_rst_n`` leaves uncleared passed.
+     - The model applies each write at the lite edge after its later
+       handshake and the clear at the edge after L1, and judges each record
+       with the table at its lookup edge. An open wave sends records of the
+       rewritten layout in every cycle, with old and new byte counts
+       different, also across a lite reset. All 16 masks read 0 after it.
+     - The random runs and ``+test=lite_reset``
+   * - V3
+     - serious
+     - The open after a retire was sent only after the bench saw the
+       handshake, so the edge that the interface defines was never met. The
+       idle state written a cycle late, or the handshake given priority over
+       the record judged at its edge, passed.
+     - ``retire_ready`` is held low and then high for one cycle, with an
+       open of the same wave captured one edge before, at and after the
+       handshake, and a data record of the closed wave after
+       ``retire_valid`` rises. Drops after that edge count in ``DROPPED``
+       only.
+     - ``+test=protocol``
+   * - V4
+     - serious
+     - The L2 model answered every error with SLVERR, so an error bit taken
+       from ``m_axi_bresp[1]`` alone retired EXOKAY waves clean.
+     - Error responses are EXOKAY, SLVERR and DECERR, each on a wave of its
+       own in the protocol run and in turn in the random run with errors.
+     - ``+test=protocol`` and random seed 3
+   * - V5
+     - serious
+     - ``retire_valid``, ``m_axi_awvalid`` and ``m_axi_wvalid`` were not
+       checked at the edge after the first reset edge, and ``m_axi_bready``
+       was checked only for X. A lost reset term on any of them, or a
+       ``m_axi_bready`` that falls for a cycle after each response, passed.
+     - All five outputs are checked at that edge, ``m_axi_bready`` must be
+       high from R0+2, one reset of the core reset sweep lands while
+       ``retire_valid`` waits, and responses come back to back.
+     - ``+test=core_reset`` and every run
