@@ -279,6 +279,7 @@ module compactor_tb;
   int        bursts_issued;
   int        bursts_with_error;
   int        error_responses [4];
+  logic [1:0] planned_responses[$];
   longint    last_response;
   int        responses_back_to_back;
   logic      awvalid_previous;
@@ -675,13 +676,16 @@ module compactor_tb;
       miss($sformatf("awaddr 0x%0h is not 64-byte aligned", m_axi_awaddr));
     burst.address = longint'(m_axi_awaddr) & ~longint'(63);
     burst.burst = bursts_issued;
-    burst.error = rng.chance(b_error_percent);
+    burst.error = rng.chance(b_error_percent) || planned_responses.size() > 0;
     burst.response = 2'b00;
     burst.beats = 0;
     burst.strobes = '0;
     burst.advanced = 0;
     if (burst.error) begin
-      burst.response = 2'(1 + bursts_with_error % 3);
+      if (planned_responses.size() > 0)
+        burst.response = planned_responses.pop_front();
+      else
+        burst.response = 2'(1 + bursts_with_error % 3);
       error_responses[burst.response]++;
       bursts_with_error++;
     end
@@ -1809,6 +1813,20 @@ module compactor_tb;
     address_waves('{40'h01_2345_FFD4, 40'h0A_FFFF_FFB0, 40'h3F_FFFF_FF9C, 40'hFF_FFFF_FFF0});
     // carries into bit 39 and into bit 38 with bit 39 set, and two waves whose lines differ only in bit 39
     address_waves('{40'h7F_FFFF_FFE0, 40'hBF_FFFF_FFC4, 40'h12_3456_7880, 40'h92_3456_7880});
+
+    // EXOKAY, SLVERR and DECERR, each on the one line of a wave with no dropped record
+    for (int code = 1; code < 4; code++) begin
+      planned_responses.push_back(2'(code));
+      push_record(open_record(0, take_base(1)));
+      push_record(next_data(0, 0));
+      push_record(next_data(0, 0));
+      push_record(close_record(0));
+      gen_state[0] = GEN_CLOSING;
+      wait_queue_empty();
+      wait_retired(3000);
+      if (planned_responses.size() > 0)
+        miss($sformatf("no burst took the planned response %0d", code));
+    end
 
     // retire then open: the open goes in the cycle after the retire handshake
     for (int round = 0; round < 3; round++) begin
