@@ -1885,7 +1885,8 @@ runs are selected by plusargs:
        and four waves interleaved cycle by cycle. Pointers that carry into
        bits 16, 32, 38 and 39, one that wraps at 2^40 inside a record, and
        two waves open together whose lines differ only in address bit 39.
-       A retire handshake that ``retire_ready`` allows in one cycle, with
+       Three waves of one line each, answered with EXOKAY, SLVERR and
+       DECERR. A retire handshake that ``retire_ready`` allows in one cycle, with
        an open of the same wave captured one edge before, at and one edge
        after it, and a data record of the closed wave after
        ``retire_valid`` rose.
