@@ -1886,9 +1886,9 @@ runs are selected by plusargs:
        bits 16, 32, 38 and 39, one that wraps at 2^40 inside a record, and
        two waves open together whose lines differ only in address bit 39.
        Three waves of one line each, answered with EXOKAY, SLVERR and
-       DECERR. A retire handshake that ``retire_ready`` allows in one cycle, with
-       an open of the same wave captured one edge before, at and one edge
-       after it, and a data record of the closed wave after
+       DECERR. A retire handshake that ``retire_ready`` allows in one
+       cycle, with an open of the same wave captured one edge before, at
+       and one edge after it, and a data record of the closed wave after
        ``retire_valid`` rose.
      - R1, R3
    * - ``+test=random +seed=1``
