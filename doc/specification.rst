@@ -1986,7 +1986,7 @@ runs are selected by plusargs:
 The bank's sign-off uses the same bench and runs, with the bank checked at
 the instance ``u_bank0``.
 
-Measured in run 22 (commit fc7fc37) by the sign-off bench on the RTL:
+Measured in run 28 (release 1.2, commit 6766687) by the sign-off bench on the RTL:
 
 .. list-table::
    :header-rows: 1
@@ -2023,8 +2023,8 @@ That is 31.88 bytes a cycle, as measured.
 
 The same runs on the synthesized and final netlists of both levels, from
 three random start states and from all ones, are part of sign-off and are
-not among these figures. All of them passed in the bank's sign-off of
-run 20 and the top's of run 23. A short
+not among these figures. All of them passed in both sign-off runs of
+run 28. A short
 four-state simulation checks that no control output is unknown after reset.
 No run reaches the saturation of ``DROPPED`` at 2^32 - 1, which a proof covers
 (Unit checks and proofs).

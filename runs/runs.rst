@@ -402,3 +402,14 @@ typical-only view and are estimates.
      - 0
      - 177,748 routed
      - 6,275 bank, 3,746 top
+   * - 28
+     - both, 6766687
+     - make release, clean clone beside the lock, SIGNOFF PASS at both
+       levels, unit checks and mutant proofs
+     - +64.0 bank, +65.0 top, +46.4 flat
+     - 0
+     - +10.0 flat
+     - n/a
+     - 0
+     - 177,748 routed
+     - 6,275 bank, 3,746 top
