@@ -416,13 +416,13 @@ unit-fault-%: FORCE
 # agree, against the released rtl. Where the unit needs the rules of its surroundings, a wrapper in the proof folder
 # holds them and SBY proves it. Mutants that change an output show their trace in proofs-difference instead, after the
 # same search on two unchanged units has found nothing.
-.PHONY: proofs proofs-fault proofs-difference
+.PHONY: proofs proofs-fault proofs-difference proofs-bank
 PROOF_BUILD := $(BUILD)/proofs
 PROOFS := picker_step1 slot_followed_reset slot_eligible slot_full_reset slot_ready_after_reset
-PROOFS_SBY := picker_partial_offer_rule
+PROOFS_SBY := picker_partial_offer_rule drain_waves_valid
 PROOF_FAULTS := picker_all slot_valid_reset slot_tag_gate_open slot_full_reset_inverted \
   slot_followed_reset_inverted slot_ready_valid_reset picker_partial_offer
-PROOF_FAULTS_SBY := picker_pick_valid_rule
+PROOF_FAULTS_SBY := picker_pick_valid_rule drain_count_without_take drain_word_unmasked
 PROOF_DIFFERENCE_CYCLES ?= 4
 PROOF_SBY_RUN = PYTHON=$(PYTHON) SBY=$(SBY) MUTANT_PROOF_BUDGET_S=$(MUTANT_PROOF_BUDGET_S) tests/cases/proofs/prove.sh
 PROOF_PAIR_SOURCES := rtl/common/compactor_pkg.sv tb/macro_monitor_pkg.sv tb/fakeregfile_128x64.sv \
@@ -442,7 +442,8 @@ proofs:
 # each must be found unequal: the first bank mutant on all eight group reads, a slot whose valid bit ignores the
 # reset, a slot whose tag clock gate is always open, slots whose full or followed bit loads only in reset, a slot that
 # is ready after a reset edge, the picker's partial offer kept through the reset without the bank's rules, and with
-# them a partial pick kept through the reset
+# them a partial pick kept through the reset, a drain side that counts waves without a take, and the top's drain with
+# the tag macro's write data compared while it is not written
 proofs-fault:
 	@failed=""; \
 	for mutant in $(PROOF_FAULTS); do \
@@ -453,6 +454,25 @@ proofs-fault:
 	done; \
 	if [ -n "$$failed" ]; then echo "proofs-fault: FAIL, not found unequal:$$failed"; exit 1; fi; \
 	echo "proofs-fault: PASS, $(words $(PROOF_FAULTS) $(PROOF_FAULTS_SBY)) observable mutants found unequal"
+
+# Bank mutants 92 and 23 (seed 2) differ only in drain_waves while drain_valid is low, which the top's drain never
+# takes. Each proof takes about 8 minutes, so they run apart from the proofs, and mutant 92 must be found unequal on
+# the same bank once drain_waves is compared in every cycle.
+PROOFS_BANK := bank_waves_reset_valid bank_waves_bit0_valid
+PROOF_FAULTS_BANK := bank_waves_reset
+PROOF_BANK_BUDGET_S ?= 1200
+PROOF_BANK_RUN = PYTHON=$(PYTHON) SBY=$(SBY) MUTANT_PROOF_BUDGET_S=$(PROOF_BANK_BUDGET_S) tests/cases/proofs/prove.sh
+
+proofs-bank:
+	@failed=""; \
+	for mutant in $(PROOFS_BANK); do \
+	  $(PROOF_BANK_RUN) $$mutant $(PROOF_BUILD)/$$mutant proved || failed="$$failed $$mutant"; \
+	done; \
+	for mutant in $(PROOF_FAULTS_BANK); do \
+	  $(PROOF_BANK_RUN) $$mutant $(PROOF_BUILD)/fault/$$mutant differs || failed="$$failed $$mutant"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "proofs-bank: FAIL in$$failed"; exit 1; fi; \
+	echo "proofs-bank: PASS, $(words $(PROOFS_BANK)) mutants proved, $(words $(PROOF_FAULTS_BANK)) found unequal"
 
 # the write buffer's credit needs 128 reservations, so its search runs 133 cycles
 proofs-difference:

@@ -31,6 +31,15 @@ done
 for constant in $constants; do
   options+=(--constant "$constant")
 done
+for mask in $masks; do
+  options+=(--mask "$mask")
+done
+for mask in $box_masks; do
+  options+=(--box-mask "$mask")
+done
+for split in $splits; do
+  options+=(--split "$split")
+done
 "$python" "$here/miter.py" "$out/pair.json" "$out/miter.json" "$out/harness.sv" "${options[@]}"
 
 # bounded search over the first cycles from reset

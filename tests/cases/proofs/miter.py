@@ -133,6 +133,19 @@ class Miter:
         attributes = {"keep": parameter(1)} if keep else {}
         self.netnames[name] = {"hide_name": 0, "bits": bits, "attributes": attributes}
 
+    def masked(self, name, bits, condition):
+        # bits of one part kept only while its condition bit is high
+        kept = []
+        for index, (low, step) in enumerate(slices(len(bits), len(condition), name)):
+            y = self.fresh(step)
+            self.add(f"$masked${name}${index}", "$and",
+                     {"A": bits[low:low + step], "B": [condition[index]] * step, "Y": y},
+                     {"A": "input", "B": "input", "Y": "output"},
+                     {"A_SIGNED": parameter(0), "B_SIGNED": parameter(0), "A_WIDTH": parameter(step),
+                      "B_WIDTH": parameter(step), "Y_WIDTH": parameter(step)})
+            kept += y
+        return kept
+
     def compare(self, kind, name, a, b):
         y = self.fresh(1)
         self.add(name, kind, {"A": a, "B": b, "Y": y}, {"A": "input", "B": "input", "Y": "output"},
@@ -237,7 +250,14 @@ def power_up(miter, gold_registers, mutant_registers):
     return len(gold_registers), bits
 
 
-def write_harness(path, ports, clock, reset, reset_cycles, constants):
+def slices(width, parts, what):
+    if width % parts:
+        fail(f"{what}: {width} bits do not split into {parts} equal parts")
+    step = width // parts
+    return [(index * step, step) for index in range(parts)]
+
+
+def write_harness(path, ports, clock, reset, reset_cycles, constants, splits):
     inputs = [(name, len(port["bits"])) for name, port in ports.items() if port["direction"] == "input"]
 
     def declared(width):
@@ -260,6 +280,11 @@ def write_harness(path, ports, clock, reset, reset_cycles, constants):
         lines.append(f"    if (cycles < 8'd{reset_cycles}) assume ({held(reset)});")
     for spec in constants:
         lines.append(f"    assume ({held(spec)});")
+    widths = dict(inputs)
+    for name, condition in splits:
+        for index, (low, step) in enumerate(slices(widths[name], widths[condition], name)):
+            part = f"[{low + step - 1}:{low}]"
+            lines.append(f"    if ({condition}[{index}]) assume ({name}{part} == mutant_{name}{part});")
     lines += [f"    if (cycles >= 8'd{reset_cycles}) assert (equal);", "  end", "", "endmodule", ""]
     with open(path, "w") as harness:
         harness.write("\n".join(lines))
@@ -277,6 +302,12 @@ def main():
     parser.add_argument("--reset", help="PORT=LEVEL, held from the first cycle on")
     parser.add_argument("--reset-cycles", type=int, default=2)
     parser.add_argument("--constant", action="append", default=[], help="PORT=VALUE, held throughout")
+    parser.add_argument("--split", action="append", default=[],
+                        help="INPUT=CONDITION, an input of each copy's own, equal in every part whose condition is high")
+    parser.add_argument("--mask", action="append", default=[],
+                        help="OUTPUT=CONDITION, an output compared only in the parts whose condition is high")
+    parser.add_argument("--box-mask", action="append", default=[],
+                        help="PIN=PIN, a box input compared only while another pin of the same box is high")
     args = parser.parse_args()
 
     with open(args.design) as design:
@@ -322,14 +353,43 @@ def main():
                 miter.ports[port_name(f"{name}.{pin}")] = {"direction": "input", "bits": bits}
                 miter.net(f"{name}.{pin}", bits)
 
+    splits = [spec.split("=") for spec in args.split]
+    mutant_shared = dict(shared)
+    for name, condition in splits:
+        if gold.ports.get(name, {}).get("direction") != "input" or \
+           gold.ports.get(condition, {}).get("direction") != "input":
+            fail(f"--split {name}={condition} does not name two inputs")
+        mutant_shared[name] = miter.fresh(len(shared[name]))
+        miter.ports[f"mutant_{name}"] = {"direction": "input", "bits": mutant_shared[name]}
+        miter.net(f"mutant_{name}", mutant_shared[name])
+
     box_inputs = {}
     gold_registers, gold_outputs = copy(miter, gold, "gold", shared, set(args.box), box_outputs, box_inputs)
-    mutant_registers, mutant_outputs = copy(miter, mutant, "mutant", shared, set(args.box), box_outputs, box_inputs)
+    mutant_registers, mutant_outputs = copy(miter, mutant, "mutant", mutant_shared, set(args.box), box_outputs,
+                                            box_inputs)
     registers, bits = power_up(miter, gold_registers, mutant_registers)
+
+    # a masked output or pin takes its condition from the released copy, whose condition is compared as well
+    masks = {}
+    for spec in args.mask:
+        name, condition = spec.split("=")
+        if name not in gold_outputs or condition not in gold_outputs:
+            fail(f"--mask {spec} does not name two outputs")
+        masks[name] = gold_outputs[condition]
+    for spec in args.box_mask:
+        pin, condition = spec.split("=")
+        found = [name for name in box_inputs if name.endswith(f".{pin}")]
+        if not found:
+            fail(f"--box-mask {spec}: no box has an input {pin}")
+        for name in found:
+            masks[name] = box_inputs[f"{name[:-len(pin)]}{condition}"]["gold"]
 
     # outputs and box pins, each with a flag of its own for the trace
     compared = [(name, gold_outputs[name], mutant_outputs[name]) for name in sorted(gold_outputs)]
     compared += [(name, pins["gold"], pins["mutant"]) for name, pins in sorted(box_inputs.items())]
+    compared = [(name, miter.masked(f"{name}.gold", gold_bits, masks[name]),
+                 miter.masked(f"{name}.mutant", mutant_bits, masks[name])) if name in masks
+                else (name, gold_bits, mutant_bits) for name, gold_bits, mutant_bits in compared]
     for name, gold_bits, mutant_bits in compared:
         miter.net(f"differs.{name}", miter.compare("$ne", f"$differs${name}", gold_bits, mutant_bits), keep=True)
     equal = miter.compare("$eq", "$equal", [bit for _, bits, _ in compared for bit in bits],
@@ -338,11 +398,11 @@ def main():
     miter.net("equal", equal)
 
     print(f"miter: {registers} registers of {bits} bits in each copy, {gates} clock gates, "
-          f"{len(gold_outputs)} outputs and {len(box_inputs)} box pins compared")
+          f"{len(gold_outputs)} outputs and {len(box_inputs)} box pins compared, {len(masks)} of them masked")
     with open(args.miter, "w") as output:
         json.dump({"creator": "miter.py", "modules": {"miter": {
             "attributes": {}, "ports": miter.ports, "cells": miter.cells, "netnames": miter.netnames}}}, output)
-    write_harness(args.harness, miter.ports, args.clock, args.reset, args.reset_cycles, args.constant)
+    write_harness(args.harness, miter.ports, args.clock, args.reset, args.reset_cycles, args.constant, splits)
 
 
 if __name__ == "__main__":

@@ -49,6 +49,14 @@ UNITS = {
         "constants": ["scan_en=0"],
         "boxes": [],
     },
+    "drain_tree": {
+        "files": ["rtl/common/compactor_pkg.sv", "rtl/common/clock_gate.sv", "rtl/common/sram_128x64.sv",
+                  "rtl/top/drain_side.sv", "rtl/top/drain_merge.sv", "rtl/top/write_buffer.sv", f"{HERE}/icg_cell.sv",
+                  f"{HERE}/drain_tree.sv"],
+        "reset": "core_reset=1",
+        "constants": ["scan_en=0"],
+        "boxes": ["fakeregfile_128x64"],
+    },
     "buffer_rules": {
         "files": ["rtl/common/compactor_pkg.sv", "rtl/common/sram_128x64.sv", "rtl/top/write_buffer.sv",
                   f"{HERE}/buffer_rules.sv"],
@@ -150,6 +158,16 @@ def reset_value(netlist, register, bit, reset="reset"):
     return [(selector, "B", bit, "inv", f"bit {bit} of the value loaded in the reset branch of {register} ({loaded})")]
 
 
+def count_without_take(netlist, side):
+    # counted_waves of one drain side loaded every cycle, not only with the last beat taken
+    counted = f"g_side[{side}].u_drain_side.counted_waves"
+    selector = reset_branch(netlist, counted, "core_reset")
+    taken = netlist.driven(netlist.cells[selector]["connections"]["A"], "$mux", "Y")
+    if taken is None or netlist.cells[taken]["connections"]["S"] != netlist.bits(f"g_side[{side}].u_drain_side.take_last"):
+        fail(f"{counted} does not load through a multiplexer on take_last")
+    return [(taken, "S", 0, "const1", f"take_last as the condition of {counted}")]
+
+
 def valid_and_not_eligible(netlist):
     valid = netlist.bits("valid")
     eligible = netlist.bits("eligible")
@@ -216,6 +234,18 @@ MUTANTS = {
                                      lambda netlist: reset_hold(netlist, "u_line_directory.g_slot[84].u_slot.followed",
                                                                 mode="inv")),
     "bank_none": ("compactor_bank", "no mutation", lambda netlist: []),
+    "drain_count_without_take": ("drain_tree", "the west side's counted_waves loaded without take_last",
+                                 lambda netlist: count_without_take(netlist, 0)),
+    "drain_word_unmasked": ("drain_tree", "no mutation, the tag macro's write data compared also without its write "
+                            "enable", lambda netlist: []),
+    "drain_waves_valid": ("drain_tree", "no mutation, each bank's drain_waves free in the other copy while its "
+                          "drain_valid is low", lambda netlist: []),
+    "bank_waves_reset_valid": ("compactor_bank", "bank 92: reset lost as the condition of slot 125's waves, "
+                               "drain_waves compared while drain_valid",
+                               lambda netlist: reset_hold(netlist, "u_line_directory.g_slot[125].u_slot.waves")),
+    "bank_waves_bit0_valid": ("compactor_bank", "bank 23 (seed 2): bit 0 of slot 0's waves inverted while the reset "
+                              "holds them, drain_waves compared while drain_valid",
+                              lambda netlist: reset_value(netlist, "u_line_directory.g_slot[0].u_slot.waves", 0)),
     "picker_all": ("drain_picker", "bit 3 of full_offset[group] at 0 in every group tried",
                    lambda netlist: offset_reads(netlist, range(1, 9))),
     "slot_valid_reset": ("directory_slot", "reset lost as the condition of valid",
@@ -226,6 +256,18 @@ MUTANTS = {
                                  lambda netlist: reset_hold(netlist, "full", mode="inv")),
     "slot_followed_reset_inverted": ("directory_slot", "bank 107 (seed 2): reset inverted as the condition of followed",
                                      lambda netlist: reset_hold(netlist, "followed", mode="inv")),
+}
+
+
+# outputs compared only while a valid is high, inputs that each copy takes apart, and ABC's dprove in place of pdr
+MITERS = {
+    "bank_waves_reset_valid": {"mask": ["drain_waves=drain_valid"], "engine": "dprove"},
+    "bank_waves_bit0_valid": {"mask": ["drain_waves=drain_valid"], "engine": "dprove"},
+    "bank_waves_reset": {"engine": "dprove"},
+    "drain_waves_valid": {"split": ["drain_waves=drain_valid"], "box_mask": ["wdata_in=wen_in"], "engine": "dprove"},
+    "drain_count_without_take": {"split": ["drain_waves=drain_valid"], "box_mask": ["wdata_in=wen_in"],
+                                 "engine": "dprove"},
+    "drain_word_unmasked": {"split": ["drain_waves=drain_valid"], "engine": "dprove"},
 }
 
 
@@ -243,6 +285,10 @@ def settings(name):
         "constants": " ".join(unit["constants"]),
         "boxes": " ".join(unit["boxes"]),
         "description": MUTANTS[name][1],
+        "masks": " ".join(MITERS.get(name, {}).get("mask", [])),
+        "box_masks": " ".join(MITERS.get(name, {}).get("box_mask", [])),
+        "splits": " ".join(MITERS.get(name, {}).get("split", [])),
+        "engine": MITERS.get(name, {}).get("engine", "pdr"),
     }
     for key, value in values.items():
         print(f"{key}={shlex.quote(value)}")
