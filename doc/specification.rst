@@ -2369,6 +2369,19 @@ that share their power-up state. The mutant also differs on a bank whose
      - simulation of both banks side by side from reset, 200 cycles
      - differs at ``drain_valid`` and ``status_free``
      - 10 s
+   * - 92 and 23 (seed 2), as above, with ``drain_waves`` compared only
+       while ``drain_valid`` is high
+     - ``compactor_bank``, macros cut at their pins
+     - ABC's ``dprove`` from reset
+     - proved
+     - 494 s and 493 s
+   * - the top's drain, with every bank's ``drain_waves`` free in one copy
+       while that bank's ``drain_valid`` is low
+     - both ``drain_side``, ``drain_merge`` and ``write_buffer``, macros cut
+       at their pins
+     - ABC's ``dprove`` from reset
+     - proved
+     - 7 s
    * - top 23 (seed 2), ``write_buffer.sv`` line 54, bit 0 of the reset value
        of ``credit`` inverted (129 in place of 128)
      - ``write_buffer``, macros cut at their pins, reservations only with
@@ -2408,6 +2421,33 @@ minimum length after a power-up with the registered reset clear, leaves
 ``drain_waves`` different until the next line's first beat, whenever
 ``read_slot`` is 0. Its search takes about a minute, like that of mutant 92,
 and is not part of ``make proofs-difference``.
+
+Neither mutant changes the compactor's ports, which two proofs show. The
+first compares the bank with its mutant from reset, ``drain_waves`` only
+while ``drain_valid`` is high and every other output at every cycle, and
+finds them equal. The changed slot is invalid whenever its waves differ,
+because the reset clears ``valid`` and an allocation loads ``waves`` in both
+designs, and the drain path takes a slot's waves into a beat only while it
+reads that slot. The second proof takes the top's drain as the compactor
+wires it, from the four banks' drain ports to the write buffer's macros. Its
+two copies are unchanged, and each bank's ``drain_waves`` is an input of
+each copy's own, equal in both while that bank's ``drain_valid`` is high.
+Every output is compared at every cycle, and the write data of each macro
+while its write enable is high, because a macro stores nothing else. The
+copies are equal. ``drain_side`` counts a line's waves only with the
+handshake of its last beat. The word that its output register loads
+without a handshake, as at every edge of ``core_reset``, is replaced before
+``out_valid`` rises, and ``drain_merge`` passes a word to the ring only with
+``beat_valid``. Only ``drain_side`` reads ``drain_waves``, so both mutants
+leave the compactor's ports as they are.
+
+Both proofs run ABC's ``dprove`` on the miter that SBY would take. Its
+register correspondence merges the registers that are equal in both copies,
+and induction and interpolation prove the rest. On the bank, ABC's ``pdr``
+in SBY gave no answer within 19 minutes, and neither did the equivalence
+checker within 1139 s of a 1500 s budget, on the bank inside a wrapper that
+clears ``drain_waves`` while ``drain_valid`` is low. PDR also gave no answer
+on the top's drain within 900 s.
 
 Mutant 107 (seed 2) lets slot 84's ``followed`` load only while the reset is
 high, so the bit stays at its reset value, 0 here, once the slot has a
@@ -2489,6 +2529,14 @@ these mutants to be found unequal:
    * - the reset lost as the condition of ``partial_pick_valid``, in SBY
      - ``drain_picker`` with the bank's reset rules
      - unequal, 3 s
+   * - ``counted_waves`` of the west side loaded in every cycle, not only
+       with the last beat taken
+     - the top's drain
+     - unequal, 5 s
+   * - the top's drain with the write data of the ring's macros compared
+       also while they are not written
+     - the top's drain
+     - unequal, 4 s
 
 ``make proofs-difference`` runs the same bounded search on two unchanged
 banks first, which must find no difference, and then requires the traces of
@@ -2497,4 +2545,11 @@ banks, which must not differ, and the bank of mutant 107 (seed 2), which
 must. A proof that ends without an answer within its budget (300 s by
 default) fails ``make proofs``. The three targets run in CI's flow lane and
 took 3.2 minutes together on one thread (39 s, 14 s and 136 s), 43 s more
-than before the mutants of the second draw.
+than before the mutants of the second draw. The proof of the top's drain
+and its two faults add 16 s.
+
+``make proofs-bank`` runs the two bank proofs, with a budget of 1200 s
+each, and then requires mutant 92 to be found unequal on the same bank with
+``drain_waves`` compared in every cycle. ABC finds that difference in the
+cycle after the reset. The target took 17.5 minutes on one thread (494 s,
+493 s and 63 s).
