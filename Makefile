@@ -456,23 +456,26 @@ proofs-fault:
 	echo "proofs-fault: PASS, $(words $(PROOF_FAULTS) $(PROOF_FAULTS_SBY)) observable mutants found unequal"
 
 # Bank mutants 92 and 23 (seed 2) differ only in drain_waves while drain_valid is low, which the top's drain never
-# takes. Each proof takes about 8 minutes, so they run apart from the proofs, and mutant 92 must be found unequal on
+# takes. Each proof takes about 8 minutes, so they run side by side and apart from the proofs, and mutant 92 must be found unequal on
 # the same bank once drain_waves is compared in every cycle.
 PROOFS_BANK := bank_waves_reset_valid bank_waves_bit0_valid
 PROOF_FAULTS_BANK := bank_waves_reset
 PROOF_BANK_BUDGET_S ?= 1200
 PROOF_BANK_RUN = PYTHON=$(PYTHON) SBY=$(SBY) MUTANT_PROOF_BUDGET_S=$(PROOF_BANK_BUDGET_S) tests/cases/proofs/prove.sh
 
+PROOF_BANK_JOBS ?= 3
+
 proofs-bank:
-	@failed=""; \
-	for mutant in $(PROOFS_BANK); do \
-	  $(PROOF_BANK_RUN) $$mutant $(PROOF_BUILD)/$$mutant proved || failed="$$failed $$mutant"; \
-	done; \
-	for mutant in $(PROOF_FAULTS_BANK); do \
-	  $(PROOF_BANK_RUN) $$mutant $(PROOF_BUILD)/fault/$$mutant differs || failed="$$failed $$mutant"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "proofs-bank: FAIL in$$failed"; exit 1; fi; \
-	echo "proofs-bank: PASS, $(words $(PROOFS_BANK)) mutants proved, $(words $(PROOF_FAULTS_BANK)) found unequal"
+	@$(MAKE) --no-print-directory -k -j$(PROOF_BANK_JOBS) --output-sync=target \
+	  $(addprefix proof-bank-proved-,$(PROOFS_BANK)) $(addprefix proof-bank-differs-,$(PROOF_FAULTS_BANK)) \
+	  || { echo "proofs-bank: FAIL"; exit 1; }
+	@echo "proofs-bank: PASS, $(words $(PROOFS_BANK)) mutants proved, $(words $(PROOF_FAULTS_BANK)) found unequal"
+
+proof-bank-proved-%:
+	@$(PROOF_BANK_RUN) $* $(PROOF_BUILD)/$* proved
+
+proof-bank-differs-%:
+	@$(PROOF_BANK_RUN) $* $(PROOF_BUILD)/fault/$* differs
 
 # the write buffer's credit needs 128 reservations, so its search runs 133 cycles
 proofs-difference:
@@ -716,7 +719,7 @@ check-abstract-fault: $(HANDOFF_BUILD)/$(TOP)/$(TOP).lef
 # misses are all listed as pending ends in SIGNOFF OPEN, which the command passes and this target does not.
 .PHONY: signoff release views signoff-bank signoff-top record record-bank record-top
 SIGNOFF_JOBS ?= 6
-SIGNOFF_STEPS := signoff-bank signoff-top flat-timing scan-shift-bank scan-shift-top four-state unit-checks proofs \
+SIGNOFF_STEPS := signoff-bank signoff-top flat-timing scan-shift-bank scan-shift-top four-state unit-checks proofs proofs-bank \
   equivalence-bank check-floorplan project-checks handoff
 
 views: gds-bank abstract-bank gds-top
