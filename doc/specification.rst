@@ -1986,7 +1986,7 @@ runs are selected by plusargs:
 The bank's sign-off uses the same bench and runs, with the bank checked at
 the instance ``u_bank0``.
 
-Measured in run 28 (release 1.2, commit 6766687) by the sign-off bench on the RTL:
+Measured in run 30 (release 1.2, commit f7eb17b) by the sign-off bench on the RTL:
 
 .. list-table::
    :header-rows: 1
@@ -2024,7 +2024,7 @@ That is 31.88 bytes a cycle, as measured.
 The same runs on the synthesized and final netlists of both levels, from
 three random start states and from all ones, are part of sign-off and are
 not among these figures. All of them passed in both sign-off runs of
-run 28. A short
+run 30. A short
 four-state simulation checks that no control output is unknown after reset.
 No run reaches the saturation of ``DROPPED`` at 2^32 - 1, which a proof covers
 (Unit checks and proofs).
@@ -2549,7 +2549,8 @@ than before the mutants of the second draw. The proof of the top's drain
 and its two faults add 16 s.
 
 ``make proofs-bank`` runs the two bank proofs, with a budget of 1200 s
-each, and then requires mutant 92 to be found unequal on the same bank with
+each, and requires mutant 92 to be found unequal on the same bank with
 ``drain_waves`` compared in every cycle. ABC finds that difference in the
-cycle after the reset. The target took 17.5 minutes on one thread (494 s,
-493 s and 63 s).
+cycle after the reset. The three run side by side on a thread each and
+took 7.4 minutes in run 30 (444 s, 422 s and 55 s). The target is a step of
+``make signoff`` and ``make release``, not of CI.

@@ -413,3 +413,25 @@ typical-only view and are estimates.
      - 0
      - 177,748 routed
      - 6,275 bank, 3,746 top
+   * - 29
+     - both, 17a0f22
+     - make release, clean clone beside the lock, SIGNOFF PASS at both
+       levels
+     - +64.0 bank, +65.0 top, +46.4 flat
+     - 0
+     - +10.0 flat
+     - n/a
+     - 0
+     - 177,748 routed
+     - 6,275 bank, 3,746 top
+   * - 30
+     - both, f7eb17b
+     - make release, clean clone beside the lock, SIGNOFF PASS at both
+       levels, bank proofs included (release 1.2)
+     - +64.0 bank, +65.0 top, +46.4 flat
+     - 0
+     - +10.0 flat
+     - n/a
+     - 0
+     - 177,748 routed
+     - 6,275 bank, 3,746 top
