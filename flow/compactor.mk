@@ -5,7 +5,7 @@ TOP_DESIGN ?= designs/$(TOP).json
 TOP_SDC ?= constraints/$(TOP).func.sdc
 top_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_DESIGN))
 top_env = BUILD_DIR=$(TOP_BUILD) BANK_DIR=$(BANK_BUILD) MACRO_LEF=$(LAYOUT_MACRO_LEF) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS)
-TOP_SCRIPTS := $(addprefix flow/$(TOP)/,setup.tcl check_tracks.tcl) $(addprefix flow/lib/,settings.tcl procs.tcl scan.tcl top_scan.tcl top_clock.tcl top_report.tcl)
+TOP_SCRIPTS := $(addprefix flow/$(TOP)/,setup.tcl check_tracks.tcl) $(addprefix flow/lib/,settings.tcl procs.tcl scan.tcl spares.tcl top_scan.tcl top_clock.tcl top_report.tcl)
 TOP_BANK_VIEWS := $(BANK_BUILD)/$(BANK).lef $(foreach corner,SS TT FF,$(BANK_BUILD)/$(BANK)_$(corner).lib)
 
 .PHONY: synth-top floorplan-top pdn-top place-top cts-top route-top eco-top gds-top picture-top

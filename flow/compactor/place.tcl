@@ -12,6 +12,30 @@ set_dont_use {*_ASAP7_75t_SL}
 
 # placement and chain stitch
 global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
+
+# spare groups along the band between the bank rows, west to east
+source flow/lib/spares.tcl
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set band_floor [expr {[$core yMin]}]
+set band_ceiling [expr {[$core yMax]}]
+set core_middle [expr {([$core yMin] + [$core yMax]) / 2}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "compactor_bank"} {
+    set box [$inst getBBox]
+    if {[$box yMax] <= $core_middle} {
+      set band_floor [expr {max($band_floor, [$box yMax])}]
+    } else {
+      set band_ceiling [expr {min($band_ceiling, [$box yMin])}]
+    }
+  }
+}
+lassign $spare_grid(compactor) columns rows
+set centres [spare_grid [expr {[$core xMin] / double($dbu)}] [expr {$band_floor / double($dbu)}] \
+  [expr {[$core xMax] / double($dbu)}] [expr {$band_ceiling / double($dbu)}] $columns $rows]
+insert_spare_groups $centres {clk lite_clk} $spare_reach $macro_halo $build/spares.txt
+write_db $build/spares.odb
+
 source flow/lib/top_scan.tcl
 stitch_top_chains $build/scan_chains.txt $top_chains
 global_placement -incremental -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1

@@ -5,6 +5,31 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 global_placement -timing_driven -routability_driven -density $place_density
 save_stage 3_1_global_place
 
+# spare groups over the logic below the macros and in the pin channels between them
+source flow/lib/spares.tcl
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macros [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+      [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+  }
+}
+set macros [lsort -real -index 0 $macros]
+set macro_floor [tcl::mathfunc::min {*}[lmap macro $macros { lindex $macro 1 }]]
+lassign $spare_grid($block_name) columns rows
+set centres [spare_grid [expr {[$core xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu)}] \
+  [expr {[$core xMax] / double($dbu)}] [expr {$macro_floor - $macro_halo}] $columns $rows]
+foreach left [lrange $macros 0 end-1] right [lrange $macros 1 end] {
+  if {[lindex $right 0] - [lindex $left 2] > 4 * $macro_halo} {
+    lappend centres [list [expr {([lindex $left 2] + [lindex $right 0]) / 2}] [expr {([lindex $left 1] + [lindex $left 3]) / 2}]]
+  }
+}
+insert_spare_groups $centres [list $scan_clock] $spare_reach $macro_halo $build_dir/spares.txt
+save_stage 3_1_spares
+
 stitch_scan_chains $build_dir/scan_chains.txt
 save_stage 3_2_scan_stitch
 

@@ -28,6 +28,8 @@ set scan_twins {
   DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL
 }
 set scan_chain_limit 350
+# a chain end may stand this much farther from its port than the flop it replaces, in um
+set scan_tail_reach 15
 
 # floorplan
 set target_utilization 0.50
@@ -55,6 +57,12 @@ set slew_margin 20
 # port buffers must not be hold delay cells, which layout allows
 set port_buffer BUFx2_ASAP7_75t_R
 set slvt_share_limit 0.28
+
+# spare groups: a grid over each level's logic, one more group in each macro pin channel of the bank
+set spare_reach 30
+set spare_clock_registers 20
+set spare_grid(compactor_bank) {3 4}
+set spare_grid(compactor) {7 2}
 
 # clock tree
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
