@@ -20,6 +20,34 @@ repair_electrical scan_en 0
 repair_timing -setup -setup_margin $bank_setup_margin -skip_last_gasp -skip_cell_moves
 repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves
 
+# chain end buffers
+# Hold repair before routing put a buffer between the last flop of some chains and the scan_out port buffer. On the
+# routed wires that branch meets hold without it, and the buffer costs the slow corner about 35 ps on paths with
+# the least setup slack. Each goes where its fast-corner delay leaves the port's hold above twice the margin.
+set chain_end_buffers {}
+foreach port [get_ports {scan_out[*]}] {
+  set port_buffer [lindex [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == output"]] 0]
+  if {$port_buffer eq ""} {
+    continue
+  }
+  set driver [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $port_buffer]/A]] -filter "direction == output"]
+  set candidate [get_cells -of_objects $driver]
+  if {![string match hold* [get_full_name $candidate]] || [llength [get_pins -of_objects [get_nets -of_objects $driver]]] != 2} {
+    continue
+  }
+  set hold [get_property [lindex [find_timing_paths -to $port -path_delay min -corner fast] 0] slack]
+  set input [get_pins [get_full_name $candidate]/A]
+  set delay [expr {min([get_property $driver arrival_min_rise], [get_property $driver arrival_min_fall])
+    - min([get_property $input arrival_min_rise], [get_property $input arrival_min_fall])}]
+  if {$hold - $delay >= 2 * $eco_hold_margin} {
+    lappend chain_end_buffers [get_full_name $candidate]
+  }
+}
+if {[llength $chain_end_buffers] > 0} {
+  remove_buffers {*}$chain_end_buffers
+}
+puts "eco: [llength $chain_end_buffers] chain end buffers taken out"
+
 # legalize new and resized cells only
 set locked {}
 foreach inst [$block getInsts] {

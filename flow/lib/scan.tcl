@@ -255,14 +255,54 @@ proc read_chain_file {path} {
   return $chains
 }
 
+# the pin on a chain end's output net that leads, through buffers alone, to its scan_out port
+proc scan_port_branch {inst port} {
+  set net [[$inst findITerm QN] getNet]
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq $port} {
+      return $bterm
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![regexp {^(BUF|HB)} [[$load getMaster] getName]]} {
+      continue
+    }
+    set next [[$load findITerm Y] getNet]
+    for {set depth 0} {$depth < 8 && $next ne "NULL"} {incr depth} {
+      if {[llength [$next getBTerms]] > 0} {
+        if {[[lindex [$next getBTerms] 0] getName] eq $port} {
+          return $iterm
+        }
+        break
+      }
+      set step ""
+      foreach candidate [$next getITerms] {
+        if {![$candidate isOutputSignal] && [regexp {^(BUF|HB)} [[[$candidate getInst] getMaster] getName]]} {
+          set step $candidate
+        }
+      }
+      if {$step eq "" || [llength [$next getITerms]] != 2} {
+        break
+      }
+      set next [[[$step getInst] findITerm Y] getNet]
+    }
+  }
+  return ""
+}
+
 # chains reordered by clock leaf, latest first
-# the last flop stays last, because repair may have shared its way to the port with functional loads
+# The last flop stays last, because repair may have shared its way to the port with functional loads, unless a flop
+# of the chain at most a little farther from the port's branch is clocked at least 5 ps earlier: the scan_out paths
+# are timed against the mean clock arrival and hold the least setup slack of the bank, so that flop takes the branch
+# and ends the chain.
 proc order_chains_by_clock {chain_file ordered_file} {
   set block [ord::get_db_block]
   set out [open $ordered_file w]
   puts $out "# chain INDEX SCAN_IN SCAN_OUT CLOCK LENGTH, then each flop from scan_in as named in the DEF, with its cell"
   puts $out "# the scan flops have QN alone, so every stage inverts; the order follows the clock tree's leaf nets"
   set moved 0
+  set ends 0
   foreach chain [read_chain_file $chain_file] {
     lassign [dict get $chain header] index in_port out_port clock
     set flops {}
@@ -276,6 +316,41 @@ proc order_chains_by_clock {chain_file ordered_file} {
     set head_net [[[lindex $flops 0] findITerm SI] getNet]
     set tail [lindex $flops end]
     set flops [lrange $flops 0 end-1]
+
+    # earliest clocked chain end near the port's branch
+    set branch [scan_port_branch $tail $out_port]
+    if {$branch ne "" && ![string match *dbBTerm* $branch]} {
+      set dbu [$block getDbUnitsPerMicron]
+      lassign [[$branch getInst] getLocation] branch_x branch_y
+      lassign [$tail getLocation] x y
+      set reach [expr {abs($x - $branch_x) + abs($y - $branch_y) + $::scan_tail_reach * $dbu}]
+      set best $tail
+      set best_arrival [expr {[get_property [get_pins "[$tail getName]/CLK"] arrival_max_rise] - 5.0}]
+      foreach inst $flops {
+        lassign [$inst getLocation] x y
+        if {abs($x - $branch_x) + abs($y - $branch_y) > $reach} {
+          continue
+        }
+        set arrival [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+        if {$arrival < $best_arrival} {
+          set best $inst
+          set best_arrival $arrival
+        }
+      }
+      if {$best ne $tail} {
+        set qn [$best findITerm QN]
+        if {[$qn getNet] eq "NULL"} {
+          set net [odb::dbNet_create $block "[$best getName]_scan_qn"]
+          $qn connect $net
+        }
+        $branch disconnect
+        $branch connect [$qn getNet]
+        set flops [lsearch -all -inline -not -exact $flops $best]
+        lappend flops $tail
+        set tail $best
+        incr ends
+      }
+    }
 
     # leaf nets by latest arrival
     set leaves {}
@@ -338,5 +413,5 @@ proc order_chains_by_clock {chain_file ordered_file} {
     }
   }
   close $out
-  puts "scan: chains ordered by clock arrival, $moved scan inputs moved"
+  puts "scan: chains ordered by clock arrival, $moved scan inputs moved, $ends chain ends moved nearer the clock root"
 }
