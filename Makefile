@@ -605,6 +605,43 @@ project-checks-fault:
 	done
 	@echo "project-checks-fault: every check failed on its fault"
 
+# Spare groups of both levels against their plan: every group complete and in place, inputs tied, outputs open,
+# flops on their chains, every cell within reach of a group. The final check writes the lists for the hand-off.
+.PHONY: check-spares check-spares-placed check-spares-fault
+SPARE_GROUPS_$(BANK) := 17
+SPARE_GROUPS_$(TOP) := 14
+SPARE_REACH_UM := 30
+SPARE_FAULT := $(BANK_BUILD)/spare_fault
+
+# level, DEF, extra LEFs, list
+spare_check = $(PYTHON) scripts/check_spares.py --level $(1) --def $(2) --plan $(BUILD)/$(1)/spares.txt \
+  --lefs $(PNR_LEFS) $(3) --groups $(SPARE_GROUPS_$(1)) --reach $(SPARE_REACH_UM) --list $(4)
+
+check-spares:
+	@mkdir -p $(HANDOFF_BUILD)/$(BANK) $(HANDOFF_BUILD)/$(TOP)
+	$(call spare_check,$(BANK),$(BANK_FINAL_DEF),,$(HANDOFF_BUILD)/$(BANK)/$(BANK).spares.txt)
+	$(call spare_check,$(TOP),$(TOP_FINAL_DEF),$(BANK_BUILD)/$(BANK).lef,$(HANDOFF_BUILD)/$(TOP)/$(TOP).spares.txt)
+
+check-spares-placed: $(BANK_BUILD)/placed.def
+	@mkdir -p $(SPARE_FAULT)
+	$(call spare_check,$(BANK),$<,,$(SPARE_FAULT)/placed.spares.txt)
+
+# the check must fail on a copy of the placed bank with a spare removed, one moved, a gate input and a flop's D on
+# a logic net and a gate output driving it
+check-spares-fault: $(BANK_BUILD)/placed.def
+	@mkdir -p $(SPARE_FAULT)
+	$(PYTHON) scripts/check_spares_fault.py $< $(SPARE_FAULT)/fault.def
+	@if $(call spare_check,$(BANK),$(SPARE_FAULT)/fault.def,,$(SPARE_FAULT)/fault.spares.txt) > $(SPARE_FAULT)/fault.log 2>&1; then \
+	  cat $(SPARE_FAULT)/fault.log; echo "check-spares-fault: the check passed a doctored layout"; exit 1; fi
+	@cat $(SPARE_FAULT)/fault.log
+	@grep -q 'spare_5_nand2_2 of group 5 is missing' $(SPARE_FAULT)/fault.log \
+	  && grep -q 'spare_7_xor2_0 is FIXED at .*, planned fixed at' $(SPARE_FAULT)/fault.log \
+	  && grep -q "spare_3_inv_0/A is on .*, not on the group's tielo" $(SPARE_FAULT)/fault.log \
+	  && grep -q "spare_4_flop_1/D is on .*, not on the group's tielo" $(SPARE_FAULT)/fault.log \
+	  && grep -q 'spare_9_nor2_1/Y drives' $(SPARE_FAULT)/fault.log \
+	  || { echo "check-spares-fault: the check failed for other reasons"; exit 1; }
+	@echo "check-spares-fault: the check failed as it should"
+
 # Hand-off views of both levels for chip integration, from the databases that were signed off. Each level gets its
 # GDS, abstract, a timing view and parasitics per corner, its final netlist and plain constraints per mode.
 .PHONY: handoff check-abstract check-abstract-fault
@@ -720,7 +757,7 @@ check-abstract-fault: $(HANDOFF_BUILD)/$(TOP)/$(TOP).lef
 .PHONY: signoff release views signoff-bank signoff-top record record-bank record-top
 SIGNOFF_JOBS ?= 6
 SIGNOFF_STEPS := signoff-bank signoff-top flat-timing scan-shift-bank scan-shift-top four-state unit-checks proofs proofs-bank \
-  equivalence-bank check-floorplan project-checks handoff
+  equivalence-bank check-floorplan check-spares project-checks handoff
 
 views: gds-bank abstract-bank gds-top
 
