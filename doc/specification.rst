@@ -1772,7 +1772,16 @@ stay inside their partition and their clock, and are stitched by placement.
 Once the clock tree is built, each chain is stitched again over the same
 flip-flops, leaf net by leaf net of the tree, the leaf with the latest clock
 first, and within a leaf by place. The last flip-flop stays last, because
-repair may share its way to the port with functional loads. A shift path
+repair may share its way to the port with functional loads, unless another
+flip-flop of the chain, at most 15 um farther from the port's buffer, is
+clocked at least 5 ps earlier at SS. That one then takes the port's branch
+and ends the chain, because the paths to ``scan_out`` are timed in ``func``
+against the mean clock arrival and hold the least setup slack of the bank.
+In run 31 this moved 8 of the bank's 25 chain ends and raised the bank's
+worst setup slack at the flow's SS check from 14.9 to 49.1 ps. The routed
+bank's repair also takes out a hold buffer between a chain's last flip-flop
+and its port buffer where the fast corner keeps twice the hold margin
+without it (none in run 31, five before the chain ends moved). A shift path
 then never launches from a flip-flop that is clocked before the one that
 captures it, so the chains need almost no hold buffers (238 in a bank and
 288 at the top in run 20, whose layout run 22 repeats, against 2,506 and
@@ -1780,13 +1789,14 @@ captures it, so the chains need almost no hold buffers (238 in a bank and
 about 10% more wire in the bank, which has 420 mm of signal wire in run 22
 against 378 mm in run 19.
 
-A bank has 8,280 flip-flops and 25 chains (up to 8,750), the top 5,582
-flip-flops and 18 chains (up to 6,300), 118 chains in all, each with its own
+A bank has 8,280 flip-flops and 34 spare ones, 8,314 in 25 chains (up to
+8,750), the top 5,582 and 28 spare ones, 5,610 in 18 chains (up to 6,300),
+118 chains in all, each with its own
 ``scan_in`` and ``scan_out`` port. The top's ``clk`` and ``lite_clk``
-registers are on separate chains, and the 714 ``lite_clk`` registers take
-three of them, on ports 15 to 17. In run 24 a bank's chains hold 331 or 332
-flip-flops, the top's ``clk`` chains 324 or 325 and its ``lite_clk`` chains
-238 each. Each clock takes a block of the top's
+registers are on separate chains, and the 714 ``lite_clk`` registers and
+four spare ones take three of them, on ports 15 to 17. In run 31 a bank's
+chains hold 332 or 333 flip-flops, the top's ``clk`` chains up to 327 and
+its ``lite_clk`` chains up to 240. Each clock takes a block of the top's
 ports in the order of the clocks' names, so that the constraints can budget
 each port against the clock of its chain. A bank or top with more flip-flops
 than its chains hold needs more chains, which changes the port lists.
@@ -1799,6 +1809,114 @@ enable is ``scan_en``. In the ``shift`` mode both clocks run at 100 MHz and
 ``scan_en`` is high. A scan shift simulation runs through every chain, and
 in run 24 it passed on the bank's 25 chains and on all 118 through the top's
 ports.
+
+Spare cells
+-----------
+
+Both levels carry groups of spare cells, so that a fix of the function found
+after tape-out can be made in the metal layers alone, with the base layers
+unchanged. Every group holds the same cells, all of the LVT flavour.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Cell
+     - Count
+     - Use
+   * - ``SDFHx1``
+     - 2
+     - a new register bit, or a two-bit count, on the design's own scan cell
+   * - ``NAND2x1``
+     - 4
+     - any function, with the inverters
+   * - ``NOR2x1``
+     - 4
+     - any function, with the inverters
+   * - ``INVx1``
+     - 2
+     - polarity
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - a 2:1 multiplexer or an and-or term in one cell
+   * - ``XOR2x1``
+     - 1
+     - a compare or a count bit
+   * - ``BUFx2``
+     - 1
+     - a long wire, or delay for a hold check
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     - the group's own ties
+
+A group is 18 cells in two abutted rows, 4.0 um long and 2.14 um\ :sup:`2`
+of cell area. Drive x1 is enough for the short local loads that a fix
+drives, and LVT gives a fix on a closed path about a fifth more speed than
+RVT for little leakage, while SLVT stays with repair. The flip-flops are the
+scan cell that every register uses, so a fix that takes one keeps full scan.
+
+Groups are placed by a step of each level's placement stage, after global
+placement and before the chains are stitched:
+
+- In the bank, a grid of 3 columns by 4 rows over the logic below the macros
+  (the core's width, and its height up to the macros less their halo), and
+  one group in each of the five pin channels between the macros, at the
+  macros' mid-height. That is 17 groups.
+- At the top, a grid of 7 columns by 2 rows over the band between the bank
+  rows, from the ray input in the west to the AXI4 master in the east. That
+  is 14 groups.
+
+Each group goes to the free place nearest its grid point where both of its
+rows are clear of macros with their halo, taps and hard blockages, and is
+fixed there. At the top, the groups above and below the write buffer macros
+move 0.5 to 0.8 um to clear them. Every standard cell must then lie within
+30 um of a complete group, centre to centre.
+
+Gate inputs and the flip-flops' D are tied to the group's ties (the inputs
+of ``NOR2`` and ``OAI22`` high, the others low), and gate outputs are left
+open. Gates and ties are ``dont_touch``, so repair never sizes, buffers or
+removes them. The flip-flops are left free, because the tree builder stops
+on a ``dont_touch`` sink. Their clock pin is on the port's clock net before
+the tree is built, so the tree balances them with the other registers,
+``SE`` is on ``scan_en`` and they are stitched into their level's chains by
+place. A group's flip-flops take the clock of the registers within 30 um of
+its centre, and where both clocks have at least 20 registers there, one
+flip-flop takes each. Four groups of the top (2, 3, 9 and 10, over the
+descriptor table and the AXI4-Lite slave) have one ``lite_clk`` flip-flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Spares
+     - Bank
+     - Top
+   * - Groups
+     - 17
+     - 14
+   * - Cells, of them flip-flops
+     - 306, 34
+     - 252, 28
+   * - Share of the level's cells
+     - 0.78%
+     - 1.05%
+   * - Share of the level's cell area
+     - 0.58%
+     - 0.80%
+   * - Farthest cell from a group
+     - 25.9 um
+     - 27.4 um
+
+``make check-spares`` holds each level's final database to the plan that
+placement wrote in ``build/LEVEL/spares.txt``: every group complete, every
+spare fixed where it was put and its group within 5 um of its grid point,
+inputs and D on the group's ties, outputs open, ``SE`` on ``scan_en``, the
+clock from the planned port, each flip-flop's output feeding only its chain
+successor, and the reach of every cell. It writes the lists for the
+hand-off, and ``make check-spares-fault`` shows it failing on a placed bank
+with five planted faults. The figures above are from run 31. How a fix is
+made on the spares is described in the integration notes, section Metal-only
+ECOs.
 
 Verification
 ------------
