@@ -15,3 +15,15 @@ the gates that load, decrement and test it, with no new port.
 This is the kind of change that arrives late: the input throughput under
 many small waves is found to suffer from back-to-back bubbles, and the cure
 is local to the picker.
+
+Sign-off's bench does not reach inside the compactor, so the bench patch
+checks the rule where it shows at the ports. With room in every bank, a
+hold request set at edge t holds ``ray_ready`` low at edge t+3 alone. The
+bench gives such an empty cycle to the one bank that held a closed partial
+line in the eight cycles before it, leaves it unjudged when no bank or
+several did, and requires two requests of one bank to be at least 16 cycles
+apart. The predecessor run adds a round in bank 2 in which the closed
+partial line waits behind a stalled L2 with the bank's drain path full, so
+every bubble is lost and the bank keeps asking. On the released RTL the
+requests come 9 cycles apart and the run fails, and with the patch they
+come 16 apart.
