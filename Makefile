@@ -755,3 +755,35 @@ signoff: views
 
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
+
+# ECO rehearsals. Each copies rtl/ and tb/ into its own folder, applies its RTL and bench patches there and points
+# the level's design at the copy; eco-copy-both takes both rehearsals into one copy for the assembled compactor.
+# The ECO stage of a level lists the nets that its patch touches in eco_nets.txt, one a line, and the rehearsal's
+# sign-off configuration includes the goal on nets_rerouted written from that list.
+.PHONY: eco-copy-error_status eco-copy-hold_gap eco-copy-both eco-goal-hold_gap eco-goal-both
+ECO_BUILD := $(BUILD)/eco
+ECO_PATCHES_both := error_status hold_gap
+ECO_DESIGNS_error_status := $(TOP)
+ECO_DESIGNS_hold_gap := $(BANK)
+ECO_DESIGNS_both := $(TOP) $(BANK)
+
+eco-copy-error_status eco-copy-hold_gap eco-copy-both: eco-copy-%:
+	rm -rf $(ECO_BUILD)/$*/rtl $(ECO_BUILD)/$*/tb
+	mkdir -p $(ECO_BUILD)/$*
+	cp -r rtl tb $(ECO_BUILD)/$*/
+	for name in $(or $(ECO_PATCHES_$*),$*); do \
+	  for part in rtl bench; do \
+	    patch -p1 --batch --fuzz=0 --no-backup-if-mismatch -d $(ECO_BUILD)/$* -i $(CURDIR)/eco/$$name/$$part.patch || exit 1; \
+	  done; \
+	done
+	for design in $(ECO_DESIGNS_$*); do \
+	  $(PYTHON) scripts/eco_design.py --design designs/$$design.json --copy $(ECO_BUILD)/$* \
+	    --output $(ECO_BUILD)/$*/$(if $(ECO_PATCHES_$*),$$design,design).json || exit 1; \
+	done
+
+eco-goal-hold_gap: $(ECO_BUILD)/hold_gap/$(BANK)/nets_rerouted.toml
+eco-goal-both: $(ECO_BUILD)/both/$(TOP)/nets_rerouted.toml
+
+$(ECO_BUILD)/%/nets_rerouted.toml: $(ECO_BUILD)/%/eco_nets.txt
+	@test "$$(grep -c . $<)" -gt 0 || { echo "$<: no net listed"; exit 1; }
+	printf '[[goal]]\nfigure = "nets_rerouted"\nmax = %d\n' "$$(grep -c . $<)" > $@
