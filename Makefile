@@ -655,7 +655,8 @@ HANDOFF_VIEWS := $(call handoff_views,$(BANK)) $(call handoff_views,$(TOP))
 
 handoff: $(HANDOFF_BUILD)/views.txt check-abstract
 
-$(HANDOFF_BUILD)/views.txt: $(HANDOFF_VIEWS)
+# the spare lists come from the spare check, which runs each time
+$(HANDOFF_BUILD)/views.txt: $(HANDOFF_VIEWS) check-spares
 	cd $(HANDOFF_BUILD) && find $(BANK) $(TOP) -type f -printf '%12s  %p\n' | sort -k 2 > views.txt
 	cat $@
 

@@ -289,3 +289,70 @@ did not change.
        high from R0+2, one reset of the core reset sweep lands while
        ``retire_valid`` waits, and responses come back to back.
      - ``+test=core_reset`` and every run
+
+Spare cells and metal-only ECOs
+-------------------------------
+
+Release 1.2 had no spare cell in either level. These cases were worked
+through the plan for spares and for the metal-only ECO path before either
+was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 28 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - serious
+     - Neither level held a spare cell, so any fix found after tape-out,
+       however small, needed new placement and a new base-layer mask set.
+     - 17 spare groups in the bank and 14 at the top, placed after global
+       placement with inputs tied and outputs open (specification, section
+       Spare cells), and a scripted ECO stage that maps a patch onto them.
+     - ``make check-spares`` on each final database, and the two rehearsal
+       runs
+   * - E2
+     - serious
+     - Spare scan flip-flops left off the chains fail the floorplan check's
+       count of scan flip-flops off a chain, and a fix built on an unscanned
+       spare leaves a working register out of scan.
+     - Spare flip-flops are SDFH with D tied and ``SE`` on ``scan_en``,
+       stitched into their level's chains by place, so a fix that uses one
+       keeps full scan.
+     - ``make check-floorplan`` (0 scan flip-flops off a chain), scan shift
+       through all 118 chains, and the spare check's chain test
+   * - E3
+     - serious
+     - A bank ECO judged at the bank alone never reaches the assembled
+       compactor: no new bank views, no top run on the merged GDS, no flat
+       timing, and the top's check of levels needs the patched bank's whole
+       run.
+     - The bank rehearsal is carried to the top, which runs on the patched
+       bank's views and stream and takes its whole run for the check of
+       levels. Flat timing runs on both patched levels in ``func`` and
+       ``shift``.
+     - The top rehearsal run and flat timing on the patched views
+   * - E4
+     - serious
+     - A patched netlist that is never simulated lets a wrong patch (a
+       sticky bit on the wrong clock, say) pass equivalence against its own
+       RTL, and offset 0x048 is one of the bench's unmapped offsets.
+     - Each rehearsal carries a bench patch that make applies to a copy,
+       checks the new rule and fails on the unpatched RTL, and the
+       rehearsal runs are whole runs with the bench on both netlists.
+     - The rehearsal runs' function group
+   * - E5
+     - serious
+     - The incremental router moves neighbouring nets and clock trunks, and
+       the frozen check's clock tree item compares only cells, places and
+       sinks. Holding M8 and M9 alone leaves the M7 straps, scan wires and
+       reserved tracks unheld.
+     - A goal bounds ``nets_rerouted`` to the nets that the patch touches.
+       At the top the patch routes on M1 to M6 and V6 to M9 are held, in
+       the bank it routes on M1 to M4 and V4 to M6 are held.
+     - The rehearsal runs' frozen check, with the rerouted count recorded
+       beside the touched count

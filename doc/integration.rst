@@ -496,6 +496,12 @@ level's name, and lists every file in build/handoff/views.txt.
      - The extracted parasitics of the routed level.
      - one per corner by name
      - flat timing of the chip with the netlist
+   * - NAME.spares.txt
+     - Every spare cell of the level: instance, master, group and the lower
+       left corner of its place in um, written by ``make check-spares``
+       from the final database.
+     - none
+     - metal-only ECOs (see Metal-only ECOs)
    * - NAME.func.sdc, NAME.shift.sdc
      - Plain SDC with the clocks, uncertainty, derates, the case analysis
        of ``scan_en`` and the port budgets as numbers. A comment at its head
