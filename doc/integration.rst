@@ -521,6 +521,67 @@ The bank's views are for checks that pass through the banks, such as flat
 timing of the chip, LVS of the merged layout and simulation of the top's
 netlist with the bank's. The core routes only to the top's pins.
 
+Metal-only ECOs
+---------------
+
+Both levels hold spare cells for a fix of the function after tape-out that
+changes metal and via masks only: 17 groups in the bank, and so in each of
+its four placements, and 14 along the top's band. A group has two scan
+flip-flops (``SDFHx1``), four ``NAND2x1``, four ``NOR2x1``, two ``INVx1``,
+one ``AOI22x1``, one ``OAI22x1``, one ``XOR2x1`` and one ``BUFx2``, all LVT,
+with its own ``TIELOx1`` and ``TIEHIx1``. Gate inputs are tied and outputs
+open. The flip-flops have D tied, are clocked from the tree and sit on the
+scan chains, so a fix that uses one keeps full scan. Every standard cell of
+a level lies within 30 um of a group. The specification gives the plan and
+its reasons (section Spare cells), and ``NAME.spares.txt`` in the hand-off
+lists every spare cell with its group and place.
+
+A fix is an RTL patch in ``eco/NAME/rtl.patch``, which make applies to a
+copy of the RTL, and ``make eco-metal-bank ECO=NAME`` or ``make
+eco-metal-top ECO=NAME`` (with ``BANK_ECO=NAME`` where the top takes a
+patched bank) runs these steps on the routed final database of the level:
+
+1. The patched copy is synthesised by the level's own synthesis.
+2. Registers that are new, and registers and outputs whose next state
+   differs from the routed netlist's, are the changed points. Their fan-in
+   in the patched netlist is cut at nets that the routed netlist already
+   has, each proved equal by a solver, so only the logic between the cuts
+   and the changed points is new.
+3. That logic is mapped onto the spare masters alone by synthesis, and each
+   cell is placed on the nearest free spare. A new register takes a spare
+   flip-flop, whose output has the inverted sense that the mapping allows
+   for.
+4. The database is edited: the changed points are taken off their old
+   drivers, which stay as dead logic, and the spares are wired in. No cell
+   is added, removed or moved, and no filler changes.
+5. Only the touched nets are routed, in a scratch session where every other
+   net is held as fixed wiring, on M1 to M6 at the top and M1 to M4 in the
+   bank. Their wiring is spliced into the released DEF, and a compare of
+   the two DEFs must show that nothing else changed.
+6. The patched DEF, netlist, stream, parasitics and, for the bank, its
+   abstract and timing views are written, the worst slack through the new
+   cells is reported at SS and FF, and the patched netlist is proved equal
+   to the patched RTL.
+
+Each level's change is judged by a whole sign-off run under a configuration
+of its own in ``signoff/eco/``. It includes the level's locked limits and
+adds a ``[frozen]`` table that starts at the released final DEF and keeps
+the base layers, placement, ports, pins, outline and clock tree, with the
+upper layers held (V6 to M9 at the top: the M7 straps, scan wires and
+reserved tracks and the supply grid; V4 to M6 in the bank: its supply
+straps, port pins and long wires). A goal bounds ``nets_rerouted`` to the
+nets that the change touched, so a route that moves a neighbour or a clock
+trunk fails. ``equiv`` compares with the patched RTL's synthesis and
+``rtl`` with the patched RTL, and the bench runs with the change's own
+bench patch. A bank change is carried to the top: the top runs with the
+patched bank's views and stream, its check of levels takes the patched
+bank's whole run, and flat timing runs on both patched levels.
+
+Two rehearsals of this path are kept in ``eco/``: ``error_status``, a
+sticky error status register at offset 0x048 of the top, and ``hold_gap``,
+a minimum gap of 16 cycles between a bank's hold requests. They are not
+changes of the design, and nothing of them reaches the released netlists.
+
 Estimates
 ---------
 
