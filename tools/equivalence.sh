@@ -21,6 +21,11 @@ eqcheck=${EQCHECK:-eqcheck}
 threads=${THREADS:-4}
 budget=${EQUIVALENCE_BUDGET_S:-600}
 fault_port=${EQUIVALENCE_FAULT_PORT:-}
+what=${EQUIVALENCE_WHAT:-placed netlist}
+blackbox_args=()
+for box in ${EQUIVALENCE_BLACKBOX:-}; do
+  blackbox_args+=(--blackbox "$box")
+done
 template=$(dirname "$0")/equivalence.yaml
 top=$EQUIVALENCE_TOP
 scan_out=$EQUIVALENCE_SCAN_OUT
@@ -49,7 +54,7 @@ lib_args=()
 for lib in $EQUIVALENCE_LIBS; do
   lib_args+=(--lib "$lib")
 done
-if ! "$gatesyn" ref --top "$top" "${lib_args[@]}" --remove-port "$scan_out" \
+if ! "$gatesyn" ref --top "$top" "${lib_args[@]}" "${blackbox_args[@]}" --remove-port "$scan_out" \
   --findings "$work/in/ref.findings" -o "$work/in/ref.v" $EQUIVALENCE_FILES > "$work/ref.log" 2>&1; then
   cat "$work/ref.log"
   stop "the reference could not be written"
@@ -72,6 +77,17 @@ fi
 sed -E -e "1,/\);/{/^ +$scan_out,\$/d}" -e "s/^ output (\[[0-9]+:0\] )?$scan_out;\$/ wire \1$scan_out;/" \
   "$work/placed.v" > "$work/in/net.v"
 header=$(sed -n '1,/);/p' "$work/in/net.v")
+
+# a spare flop that took a new register goes by that register's name, as synthesis named it
+if [[ -n ${EQUIVALENCE_RENAMES:-} ]]; then
+  awk -v renames="$EQUIVALENCE_RENAMES" '
+    BEGIN { while ((getline line < renames) > 0) { split(line, word, " "); name[word[1]] = word[2]; left++ } }
+    NF >= 3 && ($2 in name) && $3 ~ /^\(/ { sub(" " $2 " ", " \\" name[$2] " "); done++ }
+    { print }
+    END { if (done != left) { print "renamed " done + 0 " of " left + 0 " cells" > "/dev/stderr"; exit 1 } }
+  ' "$work/in/net.v" > "$work/in/renamed.v" || stop "the spare flops could not all be renamed"
+  mv "$work/in/renamed.v" "$work/in/net.v"
+fi
 if grep -qw "$scan_out" <<< "$header" || grep -qE "^ output .*\b$scan_out;" "$work/in/net.v"; then
   stop "$scan_out is still a port of the netlist copy"
 fi
@@ -106,6 +122,11 @@ clocks=$(for clock in $EQUIVALENCE_CLOCKS; do echo "'$clock'"; done | paste -sd,
 sed -e "s|@TOP@|$top|g" -e "s|@LIBS@|$libs|" -e "s|@CLOCKS@|$clocks|" -e "s|@SCAN_ENABLE@|$EQUIVALENCE_SCAN_ENABLE|" \
   -e "s|@IGNORED@|$ignored|" -e "s|@THREADS@|$threads|" -e "s|@BUDGET@|$budget|" "$template" > "$work/job.yaml"
 
+# with several clocks the control rule is off, so crossings between them are not judged here
+if [[ ${EQUIVALENCE_CONTROL_RULE:-} == off ]]; then
+  echo "control_rule: off" >> "$work/job.yaml"
+fi
+
 # only 0 is a proof: 1 is a difference, 2 no answer within the budget, 3 to 5 a refusal
 status=0
 (cd "$work" && "$eqcheck" --config job.yaml) > "$work/run.log" 2>&1 || status=$?
@@ -115,9 +136,9 @@ echo "equivalence: $mode of $top took $(( SECONDS - total_start )) s" | tee -a "
 
 case $mode/$status in
   check/0)
-    echo "equivalence: the placed netlist of $top equals the rtl" ;;
+    echo "equivalence: the $what of $top equals the rtl" ;;
   check/*)
-    stop "the placed netlist of $top is not proved equal to the rtl (exit $status, $work/run.log)" ;;
+    stop "the $what of $top is not proved equal to the rtl (exit $status, $work/run.log)" ;;
   fault/1)
     echo "equivalence: the damaged netlist was found unequal, as it should be" ;;
   fault/*)

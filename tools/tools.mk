@@ -13,6 +13,7 @@ CHECK_RUN = $(OPENROAD_OPEN) -no_splash -no_init -exit -threads $(THREADS)
 
 include tools/equivalence.mk
 include tools/mutant_proof.mk
+include tools/eco.mk
 
 # simulation
 POPPY ?= poppy
