@@ -38,7 +38,8 @@ PNR_FAST_LIBS := $(call corner_libs,RVT LVT SLVT,FF) $(MACRO_LIB)
 PNR_LEFS := $(TECH_LEF) $(call cell_lefs,R L SL) $(LAYOUT_MACRO_LEF)
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* DFFASRHQNx1_ASAP7* SDF*_ASAP7*
 
-FLOW_LIB := $(wildcard flow/lib/*.tcl)
+# the metal-only change reads the routed databases and redoes no stage
+FLOW_LIB := $(filter-out flow/lib/eco_metal_%.tcl,$(wildcard flow/lib/*.tcl))
 
 # a stage is redone when the digest of its inputs changes, whatever the files' dates
 define digest
@@ -144,13 +145,17 @@ $(BANK_BUILD)/abstract.sdc: $(BANK_SDC)
 	@mkdir -p $(@D)
 	grep -v '^[[:space:]]*set_driving_cell' $< > $@
 
+# database, output, work folder, log; and for a timing view the constraints and corner after the database
+bank_abstract_lef = $(bank_env) BUILD_DIR=$(3) ABSTRACT_DB=$(1) ABSTRACT_LEF=$(2) $(PNR_RUN) flow/lib/abstract.tcl \
+  2>&1 | tee $(4)
+bank_abstract_lib = $(bank_env) BUILD_DIR=$(5) ABSTRACT_DB=$(1) ABSTRACT_SDC=$(2) ABSTRACT_CORNER=$(3) ABSTRACT_LIB=$(4) \
+  ABSTRACT_LIBS="$(call corner_libs,RVT LVT SLVT,$(3)) $(MACRO_LIB)" $(PNR_RUN) flow/lib/abstract.tcl 2>&1 | tee $(6)
+
 $(BANK_BUILD)/$(BANK).lef: $(BANK_ROUTED_DB) flow/lib/abstract.tcl
-	$(bank_env) ABSTRACT_DB=$< ABSTRACT_LEF=$@ $(PNR_RUN) flow/lib/abstract.tcl 2>&1 | tee $(BANK_BUILD)/abstract.log
+	$(call bank_abstract_lef,$<,$@,$(BANK_BUILD),$(BANK_BUILD)/abstract.log)
 
 $(BANK_BUILD)/$(BANK)_%.lib: $(BANK_ROUTED_DB) $(BANK_BUILD)/abstract.sdc flow/lib/abstract.tcl
-	$(bank_env) ABSTRACT_DB=$< ABSTRACT_SDC=$(BANK_BUILD)/abstract.sdc ABSTRACT_CORNER=$* ABSTRACT_LIB=$@ \
-	ABSTRACT_LIBS="$(call corner_libs,RVT LVT SLVT,$*) $(MACRO_LIB)" \
-	$(PNR_RUN) flow/lib/abstract.tcl 2>&1 | tee $(BANK_BUILD)/abstract_$*.log
+	$(call bank_abstract_lib,$<,$(BANK_BUILD)/abstract.sdc,$*,$@,$(BANK_BUILD),$(BANK_BUILD)/abstract_$*.log)
 
 # floorplan and scan targets, held against the placed DEF
 check-floorplan: check-floorplan-bank
@@ -235,14 +240,17 @@ SIM_CELL_MODELS := $(addprefix $(SIM_MODEL_DIR)/,asap7sc7p5t_SIMPLE_RVT_TT_20102
 SIM_MACRO_MODELS := tb/macro_monitor_pkg.sv tb/fakeregfile_128x64.sv
 SCAN_SHIFT_BUILD := $(BUILD)/scan_shift
 
+# database, netlist or parasitics, log
+write_netlist = NETLIST_DB=$(1) NETLIST=$(2) $(PNR_RUN) scripts/write_netlist.tcl 2>&1 | tee $(3)
+write_spef = SPEF_DB=$(1) SPEF=$(2) PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_RUN) scripts/write_spef.tcl 2>&1 | tee $(3)
+
 # netlist, chain file, work folder, options
 scan_shift = $(PYTHON) scripts/scan_shift_bench.py --netlist $(1) --chains $(2) --models $(SIM_CELL_MODELS) \
   --sources $(SIM_MACRO_MODELS) --out $(3) $(4) && $(SCAN_SHIFT_RUN) $(3)
 
 $(SCAN_SHIFT_BUILD)/$(BANK).v: $(BANK_BUILD)/placed.def scripts/write_netlist.tcl
 	@mkdir -p $(@D)
-	NETLIST_DB=$(BANK_BUILD)/3_3_detail_place.odb NETLIST=$@ $(PNR_RUN) scripts/write_netlist.tcl \
-	  2>&1 | tee $(SCAN_SHIFT_BUILD)/$(BANK)_netlist.log
+	$(call write_netlist,$(BANK_BUILD)/3_3_detail_place.odb,$@,$(SCAN_SHIFT_BUILD)/$(BANK)_netlist.log)
 
 scan-shift-bank: $(SCAN_SHIFT_BUILD)/$(BANK).v
 	$(call scan_shift,$<,$(BANK_BUILD)/scan_chains.txt,$(SCAN_SHIFT_BUILD)/$(BANK))
@@ -275,11 +283,10 @@ $(SCAN_SHIFT_BUILD)/$(BANK)_final.digest: FORCE
 	$(call digest,$(BANK_FINAL_DB),$(PNR_VERSION))
 
 $(SCAN_SHIFT_BUILD)/$(TOP).v: $(SCAN_SHIFT_BUILD)/$(TOP).digest scripts/write_netlist.tcl
-	NETLIST_DB=$(TOP_FINAL_DB) NETLIST=$@ $(PNR_RUN) scripts/write_netlist.tcl 2>&1 | tee $(SCAN_SHIFT_BUILD)/$(TOP)_netlist.log
+	$(call write_netlist,$(TOP_FINAL_DB),$@,$(SCAN_SHIFT_BUILD)/$(TOP)_netlist.log)
 
 $(SCAN_SHIFT_BUILD)/$(BANK)_final.v: $(SCAN_SHIFT_BUILD)/$(BANK)_final.digest scripts/write_netlist.tcl
-	NETLIST_DB=$(BANK_FINAL_DB) NETLIST=$@ $(PNR_RUN) scripts/write_netlist.tcl \
-	  2>&1 | tee $(SCAN_SHIFT_BUILD)/$(BANK)_final_netlist.log
+	$(call write_netlist,$(BANK_FINAL_DB),$@,$(SCAN_SHIFT_BUILD)/$(BANK)_final_netlist.log)
 
 # work folder, options
 scan_shift_top = $(call scan_shift,$(SCAN_SHIFT_BUILD)/$(TOP).v,$(TOP_BUILD)/scan_chains_final.txt,$(1),\
@@ -517,15 +524,14 @@ $(FLAT_BUILD)/$(BANK).digest: FORCE
 	$(call digest,$(BANK_FINAL_DB),$(PNR_VERSION))
 
 $(FLAT_BUILD)/$(TOP).v: $(FLAT_BUILD)/$(TOP).digest scripts/write_netlist.tcl
-	NETLIST_DB=$(TOP_FINAL_DB) NETLIST=$@ $(PNR_RUN) scripts/write_netlist.tcl 2>&1 | tee $(FLAT_BUILD)/$(TOP)_netlist.log
+	$(call write_netlist,$(TOP_FINAL_DB),$@,$(FLAT_BUILD)/$(TOP)_netlist.log)
 
 $(FLAT_BUILD)/$(BANK).v: $(FLAT_BUILD)/$(BANK).digest scripts/write_netlist.tcl
-	NETLIST_DB=$(BANK_FINAL_DB) NETLIST=$@ $(PNR_RUN) scripts/write_netlist.tcl 2>&1 | tee $(FLAT_BUILD)/$(BANK)_netlist.log
+	$(call write_netlist,$(BANK_FINAL_DB),$@,$(FLAT_BUILD)/$(BANK)_netlist.log)
 
 # the bank's flow writes no parasitics of its own
 $(FLAT_BUILD)/$(BANK).spef: $(FLAT_BUILD)/$(BANK).digest scripts/write_spef.tcl
-	SPEF_DB=$(BANK_FINAL_DB) SPEF=$@ PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_RUN) scripts/write_spef.tcl \
-	  2>&1 | tee $(FLAT_BUILD)/$(BANK)_spef.log
+	$(call write_spef,$(BANK_FINAL_DB),$@,$(FLAT_BUILD)/$(BANK)_spef.log)
 
 # one session for each mode and corner; a session that fails leaves no result, and the summary fails on that
 flat_mode = $(firstword $(subst _, ,$(1)))

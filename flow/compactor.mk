@@ -92,12 +92,14 @@ gds_run = $(GDS_PYTHON) flow/lib/gds_merge.py --lyt $(GDS_LYT) --allow-empty '$(
 .PHONY: gds-bank
 gds-bank: $(BANK_BUILD)/$(BANK).gds
 
+# DEF, LEFs, cell streams, output, log
+gds_merge = $(gds_run) --def $(1) --lef $(2) --gds $(3) --output $(4) 2>&1 | tee $(5)
+
 $(BANK_BUILD)/$(BANK).gds: $(BANK_BUILD)/final.def $(LAYOUT_MACRO_LEF) flow/lib/gds_merge.py
-	$(gds_run) --def $< --lef $(PNR_LEFS) --gds $(GDS_CELLS) --output $@ 2>&1 | tee $(BANK_BUILD)/gds.log
+	$(call gds_merge,$<,$(PNR_LEFS),$(GDS_CELLS),$@,$(BANK_BUILD)/gds.log)
 
 $(TOP_BUILD)/$(TOP).gds: $(TOP_BUILD)/final.def $(BANK_BUILD)/$(BANK).gds $(BANK_BUILD)/$(BANK).lef flow/lib/gds_merge.py
-	$(gds_run) --def $< --lef $(PNR_LEFS) $(BANK_BUILD)/$(BANK).lef --gds $(GDS_CELLS) $(BANK_BUILD)/$(BANK).gds \
-	  --output $@ 2>&1 | tee $(TOP_BUILD)/gds.log
+	$(call gds_merge,$<,$(PNR_LEFS) $(BANK_BUILD)/$(BANK).lef,$(GDS_CELLS) $(BANK_BUILD)/$(BANK).gds,$@,$(TOP_BUILD)/gds.log)
 
 $(TOP_BUILD)/placed.png: $(TOP_BUILD)/placed.def flow/lib/picture.tcl
 	PICTURE_DEF=$< PICTURE_LEFS="$(PNR_LEFS) $(BANK_BUILD)/$(BANK).lef" $(VIEW_RUN) flow/lib/picture.tcl 2>&1 | tee $(TOP_BUILD)/picture.log
