@@ -229,6 +229,7 @@ equivalence-bank-fault: $(BANK_BUILD)/placed.def
 	$(equivalence_env) EQUIVALENCE_FAULT_PORT=status_hold $(EQUIVALENCE_RUN) fault
 
 include $(wildcard flow/compactor.mk)
+include flow/eco.mk
 include model/model.mk
 
 # scan shift through every chain of a placed netlist, and four-state simulation of the top's rtl

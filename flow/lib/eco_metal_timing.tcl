@@ -1,0 +1,47 @@
+source flow/lib/settings.tcl
+read_db $::env(ECO_FINAL_DB)
+set corner $::env(ECO_CORNER)
+
+# one corner, the level's constraints and the extracted wires
+foreach lib $::env(ECO_TIMING_LIBS) {
+  read_liberty $lib
+}
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+read_spef $::env(ECO_SPEF)
+
+# paths through the spare cells that the change took
+set pins {}
+set in [open $::env(ECO_CELLS)]
+foreach name [split [read $in] \n] {
+  if {$name eq ""} {
+    continue
+  }
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco timing: no instance $name"
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend pins [get_pins $name/[[$iterm getMTerm] getName]]
+    }
+  }
+}
+close $in
+if {[llength $pins] == 0} {
+  error "eco timing: no output pin of the new cells"
+}
+
+set out [open $::env(ECO_TIMING) w]
+foreach {check name} {max setup min hold} {
+  set paths [find_timing_paths -through $pins -path_delay $check -group_path_count 1 -sort_by_slack]
+  if {[llength $paths] == 0} {
+    error "eco timing: no $name path through the new cells at $corner"
+  }
+  set slack [get_property [lindex $paths 0] slack]
+  puts $out [format "%s %s %.1f ps" $corner $name $slack]
+  puts [format "eco timing: %s worst %s slack through the new cells %.1f ps" $corner $name $slack]
+  report_checks -through $pins -path_delay $check -format full_clock_expanded > $report_dir/eco_metal_${name}_$corner.txt
+}
+close $out

@@ -1,0 +1,366 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import math
+import os
+import re
+import sys
+from collections import Counter, defaultdict
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from eco_netlist import (Design, NetlistError, SmtCones, SmtLines, clock_root, prove_equal,  # noqa: E402
+                         read_liberty, read_verilog)
+
+# spare kinds by master name, and masters that can stand in for a kind once its own are used up
+KINDS = [("SDFH", "flop"), ("NAND2", "nand2"), ("NOR2", "nor2"), ("INV", "inv"), ("AOI22", "aoi22"),
+         ("OAI22", "oai22"), ("XOR2", "xor2"), ("BUF", "buf"), ("TIEHI", "tiehi"), ("TIELO", "tielo")]
+STAND_INS = {
+    "inv": [("nand2", {"A": "A", "B": "A"}), ("nor2", {"A": "A", "B": "A"})],
+    "nand2": [("oai22", {"A1": "A", "A2": "A", "B1": "B", "B2": "B"})],
+    "nor2": [("aoi22", {"A1": "A", "A2": "A", "B1": "B", "B2": "B"})],
+    "buf": [],
+}
+
+
+# the cost of one load of a net that the new logic taps, in um of distance from the cone
+LOAD_COST_UM = 5.0
+
+
+def kind_of(master):
+    for prefix, kind in KINDS:
+        if master.startswith(prefix):
+            return kind
+    return None
+
+
+def read_spares(path):
+    spares = {}
+    groups = {}
+    with open(path) as text:
+        for line in text:
+            words = line.replace(",", " ").split()
+            if not words or words[0].startswith("#"):
+                continue
+            if words[0] == "group" and len(words) >= 6:
+                groups[int(words[1])] = (float(words[4]), float(words[5]))
+                continue
+            if len(words) < 5:
+                raise NetlistError(f"{path}: cannot read the line: {line.strip()}")
+            name, master, group, x, y = words[:5]
+            spares[name] = {"master": master, "group": int(group), "x": float(x), "y": float(y),
+                            "kind": kind_of(master)}
+    if not spares:
+        raise NetlistError(f"{path}: no spare cells")
+    return spares, groups
+
+
+# instance and port places in um, from the DEF
+def read_places(path, names):
+    places = {}
+    wanted = set(names)
+    unit = 1000.0
+    section = None
+    with open(path) as text:
+        for line in text:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                unit = float(line.split()[3])
+            elif line.startswith("COMPONENTS"):
+                section = "components"
+            elif line.startswith("PINS"):
+                section = "pins"
+                current = None
+            elif line.startswith("END "):
+                section = None
+            elif section == "components":
+                match = re.match(r"\s*- (\S+) \S+ .*\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)", line)
+                if match and match.group(1).replace("\\", "") in wanted:
+                    places[match.group(1).replace("\\", "")] = (int(match.group(2)) / unit,
+                                                                 int(match.group(3)) / unit)
+            elif section == "pins":
+                match = re.match(r"\s*- (\S+) ", line)
+                if match:
+                    current = match.group(1).replace("\\", "")
+                match = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)", line)
+                if match and current in wanted and f"port {current}" not in places:
+                    places[f"port {current}"] = (int(match.group(1)) / unit, int(match.group(2)) / unit)
+    return places
+
+
+def distance(a, b):
+    return math.hypot(a[0] - b[0], a[1] - b[1])
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--changes", required=True, help="changes.json of the changed points")
+    parser.add_argument("--mapped", required=True, help="the new logic mapped onto the spare masters")
+    parser.add_argument("--cone", required=True, help="the new logic as written before mapping")
+    parser.add_argument("--routed", required=True, help="netlist of the routed database")
+    parser.add_argument("--def", dest="def_file", required=True, help="DEF of the routed database")
+    parser.add_argument("--spares", required=True)
+    parser.add_argument("--libs", nargs="+", required=True)
+    parser.add_argument("--name", required=True, help="name of the change, for new nets")
+    parser.add_argument("--solver", default="z3")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    with open(args.changes) as text:
+        changes = json.load(text)
+    cells = read_liberty(args.libs)
+    spares, groups = read_spares(args.spares)
+    routed = Design(read_verilog(args.routed, changes["top"]), cells)
+    mapped = Design(read_verilog(args.mapped, "eco_cone"), cells)
+    cone = Design(read_verilog(args.cone, "eco_cone"), cells)
+
+    # the mapped logic must equal the cone as written, over free inputs
+    lines = SmtLines()
+    mapped_smt = SmtCones(mapped, "m", {}, lines)
+    cone_smt = SmtCones(cone, "c", {}, lines)
+    outputs = [port for port, direction in cone.netlist.ports.items() if direction == "output"]
+    answers = prove_equal(lines, [(cone_smt.expression(port), mapped_smt.expression(port)) for port in outputs],
+                          args.solver, os.path.join(args.out, "mapped.smt2"))
+    for port, answer in zip(outputs, answers):
+        if answer != "equal":
+            sys.exit(f"eco spares: FAIL, the mapped output {port} is {answer} against the cone")
+    print(f"eco spares: the mapped logic equals the cone at its {len(outputs)} outputs")
+
+    # spare cells that are still free: every input on the group's tie nets
+    tie_nets = {}
+    for name, spare in spares.items():
+        if spare["kind"] in ("tiehi", "tielo"):
+            if name not in routed.netlist.instances:
+                sys.exit(f"eco spares: FAIL, the spare {name} is not in the routed netlist")
+            net = next(iter(routed.instance_pins(name).values()), None)
+            if net is None:
+                sys.exit(f"eco spares: FAIL, the tie cell {name} drives no net")
+            tie_nets[(spare["group"], spare["kind"])] = net
+    all_ties = set(tie_nets.values())
+    free = {}
+    used_before = []
+    for name, spare in spares.items():
+        if spare["kind"] in (None, "tiehi", "tielo"):
+            continue
+        if name not in routed.netlist.instances:
+            sys.exit(f"eco spares: FAIL, the spare {name} is not in the routed netlist")
+        instance = routed.netlist.instances[name]
+        if instance.cell != spare["master"]:
+            sys.exit(f"eco spares: FAIL, {name} is {instance.cell} in the routed netlist, {spare['master']} in the list")
+        cell = cells[instance.cell]
+        pins = routed.instance_pins(name)
+        data_pins = ["D"] if spare["kind"] == "flop" else cell.inputs
+        tied = all(pins.get(pin) in all_ties for pin in data_pins)
+        driving = [pin for pin in cell.outputs if pins.get(pin) and spare["kind"] != "flop"]
+        if tied and not driving:
+            free[name] = spare
+        else:
+            used_before.append(name)
+    print(f"eco spares: {len(free)} free spare cells, {len(used_before)} used by an earlier change")
+
+    # the cone's place: drivers of its inputs and the pins that take its outputs
+    places_wanted = set()
+    for item in changes["inputs"].values():
+        for net in item.get("nets", []):
+            driver = routed.drivers.get(net)
+            if driver and driver[0] not in ("port", "="):
+                places_wanted.add(driver[0])
+            elif driver and driver[0] == "port":
+                places_wanted.add(net)
+    for point in changes["points"]:
+        sink = point.get("sink")
+        if sink:
+            places_wanted.add(sink["instance"] if sink["instance"] != "port" else sink["pin"])
+    places = read_places(args.def_file, places_wanted)
+
+    def place_of_net(net):
+        driver = routed.drivers.get(net)
+        if driver is None:
+            return None
+        if driver[0] == "port":
+            return places.get(f"port {net}")
+        return places.get(driver[0])
+
+    anchors = []
+    for item in changes["inputs"].values():
+        spots = [place_of_net(net) for net in item.get("nets", [])]
+        spots = [spot for spot in spots if spot]
+        if spots:
+            anchors.append(spots[0])
+    for point in changes["points"]:
+        sink = point.get("sink")
+        if sink:
+            spot = places.get(sink["instance"]) if sink["instance"] != "port" else places.get(f"port {sink['pin']}")
+            if spot:
+                anchors.append(spot)
+    if not anchors:
+        sys.exit("eco spares: FAIL, the cone has no placed driver or load")
+    centroid = (sum(x for x, _ in anchors) / len(anchors), sum(y for _, y in anchors) / len(anchors))
+    print(f"eco spares: cone centroid ({centroid[0]:.1f}, {centroid[1]:.1f}) um from {len(anchors)} drivers and loads")
+
+    # the cells to place: mapped gates and one flop for each new register
+    needed = []
+    for name, instance in sorted(mapped.netlist.instances.items()):
+        kind = kind_of(instance.cell)
+        if kind is None:
+            sys.exit(f"eco spares: FAIL, the mapped logic holds {instance.cell}, which is no spare master")
+        needed.append((name, kind, instance))
+    new_registers = [point for point in changes["points"] if point["status"] == "new"]
+    for point in new_registers:
+        if point["clock"] != "port clk" and not point["clock"].startswith("port "):
+            sys.exit(f"eco spares: FAIL, the new register {point['register']} is clocked by {point['clock']}, "
+                     "which no spare flop is on")
+    counts = Counter(kind for _, kind, _ in needed if kind not in ("tiehi", "tielo"))
+    counts["flop"] += len(new_registers)
+
+    # Nearest group first, and within it the nearest cell, so that the new logic gathers in as few groups as it
+    # can: wires between groups crowd the few tracks around the spares. A kind that runs out takes a stand-in.
+    group_places = defaultdict(list)
+    for name, spare in free.items():
+        group_places[spare["group"]].append((spare["x"], spare["y"]))
+    group_distance = {group: distance((sum(x for x, _ in spots) / len(spots), sum(y for _, y in spots) / len(spots)),
+                                      centroid) for group, spots in group_places.items()}
+    by_distance = sorted(free, key=lambda name: (group_distance[free[name]["group"]],
+                                                 distance((free[name]["x"], free[name]["y"]), centroid), name))
+    taken = set()
+    choices = []
+    groups_by_distance = sorted(group_places, key=lambda group: (group_distance[group], group))
+
+    def take(kind):
+        options = [(kind, None)] + STAND_INS.get(kind, [])
+        for group in groups_by_distance:
+            for option, pin_map in options:
+                for name in by_distance:
+                    if name not in taken and free[name]["group"] == group and free[name]["kind"] == option:
+                        taken.add(name)
+                        return name, pin_map
+        return None, None
+
+    for point in new_registers:
+        spare, _ = take("flop")
+        if spare is None:
+            sys.exit(f"eco spares: FAIL, no free spare flop for {point['register']}")
+        clock = clock_root(routed, spare)
+        if clock != point["clock"]:
+            sys.exit(f"eco spares: FAIL, the spare flop {spare} is clocked by {clock}, the new register by "
+                     f"{point['clock']}")
+        choices.append({"for": point["register"], "spare": spare, "kind": "flop", "pins": None})
+    for name, kind, instance in needed:
+        if kind in ("tiehi", "tielo"):
+            continue
+        spare, pin_map = take(kind)
+        if spare is None:
+            sys.exit(f"eco spares: FAIL, no free spare {kind} for {name}: the change needs "
+                     + ", ".join(f"{count} {each}" for each, count in sorted(counts.items())))
+        choices.append({"for": name, "spare": spare, "kind": kind, "pins": pin_map})
+
+    # nets: cone inputs on routed nets or new flops, cone wires on new nets
+    spare_flop = {choice["for"]: choice["spare"] for choice in choices if choice["kind"] == "flop"}
+    port_nets = {}
+    for port, item in changes["inputs"].items():
+        if item["kind"] == "new_register":
+            spare = spare_flop[item["register"]]
+            port_nets[port] = routed.pin_net(spare, item["pin"])
+            if port_nets[port] is None:
+                sys.exit(f"eco spares: FAIL, the spare flop {spare} drives no net on {item['pin']}")
+        else:
+            # the whole net is routed again, so a short net near the cone beats a long one beside it
+            port_nets[port] = min(item["nets"], key=lambda net: (
+                distance(place_of_net(net) or (1e9, 1e9), centroid) + LOAD_COST_UM * len(routed.loads[net]), net))
+    safe = re.sub(r"\W", "_", args.name)
+
+    def net_of(bit):
+        if bit in port_nets:
+            return port_nets[bit]
+        if bit.startswith("1'b"):
+            group = free[choices[0]["spare"]]["group"] if choices else next(iter(groups), 0)
+            return tie_nets[(group, "tiehi" if bit == "1'b1" else "tielo")]
+        return f"eco_{safe}_{re.sub(r'[^A-Za-z0-9_]', '_', bit)}"
+
+    # assigns of the mapped module join nets; ties become the group's tie nets
+    alias = {}
+    for targets, sources in mapped.netlist.assigns:
+        for target, source in zip(targets, sources):
+            alias[target] = source
+    for name, kind, instance in needed:
+        if kind in ("tiehi", "tielo"):
+            for bit, net in mapped.instance_pins(name).items():
+                alias[net] = "1'b1" if kind == "tiehi" else "1'b0"
+
+    def resolve(bit):
+        seen = set()
+        while bit in alias and bit not in seen:
+            seen.add(bit)
+            bit = alias[bit]
+        return bit
+
+    edits = []
+    new_nets = set()
+    report = []
+
+    def connect(instance, pin, bit):
+        net = net_of(resolve(bit))
+        if net.startswith(f"eco_{safe}_"):
+            new_nets.add(net)
+        edits.append(f"eco_connect {{{instance}}} {pin} {{{net}}}")
+
+    for choice in choices:
+        spare = choice["spare"]
+        where = (free[spare]["x"], free[spare]["y"])
+        report.append(f"  {spare:22s} {free[spare]['master']:22s} for {choice['for']}, "
+                      f"{distance(where, centroid):.1f} um from the centroid")
+        if choice["kind"] == "flop":
+            continue
+        instance = mapped.netlist.instances[choice["for"]]
+        cell = cells[instance.cell]
+        pins = mapped.instance_pins(choice["for"])
+        mapping = choice["pins"] or {pin: pin for pin in cells[free[spare]["master"]].inputs}
+        for spare_pin, cone_pin in mapping.items():
+            edits.append(f"eco_disconnect {{{spare}}} {spare_pin}")
+            connect(spare, spare_pin, pins[cone_pin])
+        for pin in cell.outputs:
+            if pin in pins:
+                connect(spare, pin, pins[pin])
+
+    # changed points: the sink leaves the old logic for the new
+    for point in changes["points"]:
+        source = resolve(point["output"])
+        if point["status"] == "new":
+            spare = spare_flop[point["register"]]
+            edits.append(f"eco_disconnect {{{spare}}} D")
+            connect(spare, "D", source)
+            continue
+        sink = point["sink"]
+        if sink["instance"] == "port":
+            driver = routed.drivers.get(sink["net"])
+            edits.append(f"eco_disconnect {{{driver[0]}}} {driver[1]}")
+            edits.append(f"eco_drive_port {{{sink['net']}}} {{{net_of(source)}}}")
+        else:
+            edits.append(f"eco_disconnect {{{sink['instance']}}} {sink['pin']}")
+            connect(sink["instance"], sink["pin"], source)
+
+    for net in sorted(new_nets):
+        edits.insert(0, f"eco_create_net {{{net}}}")
+    os.makedirs(args.out, exist_ok=True)
+    with open(os.path.join(args.out, "edits.tcl"), "w") as out:
+        out.write("\n".join(edits) + "\n")
+    used = Counter(free[choice["spare"]]["kind"] for choice in choices)
+    lines = [f"cells needed: " + ", ".join(f"{count} {kind}" for kind, count in sorted(counts.items())),
+             f"spare cells taken: {len(choices)} ("
+             + ", ".join(f"{count} {kind}" for kind, count in sorted(used.items())) + ")",
+             f"groups used: {len({free[choice['spare']]['group'] for choice in choices})}"] + report
+    with open(os.path.join(args.out, "spares.txt"), "w") as out:
+        out.write("\n".join(lines) + "\n")
+    with open(os.path.join(args.out, "renames.txt"), "w") as out:
+        out.write("".join(f"{choice['spare']} {choice['for']}\n" for choice in choices if choice["kind"] == "flop"))
+    with open(os.path.join(args.out, "cells.txt"), "w") as out:
+        out.write("".join(f"{choice['spare']}\n" for choice in choices))
+    with open(os.path.join(args.out, "spares.json"), "w") as out:
+        json.dump({"choices": choices, "new_nets": sorted(new_nets), "inputs": port_nets,
+                   "counts": counts, "centroid": centroid}, out, indent=1)
+    print("\n".join(lines))
+
+
+if __name__ == "__main__":
+    try:
+        main()
+    except NetlistError as error:
+        sys.exit(f"eco spares: FAIL, {error}")
