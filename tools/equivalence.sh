@@ -73,9 +73,12 @@ if [[ ! -s $work/placed.v ]]; then
   stop "no netlist was written from $EQUIVALENCE_DB"
 fi
 
-# the scan outputs become inner wires, as the reference lacks them
-sed -E -e "1,/\);/{/^ +$scan_out,\$/d}" -e "s/^ output (\[[0-9]+:0\] )?$scan_out;\$/ wire \1$scan_out;/" \
-  "$work/placed.v" > "$work/in/net.v"
+# the scan outputs become inner wires, as the reference lacks them; the port may stand last in the list
+awk -v port="$scan_out" '
+  header { print; next }
+  { text = text $0 "\n" }
+  /\);/ { sub("\n +" port ",\n", "\n", text); sub(",\n +" port "\\);\n", ");\n", text); printf "%s", text; header = 1 }
+' "$work/placed.v" | sed -E "s/^ output (\[[0-9]+:0\] )?$scan_out;\$/ wire \1$scan_out;/" > "$work/in/net.v"
 header=$(sed -n '1,/);/p' "$work/in/net.v")
 
 # a spare flop that took a new register goes by that register's name, as synthesis named it
