@@ -121,7 +121,8 @@ def main():
                           args.solver, os.path.join(args.out, "mapped.smt2"))
     for port, answer in zip(outputs, answers):
         if answer != "equal":
-            sys.exit(f"eco spares: FAIL, the mapped output {port} is {answer} against the cone")
+            verdict = "differs from" if answer == "differ" else "was not proved equal to"
+            sys.exit(f"eco spares: FAIL, the mapped output {port} {verdict} the cone")
     print(f"eco spares: the mapped logic equals the cone at its {len(outputs)} outputs")
 
     # spare cells that are still free: every input on the group's tie nets
