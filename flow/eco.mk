@@ -123,7 +123,8 @@ eco_env = BUILD_DIR=$(@D) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS)
 # the edits on the routed database, every cell fixed in its place
 $(ECO_BUILD)/%/edited.def: $(ECO_BUILD)/%/edits.tcl flow/lib/eco_metal_edit.tcl
 	$(call eco_timed,edits in the database,$(eco_env) ECO_DB=$(call eco_db,$(eco_level)) ECO_EDITS=$< \
-	  ECO_TOUCHED=$(@D)/touched.txt ECO_EDITED_DEF=$@ $(PNR_RUN) flow/lib/eco_metal_edit.tcl 2>&1 | tee $(@D)/edit.log)
+	  ECO_TOUCHED=$(@D)/touched.txt ECO_DONT_TOUCH=$(@D)/dont_touch.txt ECO_EDITED_DEF=$@ $(PNR_RUN) \
+	  flow/lib/eco_metal_edit.tcl 2>&1 | tee $(@D)/edit.log)
 
 # the touched nets routed with every other net held as special wiring, and spliced into the released DEF
 $(ECO_BUILD)/%/final.def: $(ECO_BUILD)/%/edited.def scripts/eco_def.py flow/lib/eco_metal_route.tcl $(LAYOUT_MACRO_LEF)
@@ -145,7 +146,7 @@ $(ECO_BUILD)/%/def_check.txt: $(ECO_BUILD)/%/final.def
 # database from the DEF, with the router's check of the whole layout
 $(ECO_BUILD)/%/final.odb: $(ECO_BUILD)/%/def_check.txt flow/lib/eco_metal_final.tcl
 	$(call eco_timed,database and router check,$(eco_env) ECO_LEFS="$(ECO_LEFS_$(eco_level))" ECO_DEF=$(@D)/final.def \
-	  ECO_FINAL_DB=$@ $(PNR_RUN) flow/lib/eco_metal_final.tcl 2>&1 | tee $(@D)/final.log)
+	  ECO_DONT_TOUCH=$(@D)/dont_touch.txt ECO_FINAL_DB=$@ $(PNR_RUN) flow/lib/eco_metal_final.tcl 2>&1 | tee $(@D)/final.log)
 
 $(ECO_BUILD)/%/final.v: $(ECO_BUILD)/%/final.odb scripts/write_netlist.tcl
 	$(call eco_timed,netlist,$(call write_netlist,$<,$@,$(@D)/netlist.log))

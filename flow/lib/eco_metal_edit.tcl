@@ -97,4 +97,18 @@ puts $out [join [lsort $touched] \n]
 close $out
 puts "eco edit: [llength [$block getInsts]] cells in place, [llength $touched] nets touched"
 
+# a DEF carries no dont_touch, so the patched database takes it from this list
+set out [open $::env(ECO_DONT_TOUCH) w]
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    puts $out "instance [$inst getName]"
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    puts $out "net [$net getName]"
+  }
+}
+close $out
+
 write_def $::env(ECO_EDITED_DEF)

@@ -6,6 +6,28 @@ foreach lef $::env(ECO_LEFS) {
   read_lef $lef
 }
 read_def $::env(ECO_DEF)
+
+# dont_touch as the edited database had it
+set block [ord::get_db_block]
+set in [open $::env(ECO_DONT_TOUCH)]
+set kept 0
+foreach line [split [read $in] \n] {
+  lassign $line kind name
+  if {$kind eq "instance"} {
+    set object [$block findInst $name]
+  } elseif {$kind eq "net"} {
+    set object [$block findNet $name]
+  } else {
+    continue
+  }
+  if {$object eq "NULL"} {
+    error "eco final: no $kind $name to keep dont_touch"
+  }
+  $object setDoNotTouch 1
+  incr kept
+}
+close $in
+puts "eco final: dont_touch on $kept instances and nets"
 write_db $::env(ECO_FINAL_DB)
 
 # the router's own check of every wire, old and new
