@@ -101,6 +101,7 @@ def main():
     parser.add_argument("--libs", nargs="+", required=True)
     parser.add_argument("--name", required=True, help="name of the change, for new nets")
     parser.add_argument("--solver", default="z3")
+    parser.add_argument("--skip-groups", type=int, nargs="*", default=[], help="spare groups that are never taken")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -151,11 +152,12 @@ def main():
         data_pins = ["D"] if spare["kind"] == "flop" else cell.inputs
         tied = all(pins.get(pin) in all_ties for pin in data_pins)
         driving = [pin for pin in cell.outputs if pins.get(pin) and spare["kind"] != "flop"]
-        if tied and not driving:
+        if tied and not driving and spare["group"] not in args.skip_groups:
             free[name] = spare
         else:
             used_before.append(name)
-    print(f"eco spares: {len(free)} free spare cells, {len(used_before)} used by an earlier change")
+    print(f"eco spares: {len(free)} free spare cells, {len(used_before)} used by an earlier change"
+          f"{', groups %s left out' % ' '.join(map(str, args.skip_groups)) if args.skip_groups else ''}")
 
     # the cone's place: drivers of its inputs and the pins that take its outputs
     places_wanted = set()

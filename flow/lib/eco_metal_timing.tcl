@@ -33,15 +33,46 @@ if {[llength $pins] == 0} {
   error "eco timing: no output pin of the new cells"
 }
 
+# the goal of this corner: setup at SS, hold at FF
+set goals [dict create SS,setup $::env(ECO_SETUP_GOAL) FF,hold $::env(ECO_HOLD_GOAL)]
+
 set out [open $::env(ECO_TIMING) w]
+set listing [open $::env(ECO_PATHS) w]
 foreach {check name} {max setup min hold} {
-  set paths [find_timing_paths -through $pins -path_delay $check -group_path_count 1 -sort_by_slack]
+  set paths [find_timing_paths -through $pins -path_delay $check -group_path_count 10000 -endpoint_path_count 1 \
+    -sort_by_slack]
   if {[llength $paths] == 0} {
     error "eco timing: no $name path through the new cells at $corner"
   }
+  set goal ""
+  if {[dict exists $goals $corner,$name]} {
+    set goal [expr {[dict get $goals $corner,$name] * 1000.0}]
+  }
+
+  # every endpoint that a new cell reaches, worst first
+  set misses 0
+  foreach path $paths {
+    set slack [get_property $path slack]
+    set verdict ""
+    if {$goal ne ""} {
+      set verdict [expr {$slack < $goal ? " below the goal" : ""}]
+      incr misses [expr {$slack < $goal}]
+    }
+    puts $listing [format "%s %s %.1f ps from %s to %s%s" $corner $name $slack \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] $verdict]
+  }
+
   set slack [get_property [lindex $paths 0] slack]
-  puts $out [format "%s %s %.1f ps" $corner $name $slack]
+  if {$goal eq ""} {
+    puts $out [format "%s %s %.1f ps" $corner $name $slack]
+  } elseif {$misses > 0} {
+    puts $out [format "%s %s %.1f ps, FAIL: %d of %d paths below the goal of %.1f ps" $corner $name $slack \
+      $misses [llength $paths] $goal]
+  } else {
+    puts $out [format "%s %s %.1f ps, goal %.1f ps met on %d paths" $corner $name $slack $goal [llength $paths]]
+  }
   puts [format "eco timing: %s worst %s slack through the new cells %.1f ps" $corner $name $slack]
   report_checks -through $pins -path_delay $check -format full_clock_expanded > $report_dir/eco_metal_${name}_$corner.txt
 }
+close $listing
 close $out
