@@ -803,9 +803,9 @@ release:
 
 # ECO rehearsals. Each copies rtl/ and tb/ into its own folder, applies its RTL and bench patches there and points
 # the level's design at the copy; eco-copy-both takes both rehearsals into one copy for the assembled compactor.
-# The ECO stage of a level lists the nets that its patch touches in eco_nets.txt, one a line, and the rehearsal's
+# The ECO stage of a level lists the nets that its patch touches in touched.txt, one a line, and the rehearsal's
 # sign-off configuration includes the goal on nets_rerouted written from that list.
-.PHONY: eco-copy-error_status eco-copy-hold_gap eco-copy-both eco-goal-hold_gap eco-goal-both
+.PHONY: eco-copy-error_status eco-copy-hold_gap eco-copy-both eco-goal-hold_gap eco-goal-error_status
 ECO_BUILD := $(BUILD)/eco
 ECO_PATCHES_both := error_status hold_gap
 ECO_DESIGNS_error_status := $(TOP)
@@ -827,8 +827,48 @@ eco-copy-error_status eco-copy-hold_gap eco-copy-both: eco-copy-%:
 	done
 
 eco-goal-hold_gap: $(ECO_BUILD)/hold_gap/$(BANK)/nets_rerouted.toml
-eco-goal-both: $(ECO_BUILD)/both/$(TOP)/nets_rerouted.toml
+eco-goal-error_status: $(ECO_BUILD)/error_status/$(TOP)/nets_rerouted.toml
 
-$(ECO_BUILD)/%/nets_rerouted.toml: $(ECO_BUILD)/%/eco_nets.txt
+$(ECO_BUILD)/%/nets_rerouted.toml: $(ECO_BUILD)/%/touched.txt
 	@test "$$(grep -c . $<)" -gt 0 || { echo "$<: no net listed"; exit 1; }
 	printf '[[goal]]\nfigure = "nets_rerouted"\nmax = %d\n' "$$(grep -c . $<)" > $@
+
+# The two rehearsals as one ECO of the assembled compactor: the bank's change judged by a whole sign-off run, then
+# the top's on the patched bank's views and stream, whose check of levels reads that run; then flat timing and the
+# project's checks (reserved M7 tracks, clock spread, hold buffers and the rest) on both patched levels.
+.PHONY: eco-rehearsals eco-rehearsal-bank eco-rehearsal-top eco-rehearsal-flat eco-rehearsal-checks
+ECO_REHEARSAL_STEPS := eco-copy-both eco-rehearsal-bank eco-rehearsal-top eco-rehearsal-flat eco-rehearsal-checks
+ECO_BANK_OUT := $(ECO_BUILD)/hold_gap/$(BANK)
+ECO_TOP_OUT := $(ECO_BUILD)/error_status/$(TOP)
+eco_patched = FLAT_BUILD=$(ECO_BUILD)/flat_timing TOP_FINAL_DB=$(ECO_TOP_OUT)/final.odb TOP_FINAL_SPEF=$(ECO_TOP_OUT)/final.spef \
+  BANK_FINAL_DB=$(ECO_BANK_OUT)/final.odb
+
+eco-rehearsals:
+	@failed=""; \
+	for step in $(ECO_REHEARSAL_STEPS); do \
+	  echo "eco-rehearsals: $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "eco-rehearsals: FAIL in$$failed"; exit 1; fi; \
+	echo "eco-rehearsals: PASS, both rehearsals signed off with their frozen tables and checked on the assembled compactor"
+
+eco-rehearsal-bank:
+	$(MAKE) --no-print-directory eco-metal-bank ECO=hold_gap
+	$(MAKE) --no-print-directory eco-goal-hold_gap
+	signoff run signoff/eco/$(BANK)_hold_gap.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) 2>&1 | tee $(ECO_BUILD)/signoff_bank.log
+	@grep -q '^SIGNOFF PASS' $(ECO_BUILD)/signoff_bank.log || { echo "$@: no SIGNOFF PASS"; exit 1; }
+
+eco-rehearsal-top:
+	$(MAKE) --no-print-directory eco-metal-top ECO=error_status BANK_ECO=hold_gap
+	$(MAKE) --no-print-directory eco-goal-error_status
+	signoff run signoff/eco/$(TOP)_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) 2>&1 | tee $(ECO_BUILD)/signoff_top.log
+	@grep -q '^SIGNOFF PASS' $(ECO_BUILD)/signoff_top.log || { echo "$@: no SIGNOFF PASS"; exit 1; }
+
+eco-rehearsal-flat:
+	$(MAKE) --no-print-directory flat-timing $(eco_patched)
+
+eco-rehearsal-checks:
+	$(MAKE) --no-print-directory project-checks $(eco_patched) PROJECT_BUILD=$(ECO_BUILD)/project_checks \
+	  BANK_FINAL_DEF=$(ECO_BANK_OUT)/final.def TOP_FINAL_DEF=$(ECO_TOP_OUT)/final.def \
+	  IR_REPORTS="$(SIGNOFF_BUILD)/$(BANK)_hold_gap/report.json $(SIGNOFF_BUILD)/$(TOP)_eco/report.json" \
+	  BENCH_REPORT=$(SIGNOFF_BUILD)/$(TOP)_eco/report.json

@@ -1,5 +1,5 @@
 include = ["signoff/compactor_bank.limits.toml", "build/eco/hold_gap/compactor_bank/nets_rerouted.toml"]
-design = "build/eco/hold_gap/design.json"
+design = "build/eco/both/compactor_bank.json"
 
 [files]
 synth = "build/eco/hold_gap/compactor_bank/synth.v"
@@ -25,7 +25,7 @@ sdc = ["constraints/compactor_bank.shift.sdc"]
 # macros
 [[macro]]
 name = "fakeregfile_128x64"
-model = ["build/eco/hold_gap/tb/macro_monitor_pkg.sv", "build/eco/hold_gap/tb/fakeregfile_128x64.sv"]
+model = ["build/eco/both/tb/macro_monitor_pkg.sv", "build/eco/both/tb/fakeregfile_128x64.sv"]
 
 # port budgets, the same in all four placements; the top delivers the broadcast and drain_ready at least 40 ps after
 # the bank's mean register clock

@@ -1,10 +1,10 @@
-include = ["signoff/compactor.limits.toml", "build/eco/both/compactor/nets_rerouted.toml"]
+include = ["signoff/compactor.limits.toml", "build/eco/error_status/compactor/nets_rerouted.toml"]
 design = "build/eco/both/compactor.json"
 
 [files]
-synth = "build/eco/both/compactor/synth.v"
-def = "build/eco/both/compactor/final.def"
-gds = "build/eco/both/compactor/compactor.gds"
+synth = "build/eco/error_status/compactor/synth.v"
+def = "build/eco/error_status/compactor/final.def"
+gds = "build/eco/error_status/compactor/compactor.gds"
 
 # a metal-only change of the released top
 [frozen]
