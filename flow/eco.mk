@@ -25,6 +25,8 @@ ECO_BANK_SPARES ?= $(BANK_BUILD)/spares.txt
 ECO_TOP_DB ?= $(TOP_BUILD)/final.odb
 ECO_TOP_DEF ?= $(TOP_BUILD)/final.def
 ECO_TOP_SPARES ?= $(TOP_BUILD)/spares.txt
+ECO_BANK_SPEF ?= $(BANK_BUILD)/6_eco.spef
+ECO_TOP_SPEF ?= $(TOP_BUILD)/final.spef
 
 # the bank's views that the top reads: as released, or patched by BANK_ECO
 ECO_BANK_VIEWS := $(if $(BANK_ECO),$(ECO_BUILD)/$(BANK_ECO)/$(BANK),$(BANK_BUILD))
@@ -48,7 +50,7 @@ ECO_SPARE_MASTERS := $(addsuffix _ASAP7_75t_L,NAND2x1 NOR2x1 INVx1 AOI22x1 OAI22
 ECO_SOLVER ?= z3
 
 # every step's output stays for the report and a later look
-.NOTINTERMEDIATE: $(addprefix $(ECO_BUILD)/%/,rtl.digest rtl/patched routed.v changes.json mapped.v edits.tcl edited.def \
+.NOTINTERMEDIATE: $(addprefix $(ECO_BUILD)/%/,rtl.digest rtl/patched routed.v changes.json arrivals.txt mapped.v edits.tcl edited.def \
   final.def def_check.txt final.odb final.spef final.v timing.txt) \
   $(foreach level,$(BANK) $(TOP),$(addprefix $(ECO_BUILD)/%/$(level)/,synth.v released.digest $(level).gds equivalence.txt)) \
   $(addprefix $(ECO_BUILD)/%/$(BANK)/,$(BANK).lef abstract.sdc)
@@ -86,16 +88,17 @@ $(ECO_BUILD)/%/$(TOP)/synth.v: $(ECO_BUILD)/%/rtl/patched $(TOP_SDC) tools/synth
 
 # the released layout of each level, and for the top the bank's views
 $(ECO_BUILD)/%/$(BANK)/released.digest: FORCE
-	@for file in $(ECO_BANK_DB) $(ECO_BANK_DEF) $(ECO_BANK_SPARES); do test -f $$file || { echo "eco: $$file is missing"; exit 1; }; done
-	$(call digest,$(ECO_BANK_DB) $(ECO_BANK_DEF) $(ECO_BANK_SPARES),$(PNR_VERSION))
+	@for file in $(ECO_BANK_DB) $(ECO_BANK_DEF) $(ECO_BANK_SPARES) $(ECO_BANK_SPEF); do test -f $$file || { echo "eco: $$file is missing"; exit 1; }; done
+	$(call digest,$(ECO_BANK_DB) $(ECO_BANK_DEF) $(ECO_BANK_SPARES) $(ECO_BANK_SPEF),$(PNR_VERSION))
 
 $(ECO_BUILD)/%/$(TOP)/released.digest: $(ECO_TOP_BANK_DEPS) FORCE
-	@for file in $(ECO_TOP_DB) $(ECO_TOP_DEF) $(ECO_TOP_SPARES) $(ECO_TOP_BANK_FILES); do test -f $$file || { echo "eco: $$file is missing"; exit 1; }; done
-	$(call digest,$(ECO_TOP_DB) $(ECO_TOP_DEF) $(ECO_TOP_SPARES) $(ECO_TOP_BANK_FILES),$(PNR_VERSION))
+	@for file in $(ECO_TOP_DB) $(ECO_TOP_DEF) $(ECO_TOP_SPARES) $(ECO_TOP_SPEF) $(ECO_TOP_BANK_FILES); do test -f $$file || { echo "eco: $$file is missing"; exit 1; }; done
+	$(call digest,$(ECO_TOP_DB) $(ECO_TOP_DEF) $(ECO_TOP_SPARES) $(ECO_TOP_SPEF) $(ECO_TOP_BANK_FILES),$(PNR_VERSION))
 
 eco_db = $(if $(filter $(BANK),$(1)),$(ECO_BANK_DB),$(ECO_TOP_DB))
 eco_def = $(if $(filter $(BANK),$(1)),$(ECO_BANK_DEF),$(ECO_TOP_DEF))
 eco_spares = $(if $(filter $(BANK),$(1)),$(ECO_BANK_SPARES),$(ECO_TOP_SPARES))
+eco_spef = $(if $(filter $(BANK),$(1)),$(ECO_BANK_SPEF),$(ECO_TOP_SPEF))
 eco_level = $(notdir $(@D))
 
 $(ECO_BUILD)/%/routed.v: $(ECO_BUILD)/%/released.digest scripts/write_netlist.tcl
@@ -119,11 +122,20 @@ $(ECO_BUILD)/%/mapped.v: $(ECO_BUILD)/%/changes.json tools/eco_cone.tcl
 # 195 and 214 router violations on hold_gap, where groups 8 and 11 route clean.
 ECO_SKIP_GROUPS_$(BANK) ?= 7
 ECO_SKIP_GROUPS_$(TOP) ?=
-$(ECO_BUILD)/%/edits.tcl: $(ECO_BUILD)/%/mapped.v scripts/eco_spares.py
+# released arrival and slack of every net that can serve as a cut input
+$(ECO_BUILD)/%/arrivals.txt: $(ECO_BUILD)/%/changes.json flow/lib/eco_metal_arrivals.tcl
+	$(call eco_timed,arrival times,$(eco_env) ECO_DB=$(call eco_db,$(eco_level)) \
+	  ECO_TIMING_LIBS="$(call eco_timing_libs,$(eco_level),SS)" ECO_SDC=$(ECO_SDC_$(eco_level)) \
+	  ECO_SPEF=$(call eco_spef,$(eco_level)) ECO_CUT_NETS=$(@D)/cut_nets.txt ECO_SPARES=$(call eco_spares,$(eco_level)) \
+	  ECO_ARRIVALS=$@.new $(PNR_RUN) flow/lib/eco_metal_arrivals.tcl 2>&1 | tee $(@D)/arrivals.log)
+	mv $@.new $@
+
+$(ECO_BUILD)/%/edits.tcl: $(ECO_BUILD)/%/mapped.v $(ECO_BUILD)/%/arrivals.txt scripts/eco_spares.py
 	$(call eco_timed,choice of spare cells,$(PYTHON) scripts/eco_spares.py --changes $(@D)/changes.json --mapped $< \
 	  --cone $(@D)/cone_cells.v --routed $(@D)/routed.v --def $(call eco_def,$(eco_level)) \
 	  --spares $(call eco_spares,$(eco_level)) --libs $(PNR_LIBS) $(ECO_BOX_LIBS_$(eco_level)) --name $(firstword $(subst /, ,$*)) \
-	  --skip-groups $(ECO_SKIP_GROUPS_$(eco_level)) --solver $(ECO_SOLVER) --out $(@D) 2>&1 | tee $(@D)/spares.log)
+	  --skip-groups $(ECO_SKIP_GROUPS_$(eco_level)) --solver $(ECO_SOLVER) --arrivals $(@D)/arrivals.txt \
+	  --setup-goal $(call eco_goal_ps,$(eco_level)) --out $(@D) 2>&1 | tee $(@D)/spares.log)
 
 eco_env = BUILD_DIR=$(@D) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS)
 
@@ -189,6 +201,8 @@ eco_timing_libs = $(call corner_libs,RVT LVT SLVT,$(2)) $(MACRO_LIB) $(if $(filt
 
 # the goals are the level's own sign-off goals
 eco_goal = $(shell $(PYTHON) -c 'import sys, tomllib; print(next(goal["min"] for goal in tomllib.load(open(sys.argv[1], "rb"))["goal"] if goal["figure"] == sys.argv[2]))' signoff/$(1).toml $(2))
+
+eco_goal_ps = $(shell $(PYTHON) -c 'print(1000 * float("$(call eco_goal,$(1),setup_slack_ns)"))')
 
 eco_timing = $(eco_env) ECO_FINAL_DB=$< ECO_CORNER=$(1) ECO_SETUP_GOAL=$(call eco_goal,$(eco_level),setup_slack_ns) \
   ECO_HOLD_GOAL=$(call eco_goal,$(eco_level),hold_slack_ns) ECO_PATHS=$(@D)/paths_$(1).txt ECO_TIMING_LIBS="$(call eco_timing_libs,$(eco_level),$(1))" \

@@ -636,6 +636,12 @@ def main():
     with open(os.path.join(args.out, "changes.json"), "w") as out:
         json.dump(plan, out, indent=1)
 
+    # every routed net that can serve as a cut input, for the arrival times
+    with open(os.path.join(args.out, "cut_nets.txt"), "w") as out:
+        for item in inputs.values():
+            for net in item.get("nets", []):
+                out.write(net + "\n")
+
     # report
     lines = [f"changed points: {len(changed)}"]
     for entry in points:

@@ -22,8 +22,25 @@ STAND_INS = {
 }
 
 
-# the cost of one load of a net that the new logic taps, in um of distance from the cone
-LOAD_COST_UM = 5.0
+# Among nets of equal value the stage taps the one whose signal reaches the cone first: its released arrival
+# at SS, plus a wire delay for the distance to the cone and a price for each load, because the whole net is
+# routed again. A net whose slack would fall below the goal under the new wire is left alone.
+WIRE_PS_PER_UM = 3.0
+LOAD_PS = 10.0
+
+
+def read_arrivals(path):
+    nets = {}
+    with open(path) as text:
+        for line in text:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "net" and len(words) == 4:
+                nets[words[1]] = (float(words[2]), float(words[3]))
+            elif words[0] != "flop":
+                raise NetlistError(f"{path}: cannot read the line: {line.strip()}")
+    return nets
 
 
 def kind_of(master):
@@ -102,6 +119,8 @@ def main():
     parser.add_argument("--name", required=True, help="name of the change, for new nets")
     parser.add_argument("--solver", default="z3")
     parser.add_argument("--skip-groups", type=int, nargs="*", default=[], help="spare groups that are never taken")
+    parser.add_argument("--arrivals", required=True, help="released arrival and slack at SS of every cut net")
+    parser.add_argument("--setup-goal", type=float, required=True, help="the level's setup goal in ps")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -258,6 +277,8 @@ def main():
     # nets: cone inputs on routed nets or new flops, cone wires on new nets
     spare_flop = {choice["for"]: choice["spare"] for choice in choices if choice["kind"] == "flop"}
     port_nets = {}
+    arrivals = read_arrivals(args.arrivals)
+    cut_report = []
     for port, item in changes["inputs"].items():
         if item["kind"] == "new_register":
             spare = spare_flop[item["register"]]
@@ -265,9 +286,19 @@ def main():
             if port_nets[port] is None:
                 sys.exit(f"eco spares: FAIL, the spare flop {spare} drives no net on {item['pin']}")
         else:
-            # the whole net is routed again, so a short net near the cone beats a long one beside it
-            port_nets[port] = min(item["nets"], key=lambda net: (
-                distance(place_of_net(net) or (1e9, 1e9), centroid) + LOAD_COST_UM * len(routed.loads[net]), net))
+            def wire_ps(net):
+                return WIRE_PS_PER_UM * distance(place_of_net(net) or (1e9, 1e9), centroid)
+
+            missing = [net for net in item["nets"] if net not in arrivals]
+            if missing:
+                sys.exit(f"eco spares: FAIL, no arrival time for the cut net {missing[0]} of {port}")
+            candidates = [net for net in item["nets"] if arrivals[net][1] - wire_ps(net) >= args.setup_goal]
+            port_nets[port] = min(candidates or item["nets"], key=lambda net: (
+                arrivals[net][0] + wire_ps(net) + LOAD_PS * len(routed.loads[net]), net))
+            chosen = port_nets[port]
+            cut_report.append(f"  {port} on {chosen}, arrival {arrivals[chosen][0]:.1f} ps, slack "
+                              f"{arrivals[chosen][1]:.1f} ps, {distance(place_of_net(chosen) or (1e9, 1e9), centroid):.1f} "
+                              f"um from the centroid, {len(routed.loads[chosen])} loads, of {len(item['nets'])} nets")
     safe = re.sub(r"\W", "_", args.name)
 
     def net_of(bit):
@@ -349,7 +380,8 @@ def main():
     lines = [f"cells needed: " + ", ".join(f"{count} {kind}" for kind, count in sorted(counts.items())),
              f"spare cells taken: {len(choices)} ("
              + ", ".join(f"{count} {kind}" for kind, count in sorted(used.items())) + ")",
-             f"groups used: {len({free[choice['spare']]['group'] for choice in choices})}"] + report
+             f"groups used: {len({free[choice['spare']]['group'] for choice in choices})}"] + report \
+        + ["cut nets tapped, released timing at SS:"] + cut_report
     with open(os.path.join(args.out, "spares.txt"), "w") as out:
         out.write("\n".join(lines) + "\n")
     with open(os.path.join(args.out, "renames.txt"), "w") as out:
