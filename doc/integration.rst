@@ -546,7 +546,12 @@ patched bank) runs these steps on the routed final database of the level:
    differs from the routed netlist's, are the changed points. Their fan-in
    in the patched netlist is cut at nets that the routed netlist already
    has, each proved equal by a solver, so only the logic between the cuts
-   and the changed points is new.
+   and the changed points is new. Where several routed nets carry a cut's
+   value, the one tapped is the net whose signal reaches the new logic
+   first. Its arrival at SS in the released timing counts, plus 3 ps for
+   each um to the new logic and 10 ps for each load it already has, because
+   the whole net is routed again. A net whose slack would fall below the
+   level's setup goal with that wire added is passed over.
 3. That logic is mapped onto the spare masters alone by synthesis, and each
    cell is placed on the nearest free spare. A new register takes a spare
    flip-flop, whose output has the inverted sense that the mapping allows
