@@ -798,8 +798,12 @@ signoff: views
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
 	echo "signoff: PASS, both levels signed off and every project check passed"
 
+# RELEASE_FLAGS=--record writes runs/signoff.csv from the release's own runs, for a release whose layout has changed
+# since the last record
+RELEASE_FLAGS ?=
+
 release:
-	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--release $(RELEASE_FLAGS)"
 
 # ECO rehearsals. Each copies rtl/ and tb/ into its own folder, applies its RTL and bench patches there and points
 # the level's design at the copy; eco-copy-both takes both rehearsals into one copy for the assembled compactor.

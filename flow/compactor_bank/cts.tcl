@@ -7,9 +7,10 @@ set_wire_rc -clock -layer M5
 
 # macros join the tree after it is built
 # The skew is bounded, since without a bound the routed bank's registers spread over 51 ps at SS, and with a bound
-# of 40 ps over 40 ps.
+# of 40 ps over 40 ps. With the spare groups in, a bound of 40 left one leaf of the free-slot registers a buffer
+# deeper and 34 ps after the bank's mean at SS, while 30 keeps every register within 22 ps of it.
 set macro_clocks [detach_macro_clocks fakeregfile_128x64 $macro_clock_pins]
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -no_inverters -max_skew 40
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -no_inverters -max_skew 30
 set_propagated_clock [all_clocks]
 
 # each pair of facing macros gets a buffer beside its pins, since a macro pin hung on a leaf 60 um away put 25 fF on

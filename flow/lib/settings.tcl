@@ -75,8 +75,10 @@ set macro_clock_lead 20
 
 # setup repair past the sign-off goals of 40 ps at the top and 50 ps in the bank. The top keeps 20 ps more, since
 # flat timing counts its port budgets from the mean of every register, which the banks' flops put 12 ps later.
+# The bank's 70 ps hold the broadcast input paths clear of release 1.2's figure, which the tighter clock tree of
+# the spare layout took to +57.7 ps at sign-off with 55.
 set top_setup_margin 60
-set bank_setup_margin 55
+set bank_setup_margin 70
 
 # routed design
 set eco_hold_margin 5
