@@ -1,8 +1,9 @@
 source flow/lib/settings.tcl
 source flow/lib/procs.tcl
 
-# Every net that the change leaves alone is a special net here, with its wires as special wires, so the router
-# sees it as fixed metal and moves none of it. Only the touched nets are regular nets, without wires.
+# Every net that the change leaves alone, and the kept wiring of a touched one, is a special net here, so the
+# router sees it as fixed metal and moves none of it. The regular nets are the new ones and, for a touched net
+# that gains pins, a net of one of its old pins and the new ones, all without wires.
 foreach lef $::env(ECO_LEFS) {
   read_lef $lef
 }
@@ -22,6 +23,8 @@ set_routing_layers -signal $bottom-$top
 global_route -allow_congestion -congestion_report_file $report_dir/eco_metal_congestion.rpt
 detailed_route -output_drc $report_dir/eco_metal_drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top
 set violations [router_violations $report_dir/eco_metal_drc.rpt]
-puts "eco route: $violations router violations"
+# a kept net and its anchored part are two nets here, so their meeting at the anchor pin counts as a short and
+# the split wiring as min-area faults; the router's check after the splice is the one that counts
+puts "eco route: $violations router violations in the scratch layout, kept and anchored parts as separate nets"
 
 write_def $::env(ECO_ROUTED_DEF)
