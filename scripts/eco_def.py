@@ -525,7 +525,10 @@ def scratch(args):
                                "+ ROUTED " + " NEW ".join(net.paths) if net.paths else "", widths, released_rules)
             pins = list(net.added_pins)
             if net.added_pins:
+                # The old wiring on the anchor pin is left out of the held copy, so the router can reach the pin
+                # where the old via stands instead of squeezing past it. The splice keeps it all the same.
                 anchor = anchor_pin(net, cuts)
+                shapes = [shape for shape in shapes if not cuts.cut([shape], [anchor])]
                 pins.append(anchor)
                 raw = entry[0].split()[1]
                 routed.append(f"    - {added_name(raw)} " + " ".join(f"( {i} {p} )" for i, p in [anchor] + net.added_pins)

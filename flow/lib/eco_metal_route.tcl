@@ -23,8 +23,8 @@ set_routing_layers -signal $bottom-$top
 global_route -allow_congestion -congestion_report_file $report_dir/eco_metal_congestion.rpt
 detailed_route -output_drc $report_dir/eco_metal_drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top
 set violations [router_violations $report_dir/eco_metal_drc.rpt]
-# a kept net and its anchored part are two nets here, so their meeting at the anchor pin counts as a short and
-# the split wiring as min-area faults; the router's check after the splice is the one that counts
-puts "eco route: $violations router violations in the scratch layout, kept and anchored parts as separate nets"
+# a kept net and its anchored part are two nets here, and the held wires are not checked against each other, so
+# the router's check after the splice is the one that counts
+puts "eco route: $violations router violations in the scratch layout"
 
 write_def $::env(ECO_ROUTED_DEF)
