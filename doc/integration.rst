@@ -550,8 +550,8 @@ patched bank) runs these steps on the routed final database of the level:
    value, the one tapped is the net whose signal reaches the new logic
    first. Its arrival at SS in the released timing counts, plus 3 ps for
    each um to the new logic and 10 ps for each load it already has, because
-   the whole net is routed again. A net whose slack would fall below the
-   level's setup goal with that wire added is passed over.
+   the new branch loads the whole net. A net whose slack would fall below
+   the level's setup goal with that wire added is passed over.
 3. That logic is mapped onto the spare masters alone by synthesis, and each
    cell is placed on the nearest free spare. A new register takes a spare
    flip-flop, whose output has the inverted sense that the mapping allows
@@ -559,10 +559,17 @@ patched bank) runs these steps on the routed final database of the level:
 4. The database is edited: the changed points are taken off their old
    drivers, which stay as dead logic, and the spares are wired in. No cell
    is added, removed or moved, and no filler changes.
-5. Only the touched nets are routed, in a scratch session where every other
-   net is held as fixed wiring, on M1 to M6 at the top and M1 to M4 in the
-   bank. Their wiring is spliced into the released DEF, and a compare of
-   the two DEFs must show that nothing else changed.
+5. Only the new connections are routed, in a scratch session where every
+   other wire is held fixed, on M1 to M6 at the top and M1 to M4 in the
+   bank. A touched net keeps its released wiring, and the pins that it
+   gains are routed from the nearest of its old pins (the anchor). A new
+   net is routed whole. The new wiring is spliced into the released DEF.
+   A pin that moves to another net would be shorted by the old wiring, so
+   the branch that led only to it is cut back to where it leaves the rest
+   of the net, on the patch's layers alone. The compare of the two DEFs
+   fails on any other released shape that is missing, on new wiring of a
+   net that the patch did not touch, and on new wiring outside the patch's
+   layers.
 6. The patched DEF, netlist, stream, parasitics and, for the bank, its
    abstract and timing views are written, the worst slack through the new
    cells is reported at SS and FF, and the patched netlist is proved equal
