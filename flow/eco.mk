@@ -145,18 +145,21 @@ $(ECO_BUILD)/%/edited.def: $(ECO_BUILD)/%/edits.tcl flow/lib/eco_metal_edit.tcl
 	  ECO_TOUCHED=$(@D)/touched.txt ECO_DONT_TOUCH=$(@D)/dont_touch.txt ECO_EDITED_DEF=$@ $(PNR_RUN) \
 	  flow/lib/eco_metal_edit.tcl 2>&1 | tee $(@D)/edit.log)
 
-# Every released shape stays. A touched net's old wiring is held with the rest, and only a net of one of its
-# old pins (the anchor) and the pins it gains is routed, then spliced back into it. The one exception is a path
-# that lands on a pin which left the net for another one, dropped because it would short the two nets.
+# Every released shape on a held layer stays. A touched net whose old wiring reaches a held layer keeps it: the
+# old wiring is held with the rest, and only a net of one of its old pins (the anchor) and the pins it gains is
+# routed, then spliced back into it, but for a path that lands on a pin which left the net for another one, dropped
+# because it would short the two nets. A touched net with wiring on the change's layers alone is routed whole,
+# since cut-back branches and spliced anchors there left line ends that the router could not see.
 $(ECO_BUILD)/%/final.def: $(ECO_BUILD)/%/edited.def scripts/eco_def.py flow/lib/eco_metal_route.tcl $(LAYOUT_MACRO_LEF)
 	$(call eco_timed,scratch DEF,$(PYTHON) scripts/eco_def.py scratch --edited $< --released $(call eco_def,$(eco_level)) \
-	  --touched $(@D)/touched.txt --tech-lef $(TECH_LEF) --lefs $(ECO_LEFS_$(eco_level)) --out $(@D)/scratch.def \
+	  --touched $(@D)/touched.txt --layers $(ECO_LAYERS_$(eco_level)) --tech-lef $(TECH_LEF) --lefs $(ECO_LEFS_$(eco_level)) \
+	  --out $(@D)/scratch.def \
 	  2>&1 | tee $(@D)/route.log)
 	$(call eco_timed,routing of the touched nets,$(eco_env) ECO_LEFS="$(ECO_LEFS_$(eco_level))" \
 	  ECO_SCRATCH_DEF=$(@D)/scratch.def ECO_LAYERS="$(ECO_LAYERS_$(eco_level))" ECO_ROUTED_DEF=$(@D)/scratch_routed.def \
 	  $(PNR_RUN) flow/lib/eco_metal_route.tcl 2>&1 | tee -a $(@D)/route.log)
 	$(call eco_timed,splice,$(PYTHON) scripts/eco_def.py splice --released $(call eco_def,$(eco_level)) \
-	  --routed $(@D)/scratch_routed.def --edited $< --touched $(@D)/touched.txt --tech-lef $(TECH_LEF) \
+	  --routed $(@D)/scratch_routed.def --edited $< --touched $(@D)/touched.txt --layers $(ECO_LAYERS_$(eco_level)) --tech-lef $(TECH_LEF) \
 	  --lefs $(ECO_LEFS_$(eco_level)) --out $@ 2>&1 | tee -a $(@D)/route.log)
 
 # the patched DEF against the released one: no released shape lost, new shapes on the touched nets alone

@@ -465,8 +465,17 @@ class Kept:
             raise DefError(f"{name} has a non-default rule and gains pins, which is not handled")
 
 
-def kept_nets(released, edited, touched, cuts, widths, rules):
-    """The touched nets that had wiring in the release, as Kept."""
+def held_wiring(entry, layers, cuts, widths, rules):
+    """Whether a net's wiring has a shape off the layers that the change may route on."""
+    header, wiring = split_net(entry)
+    for shape in shapes_of(header, wiring, widths, rules):
+        if {layer for layer, _ in shape_boxes(shape, cuts.via_layers)} - set(layers):
+            return True
+    return False
+
+
+def kept_nets(released, edited, touched, cuts, widths, rules, layers):
+    """The touched nets whose released wiring reaches a held layer, as Kept; the others are routed whole."""
     released_nets = dict(released.entries("NETS"))
     edited_entries = edited.entries("NETS")
     edited_nets = dict(edited_entries)
@@ -475,7 +484,8 @@ def kept_nets(released, edited, touched, cuts, widths, rules):
     for name in sorted(touched):
         if name not in edited_nets:
             raise DefError(f"touched net {name} missing from {edited.path}")
-        if name in released_nets and split_net(released_nets[name])[1]:
+        if name in released_nets and split_net(released_nets[name])[1] \
+                and held_wiring(released_nets[name], layers, cuts, widths, rules):
             kept[name] = Kept(name, released_nets[name], edited_nets[name], owners, cuts, widths, rules)
     return kept
 
@@ -509,7 +519,7 @@ def scratch(args):
     touched = read_touched(args.touched)
     widths, rules = net_widths(design, args.tech_lef)
     cuts = Cuts(design, args.lefs, args.tech_lef)
-    kept = kept_nets(released, design, touched, cuts, widths, rules)
+    kept = kept_nets(released, design, touched, cuts, widths, rules, args.layers)
     released_rules = rule_widths(released)
     released_headers = {name: split_net(entry)[0] for name, entry in released.entries("NETS") if name in kept}
     nets = design.entries("NETS")
@@ -584,7 +594,7 @@ def splice(args):
     touched = read_touched(args.touched)
     widths, rules = net_widths(released, args.tech_lef)
     cuts = Cuts(edited, args.lefs, args.tech_lef)
-    kept = kept_nets(released, edited, touched, cuts, widths, rules)
+    kept = kept_nets(released, edited, touched, cuts, widths, rules, args.layers)
     routed_nets = dict(routed.entries("NETS"))
     wanted = {added_name(name) if name in kept else name for name in touched
               if name not in kept or kept[name].added_pins}
@@ -722,6 +732,8 @@ def compare(args):
             old = set(shapes_of(old_header, old_wiring, widths, rules))
             gained = bool(set(net_pins(header)) - set(net_pins(old_header)))
             gone = old - new
+            if not held_wiring(released_nets[name], args.layers, cuts, widths, rules):
+                gone = set()
             left = left_pins(old_header, header, owners, name)
             cut = set()
             if left:
@@ -780,6 +792,7 @@ def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
     command = commands.add_parser("scratch", help="held nets made special, touched nets left to route")
+    command.add_argument("--layers", nargs="+", required=True)
     command.add_argument("--edited", required=True)
     command.add_argument("--released", required=True)
     command.add_argument("--touched", required=True)
@@ -787,6 +800,7 @@ def main():
     command.add_argument("--lefs", nargs="+", required=True)
     command.add_argument("--out", required=True)
     command = commands.add_parser("splice", help="the touched nets' wiring put into the released DEF")
+    command.add_argument("--layers", nargs="+", required=True)
     command.add_argument("--released", required=True)
     command.add_argument("--routed", required=True)
     command.add_argument("--edited", required=True)
