@@ -1781,7 +1781,7 @@ In run 31 this moved 8 of the bank's 25 chain ends and raised the bank's
 worst setup slack at the flow's SS check from 14.9 to 49.1 ps. The routed
 bank's repair also takes out a hold buffer between a chain's last flip-flop
 and its port buffer where the fast corner keeps twice the hold margin
-without it (none in run 31, five before the chain ends moved). A shift path
+without it (none in runs 31 and 32, five before the chain ends moved). A shift path
 then never launches from a flip-flop that is clocked before the one that
 captures it, so the chains need almost no hold buffers (238 in a bank and
 288 at the top in run 20, whose layout run 22 repeats, against 2,506 and
@@ -1794,7 +1794,7 @@ A bank has 8,280 flip-flops and 34 spare ones, 8,314 in 25 chains (up to
 118 chains in all, each with its own
 ``scan_in`` and ``scan_out`` port. The top's ``clk`` and ``lite_clk``
 registers are on separate chains, and the 714 ``lite_clk`` registers and
-four spare ones take three of them, on ports 15 to 17. In run 31 a bank's
+four spare ones take three of them, on ports 15 to 17. In run 32 a bank's
 chains hold 332 or 333 flip-flops, the top's ``clk`` chains up to 327 and
 its ``lite_clk`` chains up to 240. Each clock takes a block of the top's
 ports in the order of the clocks' names, so that the constraints can budget
@@ -1898,14 +1898,14 @@ descriptor table and the AXI4-Lite slave) have one ``lite_clk`` flip-flop.
      - 306, 34
      - 252, 28
    * - Share of the level's cells
-     - 0.78%
-     - 1.05%
+     - 0.79% of 38,651
+     - 1.03% of 24,476
    * - Share of the level's cell area
      - 0.58%
-     - 0.80%
+     - 0.79%
    * - Farthest cell from a group
      - 25.9 um
-     - 27.4 um
+     - 27.5 um
 
 ``make check-spares`` holds each level's final database to the plan that
 placement wrote in ``build/LEVEL/spares.txt``: every group complete, every
@@ -1914,7 +1914,7 @@ inputs and D on the group's ties, outputs open, ``SE`` on ``scan_en``, the
 clock from the planned port, each flip-flop's output feeding only its chain
 successor, and the reach of every cell. It writes the lists for the
 hand-off, and ``make check-spares-fault`` shows it failing on a placed bank
-with five planted faults. The figures above are from run 31. How a fix is
+with five planted faults. The figures above are from run 32. How a fix is
 made on the spares is described in the integration notes, section Metal-only
 ECOs.
 

@@ -104,13 +104,17 @@ $(TOP_BUILD)/$(TOP).gds: $(TOP_BUILD)/final.def $(BANK_BUILD)/$(BANK).gds $(BANK
 $(TOP_BUILD)/placed.png: $(TOP_BUILD)/placed.def flow/lib/picture.tcl
 	PICTURE_DEF=$< PICTURE_LEFS="$(PNR_LEFS) $(BANK_BUILD)/$(BANK).lef" $(VIEW_RUN) flow/lib/picture.tcl 2>&1 | tee $(TOP_BUILD)/picture.log
 
-# the small picture of the routed top for the README
+# the small pictures of the routed top and bank for the README, with a box round each spare group
 .PHONY: layout-picture
-layout-picture: doc/layout.png
+layout-picture: doc/layout.png doc/bank_spares.png
 
-doc/layout.png: $(TOP_BUILD)/final.def flow/lib/layout_picture.tcl
-	PICTURE_DEF=$< PICTURE_LEFS="$(PNR_LEFS) $(BANK_BUILD)/$(BANK).lef" PICTURE_FILE=$@ PICTURE_RESOLUTION=0.3 \
-	$(VIEW_RUN) flow/lib/layout_picture.tcl 2>&1 | tee $(TOP_BUILD)/layout_picture.log
+doc/layout.png: $(TOP_BUILD)/$(TOP).gds $(TOP_BUILD)/spares.txt flow/lib/spare_picture.py
+	$(GDS_PYTHON) flow/lib/spare_picture.py --gds $< --spares $(TOP_BUILD)/spares.txt --output $@ --width 1000 \
+	  --hide-from 70 2>&1 | tee $(TOP_BUILD)/layout_picture.log
+
+doc/bank_spares.png: $(BANK_BUILD)/$(BANK).gds $(BANK_BUILD)/spares.txt flow/lib/spare_picture.py
+	$(GDS_PYTHON) flow/lib/spare_picture.py --gds $< --spares $(BANK_BUILD)/spares.txt --output $@ --width 800 \
+	  --hide-from 60 2>&1 | tee $(BANK_BUILD)/spare_picture.log
 
 # hold buffers of both routed levels by path class, with the hold slack that each class would have without them
 .PHONY: hold-classes
