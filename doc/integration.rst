@@ -559,21 +559,26 @@ patched bank) runs these steps on the routed final database of the level:
 4. The database is edited: the changed points are taken off their old
    drivers, which stay as dead logic, and the spares are wired in. No cell
    is added, removed or moved, and no filler changes.
-5. Only the new connections are routed, in a scratch session where every
+5. Only the touched nets are routed, in a scratch session where every
    other wire is held fixed, on M1 to M6 at the top and M1 to M4 in the
-   bank. A touched net keeps its released wiring, and the pins that it
-   gains are routed from the nearest of its old pins (the anchor). A new
-   net is routed whole. The new wiring is spliced into the released DEF.
-   A pin that moves to another net would be shorted by the old wiring, so
-   the branch that led only to it is cut back to where it leaves the rest
-   of the net, on the patch's layers alone. The compare of the two DEFs
-   fails on any other released shape that is missing, on new wiring of a
-   net that the patch did not touch, and on new wiring outside the patch's
-   layers.
+   bank. A touched net whose released wiring reaches a held layer keeps
+   that wiring, and the pins that it gains are routed from the nearest of
+   its old pins (the anchor). A pin that moves to another net would be
+   shorted by the old wiring, so the branch that led only to it is cut back
+   to where it leaves the rest of the net, on the patch's layers alone. The
+   other touched nets, whose wiring lies on the patch's layers alone, are
+   routed whole, because cut-back branches and anchors there left line ends
+   that the router could not see. The new wiring is spliced into the
+   released DEF. The compare of the two DEFs fails on any released shape
+   on a held layer that is missing, on new wiring of a net that the patch
+   did not touch, and on new wiring outside the patch's layers.
 6. The patched DEF, netlist, stream, parasitics and, for the bank, its
-   abstract and timing views are written, the worst slack through the new
-   cells is reported at SS and FF, and the patched netlist is proved equal
-   to the patched RTL.
+   abstract and timing views are written, and the worst slack through the
+   new cells is reported at SS and FF against the level's sign-off goals. A
+   miss ends the stage with a FAIL line. The patched bank is proved equal
+   to its patched RTL; the top's proof is the equivalence and RTL checks of
+   its sign-off run, because the equivalence checker gives no answer on the
+   top even for the released design.
 
 Each level's change is judged by a whole sign-off run under a configuration
 of its own in ``signoff/eco/``. It includes the level's locked limits and

@@ -435,3 +435,25 @@ typical-only view and are estimates.
      - 0
      - 177,748 routed
      - 6,275 bank, 3,746 top
+   * - 31
+     - both, 35e66e2
+     - whole sign-off (record) with spare cells, SIGNOFF PASS at both
+       levels; clock spread 37.8 / 31.3 ps and 4,311 hold buffers missed
+     - +72.5 bank, +91.8 top, +64.4 flat
+     - 0
+     - +11.1 flat
+     - n/a
+     - 0
+     - 179,949 routed
+     - 6,326 bank, 3,753 top
+   * - 32
+     - both, 01bf70b
+     - whole sign-off (record), bank tree bounded to 30 ps, SIGNOFF PASS
+       at both levels; clock spread 30.2 / 27.9 ps, FF over its goal
+     - +62.4 bank, +63.8 top, +64.5 flat
+     - 0
+     - +8.1 flat
+     - n/a
+     - 0
+     - 179,080 routed
+     - 6,301 bank, 3,779 top
