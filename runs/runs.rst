@@ -457,3 +457,25 @@ typical-only view and are estimates.
      - 0
      - 179,080 routed
      - 6,301 bank, 3,779 top
+   * - 33
+     - both, 82b10d8
+     - ECO rehearsals on run 32: bank SIGNOFF PASS with the frozen table;
+       top FAIL on one slew, the rest passed
+     - +61.1 bank, +64.0 top
+     - 0
+     - +7.9 bank, +12.2 top
+     - n/a
+     - 0
+     - 179,080 routed
+     - 6,301 bank, 3,779 top
+   * - 34
+     - both, f2c6faf
+     - make release, clean clone beside the lock, SIGNOFF PASS at both
+       levels; project clock check FAIL at FF (release 1.3)
+     - +62.4 bank, +63.8 top, +64.5 flat
+     - 0
+     - +8.1 flat
+     - n/a
+     - 0
+     - 179,080 routed
+     - 6,301 bank, 3,779 top

@@ -39,3 +39,43 @@ compactor_bank,setup_slack_ns,0.062411
 compactor_bank,synth_cells,33793
 compactor_bank,timed_endpoints,36879
 compactor_bank,wire_length_um,422006
+compactor_bank_hold_gap,bench_bytes_out_per_cycle,31.88
+compactor_bank_hold_gap,bench_latency_bank0_cycles,6
+compactor_bank_hold_gap,bench_latency_bank1_cycles,6
+compactor_bank_hold_gap,bench_latency_bank2_cycles,6
+compactor_bank_hold_gap,bench_latency_bank3_cycles,6
+compactor_bank_hold_gap,bench_one_bank_bytes_out_per_cycle,28.262
+compactor_bank_hold_gap,bench_one_bank_records_per_cycle,1
+compactor_bank_hold_gap,bench_records_per_cycle,1
+compactor_bank_hold_gap,cell_area_um2,6300.59
+compactor_bank_hold_gap,core_area_um2,18495.7
+compactor_bank_hold_gap,die_area_um2,19087.9
+compactor_bank_hold_gap,excepted_endpoints,25
+compactor_bank_hold_gap,exceptions,3
+compactor_bank_hold_gap,hold_slack_ns,0.007944
+compactor_bank_hold_gap,period_ns,1
+compactor_bank_hold_gap,power_mw,81.8541
+compactor_bank_hold_gap,setup_slack_ns,0.061144
+compactor_bank_hold_gap,synth_cells,33760
+compactor_bank_hold_gap,timed_endpoints,36887
+compactor_bank_hold_gap,wire_length_um,422640
+compactor_eco,bench_bytes_out_per_cycle,31.88
+compactor_eco,bench_latency_bank0_cycles,6
+compactor_eco,bench_latency_bank1_cycles,6
+compactor_eco,bench_latency_bank2_cycles,6
+compactor_eco,bench_latency_bank3_cycles,6
+compactor_eco,bench_one_bank_bytes_out_per_cycle,28.262
+compactor_eco,bench_one_bank_records_per_cycle,1
+compactor_eco,bench_records_per_cycle,1
+compactor_eco,cell_area_um2,3779.21
+compactor_eco,core_area_um2,20227.7
+compactor_eco,die_area_um2,99893.8
+compactor_eco,excepted_endpoints,118
+compactor_eco,exceptions,3
+compactor_eco,hold_slack_ns,0.012183
+compactor_eco,period_ns,1
+compactor_eco,power_mw,383.083
+compactor_eco,setup_slack_ns,0.063987
+compactor_eco,synth_cells,16740
+compactor_eco,timed_endpoints,27484
+compactor_eco,wire_length_um,415976
