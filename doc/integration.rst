@@ -11,8 +11,9 @@ connects to it on its west, east and south edges, routes its own buses over
 it on reserved M7 tracks and feeds it from M9. The bank's views come with
 the top's, for the chip's own checks through the banks.
 
-Every figure below is from the released layout, run 27, unless the text
-says otherwise. The ports and their protocols are specified in *Ray
+The figures below are from the layout of release 1.1, run 27, unless the
+text says otherwise. Release 1.3 (run 34) adds spare cells, and the scan
+chains and the section Metal-only ECOs give its figures. The ports and their protocols are specified in *Ray
 write-back compactor: interface*, and the design in *Ray write-back
 compactor: specification*.
 
@@ -395,36 +396,36 @@ chains on 15 to 17, and the banks' chains follow in bank order.
      - top
      - ``clk``
      - 15
-     - 324 or 325
+     - 326 or 327
    * - 15 to 17
      - top
      - ``lite_clk``
      - 3
-     - 238
+     - 239 or 240
    * - 18 to 42
      - ``u_bank0``
      - ``clk``
      - 25
-     - 331 or 332
+     - 332 or 333
    * - 43 to 67
      - ``u_bank1``
      - ``clk``
      - 25
-     - 331 or 332
+     - 332 or 333
    * - 68 to 92
      - ``u_bank2``
      - ``clk``
      - 25
-     - 331 or 332
+     - 332 or 333
    * - 93 to 117
      - ``u_bank3``
      - ``clk``
      - 25
-     - 331 or 332
+     - 332 or 333
 
 Bank chain ``k`` of ``u_bankN`` is on bit 18 + 25N + k, joined to the top's
-ports through buffers alone. The longest chains hold 332 flip-flops and the
-shortest 238, so a full load takes 332 shift cycles. The scan flip-flops
+ports through buffers alone. The longest chains hold 333 flip-flops, spare
+ones included, so a full load takes 333 shift cycles. The scan flip-flops
 have an inverting output only, so each stage inverts the data that it
 passes on, and the chain order of the routed levels gives the parity of
 every bit.
