@@ -213,7 +213,7 @@ eco_goal_ps = $(shell $(PYTHON) -c 'print(1000 * float("$(call eco_goal,$(1),set
 
 eco_timing = $(eco_env) ECO_FINAL_DB=$< ECO_CORNER=$(1) ECO_SETUP_GOAL=$(call eco_goal,$(eco_level),setup_slack_ns) \
   ECO_HOLD_GOAL=$(call eco_goal,$(eco_level),hold_slack_ns) ECO_PATHS=$(@D)/paths_$(1).txt ECO_TIMING_LIBS="$(call eco_timing_libs,$(eco_level),$(1))" \
-  ECO_SDC=$(ECO_SDC_$(eco_level)) ECO_SPEF=$(@D)/final.spef ECO_CELLS=$(@D)/cells.txt ECO_TIMING=$(@D)/timing_$(1).txt \
+  ECO_SDC=$(ECO_SDC_$(eco_level)) ECO_SPEF=$(@D)/final.spef ECO_CELLS=$(@D)/cells.txt ECO_TOUCHED=$(@D)/touched.txt ECO_TIMING=$(@D)/timing_$(1).txt \
   $(PNR_RUN) flow/lib/eco_metal_timing.tcl 2>&1 | tee $(@D)/timing_$(1).log
 
 $(ECO_BUILD)/%/timing.txt: $(ECO_BUILD)/%/final.odb $(ECO_BUILD)/%/final.spef flow/lib/eco_metal_timing.tcl
@@ -251,6 +251,7 @@ $(ECO_BUILD)/%/$(TOP)/report.txt: $(call eco_outputs,%,$(TOP))
 
 eco_report = { echo "metal-only change $(2) on $(3) $(4)"; cat $(1)/changes.txt | grep -v '^  removed '; \
   cat $(1)/spares.txt; grep '^eco def: ' $(1)/def_check.txt; grep '^eco route: ' $(1)/route.log; \
-  grep '^eco final: ' $(1)/final.log; sed 's/^/worst slack through the new cells at /' $(1)/timing.txt; \
+  grep '^eco final: ' $(1)/final.log; grep -v ' limits ' $(1)/timing.txt | sed 's/^/worst slack through the new cells at /'; \
+  grep ' limits ' $(1)/timing.txt | sed 's/^/slew, load and fanout at /'; \
   echo "paths through the new cells, worst for each endpoint:"; sed 's/^/  /' $(1)/paths.txt; \
   cat $(1)/equivalence.txt; echo "step times:"; $(call eco_last_times,$(1)/times.txt); }

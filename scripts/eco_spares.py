@@ -201,23 +201,6 @@ def main():
             return places.get(f"port {net}")
         return places.get(driver[0])
 
-    anchors = []
-    for item in changes["inputs"].values():
-        spots = [place_of_net(net) for net in item.get("nets", [])]
-        spots = [spot for spot in spots if spot]
-        if spots:
-            anchors.append(spots[0])
-    for point in changes["points"]:
-        sink = point.get("sink")
-        if sink:
-            spot = places.get(sink["instance"]) if sink["instance"] != "port" else places.get(f"port {sink['pin']}")
-            if spot:
-                anchors.append(spot)
-    if not anchors:
-        sys.exit("eco spares: FAIL, the cone has no placed driver or load")
-    centroid = (sum(x for x, _ in anchors) / len(anchors), sum(y for _, y in anchors) / len(anchors))
-    print(f"eco spares: cone centroid ({centroid[0]:.1f}, {centroid[1]:.1f}) um from {len(anchors)} drivers and loads")
-
     # the cells to place: mapped gates and one flop for each new register
     needed = []
     for name, instance in sorted(mapped.netlist.instances.items()):
@@ -233,86 +216,10 @@ def main():
     counts = Counter(kind for _, kind, _ in needed if kind not in ("tiehi", "tielo"))
     counts["flop"] += len(new_registers)
 
-    # Nearest group first, and within it the nearest cell, so that the new logic gathers in as few groups as it
-    # can: wires between groups crowd the few tracks around the spares. A kind that runs out takes a stand-in.
-    group_places = defaultdict(list)
-    for name, spare in free.items():
-        group_places[spare["group"]].append((spare["x"], spare["y"]))
-    group_distance = {group: distance((sum(x for x, _ in spots) / len(spots), sum(y for _, y in spots) / len(spots)),
-                                      centroid) for group, spots in group_places.items()}
-    by_distance = sorted(free, key=lambda name: (group_distance[free[name]["group"]],
-                                                 distance((free[name]["x"], free[name]["y"]), centroid), name))
-    taken = set()
-    choices = []
-    groups_by_distance = sorted(group_places, key=lambda group: (group_distance[group], group))
-
-    def take(kind):
-        options = [(kind, None)] + STAND_INS.get(kind, [])
-        for group in groups_by_distance:
-            for option, pin_map in options:
-                for name in by_distance:
-                    if name not in taken and free[name]["group"] == group and free[name]["kind"] == option:
-                        taken.add(name)
-                        return name, pin_map
-        return None, None
-
-    for point in new_registers:
-        spare, _ = take("flop")
-        if spare is None:
-            sys.exit(f"eco spares: FAIL, no free spare flop for {point['register']}")
-        clock = clock_root(routed, spare)
-        if clock != point["clock"]:
-            sys.exit(f"eco spares: FAIL, the spare flop {spare} is clocked by {clock}, the new register by "
-                     f"{point['clock']}")
-        choices.append({"for": point["register"], "spare": spare, "kind": "flop", "pins": None})
-    for name, kind, instance in needed:
-        if kind in ("tiehi", "tielo"):
-            continue
-        spare, pin_map = take(kind)
-        if spare is None:
-            sys.exit(f"eco spares: FAIL, no free spare {kind} for {name}: the change needs "
-                     + ", ".join(f"{count} {each}" for each, count in sorted(counts.items())))
-        choices.append({"for": name, "spare": spare, "kind": kind, "pins": pin_map})
-
-    # nets: cone inputs on routed nets or new flops, cone wires on new nets
-    spare_flop = {choice["for"]: choice["spare"] for choice in choices if choice["kind"] == "flop"}
-    port_nets = {}
-    arrivals = read_arrivals(args.arrivals)
-    cut_report = []
-    for port, item in changes["inputs"].items():
-        if item["kind"] == "new_register":
-            spare = spare_flop[item["register"]]
-            port_nets[port] = routed.pin_net(spare, item["pin"])
-            if port_nets[port] is None:
-                sys.exit(f"eco spares: FAIL, the spare flop {spare} drives no net on {item['pin']}")
-        else:
-            def wire_ps(net):
-                return WIRE_PS_PER_UM * distance(place_of_net(net) or (1e9, 1e9), centroid)
-
-            missing = [net for net in item["nets"] if net not in arrivals]
-            if missing:
-                sys.exit(f"eco spares: FAIL, no arrival time for the cut net {missing[0]} of {port}")
-            candidates = [net for net in item["nets"] if arrivals[net][1] - wire_ps(net) >= args.setup_goal]
-            port_nets[port] = min(candidates or item["nets"], key=lambda net: (
-                arrivals[net][0] + wire_ps(net) + LOAD_PS * len(routed.loads[net]), net))
-            chosen = port_nets[port]
-            cut_report.append(f"  {port} on {chosen}, arrival {arrivals[chosen][0]:.1f} ps, slack "
-                              f"{arrivals[chosen][1]:.1f} ps, {distance(place_of_net(chosen) or (1e9, 1e9), centroid):.1f} "
-                              f"um from the centroid, {len(routed.loads[chosen])} loads, of {len(item['nets'])} nets")
-    safe = re.sub(r"\W", "_", args.name)
-
-    def net_of(bit):
-        if bit in port_nets:
-            return port_nets[bit]
-        if bit.startswith("1'b"):
-            group = free[choices[0]["spare"]]["group"] if choices else next(iter(groups), 0)
-            return tie_nets[(group, "tiehi" if bit == "1'b1" else "tielo")]
-        return f"eco_{safe}_{re.sub(r'[^A-Za-z0-9_]', '_', bit)}"
-
     # assigns of the mapped module join nets; ties become the group's tie nets
     alias = {}
-    for targets, sources in mapped.netlist.assigns:
-        for target, source in zip(targets, sources):
+    for ends, sources in mapped.netlist.assigns:
+        for target, source in zip(ends, sources):
             alias[target] = source
     for name, kind, instance in needed:
         if kind in ("tiehi", "tielo"):
@@ -326,12 +233,244 @@ def main():
             bit = alias[bit]
         return bit
 
+    # The new cells are placed as a small quadratic problem: each net of the new logic pulls its cells together,
+    # and the released pins that it reaches (drivers of the cut nets, the sinks of changed points) hold their end
+    # in place with twice the weight, because a released net keeps the driver sized for its released load and a
+    # long new branch on it breaks its slew. One centroid for the whole change put a flop 114 um from the weak
+    # driver of the net that set it.
+    movable = [name for name, kind, _ in needed if kind not in ("tiehi", "tielo")]
+    movable += [f"register {point['register']}" for point in new_registers]
+    register_of = {point["register"]: f"register {point['register']}" for point in new_registers}
+    members = defaultdict(list)
+    for name, kind, _ in needed:
+        if kind in ("tiehi", "tielo"):
+            continue
+        for pin, bit in mapped.instance_pins(name).items():
+            bit = resolve(bit)
+            if not bit.startswith("1'b"):
+                members[bit].append(("cell", name))
+    for point in changes["points"]:
+        bit = resolve(point["output"])
+        if point["status"] == "new":
+            members[bit].append(("cell", register_of[point["register"]]))
+        else:
+            sink = point["sink"]
+            spot = places.get(sink["instance"]) if sink["instance"] != "port" else places.get(f"port {sink['pin']}")
+            if spot:
+                members[bit].append(("fixed", spot))
+    for port, item in changes["inputs"].items():
+        if item["kind"] == "new_register":
+            members[port].append(("cell", register_of[item["register"]]))
+
+    def solve(input_spots):
+        nets = {bit: list(items) for bit, items in members.items()}
+        for port, spot in input_spots.items():
+            nets.setdefault(port, []).append(("fixed", spot))
+        start = (sum(x for x, _ in anchors) / len(anchors), sum(y for _, y in anchors) / len(anchors))
+        where = {name: start for name in movable}
+        for _ in range(200):
+            moved = {}
+            for name in movable:
+                total_x = total_y = total_weight = 0.0
+                for bit, items in nets.items():
+                    if ("cell", name) not in items or len(items) < 2:
+                        continue
+                    share = 1.0 / (len(items) - 1)
+                    for kind, value in items:
+                        if (kind, value) == ("cell", name):
+                            continue
+                        spot, weight = (value, 2.0 * share) if kind == "fixed" else (where[value], share)
+                        total_x += weight * spot[0]
+                        total_y += weight * spot[1]
+                        total_weight += weight
+                moved[name] = (total_x / total_weight, total_y / total_weight) if total_weight else where[name]
+            where = moved
+        return where
+
+    # first with each cut input at its first net's driver, then again at the copies chosen for the places found
+    anchors = [spot for spot in (place_of_net(item["nets"][0]) for item in changes["inputs"].values()
+                                 if item["kind"] == "net") if spot]
+    anchors += [spot for _, items in members.items() for kind, spot in items if kind == "fixed"]
+    if not anchors:
+        sys.exit("eco spares: FAIL, the cone has no placed driver or load")
+    input_spots = {port: place_of_net(item["nets"][0]) for port, item in changes["inputs"].items()
+                   if item["kind"] == "net" and place_of_net(item["nets"][0])}
+    targets = solve(input_spots)
+
+    # each cut input on the copy of its value whose signal reaches the cells that read it first
+    arrivals = read_arrivals(args.arrivals)
+    chosen_nets = {}
+    for port, item in changes["inputs"].items():
+        if item["kind"] != "net":
+            continue
+        missing = [net for net in item["nets"] if net not in arrivals]
+        if missing:
+            sys.exit(f"eco spares: FAIL, no arrival time for the cut net {missing[0]} of {port}")
+        readers = [targets[value] for kind, value in members.get(port, []) if kind == "cell"]
+        reach = (sum(x for x, _ in readers) / len(readers), sum(y for _, y in readers) / len(readers)) \
+            if readers else anchors[0]
+
+        def wire_ps(net):
+            return WIRE_PS_PER_UM * distance(place_of_net(net) or (1e9, 1e9), reach)
+
+        candidates = [net for net in item["nets"] if arrivals[net][1] - wire_ps(net) >= args.setup_goal]
+        chosen_nets[port] = (min(candidates or item["nets"], key=lambda net: (
+            arrivals[net][0] + wire_ps(net) + LOAD_PS * len(routed.loads[net]), net)), reach)
+    input_spots = {port: place_of_net(net) for port, (net, _) in chosen_nets.items() if place_of_net(net)}
+    targets = solve(input_spots)
+    print(f"eco spares: {len(targets)} new cells placed between {len(input_spots)} cut inputs and "
+          f"{sum(1 for items in members.values() for kind, _ in items if kind == 'fixed') - len(input_spots)} sinks")
+
+    # Each new cell takes the free spare of its kind nearest its place, the closest pairs first; a kind that runs
+    # out takes a stand-in, which counts as 20 um farther, so that a cell's own kind nearby is preferred.
+    STAND_IN_UM = 20.0
+    pairs = []
+    cell_kind = {name: kind for name, kind, _ in needed}
+    cell_kind.update({register_of[point["register"]]: "flop" for point in new_registers})
+    for name in movable:
+        options = [(cell_kind[name], None, 0.0)] + [(option, pins, STAND_IN_UM)
+                                                   for option, pins in STAND_INS.get(cell_kind[name], [])]
+        for option, pin_map, extra in options:
+            for spare, item in free.items():
+                if item["kind"] == option:
+                    pairs.append((distance((item["x"], item["y"]), targets[name]) + extra, name, spare, pin_map))
+    pairs.sort(key=lambda pair: (pair[0], pair[1], pair[2]))
+    taken = set()
+    assigned = {}
+    for _, name, spare, pin_map in pairs:
+        if name not in assigned and spare not in taken:
+            assigned[name] = (spare, pin_map)
+            taken.add(spare)
+    for name in movable:
+        if name not in assigned:
+            sys.exit(f"eco spares: FAIL, no free spare {cell_kind[name]} for {name}: the change needs "
+                     + ", ".join(f"{count} {each}" for each, count in sorted(counts.items())))
+
+    # The nearest spare of each cell alone spreads a counter over five groups, and a spare flop then drove 60 um of
+    # new wire past its slew limit. The choice is improved by moving a cell to another free spare, or swapping two
+    # cells of one kind, while that shortens the nets' bounding boxes, held ends counted twice as above.
+    nets = {bit: list(items) for bit, items in members.items()}
+    for port, spot in input_spots.items():
+        nets.setdefault(port, []).append(("fixed", spot))
+    nets_of = defaultdict(list)
+    for bit, items in nets.items():
+        for kind, value in items:
+            if kind == "cell":
+                nets_of[value].append(bit)
+
+    def spot_of(name):
+        spare = assigned[name][0]
+        return (free[spare]["x"], free[spare]["y"])
+
+    def net_length(bit):
+        items = nets[bit]
+        if len(items) < 2:
+            return 0.0
+        spots = [value if kind == "fixed" else spot_of(value) for kind, value in items]
+        weight = 2.0 if any(kind == "fixed" for kind, _ in items) else 1.0
+        return weight * (max(x for x, _ in spots) - min(x for x, _ in spots)
+                         + max(y for _, y in spots) - min(y for _, y in spots))
+
+    def stand_in_cost(name):
+        return 0.0 if free[assigned[name][0]]["kind"] == cell_kind[name] else STAND_IN_UM
+
+    def cost_of(names):
+        bits = {bit for name in names for bit in nets_of[name]}
+        return sum(net_length(bit) for bit in bits) + sum(stand_in_cost(name) for name in names)
+
+    options_of = {name: [(cell_kind[name], None)] + STAND_INS.get(cell_kind[name], []) for name in movable}
+    start_cost = cost_of(movable)
+    for _ in range(100):
+        improved = False
+        for name in movable:
+            before = cost_of([name])
+            best = (before - 0.01, None)
+            for option, pin_map in options_of[name]:
+                for spare, item in free.items():
+                    if item["kind"] != option or spare in taken:
+                        continue
+                    old = assigned[name]
+                    assigned[name] = (spare, pin_map)
+                    after = cost_of([name])
+                    assigned[name] = old
+                    if after < best[0]:
+                        best = (after, ("move", spare, pin_map))
+            for other in movable:
+                if other == name or cell_kind[other] != cell_kind[name] \
+                        or free[assigned[other][0]]["kind"] != free[assigned[name][0]]["kind"]:
+                    continue
+                pair_before = cost_of([name, other])
+                assigned[name], assigned[other] = assigned[other], assigned[name]
+                pair_after = cost_of([name, other])
+                assigned[name], assigned[other] = assigned[other], assigned[name]
+                if pair_after - pair_before < best[0] - before:
+                    best = (before + pair_after - pair_before, ("swap", other))
+            if best[1] is None:
+                continue
+            if best[1][0] == "move":
+                taken.discard(assigned[name][0])
+                assigned[name] = (best[1][1], best[1][2])
+                taken.add(best[1][1])
+            else:
+                other = best[1][1]
+                assigned[name], assigned[other] = assigned[other], assigned[name]
+            improved = True
+        if not improved:
+            break
+    wire_line = (f"wire of the new logic, bounding boxes with held ends counted twice: {start_cost:.0f} um on the "
+                 f"nearest spares, {cost_of(movable):.0f} um after moves and swaps")
+    print(f"eco spares: {wire_line}")
+
+    choices = []
+    for point in new_registers:
+        spare, _ = assigned[register_of[point["register"]]]
+        clock = clock_root(routed, spare)
+        if clock != point["clock"]:
+            sys.exit(f"eco spares: FAIL, the spare flop {spare} is clocked by {clock}, the new register by "
+                     f"{point['clock']}")
+        choices.append({"for": point["register"], "spare": spare, "kind": "flop", "pins": None,
+                        "target": targets[register_of[point["register"]]]})
+    for name, kind, instance in needed:
+        if kind in ("tiehi", "tielo"):
+            continue
+        spare, pin_map = assigned[name]
+        choices.append({"for": name, "spare": spare, "kind": kind, "pins": pin_map, "target": targets[name]})
+
+    # nets: cone inputs on routed nets or new flops, cone wires on new nets
+    spare_flop = {choice["for"]: choice["spare"] for choice in choices if choice["kind"] == "flop"}
+    port_nets = {}
+    cut_report = []
+    for port, item in changes["inputs"].items():
+        if item["kind"] == "new_register":
+            spare = spare_flop[item["register"]]
+            port_nets[port] = routed.pin_net(spare, item["pin"])
+            if port_nets[port] is None:
+                sys.exit(f"eco spares: FAIL, the spare flop {spare} drives no net on {item['pin']}")
+            continue
+        chosen, reach = chosen_nets[port]
+        port_nets[port] = chosen
+        cut_report.append(f"  {port} on {chosen}, arrival {arrivals[chosen][0]:.1f} ps, slack "
+                          f"{arrivals[chosen][1]:.1f} ps, {distance(place_of_net(chosen) or (1e9, 1e9), reach):.1f} "
+                          f"um from the cells that read it, {len(routed.loads[chosen])} loads, of "
+                          f"{len(item['nets'])} nets")
+    safe = re.sub(r"\W", "_", args.name)
+
+    # a constant takes the tie cell of the group whose spare reads it
+    def net_of(bit, group=None):
+        if bit in port_nets:
+            return port_nets[bit]
+        if bit.startswith("1'b"):
+            if group is None:
+                group = free[choices[0]["spare"]]["group"] if choices else next(iter(groups), 0)
+            return tie_nets[(group, "tiehi" if bit == "1'b1" else "tielo")]
+        return f"eco_{safe}_{re.sub(r'[^A-Za-z0-9_]', '_', bit)}"
+
     edits = []
     new_nets = set()
     report = []
 
     def connect(instance, pin, bit):
-        net = net_of(resolve(bit))
+        net = net_of(resolve(bit), free[instance]["group"] if instance in free else None)
         if net.startswith(f"eco_{safe}_"):
             new_nets.add(net)
         edits.append(f"eco_connect {{{instance}}} {pin} {{{net}}}")
@@ -339,8 +478,8 @@ def main():
     for choice in choices:
         spare = choice["spare"]
         where = (free[spare]["x"], free[spare]["y"])
-        report.append(f"  {spare:22s} {free[spare]['master']:22s} for {choice['for']}, "
-                      f"{distance(where, centroid):.1f} um from the centroid")
+        report.append(f"  {spare:22s} {free[spare]['master']:22s} for {choice['for']}, group {free[spare]['group']}, "
+                      f"{distance(where, choice['target']):.1f} um from its place")
         if choice["kind"] == "flop":
             continue
         instance = mapped.netlist.instances[choice["for"]]
@@ -380,7 +519,7 @@ def main():
     lines = [f"cells needed: " + ", ".join(f"{count} {kind}" for kind, count in sorted(counts.items())),
              f"spare cells taken: {len(choices)} ("
              + ", ".join(f"{count} {kind}" for kind, count in sorted(used.items())) + ")",
-             f"groups used: {len({free[choice['spare']]['group'] for choice in choices})}"] + report \
+             f"groups used: {len({free[choice['spare']]['group'] for choice in choices})}", wire_line] + report \
         + ["cut nets tapped, released timing at SS:"] + cut_report
     with open(os.path.join(args.out, "spares.txt"), "w") as out:
         out.write("\n".join(lines) + "\n")
@@ -390,7 +529,7 @@ def main():
         out.write("".join(f"{choice['spare']}\n" for choice in choices))
     with open(os.path.join(args.out, "spares.json"), "w") as out:
         json.dump({"choices": choices, "new_nets": sorted(new_nets), "inputs": port_nets,
-                   "counts": counts, "centroid": centroid}, out, indent=1)
+                   "counts": counts}, out, indent=1)
     print("\n".join(lines))
 
 

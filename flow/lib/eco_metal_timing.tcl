@@ -75,4 +75,28 @@ foreach {check name} {max setup min hold} {
   report_checks -through $pins -path_delay $check -format full_clock_expanded > $report_dir/eco_metal_${name}_$corner.txt
 }
 close $listing
+
+# Slew, load and fanout on every touched net against the libraries' and the constraints' limits. A new branch on a
+# released net meets that net's driver as released, and the path timing above does not see its slew.
+set limits $report_dir/eco_metal_limits_$corner.txt
+file delete -force $limits
+set in [open $::env(ECO_TOUCHED)]
+set touched [lsearch -all -inline -not [split [read $in] \n] {}]
+close $in
+foreach name $touched {
+  if {[[ord::get_db_block] findNet $name] eq "NULL"} {
+    error "eco timing: no net $name"
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -net [get_nets $name] >> $limits
+}
+set in [open $limits]
+set misses [regexp -all -line {VIOLATED} [read $in]]
+close $in
+if {$misses > 0} {
+  puts $out [format "%s limits FAIL: %d slew, load or fanout checks over their limits on the %d touched nets, see %s" \
+    $corner $misses [llength $touched] [file tail $limits]]
+} else {
+  puts $out [format "%s limits met on the %d touched nets" $corner [llength $touched]]
+}
+puts [format "eco timing: %s %d limit checks missed on the %d touched nets" $corner $misses [llength $touched]]
 close $out
