@@ -313,13 +313,20 @@ def main():
         def wire_ps(net):
             return WIRE_PS_PER_UM * distance(place_of_net(net) or (1e9, 1e9), reach)
 
-        candidates = [net for net in item["nets"] if arrivals[net][1] - wire_ps(net) >= args.setup_goal]
-        chosen_nets[port] = (min(candidates or item["nets"], key=lambda net: (
+        # A net on a port of the level is never tapped: its port buffer stays its only load, as sign-off requires
+        # of every port. The port net itself has the earliest arrival, so the choice below took three address
+        # inputs of the AXI4-Lite slave straight from their ports.
+        usable = [net for net in item["nets"] if routed.drivers.get(net, ("",))[0] != "port"
+                  and not any(load[0] == "port" for load in routed.loads[net])]
+        if not usable:
+            sys.exit(f"eco spares: FAIL, every net of equal value for {port} is on a port: {', '.join(item['nets'])}")
+        candidates = [net for net in usable if arrivals[net][1] - wire_ps(net) >= args.setup_goal]
+        chosen_nets[port] = (min(candidates or usable, key=lambda net: (
             arrivals[net][0] + wire_ps(net) + LOAD_PS * len(routed.loads[net]), net)), reach)
     input_spots = {port: place_of_net(net) for port, (net, _) in chosen_nets.items() if place_of_net(net)}
     targets = solve(input_spots)
     print(f"eco spares: {len(targets)} new cells placed between {len(input_spots)} cut inputs and "
-          f"{sum(1 for items in members.values() for kind, _ in items if kind == 'fixed') - len(input_spots)} sinks")
+          f"{sum(1 for items in members.values() for kind, _ in items if kind == 'fixed')} sinks")
 
     # Each new cell takes the free spare of its kind nearest its place, the closest pairs first; a kind that runs
     # out takes a stand-in, which counts as 20 um farther, so that a cell's own kind nearby is preferred.
@@ -327,12 +334,20 @@ def main():
     pairs = []
     cell_kind = {name: kind for name, kind, _ in needed}
     cell_kind.update({register_of[point["register"]]: "flop" for point in new_registers})
+
+    # a new register takes only a spare flop on its own clock
+    register_clock = {register_of[point["register"]]: point["clock"] for point in new_registers}
+    spare_clock = {spare: clock_root(routed, spare) for spare, item in free.items() if item["kind"] == "flop"}
+
+    def fits(name, spare):
+        return name not in register_clock or spare_clock.get(spare) == register_clock[name]
+
     for name in movable:
         options = [(cell_kind[name], None, 0.0)] + [(option, pins, STAND_IN_UM)
                                                    for option, pins in STAND_INS.get(cell_kind[name], [])]
         for option, pin_map, extra in options:
             for spare, item in free.items():
-                if item["kind"] == option:
+                if item["kind"] == option and fits(name, spare):
                     pairs.append((distance((item["x"], item["y"]), targets[name]) + extra, name, spare, pin_map))
     pairs.sort(key=lambda pair: (pair[0], pair[1], pair[2]))
     taken = set()
@@ -387,7 +402,7 @@ def main():
             best = (before - 0.01, None)
             for option, pin_map in options_of[name]:
                 for spare, item in free.items():
-                    if item["kind"] != option or spare in taken:
+                    if item["kind"] != option or spare in taken or not fits(name, spare):
                         continue
                     old = assigned[name]
                     assigned[name] = (spare, pin_map)
@@ -397,7 +412,8 @@ def main():
                         best = (after, ("move", spare, pin_map))
             for other in movable:
                 if other == name or cell_kind[other] != cell_kind[name] \
-                        or free[assigned[other][0]]["kind"] != free[assigned[name][0]]["kind"]:
+                        or free[assigned[other][0]]["kind"] != free[assigned[name][0]]["kind"] \
+                        or not fits(name, assigned[other][0]) or not fits(other, assigned[name][0]):
                     continue
                 pair_before = cost_of([name, other])
                 assigned[name], assigned[other] = assigned[other], assigned[name]
