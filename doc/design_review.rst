@@ -356,3 +356,17 @@ was built.
        the bank it routes on M1 to M4 and V4 to M6 are held.
      - The rehearsal runs' frozen check, with the rerouted count recorded
        beside the touched count
+   * - E6
+     - serious
+     - The ECO stage chose spares near one centre of the whole change. The
+       top's new register took a spare flip-flop in the middle of the band,
+       and the response net that sets it gained a load 114 um from its weak
+       driver: 0.495 ns of slew against 0.32 ns. The stage timed paths
+       only, so the miss was first seen in the sign-off run.
+     - Each new cell is placed by a quadratic placement of the change's
+       nets with the released ends held, then moved or swapped between free
+       spares to shorten the nets, and the stage checks slew, load and
+       fanout on every touched net at SS and FF.
+     - The ECO stage's limit check, which failed the bank's change at
+       11 ps over the slew limit before the moves were added, and the
+       electrical check of both rehearsal runs

@@ -550,13 +550,23 @@ patched bank) runs these steps on the routed final database of the level:
    and the changed points is new. Where several routed nets carry a cut's
    value, the one tapped is the net whose signal reaches the new logic
    first. Its arrival at SS in the released timing counts, plus 3 ps for
-   each um to the new logic and 10 ps for each load it already has, because
-   the new branch loads the whole net. A net whose slack would fall below
-   the level's setup goal with that wire added is passed over.
-3. That logic is mapped onto the spare masters alone by synthesis, and each
-   cell is placed on the nearest free spare. A new register takes a spare
-   flip-flop, whose output has the inverted sense that the mapping allows
-   for.
+   each um to the cells that read it and 10 ps for each load it already
+   has, because the new branch loads the whole net. A net whose slack would
+   fall below the level's setup goal with that wire added is passed over,
+   and so is a net on a port of the level, whose buffer must stay its only
+   load.
+3. That logic is mapped onto the spare masters alone by synthesis. Each new
+   cell and register is given a place by a small quadratic placement of
+   the change's nets, in which the released drivers of the cut nets and the
+   sinks of the changed points are held and count twice, so that a new
+   branch on a released net stays short. Each cell then takes the nearest
+   free spare of its kind, and cells are moved between free spares or
+   swapped while that shortens the nets' bounding boxes. A new register
+   takes a spare flip-flop on its own clock, whose output has the inverted
+   sense that the mapping allows for. A single centre for the whole change, used at
+   first, put the top's new register in the middle of the band, 114 um
+   from the weak driver of the response net that sets it, and that net
+   failed its slew limit.
 4. The database is edited: the changed points are taken off their old
    drivers, which stay as dead logic, and the spares are wired in. No cell
    is added, removed or moved, and no filler changes.
@@ -574,9 +584,11 @@ patched bank) runs these steps on the routed final database of the level:
    on a held layer that is missing, on new wiring of a net that the patch
    did not touch, and on new wiring outside the patch's layers.
 6. The patched DEF, netlist, stream, parasitics and, for the bank, its
-   abstract and timing views are written, and the worst slack through the
-   new cells is reported at SS and FF against the level's sign-off goals. A
-   miss ends the stage with a FAIL line. The patched bank is proved equal
+   abstract and timing views are written. The worst slack through the new
+   cells is reported at SS and FF against the level's sign-off goals, and
+   slew, load and fanout are checked on every touched net against the
+   libraries' limits at both corners. A miss ends the stage with a FAIL
+   line. The patched bank is proved equal
    to its patched RTL; the top's proof is the equivalence and RTL checks of
    its sign-off run, because the equivalence checker gives no answer on the
    top even for the released design.

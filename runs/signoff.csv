@@ -54,11 +54,11 @@ compactor_bank_hold_gap,excepted_endpoints,25
 compactor_bank_hold_gap,exceptions,3
 compactor_bank_hold_gap,hold_slack_ns,0.007944
 compactor_bank_hold_gap,period_ns,1
-compactor_bank_hold_gap,power_mw,81.8541
-compactor_bank_hold_gap,setup_slack_ns,0.061144
+compactor_bank_hold_gap,power_mw,81.8538
+compactor_bank_hold_gap,setup_slack_ns,0.061266
 compactor_bank_hold_gap,synth_cells,33760
 compactor_bank_hold_gap,timed_endpoints,36887
-compactor_bank_hold_gap,wire_length_um,422640
+compactor_bank_hold_gap,wire_length_um,422533
 compactor_eco,bench_bytes_out_per_cycle,31.88
 compactor_eco,bench_latency_bank0_cycles,6
 compactor_eco,bench_latency_bank1_cycles,6
@@ -72,10 +72,10 @@ compactor_eco,core_area_um2,20227.7
 compactor_eco,die_area_um2,99893.8
 compactor_eco,excepted_endpoints,118
 compactor_eco,exceptions,3
-compactor_eco,hold_slack_ns,0.012183
+compactor_eco,hold_slack_ns,0.012083
 compactor_eco,period_ns,1
-compactor_eco,power_mw,383.083
-compactor_eco,setup_slack_ns,0.063987
+compactor_eco,power_mw,383.082
+compactor_eco,setup_slack_ns,0.0637
 compactor_eco,synth_cells,16740
 compactor_eco,timed_endpoints,27484
-compactor_eco,wire_length_um,415976
+compactor_eco,wire_length_um,415932
