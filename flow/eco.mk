@@ -172,7 +172,8 @@ $(ECO_BUILD)/%/def_check.txt: $(ECO_BUILD)/%/final.def
 # database from the DEF, with the router's check of the whole layout
 $(ECO_BUILD)/%/final.odb: $(ECO_BUILD)/%/def_check.txt flow/lib/eco_metal_final.tcl
 	$(call eco_timed,database and router check,$(eco_env) ECO_LEFS="$(ECO_LEFS_$(eco_level))" ECO_DEF=$(@D)/final.def \
-	  ECO_DONT_TOUCH=$(@D)/dont_touch.txt ECO_FINAL_DB=$@ $(PNR_RUN) flow/lib/eco_metal_final.tcl 2>&1 | tee $(@D)/final.log)
+	  ECO_DONT_TOUCH=$(@D)/dont_touch.txt ECO_UNITS_LIB=$(firstword $(PNR_LIBS)) ECO_FINAL_DB=$@ $(PNR_RUN) \
+	  flow/lib/eco_metal_final.tcl 2>&1 | tee $(@D)/final.log)
 
 $(ECO_BUILD)/%/final.v: $(ECO_BUILD)/%/final.odb scripts/write_netlist.tcl
 	$(call eco_timed,netlist,$(call write_netlist,$<,$@,$(@D)/netlist.log))

@@ -7,6 +7,12 @@ foreach lef $::env(ECO_LEFS) {
 }
 read_def $::env(ECO_DEF)
 
+# The flow's databases carry the platform's layer and via resistance, which a DEF does not. Without them the
+# database read back here extracted 23% more wire resistance than the released one for the same wires. The
+# values are in the units of the first library read, as in the flow.
+read_liberty $::env(ECO_UNITS_LIB)
+source $platform_dir/setRC.tcl
+
 # dont_touch as the edited database had it
 set block [ord::get_db_block]
 set in [open $::env(ECO_DONT_TOUCH)]
