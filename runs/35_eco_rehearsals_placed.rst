@@ -39,15 +39,16 @@ only a spare flip-flop on its own clock.
 Bank, hold_gap
 --------------
 
-::
+The stage's report, with the path figures from the database of commit
+234c0d1 (see below)::
 
   spare cells taken: 26 (1 aoi22, 4 flop, 5 inv, 6 nand2, 8 nor2, 2 xor2)
   groups used: 4
   wire of the new logic, bounding boxes with held ends counted twice: 865 um on the nearest spares, 709 um after moves and swaps
   eco def: 39 nets touched, 39 with changed wiring (1 left with one pin)
   eco final: 0 router violations in the patched layout
-  worst slack through the new cells at SS setup 237.2 ps, goal 50.0 ps met on 10 paths
-  worst slack through the new cells at FF hold 22.1 ps, goal 5.0 ps met on 10 paths
+  worst slack through the new cells at SS setup 248.6 ps, goal 50.0 ps met on 10 paths
+  worst slack through the new cells at FF hold 22.2 ps, goal 5.0 ps met on 10 paths
   slew, load and fanout at SS limits met on the 39 touched nets
   slew, load and fanout at FF limits met on the 39 touched nets
   equivalence: the patched netlist of compactor_bank equals the rtl
@@ -69,7 +70,7 @@ lines and branches, mutants 93.3% (all) and 75% (control).
 Top, error_status, on the patched bank
 --------------------------------------
 
-::
+The stage's report, path figures as above::
 
   cells needed: 1 flop, 5 inv, 9 nand2, 8 nor2
   spare cells taken: 23 (1 aoi22, 1 flop, 5 inv, 8 nand2, 7 nor2, 1 oai22)
@@ -77,8 +78,8 @@ Top, error_status, on the patched bank
   wire of the new logic, bounding boxes with held ends counted twice: 1861 um on the nearest spares, 1404 um after moves and swaps
   eco def: 48 nets touched, 48 with changed wiring (1 left with one pin)
   eco final: 0 router violations in the patched layout
-  worst slack through the new cells at SS setup 221.2 ps, goal 40.0 ps met on 5 paths
-  worst slack through the new cells at FF hold 73.5 ps, goal 5.0 ps met on 5 paths
+  worst slack through the new cells at SS setup 227.0 ps, goal 40.0 ps met on 5 paths
+  worst slack through the new cells at FF hold 72.8 ps, goal 5.0 ps met on 5 paths
   slew, load and fanout at SS limits met on the 48 touched nets
   slew, load and fanout at FF limits met on the 48 touched nets
 
@@ -108,33 +109,39 @@ The assembled compactor
 Flat timing of both patched levels, with the patched bank's netlist and
 parasitics in all four placements::
 
-  func   FF          218.7        0.0        8.1        0.0       84661        0      84779        0
-  func   SS           63.0        0.0       24.4        0.0       84661        0      84779        0
-  shift  FF         8458.3        0.0        8.1        0.0       86121        0      86121        0
-  shift  SS         7476.2        0.0       24.4        0.0       86121        0      86121        0
+  func   FF          222.0        0.0        8.1        0.0       84661        0      84779        0
+  func   SS           64.1        0.0       24.4        0.0       84661        0      84779        0
+  shift  FF         8478.8        0.0        8.1        0.0       86121        0      86121        0
+  shift  SS         7489.1        0.0       24.4        0.0       86121        0      86121        0
   flat timing: PASS
 
 The project checks on the patched levels passed but for the clock spread
-at FF, which is open in the release as well::
+at FF, which is open in the release as well, by 0.2 ps more::
 
   PASS hold_buffers: bank 587 x 4 copies + top 1686 = 4034 hold buffers in the assembled design, at most 5000
-  PASS clock: SS: ... farthest 32.2 ps from the mean, at most 35
-  FAIL clock: FF: skew 55.7 ps over 38149 registers, insertion 252.2 to 307.9 ps (mean 278.0; ...), farthest 29.9 ps from the mean, at most 25
+  PASS clock: SS: ... farthest 30.3 ps from the mean, at most 35
+  FAIL clock: FF: skew 51.4 ps over 38149 registers, insertion 248.0 to 299.4 ps (mean 271.3; ...), farthest 28.1 ps from the mean, at most 25
+  PASS ir: VDD 1.06 + 0.92 = 1.98 %, VSS 0.98 + 0.91 = 1.89 %, at most 3 % per rail
   PASS m7: 0 without a blockage, 0 shapes on them of 6091 on M7, none allowed
   PASS latency: bank0 6, bank1 6, bank2 6, bank3 6 cycles, at most 7
   project checks: FAIL, 1 of 9 failed
 
-Every clock arrival at FF is 4 to 7 ps later than on the released levels
-(top mean 256.5 to 261.4 ps), and the spread is 2 ps wider. The change
-does not cause it. The patched databases are read back from their DEFs with
-the LEFs, and that database extracts 23% more resistance for the same wires
-than the flow's own: the released top's final DEF read back the same way
-gives 1,964.8 ohm on ``clknet_0_clk`` against 1,597.5 in the flow's
-parasitics, exactly the patched figure, and the resistance of all nets rises
-from 13.07 to 15.97 Mohm. Capacitance is unchanged to 0.4 fF on every clock
-net. The flat timing, the clock check, the stage's own timing report and the
-patched bank's timing views therefore read the patched levels pessimistic.
-Sign-off extracts its own parasitics from the DEF and is not affected.
+The first flat run on the patched levels read every clock arrival at FF
+4 to 7 ps later than released (top mean 261.4 ps against 256.5, spread
+29.9 ps) and func setup at SS +63.0 ps. The change did not cause it. The
+stage read each patched level back from its DEF with the LEFs alone, and
+that database had no layer or via resistance, which the flow's databases
+get from the platform's RC settings. It extracted 23% more wire resistance
+for the same wires: the released top's final DEF read back the same way
+gave 1,964.8 ohm on ``clknet_0_clk`` against 1,597.5 in the flow's
+parasitics, and all nets 15.97 Mohm against 13.07. Setting the platform's
+values after the DEF is read (commit 234c0d1), in the units of the first
+library as the flow does, gives 1,597.5 ohm again, and the figures above
+are from that database. The patched DEFs, streams, the bank's LEF and its
+timing views (written in a session of their own with those values) were
+byte-identical before and after, so the two sign-off runs, which read
+them and extract their own parasitics, stand. The stage's own path report
+moved to the figures in the table below.
 
 .. list-table::
    :header-rows: 1
@@ -151,7 +158,7 @@ Sign-off extracts its own parasitics from the DEF and is not affected.
      - 39 / 39
    * - Bank: new paths, SS setup / FF hold
      - +151.1 / +33.7 ps
-     - +237.2 / +22.1 ps
+     - +248.6 / +22.2 ps
    * - Bank: sign-off
      - SIGNOFF PASS
      - SIGNOFF PASS
@@ -163,7 +170,7 @@ Sign-off extracts its own parasitics from the DEF and is not affected.
      - 48 / 48
    * - Top: new paths, SS setup / FF hold
      - +157.9 / +50.3 ps
-     - +221.2 / +73.5 ps
+     - +227.0 / +72.8 ps
    * - Top: worst slew at SS
      - 0.495 ns (over 0.32)
      - 0.287 ns
@@ -172,9 +179,14 @@ Sign-off extracts its own parasitics from the DEF and is not affected.
      - SIGNOFF PASS
    * - Flat func SS setup / FF hold
      - not finished
-     - +63.0 / +8.1 ps
+     - +64.1 / +8.1 ps
+   * - Clock spread SS / FF, patched levels
+     - not finished
+     - 30.3 / 28.1 ps
 
-CI ran once beside these runs, in a clean clone of the tree of de2be8b
-with an empty HOME: 22 steps passed, 0 failed, in 29 minutes 39 seconds of wall time
-while the bank's sign-off run used six cores. Not run: ``make lvs`` of the
-flow, which fails as installed.
+CI ran twice with an empty HOME, each time beside other runs: on the tree
+of de2be8b beside the bank's sign-off run (22 steps passed, 0 failed, 29
+minutes 39 seconds) and on a6a1543 beside flat timing at eight threads (22
+passed, 0 failed, 29 minutes 30 seconds). The mutant lanes take 23 minutes
+of that, and CI stays over its aim of about 20 minutes. Not run: ``make
+lvs`` of the flow, which fails as installed.

@@ -480,11 +480,11 @@ typical-only view and are estimates.
      - 179,080 routed
      - 6,301 bank, 3,779 top
    * - 35
-     - both, 9ae1591
+     - both, 234c0d1
      - ECO rehearsals with spares placed by the change's nets: bank and top
        SIGNOFF PASS with their frozen tables; flat timing of the patched
        levels passes, project clock check FAIL at FF as released
-     - +61.3 bank, +63.7 top, +63.0 flat
+     - +61.3 bank, +63.7 top, +64.1 flat
      - 0
      - +7.9 bank, +12.1 top, +8.1 flat
      - n/a
