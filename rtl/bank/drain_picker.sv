@@ -36,6 +36,9 @@ module drain_picker
   logic [GROUPS-1:0]      partial_offer;
   logic [OFFSET_BITS-1:0] partial_offset [GROUPS];
 
+  logic [OFFSET_BITS-1:0] full_last_offset [GROUPS];
+  logic [OFFSET_BITS-1:0] partial_last_offset [GROUPS];
+
   logic [GROUP_BITS-1:0]  full_last_group;
   logic [GROUP_BITS-1:0]  partial_last_group;
   logic                   full_choice_valid;
@@ -66,6 +69,16 @@ module drain_picker
     return offset;
   endfunction
 
+  // first ready slot after the one last picked in the group, else the first from slot 0
+  function automatic logic [OFFSET_BITS-1:0] next_offset(input logic [GROUP_SLOTS-1:0] vector,
+                                                         input logic [OFFSET_BITS-1:0] last);
+    logic [GROUP_SLOTS-1:0] after;
+    for (int slot = 0; slot < GROUP_SLOTS; slot++) begin
+      after[slot] = vector[slot] & (OFFSET_BITS'(slot) > last);
+    end
+    return |after ? first_offset(after) : first_offset(vector);
+  endfunction
+
   function automatic logic [SLOTS-1:0] decode(input logic [SLOT_BITS-1:0] index);
     logic [SLOTS-1:0] onehot;
     onehot = '0;
@@ -73,7 +86,7 @@ module drain_picker
     return onehot;
   endfunction
 
-  // first cycle: lowest ready slot of each group, not counting the held picks
+  // first cycle: next ready slot of each group in turn, not counting the held picks
   assign picked = (decode(full_pick_slot) & {SLOTS{full_pick_valid}}) | (decode(partial_pick_slot) & {SLOTS{partial_pick_valid}});
   assign full_open = ready_full & ~picked;
   assign partial_open = ready_partial & ~picked;
@@ -89,8 +102,8 @@ module drain_picker
       end
     end
     for (int group = 0; group < GROUPS; group++) begin
-      full_offset[group] <= first_offset(full_open[GROUP_SLOTS*group +: GROUP_SLOTS]);
-      partial_offset[group] <= first_offset(partial_open[GROUP_SLOTS*group +: GROUP_SLOTS]);
+      full_offset[group] <= next_offset(full_open[GROUP_SLOTS*group +: GROUP_SLOTS], full_last_offset[group]);
+      partial_offset[group] <= next_offset(partial_open[GROUP_SLOTS*group +: GROUP_SLOTS], partial_last_offset[group]);
     end
   end
 
@@ -130,6 +143,16 @@ module drain_picker
   end
 
   always_ff @(posedge clk) begin
+    for (int group = 0; group < GROUPS; group++) begin
+      if (reset) begin
+        full_last_offset[group] <= '0;
+      end else if ((~full_pick_valid | issue_full) & full_choice_valid & (full_choice_group == GROUP_BITS'(group))) begin
+        full_last_offset[group] <= full_offset[group];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (reset) begin
       partial_pick_valid <= 1'b0;
       partial_last_group <= '0;
@@ -139,6 +162,16 @@ module drain_picker
     end
     if (~partial_pick_valid | issue_partial) begin
       partial_pick_slot <= {partial_choice_group, partial_offset[partial_choice_group]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int group = 0; group < GROUPS; group++) begin
+      if (reset) begin
+        partial_last_offset[group] <= '0;
+      end else if ((~partial_pick_valid | issue_partial) & partial_choice_valid & (partial_choice_group == GROUP_BITS'(group))) begin
+        partial_last_offset[group] <= partial_offset[group];
+      end
     end
   end
 

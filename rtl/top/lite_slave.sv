@@ -46,6 +46,8 @@ module lite_slave
   logic awready_q;
   logic wready_q;
   logic arready_q;
+  logic bvalid_q;
+  logic rvalid_q;
 
   logic       address_held;
   logic       data_held;
@@ -67,6 +69,8 @@ module lite_slave
   assign s_axil_awready = awready_q & ~lite_reset;
   assign s_axil_wready = wready_q & ~lite_reset;
   assign s_axil_arready = arready_q & ~lite_reset;
+  assign s_axil_bvalid = bvalid_q & ~lite_reset;
+  assign s_axil_rvalid = rvalid_q & ~lite_reset;
 
   // write: address and data in either order, one write at a time
   assign address_fire = s_axil_awvalid & s_axil_awready;
@@ -75,19 +79,19 @@ module lite_slave
 
   assign next_address_held = (address_held | address_fire) & ~commit;
   assign next_data_held = (data_held | data_fire) & ~commit;
-  assign next_bvalid = commit | (s_axil_bvalid & ~s_axil_bready);
+  assign next_bvalid = commit | (bvalid_q & ~s_axil_bready);
 
   always_ff @(posedge lite_clk) begin
     if (lite_reset) begin
       address_held <= 1'b0;
       data_held <= 1'b0;
-      s_axil_bvalid <= 1'b0;
+      bvalid_q <= 1'b0;
       awready_q <= 1'b1;
       wready_q <= 1'b1;
     end else begin
       address_held <= next_address_held;
       data_held <= next_data_held;
-      s_axil_bvalid <= next_bvalid;
+      bvalid_q <= next_bvalid;
       awready_q <= ~next_address_held & ~next_bvalid;
       wready_q <= ~next_data_held & ~next_bvalid;
     end
@@ -127,7 +131,7 @@ module lite_slave
 
   // read: sampled at the address handshake, so a write committing at that edge is not seen
   assign read_fire = s_axil_arvalid & s_axil_arready;
-  assign next_rvalid = read_fire | (s_axil_rvalid & ~s_axil_rready);
+  assign next_rvalid = read_fire | (rvalid_q & ~s_axil_rready);
   assign read_word = s_axil_araddr[11:2];
 
   always_comb begin
@@ -146,10 +150,10 @@ module lite_slave
 
   always_ff @(posedge lite_clk) begin
     if (lite_reset) begin
-      s_axil_rvalid <= 1'b0;
+      rvalid_q <= 1'b0;
       arready_q <= 1'b1;
     end else begin
-      s_axil_rvalid <= next_rvalid;
+      rvalid_q <= next_rvalid;
       arready_q <= ~next_rvalid;
     end
   end

@@ -48,6 +48,8 @@ module wave_retire
   logic [WAVES-1:0]                           response_error;
   logic [WAVES-1:0]                           idle;
   logic [WAVES-1:0]                           ready_to_retire;
+  logic [WAVES-1:0]                           after_last;
+  logic [WAVES-1:0]                           candidates;
   logic [WAVES-1:0]                           first;
   logic [WAVE_BITS-1:0]                       chosen;
   logic [31:0]                                chosen_bytes;
@@ -96,8 +98,13 @@ module wave_retire
 
   assign ready_to_retire = closed & idle;
 
-  // lowest wave first
-  assign first = ready_to_retire & ~(ready_to_retire - WAVES'(1));
+  // round robin: the first ready wave after the one last reported, else the lowest
+  for (genvar w = 0; w < WAVES; w++) begin : gen_after
+    assign after_last[w] = ready_to_retire[w] && WAVE_BITS'(w) > retire_wave;
+  end
+
+  assign candidates = |after_last ? after_last : ready_to_retire;
+  assign first = candidates & ~(candidates - WAVES'(1));
 
   always_comb begin
     chosen = '0;
