@@ -497,18 +497,22 @@ is never closed never retires.
 Retire port
 -----------
 
-A wave retires when it is closed, every line that carries its bytes has
-received its write response, and no bank holds a line of it. The compactor
+A wave retires when it is closed, every line that it wrote into has
+received its write response, and no bank holds a line of it. A line counts
+as the wave's even where later records of other waves replaced every byte
+that the wave wrote into it. The compactor
 then raises ``retire_valid`` with the wave's ID, byte count and error bit,
 9 cycles after the close record's handshake on the ray port at the
 earliest. The outputs are registered and hold their values until the
 handshake. The wave is idle for a record judged after the handshake edge.
-When several waves are ready, the order in which they are reported is free.
-Each closed wave is reported exactly once.
+When several waves are ready, the first ready wave after the wave last
+reported is reported next, wrapping round to wave 0, so a ready wave waits
+behind at most ``WAVES`` - 1 other reports. After a core reset the order
+starts at wave 1. Each closed wave is reported exactly once.
 
 ``retire_error`` is set when any record of the wave was dropped in the open
-or closed state, or when any write response on a line that carries its bytes
-was not OKAY. It reports the records judged before the edge at which
+or closed state, or when any write response on a line that the wave wrote
+into was not OKAY. It reports the records judged before the edge at which
 ``retire_valid`` rose. A record of the wave dropped after that edge is
 counted in ``DROPPED`` only.
 
@@ -525,9 +529,11 @@ every strobe set.
 Bursts are issued in the same order on the address and data channels. The
 first beat of a line is offered on W before its address, as AXI4 allows.
 ``m_axi_awvalid`` for the line follows without waiting for a W handshake,
-and the second beat is offered no earlier than the line's address. An
+and the second beat is offered no earlier than the edge at which the master
+loads the line's address, so it can be offered while that address waits
+behind an earlier stalled one. The address never waits for W, so an
 interconnect that holds ``m_axi_wready`` low until it has seen the address
-is therefore served. Valid outputs and their payload hold until the
+is served. Valid outputs and their payload hold until the
 handshake.
 
 ``m_axi_bready`` is high whenever the master is out of reset. Up to 128
@@ -535,8 +541,8 @@ lines can await a response, counted from the line's address being offered.
 A response latency of up to 255 cycles, from a line's last W handshake to
 its B handshake, keeps the write channel at one beat a cycle. A longer
 latency L limits the master to 128 lines in every L+1 cycles. A response
-other than OKAY, EXOKAY included, sets the error bit of every wave whose
-bytes the line carries.
+other than OKAY, EXOKAY included, sets the error bit of every wave that
+wrote into the line, even where later records replaced all of its bytes.
 
 Registers
 ---------
@@ -584,9 +590,10 @@ stored with it, so a record always sees a mask and a count that agree.
 The slave handles one write and one read at a time. A write takes effect at
 the first edge at which the slave holds both its address and its data, the
 edge after the later of its AW and W handshakes, and ``s_axil_bvalid`` rises
-after that edge. The slave takes no further write until the B handshake. A
-read returns the register's value at the edge of its AR handshake, and the
-slave takes no further read until the R handshake. ``DROPPED`` is read at
+after that edge. The slave takes the next write at the edge after the B
+handshake at the earliest. A read returns the register's value at the edge
+of its AR handshake, and the slave takes the next read at the edge after
+the R handshake at the earliest. ``DROPPED`` is read at
 that edge too.
 
 Requests that meet
@@ -629,9 +636,13 @@ Requests that meet
      - A record looked up at or before the edge that clears the table uses
        the old descriptor, and a later one finds it invalid.
    * - Several waves ready to retire
-     - The order is free.
+     - The first ready wave after the wave last reported goes first, so a
+       ready wave waits behind at most ``WAVES`` - 1 other reports.
    * - Lines of different addresses
-     - The order in which they are written is free.
+     - The order in which they are written is free. While the L2 accepts
+       writes, a line that stays ready to drain is picked in its bank
+       within 128 picks of that bank's picker for its kind of line, full
+       or partial.
 
 Reset behaviour at the ports
 ----------------------------
@@ -666,7 +677,10 @@ that samples it high again. L1 and L0 are the same edges of ``lite_clk`` for
        response. A half-accepted write is discarded. High again after L0.
        Not affected by ``rst_n``.
    * - ``s_axil_bvalid``, ``s_axil_rvalid``
-     - Low from L1+1. The AXI4-Lite master is reset with ``lite_rst_n``.
+     - Fall after L1, as the ready outputs do. A read handshaken at L1, a
+       write that takes effect at L1 and a response still waiting at L1
+       get no response. Low until a transfer handshaken after L0 is
+       answered.
    * - Registers
      - ``lite_rst_n`` clears every ``LAYOUT_MASK`` and ``LAYOUT_VALID``,
        and ``rst_n`` keeps them. ``rst_n`` clears ``DROPPED``, and

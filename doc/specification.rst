@@ -176,14 +176,14 @@ registers on both sides. The AXI4 interconnect is reset by the same pin
 under AXI's reset rule, and the master's valid outputs are low from the
 cycle after R1.
 
-``lite_rst_n`` passes one stage, set at L1. The ready outputs fall after
-L1, and every lite register, gated or not, is cleared at L1+1. The longest
-transfer that it cuts off is one whose response rises at L1: a read
-handshaken at L1, or a write that takes effect at L1. Its
-``s_axil_rvalid`` or ``s_axil_bvalid`` is high in the cycle after L1 and
-falls at L1+1, so the AXI4-Lite master, reset by the same pin, must still be
-in reset at L1+1 to ignore it. The minimum length is **2 cycles
-of** ``lite_clk`` (4 cycles of ``clk``).
+``lite_rst_n`` passes one stage, set at L1. The ready outputs and the
+response valid outputs ``s_axil_bvalid`` and ``s_axil_rvalid`` are ANDed
+with the inverse of that stage, so all five are low from just after L1, and
+every lite register, gated or not, is cleared at L1+1. A read handshaken at
+L1, a write that takes effect at L1 and a response still waiting at L1 get
+no response. The stage must be set at L1+1 as well, so that the registers
+are cleared before the valid outputs are unmasked. The minimum length is
+**2 cycles of** ``lite_clk`` (4 cycles of ``clk``).
 
 The two resets can be asserted alone or together, in any order and
 overlap. Neither one's effect depends on the other.
@@ -439,9 +439,19 @@ Picker and hold request
 
 A slot is ready when it is eligible, not draining and has no predecessor
 waiting. Full and partial lines are picked separately, each by its own
-picker with one held candidate. A picker works in two stages. It registers
-the lowest ready slot in each of 8 groups of 16 slots, then chooses among
-the groups in round-robin order.
+picker with one held candidate. A picker works in two stages. In each of 8
+groups of 16 slots it registers the first ready slot after the slot that it
+last picked in that group, wrapping round to slot 0 of the group. It then
+chooses among the groups in round-robin order, from the group after the
+one last chosen. Both orders are needed because the line directory
+allocates the lowest free slot, so low slots that are refilled at once
+would otherwise keep a slot above them waiting.
+
+A slot that stays ready is therefore passed over by at most 15 other slots
+of its group, and its group by at most 7 other groups between two of its
+turns, so it is picked within 128 picks of its picker. A line leaves in
+two beats, so while the bank drains one picker issues at most one line
+every 2 cycles.
 
 A full line is read through the data macros' read port, which only drains
 use, and its strobes are all ones. A partial line also needs the mask
@@ -705,17 +715,21 @@ registers the reports once more, so for one cycle the line is counted in
 both places, and it is never counted in neither. A B handshake is
 registered, the line's waves are read from the FIFO at the next edge, and
 the count falls one edge after that. A non-OKAY response sets the error bit
-of every wave of its line at the same edge.
+of every wave that wrote into its line at the same edge, even where later
+records replaced all of that wave's bytes in the line.
 
 A close record accepted at edge 1 passes six more registers and sets the
 wave's closed bit at its edge 8. The registered bank reports then hold every
 allocation up to edge 6, which covers every slot that the wave's records
 allocated or joined, because the wave's last data record passed edge 5 at
 least one cycle before the marker. A wave is ready to retire when it is
-closed, no registered report shows it, and its count is zero. The lowest
-ready wave is chosen, and its ID, byte count and error bit are registered
-onto the retire port. ``retire_valid`` therefore rises 9 cycles after the
-close record's capture at the earliest.
+closed, no registered report shows it, and its count is zero. The first
+ready wave after the wave last reported is chosen, wrapping round to wave 0,
+and its ID, byte count and error bit are registered onto the retire port.
+The register of ``retire_wave`` holds the wave last reported, which is wave
+0 after a core reset. A wave that is ready is thus reported after at most
+``WAVES`` - 1 other reports. ``retire_valid`` rises 9 cycles after the close
+record's capture at the earliest.
 
 The retire handshake itself, not a register, clears the wave's closed bit
 and returns its state at the front to idle at the same edge. A drop error of
@@ -2174,7 +2188,7 @@ they cover every carry of a counter and its wrap or saturation.
      - ``wave_retire``
      - ``retire_bytes`` is the byte count that the wave held when its report
        rose. A wave is reported once, as soon as it is closed and every line
-       that carries its bytes is answered, and the report holds until its
+       that it wrote into is answered, and the report holds until its
        handshake.
      - every bit of the count set and clear in each of the four waves,
        2^24 and 2^32 - 1, 190 lines of one wave counted at once, a core
