@@ -24,4 +24,26 @@ detailed_route -output_drc $report_dir/route_drc_layout.rpt
 set bar_ends [block_supply_bar_ends fakeregfile_128x64 $::env(PNR_KIT_MACRO_LEF)]
 puts "route: $bar_ends supply bar ends of the macros blocked on M4"
 detailed_route -output_drc $report_dir/route_drc.rpt
+
+# knots at the bar ends
+# A pin wire that the blockages catch is not moved off them by more passes. Its net is routed again as in the
+# first two passes, onto the pins without the blockages and then mended with them.
+set violations [router_violations $report_dir/route_drc.rpt]
+if {$violations > 0} {
+  set nets [violation_nets $report_dir/route_drc.rpt]
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "route: $violations router violations, [llength $nets] nets routed again"
+  unblock_supply_bar_ends fakeregfile_128x64
+  detailed_route -output_drc $report_dir/route_drc_knots.rpt
+  block_supply_bar_ends fakeregfile_128x64 $::env(PNR_KIT_MACRO_LEF)
+  detailed_route -output_drc $report_dir/route_drc.rpt
+}
+set violations [router_violations $report_dir/route_drc.rpt]
+if {$violations > 0} {
+  error "route: $violations router violations left"
+}
 save_stage 5_route

@@ -210,6 +210,25 @@ proc router_violations {report} {
   return $count
 }
 
+# nets named by the router's violations in a report
+proc violation_nets {report} {
+  set in [open $report]
+  set text [read $in]
+  close $in
+  set block [ord::get_db_block]
+  set nets {}
+  foreach {all name} [regexp -all -inline -line {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "violation_nets: no net $name in the block"
+    }
+    if {$net ni $nets} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
 # the scan enable's case analysis is lifted for repair, because a constant net shows the timer no slew and
 # its tree would miss the limits in shift mode
 proc repair_electrical {scan_enable value} {
