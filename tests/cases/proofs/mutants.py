@@ -109,12 +109,21 @@ class Netlist:
         return os.path.basename(self.cells[name]["attributes"].get("src", "").split("|")[0])
 
 
+def source_line(path, text):
+    with open(os.path.join(ROOT, path)) as source:
+        lines = [number for number, line in enumerate(source, 1) if text in line]
+    if len(lines) != 1:
+        fail(f"expected one line of {path} with '{text}', found {len(lines)}")
+    return lines[0]
+
+
 def offset_reads(netlist, steps):
     # one read of full_offset[group] for each step of the full picker's round-robin loop
     last = netlist.bits("full_last_group")
+    line = source_line("rtl/bank/drain_picker.sv", "!full_choice_valid && full_offer[group]")
     found = {}
     for name, cell in netlist.cells.items():
-        if cell["type"] != "$memrd_v2" or not netlist.source(name).startswith("drain_picker.sv:107."):
+        if cell["type"] != "$memrd_v2" or not netlist.source(name).startswith(f"drain_picker.sv:{line}."):
             continue
         address = cell["connections"]["ADDR"]
         if address == last:
