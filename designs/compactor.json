@@ -70,7 +70,11 @@
       "+test=both_resets +seed=4",
       "+test=overlap",
       "+test=predecessor",
-      "+test=one_bank"
+      "+test=one_bank",
+      "+test=drain_starve +seed=5",
+      "+test=drain_starve +seed=6 +b_latency=1000",
+      "+test=retire_starve +seed=7",
+      "+test=lite_response_reset"
     ],
     "timescale": "1ns/1ps"
   },

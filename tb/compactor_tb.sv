@@ -32,6 +32,22 @@ module compactor_tb;
   // a held partial line is picked about 8 edges after its close, loses 16 cycles at the mask port, and the
   // empty cycle reaches the input 3 edges after the request, so about 27 records pass first
   localparam int HOLD_BUBBLE_RECORDS = 32;
+  localparam int RESPONSE_LINES = 128;
+  // A ready full line is picked within 16 turns of its group, and the group's turn comes back within 8 picks,
+  // so at most 128 other picks of its bank pass first. The drain arbiter passes at most three lines of other
+  // banks for each line of a waiting bank. Two more a bank cover the line itself and the held pick, and the
+  // write buffer ring and the drain, arbiter and AXI4 registers hold the rest.
+  localparam int PICKS_AHEAD = GROUP_SLOTS * 8;
+  localparam int LINES_AHEAD = BANKS * (PICKS_AHEAD + 2) + RING_LINES + 16;
+  // eligibility after the last record, picker stages, drain path, B registration, count and retire registers
+  localparam int CLOSE_PATH_CYCLES = 100;
+  localparam int STARVE_RECORDS = 16;
+  localparam int STARVE_RUN_CYCLES = 6000;
+  localparam int STARVE_SLOW_RUN_CYCLES = 9000;
+  localparam int SLOW_CLOSE_REPORTS = 20;
+  localparam int SLOW_ROUND_LIMIT = 6000;
+  // a close record captured at edge c sets its closed bit at c+8, so the choice at c+9 sees the wave ready
+  localparam int CLOSE_TO_READY = 9;
 
   // clocks
   real    period_ns;
@@ -179,7 +195,7 @@ module compactor_tb;
   endfunction
 
   // ray driver, retire sink and L2 settings
-  typedef enum int {GEN_NONE, GEN_WORKLOAD, GEN_RANDOM, GEN_ONE_BANK} generator_t;
+  typedef enum int {GEN_NONE, GEN_WORKLOAD, GEN_RANDOM, GEN_ONE_BANK, GEN_STARVE, GEN_RETIRE_TURNS} generator_t;
 
   generator_t generator;
   int ray_gap_percent;
@@ -344,6 +360,34 @@ module compactor_tb;
   logic [11:0] lite_held_address;
   logic [31:0] lite_held_data;
   logic [3:0]  lite_held_strobe;
+
+  // responses cut off by a lite reset, watched until the next request on their channel
+  bit        stale_watch_b;
+  bit        stale_watch_r;
+  longint    stale_b_seen;
+  longint    stale_r_seen;
+
+  // drain rotation: generic bounds, and the close-to-retire bound with its figures
+  int        line_drain_bound;
+  int        retire_bound;
+  longint    close_bound;
+  longint    close_longest;
+  longint    close_longest_ticks;
+  int        close_longest_wave;
+  longint    close_longest_at;
+  int        close_retires;
+  bit        starve_second;
+  int        starve_turn;
+
+  // retire rotation: one slow wave against the others
+  int        slow_wave;
+  bit        slow_opened;
+  bit        slow_closed;
+  int        slow_reports;
+  int        slow_behind;
+  int        slow_behind_wave [16];
+  bit        slow_missed;
+  longint    slow_retired;
 
   // generator helpers
   // Bases spread over all 40 address bits, each in a 128 KB region of its own with bits 31:30 at 01. Every
@@ -572,11 +616,82 @@ module compactor_tb;
     gen_left[wave]--;
   endfunction
 
+  // wave 0 on every other record without end, and waves 1 to WAVES-1 in turn on the others, each with
+  // STARVE_RECORDS full records from a fresh base before its close
+  function automatic void generate_starve();
+    int wave;
+    starve_second = !starve_second;
+    if (!starve_second) begin
+      if (gen_state[0] == GEN_FREE)
+        open_new_wave(0, take_base(1) + 64 * longint'(rng.below(256)), 0, 0);
+      else
+        push_record(next_data(0, 0));
+      return;
+    end
+    for (int step = 1; step < WAVES; step++) begin
+      wave = (starve_turn - 1 + step) % (WAVES - 1) + 1;
+      if (gen_state[wave] == GEN_FREE) begin
+        open_new_wave(wave, take_base(1) + 64 * longint'(rng.below(512)), STARVE_RECORDS, 0);
+        starve_turn = wave;
+        return;
+      end
+      if (gen_state[wave] == GEN_OPEN) begin
+        if (gen_left[wave] == 0) begin
+          push_record(close_record(wave));
+          gen_state[wave] = GEN_CLOSING;
+        end else begin
+          push_record(next_data(wave, 0));
+          gen_left[wave]--;
+        end
+        starve_turn = wave;
+        return;
+      end
+    end
+    push_record(next_data(int'(FILLER_WAVE), 0));
+  endfunction
+
+  // The slow wave opens and closes after SLOW_CLOSE_REPORTS reports of the others. The others open again
+  // in the cycle after their retire handshake and close at random, all with no data.
+  function automatic void generate_retire_turns();
+    int candidates[$];
+    int wave;
+    if (gen_state[slow_wave] == GEN_OPEN)
+      slow_opened = 1;
+    if (gen_state[slow_wave] == GEN_FREE && !slow_opened) begin
+      open_new_wave(slow_wave, take_base(1), 0, 0);
+      slow_opened = 1;
+      return;
+    end
+    if (gen_state[slow_wave] == GEN_OPEN && slow_reports >= SLOW_CLOSE_REPORTS) begin
+      push_record(close_record(slow_wave));
+      gen_state[slow_wave] = GEN_CLOSING;
+      slow_closed = 1;
+      return;
+    end
+    for (int w = 0; w < WAVES; w++)
+      if (w != slow_wave && gen_state[w] == GEN_FREE) begin
+        open_new_wave(w, take_base(1), 0, 0);
+        return;
+      end
+    for (int w = 0; w < WAVES; w++)
+      if (w != slow_wave && gen_state[w] == GEN_OPEN)
+        candidates.push_back(w);
+    if (candidates.size() > 0) begin
+      wave = candidates[rng.below(candidates.size())];
+      push_record(close_record(wave));
+      gen_state[wave] = GEN_CLOSING;
+      return;
+    end
+    push_record(next_data(int'(FILLER_WAVE), 0));
+  endfunction
+
   function automatic void refill();
     case (generator)
       GEN_WORKLOAD: generate_workload();
       GEN_RANDOM: generate_random();
       GEN_ONE_BANK: generate_one_bank();
+      GEN_STARVE: generate_starve();
+      GEN_RETIRE_TURNS: generate_retire_turns();
       default: ;
     endcase
   endfunction
@@ -616,6 +731,12 @@ module compactor_tb;
     string problem;
     int wave;
     wave = int'(retire_wave);
+    if (wave < WAVES && model.wave_state[wave] == WAVE_CLOSED) begin
+      if (close_bound > 0)
+        note_close_to_retire(wave);
+      if (generator == GEN_RETIRE_TURNS)
+        note_retire_turn(wave);
+    end
     problem = model.retire(wave, retire_bytes, retire_error, retire_rise);
     if (problem != "")
       miss(problem);
@@ -833,7 +954,7 @@ module compactor_tb;
       model.l2_ticks++;
     if (core_active && cycle % 64 == 0) begin
       string problem;
-      problem = model.overdue_line(LINE_DRAIN_BOUND);
+      problem = model.overdue_line(line_drain_bound);
       if (problem != "")
         miss_once("overdue_line", problem);
     end
@@ -842,10 +963,12 @@ module compactor_tb;
         retire_wait[w] = 0;
       end else if (m_axi_wready && !(retire_valid === 1'b1 && !retire_ready)) begin
         retire_wait[w]++;
-        if (retire_wait[w] == RETIRE_BOUND)
-          miss($sformatf("wave %0d closed and not retired in %0d ready cycles", w, RETIRE_BOUND));
+        if (retire_wait[w] == retire_bound)
+          miss($sformatf("wave %0d closed and not retired in %0d ready cycles", w, retire_bound));
       end
     end
+    if (core_active && close_bound > 0)
+      check_close_bound();
 
     // no-progress watchdogs
     if (ray_valid && ray_ready !== 1'b1 && core_active)
@@ -1255,6 +1378,76 @@ module compactor_tb;
     return -1;
   endfunction
 
+  // slots that still stage a line of the wave's present incarnation, as bank.slot
+  function automatic string staged_of_wave(int wave, output int count);
+    string text;
+    text = "";
+    count = 0;
+    for (int b = 0; b < BANKS; b++)
+      for (int s = 0; s < SLOTS; s++)
+        if (slot_state[b][s] == SLOT_STAGED && slot_waves[b][s][wave] &&
+            slot_incarnation[b][s][wave] == model.wave_incarnation[wave]) begin
+          text = {text, $sformatf(" %0d.%0d", b, s)};
+          count++;
+        end
+    return text;
+  endfunction
+
+  // close to retire, counted in cycles in which the L2 is ready on W
+  function automatic void check_close_bound();
+    for (int w = 0; w < WAVES; w++) begin
+      int incarnation;
+      int count;
+      string slots;
+      if (model.wave_state[w] != WAVE_CLOSED)
+        continue;
+      incarnation = model.wave_incarnation[w];
+      if (model.l2_ticks - model.close_tick[incarnation] <= close_bound)
+        continue;
+      slots = staged_of_wave(w, count);
+      miss_once($sformatf("close_bound_%0d", incarnation),
+                $sformatf("wave %0d closed at cycle %0d not retired in %0d W-ready cycles (%0d cycles), bound %0d, its lines staged at bank.slot%s",
+                          w, model.close_cycle[incarnation], model.l2_ticks - model.close_tick[incarnation],
+                          cycle - model.close_cycle[incarnation], close_bound, count == 0 ? " none" : slots));
+    end
+  endfunction
+
+  function automatic void note_close_to_retire(int wave);
+    int incarnation;
+    incarnation = model.wave_incarnation[wave];
+    close_retires++;
+    if (cycle - model.close_cycle[incarnation] > close_longest) begin
+      close_longest = cycle - model.close_cycle[incarnation];
+      close_longest_wave = wave;
+      close_longest_at = model.close_cycle[incarnation];
+    end
+    if (model.l2_ticks - model.close_tick[incarnation] > close_longest_ticks)
+      close_longest_ticks = model.l2_ticks - model.close_tick[incarnation];
+  endfunction
+
+  // reports that the slow wave waits behind once it is ready
+  function automatic void note_retire_turn(int wave);
+    longint ready_edge;
+    if (wave != slow_wave) begin
+      if (slow_opened)
+        slow_reports++;
+      if (!slow_closed || model.wave_state[slow_wave] != WAVE_CLOSED)
+        return;
+      ready_edge = model.close_cycle[model.wave_incarnation[slow_wave]] + CLOSE_TO_READY;
+      if (cycle < ready_edge)
+        return;
+      slow_behind++;
+      slow_behind_wave[wave]++;
+      if (slow_behind_wave[wave] == 2 && !slow_missed) begin
+        slow_missed = 1;
+        miss($sformatf("wave %0d reported twice while wave %0d waited ready since its close at cycle %0d, %0d reports",
+                       wave, slow_wave, ready_edge - CLOSE_TO_READY, slow_behind));
+      end
+    end else if (slow_closed) begin
+      slow_retired = cycle;
+    end
+  endfunction
+
   always @(negedge clk) begin
     macro_monitor_pkg::write_event_t by_bank [BANKS][$];
     bit discard;
@@ -1351,6 +1544,8 @@ module compactor_tb;
     bit          r;
     logic [31:0] rdata;
     logic [1:0]  rresp;
+    logic        bvalid;
+    logic        rvalid;
   } lite_sample_t;
 
   lite_sample_t lite_sample;
@@ -1400,7 +1595,10 @@ module compactor_tb;
         model.schedule_write(cycle + 2, lite_held_address, lite_held_data, lite_held_strobe);
         lite_address_held = 0;
         lite_data_held = 0;
+        stale_watch_b = 0;
       end
+      if (s_axil_arvalid && s_axil_arready === 1'b1)
+        stale_watch_r = 0;
     end
     if (lite_low) begin
       if (lite_low_edges == 0)
@@ -1423,6 +1621,8 @@ module compactor_tb;
     lite_sample.r = s_axil_rvalid === 1'b1 && s_axil_rready;
     lite_sample.rdata = s_axil_rdata;
     lite_sample.rresp = s_axil_rresp;
+    lite_sample.bvalid = s_axil_bvalid;
+    lite_sample.rvalid = s_axil_rvalid;
     lite_bvalid_previous <= (s_axil_bvalid === 1'b1) && !lite_low;
     lite_bresp_previous <= s_axil_bresp;
     lite_bready_last <= s_axil_bready;
@@ -1430,6 +1630,14 @@ module compactor_tb;
     lite_rdata_previous <= s_axil_rdata;
     lite_rresp_previous <= s_axil_rresp;
     lite_rready_last <= s_axil_rready;
+  end
+
+  // a response cut off by a lite reset never shows, judged in every clk cycle
+  always @(negedge clk) begin
+    if (stale_watch_b && s_axil_bvalid !== 1'b0 && stale_b_seen < 0)
+      stale_b_seen = cycle;
+    if (stale_watch_r && s_axil_rvalid !== 1'b0 && stale_r_seen < 0)
+      stale_r_seen = cycle;
   end
 
   // lite inputs change half a clk cycle after a lite edge, or at once when no edge is near
@@ -1754,6 +1962,7 @@ module compactor_tb;
              model.partial_bursts_judged, model.pressure_excused);
     $display("run %s: %0d allocations judged for the lowest free slot (%0d decided), %0d lines checked in the write buffer",
              test_name, allocations_judged, allocations_decided, lines_checked_in_ring);
+    $display("run %s: finished at cycle %0d", test_name, cycle);
     for (int b = 0; b < BANKS; b++)
       if (bank_writes_checked[b] == 0)
         miss($sformatf("no merge seen in bank %0d", b));
@@ -2895,6 +3104,244 @@ module compactor_tb;
     fill_bank(3, 1, 1);
   endtask
 
+  // Wave 0 refills the low slots of every picker group at once, and the full lines of waves 1 to 3 land above
+  // them. Each close must retire within the time that the picker's rotation allows, with the L2 at half rate
+  // on W, or with +b_latency, W always ready and every response that many cycles after its last beat.
+  task automatic run_drain_starve();
+    int latency;
+    int run_cycles;
+    retire_ready_percent = 100;
+    ray_gap_percent = 0;
+    aw_ready_percent = 100;
+    if ($value$plusargs("b_latency=%d", latency)) begin
+      w_ready_percent = 100;
+      b_latency_min = latency;
+      b_latency_max = latency;
+      // at latency L the response FIFO lets 128 lines issue in every L+1 cycles
+      line_drain_bound = (STAGED_LINES + RESPONSE_LINES - 1) / RESPONSE_LINES * (latency + 1) + 400;
+      retire_bound = line_drain_bound + latency + 800;
+      // the lines ahead issue 128 to a window of L+1 cycles, then the line's own response and the close path
+      close_bound = (LINES_AHEAD + RESPONSE_LINES - 1) / RESPONSE_LINES * (latency + 1) + latency +
+                    CLOSE_PATH_CYCLES;
+      run_cycles = STARVE_SLOW_RUN_CYCLES;
+    end else begin
+      w_ready_percent = 50;
+      b_latency_min = 1;
+      b_latency_max = 40;
+      // two beats for each line ahead, one in each W-ready cycle, then the longest response and the close path
+      close_bound = 2 * LINES_AHEAD + b_latency_max + CLOSE_PATH_CYCLES;
+      run_cycles = STARVE_RUN_CYCLES;
+    end
+    close_longest = -1;
+    close_longest_ticks = -1;
+    close_retires = 0;
+    starve_second = 0;
+    starve_turn = WAVES - 1;
+    generator = GEN_STARVE;
+    wait_cycles(run_cycles);
+    settle();
+    $display("run %s: W ready %0d%%, B %0d to %0d cycles, %0d waves retired from their close, bound %0d W-ready cycles",
+             test_name, w_ready_percent, b_latency_min, b_latency_max, close_retires, close_bound);
+    $display("run %s: longest close to retire %0d cycles, wave %0d closed at cycle %0d; longest in W-ready cycles %0d",
+             test_name, close_longest, close_longest_wave, close_longest_at, close_longest_ticks);
+    $display("FIGURE close_to_retire_cycles %0d", close_longest);
+    $display("FIGURE close_to_retire_ready_cycles %0d", close_longest_ticks);
+    if (close_retires < 2 * (WAVES - 1))
+      miss($sformatf("only %0d waves retired from their close", close_retires));
+    close_bound = 0;
+  endtask
+
+  // Wave slow_wave, in turn each wave, is made ready while the others keep becoming ready behind a retire
+  // port that takes a report in 5% of cycles. Once ready it must be reported behind at most WAVES-1 reports
+  // of the others, none of them twice.
+  task automatic run_retire_starve();
+    int longest_behind;
+    longint longest_wait;
+    retire_ready_percent = 5;
+    ray_gap_percent = 0;
+    longest_behind = -1;
+    longest_wait = -1;
+    for (int round = 0; round < 2 * WAVES; round++) begin
+      longint start;
+      longint closed_at;
+      slow_wave = WAVES - 1 - round % WAVES;
+      slow_opened = 0;
+      slow_closed = 0;
+      slow_reports = 0;
+      slow_behind = 0;
+      slow_missed = 0;
+      slow_retired = -1;
+      for (int w = 0; w < 16; w++)
+        slow_behind_wave[w] = 0;
+      generator = GEN_RETIRE_TURNS;
+      start = cycle;
+      while (slow_retired < 0 && cycle - start < SLOW_ROUND_LIMIT)
+        @(posedge clk);
+      @(negedge clk);
+      if (slow_retired < 0) begin
+        miss($sformatf("round %0d: wave %0d not reported in %0d cycles, closed %0d, %0d reports of other waves",
+                       round, slow_wave, SLOW_ROUND_LIMIT, slow_closed, slow_reports));
+        break;
+      end
+      closed_at = model.close_cycle[model.wave_incarnation[slow_wave]];
+      $display("run %s: round %0d, wave %0d closed at cycle %0d, reported at %0d, %0d cycles after its close, behind %0d reports",
+               test_name, round, slow_wave, closed_at, slow_retired, slow_retired - closed_at, slow_behind);
+      if (slow_behind > WAVES - 1 && !slow_missed)
+        miss($sformatf("wave %0d reported behind %0d reports of other waves, expected at most %0d", slow_wave,
+                       slow_behind, WAVES - 1));
+      if (slow_behind > longest_behind)
+        longest_behind = slow_behind;
+      if (slow_retired - closed_at > longest_wait)
+        longest_wait = slow_retired - closed_at;
+    end
+    generator = GEN_NONE;
+    $display("FIGURE retire_reports_waited_max %0d", longest_behind);
+    $display("FIGURE retire_close_to_report_cycles_max %0d", longest_wait);
+  endtask
+
+  // One transfer cut off by a lite reset of exactly two lite_clk edges, L1 and L1+1. The request is driven so
+  // that the chosen handshake falls at the chosen edge, and both valid outputs must stay low from just after L1
+  // on, with no response of the transfer after the reset either.
+  typedef enum int {CUT_READ_AT_L1, CUT_WRITE_AT_L1, CUT_B_WAITING, CUT_R_WAITING} lite_cut_t;
+
+  task automatic lite_cut(lite_cut_t kind, logic [11:0] address, logic [31:0] data);
+    string late;
+    bit setup_ok;
+    longint l1_cycle;
+
+    // an idle slave, then the request
+    stale_watch_b = 0;
+    stale_watch_r = 0;
+    stale_b_seen = -1;
+    stale_r_seen = -1;
+    @(posedge lite_clk);
+    @(negedge clk);
+    if (s_axil_bvalid !== 1'b0 || s_axil_rvalid !== 1'b0 || s_axil_awready !== 1'b1 || s_axil_arready !== 1'b1)
+      miss($sformatf("%s: the slave is not idle before the case", kind.name()));
+    setup_ok = 1;
+    s_axil_awaddr = address;
+    s_axil_wdata = data;
+    s_axil_wstrb = 4'hF;
+    s_axil_araddr = address;
+    case (kind)
+      CUT_READ_AT_L1: begin
+        s_axil_arvalid = 1'b1;
+        s_axil_rready = 1'b1;
+        s_axil_bready = 1'b1;
+        lite_rst_n = 1'b0;
+      end
+      CUT_WRITE_AT_L1: begin
+        s_axil_awvalid = 1'b1;
+        s_axil_wvalid = 1'b1;
+        s_axil_bready = 1'b1;
+        s_axil_rready = 1'b1;
+        @(posedge lite_clk);
+        @(negedge clk);
+        setup_ok = lite_sample.aw && lite_sample.w && !lite_sample.reset;
+        s_axil_awvalid = 1'b0;
+        s_axil_wvalid = 1'b0;
+        lite_rst_n = 1'b0;
+      end
+      CUT_B_WAITING: begin
+        s_axil_awvalid = 1'b1;
+        s_axil_wvalid = 1'b1;
+        s_axil_bready = 1'b0;
+        @(posedge lite_clk);
+        @(negedge clk);
+        s_axil_awvalid = 1'b0;
+        s_axil_wvalid = 1'b0;
+        repeat (2)
+          @(posedge lite_clk);
+        @(negedge clk);
+        lite_rst_n = 1'b0;
+      end
+      default: begin
+        s_axil_arvalid = 1'b1;
+        s_axil_rready = 1'b0;
+        @(posedge lite_clk);
+        @(negedge clk);
+        s_axil_arvalid = 1'b0;
+        repeat (2)
+          @(posedge lite_clk);
+        @(negedge clk);
+        lite_rst_n = 1'b0;
+      end
+    endcase
+
+    // L1: the planned handshake, or the response still waiting
+    @(posedge lite_clk);
+    @(negedge clk);
+    s_axil_arvalid = 1'b0;
+    if (!lite_sample.reset)
+      setup_ok = 0;
+    case (kind)
+      CUT_READ_AT_L1: setup_ok &= lite_sample.ar;
+      CUT_B_WAITING: setup_ok &= lite_sample.bvalid === 1'b1 && !lite_sample.b;
+      CUT_R_WAITING: setup_ok &= lite_sample.rvalid === 1'b1 && !lite_sample.r;
+      default: ;
+    endcase
+    if (!setup_ok)
+      miss($sformatf("%s: the transfer was not at its planned edge around L1 (cycle %0d)", kind.name(), cycle));
+
+    // the lite_clk cycle after L1, sampled just after L1, late in the cycle and at L1+1
+    l1_cycle = cycle;
+    late = "";
+    if (s_axil_bvalid !== 1'b0 || s_axil_rvalid !== 1'b0)
+      late = {late, $sformatf(" just after L1 (bvalid %b rvalid %b)", s_axil_bvalid, s_axil_rvalid)};
+    @(negedge clk);
+    if (s_axil_bvalid !== 1'b0 || s_axil_rvalid !== 1'b0)
+      late = {late, $sformatf(" before L1+1 (bvalid %b rvalid %b)", s_axil_bvalid, s_axil_rvalid)};
+    @(posedge lite_clk);
+    @(negedge clk);
+    if (lite_sample.bvalid !== 1'b0 || lite_sample.rvalid !== 1'b0)
+      late = {late, $sformatf(" at L1+1 (bvalid %b rvalid %b)", lite_sample.bvalid, lite_sample.rvalid)};
+    if (!lite_sample.reset)
+      miss($sformatf("%s: lite_rst_n not sampled low at L1+1", kind.name()));
+    if (late != "")
+      miss($sformatf("%s: AXI4-Lite valid output high in the cycle after L1 (cycle %0d):%s", kind.name(),
+                     l1_cycle, late));
+
+    // released for L0; an access in the first cycle after the reset, on the cut channel first
+    stale_watch_b = 1;
+    stale_watch_r = 1;
+    lite_rst_n = 1'b1;
+    s_axil_bready = 1'b0;
+    s_axil_rready = 1'b0;
+    if (kind == CUT_READ_AT_L1 || kind == CUT_R_WAITING) begin
+      lite_check(address);
+      wait_cycles(2 * int'(rng.range(0, 3)));
+      lite_write_checked(address, ~data, 4'hF);
+    end else begin
+      lite_write_checked(address, ~data, 4'hF);
+      wait_cycles(2 * int'(rng.range(0, 3)));
+      lite_check(address);
+    end
+    lite_check(address);
+    stale_watch_b = 0;
+    stale_watch_r = 0;
+    $display("run %s: %s, L1 at cycle %0d, valid outputs %s in the cycle after L1 and %s after the reset until a new request",
+             test_name, kind.name(), l1_cycle, late == "" ? "low" : "high",
+             stale_b_seen < 0 && stale_r_seen < 0 ? "low" : "high");
+    if (stale_b_seen >= 0)
+      miss($sformatf("%s: s_axil_bvalid high at cycle %0d after the reset, before a write was taken", kind.name(),
+                     stale_b_seen));
+    if (stale_r_seen >= 0)
+      miss($sformatf("%s: s_axil_rvalid high at cycle %0d after the reset, before a read was taken", kind.name(),
+                     stale_r_seen));
+  endtask
+
+  task automatic run_lite_response_reset();
+    for (int round = 0; round < 2; round++) begin
+      lite_cut(CUT_READ_AT_L1, 12'h040, 32'h0000_1234);
+      lite_cut(CUT_WRITE_AT_L1, 12'h00C, 32'h5A5A_0F0F + 32'(round));
+      lite_cut(CUT_B_WAITING, 12'h018, 32'h0123_4567 + 32'(round));
+      lite_cut(CUT_R_WAITING, 12'h00C, 32'h0000_0000);
+    end
+    program_layouts();
+    for (int i = 0; i < LAYOUTS; i++)
+      lite_check(12'(4 * i));
+  endtask
+
   initial begin
     int value;
 
@@ -2929,6 +3376,17 @@ module compactor_tb;
       error_responses[code] = 0;
     lite_address_held = 0;
     lite_data_held = 0;
+    stale_watch_b = 0;
+    stale_watch_r = 0;
+    stale_b_seen = -1;
+    stale_r_seen = -1;
+    line_drain_bound = LINE_DRAIN_BOUND;
+    retire_bound = RETIRE_BOUND;
+    close_bound = 0;
+    slow_wave = WAVES - 1;
+    slow_opened = 0;
+    slow_closed = 0;
+    slow_reports = 0;
     gen_open_target = 4;
     gen_length_min = 10;
     gen_length_max = 50;
@@ -3055,6 +3513,9 @@ module compactor_tb;
       "overlap": run_overlap();
       "predecessor": run_predecessor();
       "one_bank": run_one_bank();
+      "drain_starve": run_drain_starve();
+      "retire_starve": run_retire_starve();
+      "lite_response_reset": run_lite_response_reset();
       default: miss($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
