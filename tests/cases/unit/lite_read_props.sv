@@ -57,9 +57,16 @@ module unit_lite_read_props
     last_write_word <= write_word;
   end
 
+  // no response while the reset stage is set, so none for a transfer that the reset cuts off
+  always_comb begin
+    if (primed && lite_reset) begin
+      reset_quiet: assert (!s_axil_rvalid && !s_axil_bvalid);
+    end
+  end
+
   // a read returns the register's value at its address handshake, every bit of it
   always_ff @(posedge lite_clk) begin
-    if (primed && !last_reset && last_fire) begin
+    if (primed && !last_reset && !lite_reset && last_fire) begin
       read_answered: assert (s_axil_rvalid);
       if (last_word == WORD_DROPPED) begin
         read_dropped: assert (s_axil_rdata == last_dropped && s_axil_rresp == 2'b00);
@@ -71,7 +78,7 @@ module unit_lite_read_props
         read_unmapped: assert (s_axil_rdata == 32'd0 && s_axil_rresp == 2'b10);
       end
     end
-    if (primed && !last_reset && last_held) begin
+    if (primed && !last_reset && !lite_reset && last_held) begin
       read_held: assert (s_axil_rvalid && s_axil_rdata == last_rdata && s_axil_rresp == last_rresp);
     end
   end
@@ -84,7 +91,7 @@ module unit_lite_read_props
   end
 
   always_ff @(posedge lite_clk) begin
-    if (primed && !last_reset && last_commit) begin
+    if (primed && !last_reset && !lite_reset && last_commit) begin
       write_answered: assert (s_axil_bvalid);
       if (last_write_word == WORD_DROPPED) begin
         write_dropped: assert (s_axil_bresp == 2'b00);
