@@ -70,7 +70,8 @@
       "+test=drain_starve +seed=5",
       "+test=drain_starve +seed=6 +b_latency=1000",
       "+test=retire_starve +seed=7",
-      "+test=lite_response_reset"
+      "+test=lite_response_reset",
+      "+test=partial_order"
     ],
     "timescale": "1ns/1ps"
   },

@@ -50,6 +50,12 @@ module compactor_tb;
   localparam int SLOW_ROUND_LIMIT = 6000;
   // a close record captured at edge c sets its closed bit at c+8, so the choice at c+9 sees the wave ready
   localparam int CLOSE_TO_READY = 9;
+  // A held partial line loses at most 16 cycles at the mask port before its hold request, whose empty cycle
+  // reaches the bank 8 edges later, and the previous line's beats hold the read port for 2 more.
+  localparam int PARTIAL_PICK_CYCLES = 16 + 8 + 4;
+  // a close at edge c sets the eligible bit at c+6, whose offer is registered at c+7 and can be loaded from c+8
+  localparam int CLOSE_TO_PARTIAL_OFFER = CLOSE_TO_BANK + 3;
+  localparam int PARTIAL_FILL_RECORDS = 40;
 
   // clocks
   real    period_ns;
@@ -380,6 +386,11 @@ module compactor_tb;
   int        close_retires;
   bit        starve_second;
   int        starve_turn;
+
+  // partial picker order: the offset last picked in each group, and the last partial read of each bank
+  int        partial_last [BANKS][8];
+  longint    partial_read_at [BANKS];
+  longint    partial_picks_judged;
 
   // retire rotation: one slow wave against the others
   int        slow_wave;
@@ -1240,6 +1251,9 @@ module compactor_tb;
       end
       slots_held[b] = 0;
       line_drained_at[b].delete();
+      for (int g = 0; g < SLOTS / GROUP_SLOTS; g++)
+        partial_last[b][g] = 0;
+      partial_read_at[b] = -1;
       drained_lines[b].delete();
     end
     ring_second = 0;
@@ -1290,6 +1304,57 @@ module compactor_tb;
     slot_mask[bank][slot] |= record.positions;
   endfunction
 
+  // edge from which the partial picker sees a staged partial slot as ready, or -1 while it may not be
+  function automatic longint partial_ready_since(int bank, int slot);
+    longint since;
+    if (slot_state[bank][slot] != SLOT_STAGED || slot_mask[bank][slot] == '1)
+      return -1;
+    for (int s = 0; s < SLOTS; s++)
+      if (s != slot && slot_state[bank][s] != SLOT_FREE && slot_line[bank][s] == slot_line[bank][slot] &&
+          slot_order[bank][s] < slot_order[bank][slot])
+        return -1;
+    since = 0;
+    for (int w = 0; w < WAVES; w++)
+      if (slot_waves[bank][slot][w]) begin
+        if (!model.close_cycle.exists(slot_incarnation[bank][slot][w]))
+          return -1;
+        if (model.close_cycle[slot_incarnation[bank][slot][w]] + CLOSE_TO_PARTIAL_OFFER > since)
+          since = model.close_cycle[slot_incarnation[bank][slot][w]] + CLOSE_TO_PARTIAL_OFFER;
+      end
+    return since;
+  endfunction
+
+  // The partial picker takes, in each group, the first ready slot after the one it last picked there. The pick
+  // read now was loaded no earlier than the bank's previous partial read, so a slot ready since two edges before
+  // that read lies no nearer after the group's last pick than the slot read now.
+  function automatic void check_partial_order(int bank, int slot);
+    int group;
+    int last;
+    int reach;
+    bit judged;
+    group = slot / GROUP_SLOTS;
+    last = partial_last[bank][group];
+    reach = (slot % GROUP_SLOTS - last - 1 + 2 * GROUP_SLOTS) % GROUP_SLOTS;
+    judged = 0;
+    for (int offset = 0; offset < GROUP_SLOTS; offset++) begin
+      int other;
+      longint since;
+      other = group * GROUP_SLOTS + offset;
+      if (other == slot)
+        continue;
+      since = partial_ready_since(bank, other);
+      if (since < 0 || partial_read_at[bank] < 0 || since + 2 > partial_read_at[bank])
+        continue;
+      judged = 1;
+      if ((offset - last - 1 + 2 * GROUP_SLOTS) % GROUP_SLOTS < reach)
+        miss_once($sformatf("partial_order_%0d", bank),
+                  $sformatf("bank %0d read partial slot %0d while slot %0d, nearer after slot %0d last picked in its group, was ready since cycle %0d",
+                            bank, slot, other, group * GROUP_SLOTS + last, since));
+    end
+    if (judged)
+      partial_picks_judged++;
+  endfunction
+
   // lines of one address leave in the order of their slots, and a partial line needs its waves closed or a force
   function automatic void note_drain_read(int bank, int slot);
     longint line;
@@ -1307,6 +1372,11 @@ module compactor_tb;
       miss_once("line_order", $sformatf("bank %0d drained slot %0d of line 0x%0h %0d cycles after the line's previous slot",
                                         bank, slot, line, cycle - line_drained_at[bank][line]));
     line_drained_at[bank][line] = cycle;
+    if (slot_mask[bank][slot] != '1) begin
+      check_partial_order(bank, slot);
+      partial_last[bank][slot / GROUP_SLOTS] = slot % GROUP_SLOTS;
+      partial_read_at[bank] = cycle;
+    end
 
     open_wave = -1;
     if (slot_mask[bank][slot] != '1)
@@ -1962,6 +2032,7 @@ module compactor_tb;
              bank_writes_checked[1], bank_writes_checked[2], bank_writes_checked[3]);
     $display("run %s: %0d partial first bursts judged, %0d excused by bank pressure", test_name,
              model.partial_bursts_judged, model.pressure_excused);
+    $display("run %s: %0d partial reads judged for the order of their group", test_name, partial_picks_judged);
     $display("run %s: %0d allocations judged for the lowest free slot (%0d decided), %0d lines checked in the write buffer",
              test_name, allocations_judged, allocations_decided, lines_checked_in_ring);
     $display("run %s: finished at cycle %0d", test_name, cycle);
@@ -3209,6 +3280,55 @@ module compactor_tb;
     $display("FIGURE retire_close_to_report_cycles_max %0d", longest_wait);
   endtask
 
+  // Waves 0 to 3 stage one-byte lines in slots 0 to 3 of the bank, then wave 2 closes, wave 3 and wave 1
+  // follow, and wave 0's records keep the mask port busy. Wave 2's line is loaded alone, and when it issues
+  // the group's next ready slot after it is wave 3's, though wave 1's lies lower.
+  task automatic partial_round(int bank);
+    longint line [4];
+    for (int w = 0; w < 4; w++) begin
+      line[w] = fresh_line(bank);
+      push_record(open_record(w, line[w] << 6));
+      push_record(next_data(w, 1));
+    end
+    wait_queue_empty();
+    wait_cycles(MERGE_LATENCY + 2);
+    for (int w = 0; w < 4; w++)
+      if (staged_slot(bank, line[w]) != w)
+        miss($sformatf("bank %0d staged wave %0d's line in slot %0d, not in slot %0d", bank, w,
+                       staged_slot(bank, line[w]), w));
+    push_record(close_record(2));
+    push_record(close_record(3));
+    push_record(close_record(1));
+    for (int i = 0; i < PARTIAL_FILL_RECORDS; i++)
+      push_record(next_data(0, 1));
+    push_record(close_record(0));
+    wait_queue_empty();
+    wait_retired(RETIRE_BOUND);
+  endtask
+
+  // every partial read judged against the slots that wait ready in its group, and each close timed to its retire
+  task automatic run_partial_order();
+    retire_ready_percent = 100;
+    ray_gap_percent = 0;
+    aw_ready_percent = 100;
+    w_ready_percent = 100;
+    b_latency_min = 1;
+    b_latency_max = 40;
+    // 128 picks ahead in the partial picker, each within PARTIAL_PICK_CYCLES as no full line is staged and W is always ready, then B and the close path
+    close_bound = PICKS_AHEAD * PARTIAL_PICK_CYCLES + b_latency_max + CLOSE_PATH_CYCLES;
+    close_longest = -1;
+    close_longest_ticks = -1;
+    close_retires = 0;
+    for (int b = 0; b < BANKS; b++)
+      partial_round(b);
+    $display("run %s: %0d partial reads judged against a waiting slot of their group, %0d waves retired from their close, bound %0d cycles",
+             test_name, partial_picks_judged, close_retires, close_bound);
+    $display("FIGURE partial_close_to_retire_cycles %0d", close_longest);
+    if (partial_picks_judged < BANKS)
+      miss($sformatf("only %0d partial reads judged against a waiting slot", partial_picks_judged));
+    close_bound = 0;
+  endtask
+
   // One transfer cut off by a lite reset of exactly two lite_clk edges, L1 and L1+1. The request is driven so
   // that the chosen handshake falls at the chosen edge, and both valid outputs must stay low from just after L1
   // on, with no response of the transfer after the reset either.
@@ -3393,6 +3513,7 @@ module compactor_tb;
     line_drain_bound = LINE_DRAIN_BOUND;
     retire_bound = RETIRE_BOUND;
     close_bound = 0;
+    partial_picks_judged = 0;
     slow_wave = WAVES - 1;
     slow_opened = 0;
     slow_closed = 0;
@@ -3526,6 +3647,7 @@ module compactor_tb;
       "drain_starve": run_drain_starve();
       "retire_starve": run_retire_starve();
       "lite_response_reset": run_lite_response_reset();
+      "partial_order": run_partial_order();
       default: miss($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
