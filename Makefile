@@ -166,7 +166,7 @@ check-floorplan-bank: $(BANK_BUILD)/placed.def
 	$(check_env) CHECK_BLOCK=$(BANK) CHECK_DEF=$< CHECK_CHAINS=$(BANK_BUILD)/scan_chains.txt \
 	$(CHECK_RUN) scripts/check_floorplan.tcl
 
-# the check must fail on a macro turned by 90 degrees and a pin moved off its edge
+# the check must fail on a macro turned by 90 degrees, a pin moved off its edge and a die grown past the frozen outline
 check-floorplan-fault: $(BANK_BUILD)/placed.def
 	$(PYTHON) scripts/check_floorplan_fault.py $< $(BANK_BUILD)/fault.def
 	@if $(check_env) CHECK_BLOCK=$(BANK) CHECK_DEF=$(BANK_BUILD)/fault.def CHECK_CHAINS=$(BANK_BUILD)/scan_chains.txt \
@@ -174,6 +174,7 @@ check-floorplan-fault: $(BANK_BUILD)/placed.def
 	  cat $(BANK_BUILD)/fault.log; echo "check-floorplan-fault: the check passed a faulty floorplan"; exit 1; fi
 	@grep -E '^FAIL' $(BANK_BUILD)/fault.log
 	@grep -q '^FAIL orientation' $(BANK_BUILD)/fault.log && grep -q '^FAIL pin side' $(BANK_BUILD)/fault.log \
+	  && grep -q '^FAIL outline' $(BANK_BUILD)/fault.log \
 	  || { echo "check-floorplan-fault: the check failed for other reasons"; exit 1; }
 	@echo "check-floorplan-fault: the check failed as it should"
 

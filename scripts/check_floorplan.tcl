@@ -42,6 +42,16 @@ set utilization [expr {$area / (double([$core dx]) * [$core dy])}]
 verdict utilization [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
   [format "%.3f against %.2f +- %.2f" $utilization $target_utilization $utilization_tolerance]
 
+# outline: the die frozen at RTL freeze, core and margin
+lassign $bank_frozen_core frozen_width frozen_height
+set row_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu}]
+set margin [expr {ceil($core_margin / $row_height - 1e-9) * $row_height}]
+set die_width [expr {double([$die dx]) / $dbu}]
+set die_height [expr {double([$die dy]) / $dbu}]
+verdict outline [expr {abs($die_width - $frozen_width - 2 * $margin) < 0.001 && abs($die_height - $frozen_height - 2 * $margin) < 0.001}] \
+  [format "die %.3f x %.3f um against %.3f x %.3f um" $die_width $die_height \
+    [expr {$frozen_width + 2 * $margin}] [expr {$frozen_height + 2 * $margin}]]
+
 # macro orientation: mirrored copies only, never a quarter turn
 set turned {}
 foreach inst $macros {

@@ -18,7 +18,11 @@ if match:
     text = text[:match.start()] + match.group(1) + str(die_top) + match.group(4) + "S" + text[match.end():]
     moved = 1
 
-if not (turned and moved):
-    sys.exit(f"check_floorplan_fault: turned {turned} macros and moved {moved} pins in {source}")
+# one row taller and one site wider than the frozen outline
+grown = f"DIEAREA ( {die.group(1)} {die.group(2)} ) ( {int(die.group(3)) + 54} {die_top + 270} )"
+text, regrown = re.subn(r"^DIEAREA \( -?\d+ -?\d+ \) \( -?\d+ -?\d+ \)", grown, text, count=1, flags=re.M)
+
+if not (turned and moved and regrown):
+    sys.exit(f"check_floorplan_fault: turned {turned} macros, moved {moved} pins and grew {regrown} outlines in {source}")
 open(target, "w").write(text)
-print(f"check_floorplan_fault: {target} has a macro turned to E and a pin on the north edge")
+print(f"check_floorplan_fault: {target} has a macro turned to E, a pin on the north edge and a grown die")

@@ -31,7 +31,6 @@ if {[llength $macros] == 0} {
   error "floorplan: the netlist holds no macro"
 }
 set placed_estimate [expr {($cell_area + $swap_area) * $layout_growth + $macro_area}]
-set core_target [expr {$placed_estimate / $target_utilization}]
 
 # macro row in facing pairs
 set macro_master [[lindex $macros 0] getMaster]
@@ -63,16 +62,23 @@ set pairs [expr {[llength $macros] / 2}]
 set singles [expr {[llength $macros] % 2}]
 set row_width [expr {$pairs * (2 * $macro_pitch + $channel_width) + $singles * ($channel_width + $macro_pitch)}]
 
-set core_width [snap_up [expr {max(sqrt($core_target), $row_width)}] $site_width]
-set core_height [snap_up [expr {$core_target / $core_width}] $row_height]
+# frozen core, which the estimate and the macro row must fit
+lassign $bank_frozen_core core_width core_height
+set estimate_utilization [expr {$placed_estimate / ($core_width * $core_height)}]
+if {$estimate_utilization > $target_utilization + $utilization_tolerance} {
+  error [format "floorplan: the placed estimate needs %.1f%% of the frozen core" [expr {100 * $estimate_utilization}]]
+}
+if {$row_width > $core_width} {
+  error [format "floorplan: the macro row of %.2f um is wider than the frozen core" $row_width]
+}
 set margin [snap_up $core_margin $row_height]
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
-puts [format "floorplan: cells %.1f um2 (+%.1f scan), macros %.1f um2, core %.2f x %.2f um, channel %.2f um" \
-  $cell_area $swap_area $macro_area $core_width $core_height $channel_width]
+puts [format "floorplan: cells %.1f um2 (+%.1f scan), macros %.1f um2, core %.2f x %.2f um, channel %.2f um, estimate %.1f%%" \
+  $cell_area $swap_area $macro_area $core_width $core_height $channel_width [expr {100 * $estimate_utilization}]]
 
 # spare width widens the channels
 set channels [expr {$pairs + $singles}]

@@ -34,6 +34,9 @@ set scan_tail_reach 15
 # floorplan
 set target_utilization 0.50
 set utilization_tolerance 0.05
+# The bank's core was set at RTL freeze from the placed, scanned bank of that time, which gives the die of
+# 138.078 x 138.240 um. The outline never grows, so later RTL is checked against it and does not resize it.
+set bank_frozen_core {135.918 136.080}
 # allowance for tree, hold and repair buffers
 set layout_growth 1.15
 set core_margin 1.08
