@@ -10,7 +10,8 @@ is part of *Ray write-back compactor: specification* and
 pass over the fixed architecture, and R14 in the timing of the routed top.
 V1 to V5, at the end, are faults that every bench run of release 1.1 would
 have let pass, found by reading the specification, the interface and the
-bench against each other.
+bench against each other. D1 to D3 are faults of the RTL of release 1.3
+under steady load and in the AXI4-Lite reset.
 Figures are given for the design as it now stands (``WAVES`` = 4, 25 scan
 chains a bank and 18 at the top). Bench runs are named by their plusargs, and they and the ordering models are
 described in *Ray write-back compactor: specification*, section
@@ -370,3 +371,53 @@ was built.
      - The ECO stage's limit check, which failed the bank's change at
        11 ps over the slew limit before the moves were added, and the
        electrical check of both rehearsal runs
+
+Order of drains and reports in release 1.3
+------------------------------------------
+
+A reading of release 1.3 found three faults of the RTL that every bench run
+passed. Each case is legal at the ports. The fixes changed the RTL, and the
+bench runs named below fail on the RTL of release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 28 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - D1
+     - serious
+     - Wave 0 sends full records in every other cycle, and waves 1 to 3
+       take turns in the others with 8 full lines each. Each picker group
+       registered its lowest ready slot, and the directory refills the
+       lowest free slots at once, so group 0 gave all its picks to slots 0
+       to 3 while full lines above them waited. In the bench a wave
+       retired up to 4,973 cycles after its close, and 10,150 with
+       responses 1,000 cycles after the last beat.
+     - Each group of both pickers takes the first ready slot after the one
+       it last picked there, so a slot that stays ready is picked within
+       128 picks.
+     - ``+test=drain_starve`` (both loads), ``+test=partial_order`` and the
+       order check of every partial read
+   * - D2
+     - serious
+     - With ``retire_ready`` high in 5% of cycles, wave 3 closes while
+       waves 0 to 2 keep opening and closing empty. The lowest ready wave
+       was chosen, so in the bench a ready wave waited behind up to 14
+       reports, each of the lower waves reported more than once, and the
+       wait has no bound.
+     - The first ready wave after the wave last reported is chosen, so a
+       ready wave waits behind at most ``WAVES`` - 1 reports.
+     - ``+test=retire_starve``
+   * - D3
+     - serious
+     - ``lite_rst_n`` sampled low at L1 with a read handshaken at L1, a
+       write taking effect at L1 or a response waiting at L1.
+       ``s_axil_rvalid`` or ``s_axil_bvalid`` stayed high for the whole
+       ``lite_clk`` cycle after L1, during reset, against AXI's reset rule.
+     - Both valid outputs are ANDed with the inverse of the first lite
+       reset stage, as the ready outputs are.
+     - ``+test=lite_response_reset`` and the AXI4-Lite unit proof

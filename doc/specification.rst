@@ -2004,7 +2004,10 @@ holds each reset low for exactly its minimum, so ``rst_n`` is sampled low at
 ``ray_ready``, ``retire_valid``, ``m_axi_awvalid``, ``m_axi_wvalid`` and
 ``m_axi_bready`` to be low from edge R1+1 of a ``rst_n`` reset, and
 ``s_axil_bvalid`` and ``s_axil_rvalid`` from the third ``lite_clk`` edge of
-a ``lite_rst_n`` reset. Its L2 model answers the bursts that a run marks
+a ``lite_rst_n`` reset (``+test=lite_response_reset`` checks them from just
+after L1). Every partial drain read is checked against the partial slots
+that the bench knows to be ready in its group, none of which may lie nearer
+after the slot last picked there. Its L2 model answers the bursts that a run marks
 as errors with EXOKAY, SLVERR and DECERR in turn, and stores their data.
 
 Wave bases are spread over all 40 address bits, each in a 128 KB region of
@@ -2114,11 +2117,52 @@ runs are selected by plusargs:
        hole below a full line that leaves, with the slots under it held,
        and the next line must take the hole.
      - R9
+   * - ``+test=drain_starve +seed=5``
+     - Wave 0 sends full records in every other input cycle without end, so
+       its lines take the lowest free slots again as soon as they drain.
+       Waves 1 to 3 take the other cycles in turn, each sending 8 full lines
+       from a random base, closing and opening again after its retire.
+       W is ready in half the cycles and every response comes 1 to 40
+       cycles after the last beat. For 5,400 cycles each wave must retire
+       within 1,340 W-ready cycles of its close: 600 lines can be ahead of
+       its last line (each bank's 128 picks and the held pick, four banks in
+       turn, the ring and the registers), two beats each, then the response
+       and the close path.
+     - D1
+   * - ``+test=drain_starve +seed=6 +b_latency=1000``
+     - As seed 5 for 8,500 cycles, with W always ready and every response
+       1,000 cycles after the last beat, so 128 lines leave in every 1,001
+       cycles. The bound from close to retire is 6,105 cycles, and the
+       bench's own drain and retire bounds are widened to what the
+       response FIFO allows at that latency.
+     - D1
+   * - ``+test=retire_starve +seed=7``
+     - ``retire_ready`` high in 5% of cycles. Each wave in turn opens and,
+       after 20 reports of the others, closes with no data, while the
+       others open again in the cycle after their retire and close with no
+       data. Once the slow wave is ready, no other wave may be reported
+       twice before it.
+     - D2
+   * - ``+test=lite_response_reset``
+     - ``lite_rst_n`` low for exactly 2 ``lite_clk`` edges with a read
+       handshaken at L1, a write whose AW and W handshakes fall at L1-1, a
+       B response and an R response waiting at L1, each twice. Both valid
+       outputs must be low just after L1, late in that cycle and at L1+1,
+       no response of the cut transfer may follow, and an access in the
+       first cycle after the reset must work.
+     - D3
+   * - ``+test=partial_order``
+     - In each bank in turn, four waves stage one-byte lines in slots 0 to
+       3, wave 2 closes, then waves 3 and 1, and records of wave 0 keep the
+       mask port busy. Wave 2's line is picked alone, and the next partial
+       read must be wave 3's slot, not the lower slot of wave 1. Each wave
+       must retire within 3,724 cycles of its close.
+     - D1
 
 The bank's sign-off uses the same bench and runs, with the bank checked at
 the instance ``u_bank0``.
 
-Measured in run 30 (release 1.2, commit f7eb17b) by the sign-off bench on the RTL:
+Measured in run 36 by the sign-off bench on the RTL:
 
 .. list-table::
    :header-rows: 1
