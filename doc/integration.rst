@@ -363,17 +363,16 @@ overlap.
        keeps running, and a data record that meets an invalid descriptor
        is dropped.
 
-Every ready output, and every valid output of the ``clk`` ports, falls right
-after the first edge that samples its reset low, and a handshake at that
-edge is void. The AXI4 master's valid outputs stay low from the cycle after
-that edge. After ``rst_n`` is released, ``ray_ready`` rises after the
-third edge that samples it high. The AXI4 interconnect is reset by
-``rst_n`` under AXI's reset rule. The AXI4-Lite master is reset by
-``lite_rst_n`` and must still be in reset at the second ``lite_clk`` edge
-that samples it low, because a response cut off by the reset is still high
-in the cycle after the first. The derivation is in the specification,
-Resets and Minimum reset length, and the ports in the interface
-specification, Clocks, resets and test.
+Every ready output and every valid output falls right after the first edge
+that samples its reset low, and a handshake at that edge is void. The AXI4
+master's valid outputs stay low from the cycle after that edge. After
+``rst_n`` is released, ``ray_ready`` rises after the third edge that
+samples it high. The AXI4 interconnect is reset by ``rst_n`` under AXI's
+reset rule. The AXI4-Lite master is reset by ``lite_rst_n``, and a
+transfer handshaken at the first ``lite_clk`` edge that samples it low, or
+a response still waiting there, gets no response. The derivation is in the
+specification, Resets and Minimum reset length, and the ports in the
+interface specification, Clocks, resets and test.
 
 Scan
 ----
@@ -611,6 +610,11 @@ Two rehearsals of this path are kept in ``eco/``: ``error_status``, a
 sticky error status register at offset 0x048 of the top, and ``hold_gap``,
 a minimum gap of 16 cycles between a bank's hold requests. They are not
 changes of the design, and nothing of them reaches the released netlists.
+Their patches and sign-off configurations apply to the RTL and layout of
+commit 0f1098e (release 1.3), where ``make eco-rehearsals`` runs them. The
+present layout was made by a new run after the drain pickers changed, so
+``hold_gap`` no longer applies to its RTL, and neither ``make signoff`` nor
+the continuous-integration checks run the rehearsals.
 
 Estimates
 ---------

@@ -125,9 +125,8 @@ Each reset clears its own domain and nothing else:
        an invalid descriptor is dropped as the interface specification
        states.
 
-Every ready output, and every valid output of the ``clk`` ports, is its
-registered value ANDed with the inverse of the first reset stage of its
-domain. It falls right after the edge that samples the reset asserted, and a
+Every ready output and every valid output is its registered value ANDed
+with the inverse of the first reset stage of its domain. It falls right after the edge that samples the reset asserted, and a
 record or response handshaken at that edge is void. No ready output rises
 again until every register stage behind its port has left reset.
 
