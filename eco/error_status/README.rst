@@ -30,3 +30,6 @@ response and again after a lite reset alone, and the core_reset run after
 each of eight core resets, with one read placed one edge before the rise or
 at it. Writes to 0x048 of all ones and of zero are answered OKAY and change
 nothing.
+
+The patches apply to the RTL and bench of commit 0f1098e, whose layout the
+rehearsal was run on. The present layout does not need them.

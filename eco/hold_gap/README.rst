@@ -27,3 +27,6 @@ partial line waits behind a stalled L2 with the bank's drain path full, so
 every bubble is lost and the bank keeps asking. On the released RTL the
 requests come 9 cycles apart and the run fails, and with the patch they
 come 16 apart.
+
+The patches apply to the RTL and bench of commit 0f1098e, whose layout the
+rehearsal was run on. The present layout does not need them.
