@@ -67,11 +67,7 @@
       "+test=overlap",
       "+test=predecessor",
       "+test=one_bank",
-      "+test=drain_starve +seed=5",
-      "+test=drain_starve +seed=6 +b_latency=1000",
-      "+test=retire_starve +seed=7",
-      "+test=lite_response_reset",
-      "+test=partial_order"
+      "+test=fair_order +seed=1"
     ],
     "timescale": "1ns/1ps"
   },

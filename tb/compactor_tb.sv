@@ -42,8 +42,8 @@ module compactor_tb;
   // eligibility after the last record, picker stages, drain path, B registration, count and retire registers
   localparam int CLOSE_PATH_CYCLES = 100;
   localparam int STARVE_RECORDS = 16;
-  // a lowest-first picker fails each load three times and last at about cycle 5,600 and 8,700, so each window
-  // ends a little after its last failure
+  // a lowest-first picker fails each load three times, last at about 4,500 and 8,400 cycles into its phase, so
+  // each window ends a little after its last failure
   localparam int STARVE_RUN_CYCLES = 5400;
   localparam int STARVE_SLOW_RUN_CYCLES = 8500;
   localparam int SLOW_CLOSE_REPORTS = 20;
@@ -181,6 +181,7 @@ module compactor_tb;
   compactor_model model;
 
   int misses;
+  int miss_limit;
 
   bit reported [string];
 
@@ -195,7 +196,7 @@ module compactor_tb;
   function automatic void miss(string text);
     misses++;
     $display("MISS cycle %0d: %s", cycle, text);
-    if (misses >= 10) begin
+    if (misses >= miss_limit) begin
       $display("BENCH FAIL");
       $error("%0d misses, run stopped", misses);
       $finish;
@@ -374,6 +375,9 @@ module compactor_tb;
   bit        stale_watch_r;
   longint    stale_b_seen;
   longint    stale_r_seen;
+
+  // phase of a run of several loads
+  string     phase_name;
 
   // drain rotation: generic bounds, and the close-to-retire bound with its figures
   int        line_drain_bound;
@@ -2497,6 +2501,9 @@ module compactor_tb;
     lite_write(12'h080, 32'h1, 4'hF, response, aborted);
     program_layouts();
 
+    // transfers cut off at L1 by a reset of exactly two lite_clk edges
+    lite_response_cuts();
+
     // a wave after the resets
     start_waves(3, 1);
     for (int i = 0; i < 30; i++)
@@ -3179,15 +3186,14 @@ module compactor_tb;
 
   // Wave 0 refills the low slots of every picker group at once, and the full lines of waves 1 to 3 land above
   // them. Each close must retire within the time that the picker's rotation allows, with the L2 at half rate
-  // on W, or with +b_latency, W always ready and every response that many cycles after its last beat.
-  task automatic run_drain_starve();
-    int latency;
+  // on W, or with a latency, W always ready and every response that many cycles after its last beat.
+  task automatic run_drain_starve(int latency);
     int run_cycles;
     string figure_prefix;
     retire_ready_percent = 100;
     ray_gap_percent = 0;
     aw_ready_percent = 100;
-    if ($value$plusargs("b_latency=%d", latency)) begin
+    if (latency > 0) begin
       w_ready_percent = 100;
       b_latency_min = latency;
       b_latency_max = latency;
@@ -3215,21 +3221,24 @@ module compactor_tb;
     starve_turn = WAVES - 1;
     generator = GEN_STARVE;
     wait_cycles(run_cycles);
-    $display("run %s: generator stopped at cycle %0d", test_name, cycle);
+    $display("run %s: generator stopped at cycle %0d", phase_name, cycle);
 
     // faster responses only shorten the waits, so the bound still holds while the banks drain
     b_latency_min = 1;
     b_latency_max = 40;
     settle();
     $display("run %s: W ready %0d%%, B %0d to %0d cycles, %0d waves retired from their close, bound %0d W-ready cycles",
-             test_name, w_ready_percent, b_latency_min, b_latency_max, close_retires, close_bound);
+             phase_name, w_ready_percent, latency > 0 ? latency : 1, latency > 0 ? latency : 40, close_retires,
+             close_bound);
     $display("run %s: longest close to retire %0d cycles, wave %0d closed at cycle %0d; longest in W-ready cycles %0d",
-             test_name, close_longest, close_longest_wave, close_longest_at, close_longest_ticks);
+             phase_name, close_longest, close_longest_wave, close_longest_at, close_longest_ticks);
     $display("FIGURE %sclose_to_retire_cycles %0d", figure_prefix, close_longest);
     $display("FIGURE %sclose_to_retire_ready_cycles %0d", figure_prefix, close_longest_ticks);
     if (close_retires < 2 * (WAVES - 1))
       miss($sformatf("only %0d waves retired from their close", close_retires));
     close_bound = 0;
+    line_drain_bound = LINE_DRAIN_BOUND;
+    retire_bound = RETIRE_BOUND;
   endtask
 
   // Wave slow_wave, in turn each wave, is made ready while the others keep becoming ready behind a retire
@@ -3240,6 +3249,10 @@ module compactor_tb;
     longint longest_wait;
     retire_ready_percent = 5;
     ray_gap_percent = 0;
+    aw_ready_percent = 100;
+    w_ready_percent = 100;
+    b_latency_min = 4;
+    b_latency_max = 40;
     longest_behind = -1;
     longest_wait = -1;
     for (int round = 0; round < WAVES; round++) begin
@@ -3266,7 +3279,7 @@ module compactor_tb;
       end
       closed_at = model.close_cycle[model.wave_incarnation[slow_wave]];
       $display("run %s: round %0d, wave %0d closed at cycle %0d, reported at %0d, %0d cycles after its close, behind %0d reports",
-               test_name, round, slow_wave, closed_at, slow_retired, slow_retired - closed_at, slow_behind);
+               phase_name, round, slow_wave, closed_at, slow_retired, slow_retired - closed_at, slow_behind);
       if (slow_behind > WAVES - 1 && !slow_missed)
         miss($sformatf("wave %0d reported behind %0d reports of other waves, expected at most %0d", slow_wave,
                        slow_behind, WAVES - 1));
@@ -3275,9 +3288,12 @@ module compactor_tb;
       if (slow_retired - closed_at > longest_wait)
         longest_wait = slow_retired - closed_at;
     end
-    generator = GEN_NONE;
     $display("FIGURE retire_reports_waited_max %0d", longest_behind);
     $display("FIGURE retire_close_to_report_cycles_max %0d", longest_wait);
+
+    // the other waves stay open behind the last round
+    retire_ready_percent = 100;
+    settle();
   endtask
 
   // Waves 0 to 3 stage one-byte lines in slots 0 to 3 of the bank, then wave 2 closes, wave 3 and wave 1
@@ -3308,6 +3324,8 @@ module compactor_tb;
 
   // every partial read judged against the slots that wait ready in its group, and each close timed to its retire
   task automatic run_partial_order();
+    longint judged_before;
+    judged_before = partial_picks_judged;
     retire_ready_percent = 100;
     ray_gap_percent = 0;
     aw_ready_percent = 100;
@@ -3322,10 +3340,10 @@ module compactor_tb;
     for (int b = 0; b < BANKS; b++)
       partial_round(b);
     $display("run %s: %0d partial reads judged against a waiting slot of their group, %0d waves retired from their close, bound %0d cycles",
-             test_name, partial_picks_judged, close_retires, close_bound);
+             phase_name, partial_picks_judged - judged_before, close_retires, close_bound);
     $display("FIGURE partial_close_to_retire_cycles %0d", close_longest);
-    if (partial_picks_judged < BANKS)
-      miss($sformatf("only %0d partial reads judged against a waiting slot", partial_picks_judged));
+    if (partial_picks_judged - judged_before < BANKS)
+      miss($sformatf("only %0d partial reads judged against a waiting slot", partial_picks_judged - judged_before));
     close_bound = 0;
   endtask
 
@@ -3460,7 +3478,7 @@ module compactor_tb;
                      stale_r_seen));
   endtask
 
-  task automatic run_lite_response_reset();
+  task automatic lite_response_cuts();
     for (int round = 0; round < 2; round++) begin
       lite_cut(CUT_READ_AT_L1, 12'h040, 32'h0000_1234);
       lite_cut(CUT_WRITE_AT_L1, 12'h00C, 32'h5A5A_0F0F + 32'(round));
@@ -3470,6 +3488,27 @@ module compactor_tb;
     program_layouts();
     for (int i = 0; i < LAYOUTS; i++)
       lite_check(12'(4 * i));
+  endtask
+
+  // Each phase starts from a settled design with a seed of its own, and may stop the run after ten misses of
+  // its own, so that a failing phase still leaves the later ones to show theirs.
+  task automatic start_phase(string name, int unsigned phase_seed);
+    phase_name = {test_name, " ", name};
+    rng = new(64'(phase_seed) * 1000 + 64'(name.len()));
+    miss_limit = misses + 10;
+    $display("run %s: phase from cycle %0d, seed %0d", phase_name, cycle, phase_seed);
+  endtask
+
+  // the two drain loads, the retire rotation and the partial order in turn
+  task automatic run_fair_order();
+    start_phase("drain_starve", seed);
+    run_drain_starve(0);
+    start_phase("slow_drain_starve", seed + 1);
+    run_drain_starve(1000);
+    start_phase("retire_starve", seed + 2);
+    run_retire_starve();
+    start_phase("partial_order", seed + 3);
+    run_partial_order();
   endtask
 
   initial begin
@@ -3583,6 +3622,8 @@ module compactor_tb;
     stall_cycles = 0;
     last_progress = 0;
     misses = 0;
+    miss_limit = 10;
+    phase_name = test_name;
     bursts_issued = 0;
     bursts_with_error = 0;
     core_reset_seen = 0;
@@ -3644,10 +3685,7 @@ module compactor_tb;
       "overlap": run_overlap();
       "predecessor": run_predecessor();
       "one_bank": run_one_bank();
-      "drain_starve": run_drain_starve();
-      "retire_starve": run_retire_starve();
-      "lite_response_reset": run_lite_response_reset();
-      "partial_order": run_partial_order();
+      "fair_order": run_fair_order();
       default: miss($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
