@@ -2069,8 +2069,13 @@ runs are selected by plusargs:
        mask then reads 0, and a layout made valid without its mask appends
        nothing. The reset in each cycle of an AXI4-Lite write and of a
        read, each followed at once by an access. ``wstrb`` and unmapped
-       offsets.
-     - R3, R5
+       offsets. Then ``lite_rst_n`` low for exactly 2 ``lite_clk`` edges
+       with a read handshaken at L1, a write whose AW and W handshakes fall
+       at L1-1, a B response and an R response waiting at L1, each twice.
+       Both valid outputs must be low just after L1, late in that cycle and
+       at L1+1, no response of the cut transfer may follow, and an access
+       in the first cycle after the reset must work.
+     - R3, R5, D3
    * - ``+test=core_reset``
      - ``rst_n`` alone in mid-traffic with partial and full lines, bursts
        and responses outstanding and responses back to back, then new
@@ -2116,47 +2121,41 @@ runs are selected by plusargs:
        hole below a full line that leaves, with the slots under it held,
        and the next line must take the hole.
      - R9
-   * - ``+test=drain_starve +seed=5``
-     - Wave 0 sends full records in every other input cycle without end, so
-       its lines take the lowest free slots again as soon as they drain.
-       Waves 1 to 3 take the other cycles in turn, each sending 8 full lines
-       from a random base, closing and opening again after its retire.
-       W is ready in half the cycles and every response comes 1 to 40
-       cycles after the last beat. For 5,400 cycles each wave must retire
-       within 1,340 W-ready cycles of its close: 600 lines can be ahead of
-       its last line (each bank's 128 picks and the held pick, four banks in
-       turn, the ring and the registers), two beats each, then the response
-       and the close path.
-     - D1
-   * - ``+test=drain_starve +seed=6 +b_latency=1000``
-     - As seed 5 for 8,500 cycles, with W always ready and every response
-       1,000 cycles after the last beat, so 128 lines leave in every 1,001
-       cycles. The bound from close to retire is 6,105 cycles, and the
-       bench's own drain and retire bounds are widened to what the
-       response FIFO allows at that latency.
-     - D1
-   * - ``+test=retire_starve +seed=7``
-     - ``retire_ready`` high in 5% of cycles. Each wave in turn opens and,
-       after 20 reports of the others, closes with no data, while the
-       others open again in the cycle after their retire and close with no
-       data. Once the slow wave is ready, no other wave may be reported
-       twice before it.
-     - D2
-   * - ``+test=lite_response_reset``
-     - ``lite_rst_n`` low for exactly 2 ``lite_clk`` edges with a read
-       handshaken at L1, a write whose AW and W handshakes fall at L1-1, a
-       B response and an R response waiting at L1, each twice. Both valid
-       outputs must be low just after L1, late in that cycle and at L1+1,
-       no response of the cut transfer may follow, and an access in the
-       first cycle after the reset must work.
-     - D3
-   * - ``+test=partial_order``
-     - In each bank in turn, four waves stage one-byte lines in slots 0 to
-       3, wave 2 closes, then waves 3 and 1, and records of wave 0 keep the
-       mask port busy. Wave 2's line is picked alone, and the next partial
-       read must be wave 3's slot, not the lower slot of wave 1. Each wave
-       must retire within 3,724 cycles of its close.
-     - D1
+   * - ``+test=fair_order +seed=1``
+     - Four phases in turn, each started once every wave has retired and
+       the L2 is idle, and each with a seed of its own, 1 to 4. A phase may
+       stop the run after ten misses of its own.
+
+       First, wave 0 sends full records in every other input cycle without
+       end, so its lines take the lowest free slots again as soon as they
+       drain. Waves 1 to 3 take the other cycles in turn, each sending 8
+       full lines from a random base, closing and opening again after its
+       retire. W is ready in half the cycles and every response comes 1 to
+       40 cycles after the last beat. For 5,400 cycles each wave must
+       retire within 1,340 W-ready cycles of its close: 600 lines can be
+       ahead of its last line (each bank's 128 picks and the held pick,
+       four banks in turn, the ring and the registers), two beats each,
+       then the response and the close path.
+
+       Second, the same load for 8,500 cycles, with W always ready and
+       every response 1,000 cycles after the last beat, so 128 lines leave
+       in every 1,001 cycles. The bound from close to retire is 6,105
+       cycles, and the bench's own drain and retire bounds are widened to
+       what the response FIFO allows at that latency until the banks have
+       drained.
+
+       Third, ``retire_ready`` high in 5% of cycles. Each wave in turn
+       opens and, after 20 reports of the others, closes with no data,
+       while the others open again in the cycle after their retire and
+       close with no data. Once the slow wave is ready, no other wave may
+       be reported twice before it.
+
+       Last, in each bank in turn, four waves stage one-byte lines in slots
+       0 to 3, wave 2 closes, then waves 3 and 1, and records of wave 0
+       keep the mask port busy. Wave 2's line is picked alone, and the next
+       partial read must be wave 3's slot, not the lower slot of wave 1.
+       Each wave must retire within 3,724 cycles of its close.
+     - D1, D2
 
 The bank's sign-off uses the same bench and runs, with the bank checked at
 the instance ``u_bank0``.
