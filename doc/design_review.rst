@@ -400,8 +400,8 @@ bench runs named below fail on the RTL of release 1.3.
      - Each group of both pickers takes the first ready slot after the one
        it last picked there, so a slot that stays ready is picked within
        128 picks.
-     - ``+test=drain_starve`` (both loads), ``+test=partial_order`` and the
-       order check of every partial read
+     - ``+test=fair_order +seed=1`` (both drain loads and the partial
+       order phase) and the order check of every partial read
    * - D2
      - serious
      - With ``retire_ready`` high in 5% of cycles, wave 3 closes while
@@ -411,7 +411,7 @@ bench runs named below fail on the RTL of release 1.3.
        wait has no bound.
      - The first ready wave after the wave last reported is chosen, so a
        ready wave waits behind at most ``WAVES`` - 1 reports.
-     - ``+test=retire_starve``
+     - ``+test=fair_order +seed=1`` (retire phase)
    * - D3
      - serious
      - ``lite_rst_n`` sampled low at L1 with a read handshaken at L1, a
@@ -420,4 +420,5 @@ bench runs named below fail on the RTL of release 1.3.
        ``lite_clk`` cycle after L1, during reset, against AXI's reset rule.
      - Both valid outputs are ANDed with the inverse of the first lite
        reset stage, as the ready outputs are.
-     - ``+test=lite_response_reset`` and the AXI4-Lite unit proof
+     - ``+test=lite_reset`` (transfers cut at L1) and the AXI4-Lite unit
+       proof

@@ -2003,7 +2003,7 @@ holds each reset low for exactly its minimum, so ``rst_n`` is sampled low at
 ``ray_ready``, ``retire_valid``, ``m_axi_awvalid``, ``m_axi_wvalid`` and
 ``m_axi_bready`` to be low from edge R1+1 of a ``rst_n`` reset, and
 ``s_axil_bvalid`` and ``s_axil_rvalid`` from the third ``lite_clk`` edge of
-a ``lite_rst_n`` reset (``+test=lite_response_reset`` checks them from just
+a ``lite_rst_n`` reset (``+test=lite_reset`` also checks them from just
 after L1). Every partial drain read is checked against the partial slots
 that the bench knows to be ready in its group, none of which may lie nearer
 after the slot last picked there. Its L2 model answers the bursts that a run marks
