@@ -427,10 +427,10 @@ unit-fault-%: FORCE
 # same search on two unchanged units has found nothing.
 .PHONY: proofs proofs-fault proofs-difference proofs-bank
 PROOF_BUILD := $(BUILD)/proofs
-PROOFS := picker_step1 slot_followed_reset slot_eligible slot_full_reset slot_ready_after_reset
+PROOFS := picker_step1 slot_followed_reset slot_eligible slot_full_reset slot_ready_after_reset slot_waiting
 PROOFS_SBY := picker_partial_offer_rule drain_waves_valid
 PROOF_FAULTS := picker_all slot_valid_reset slot_tag_gate_open slot_full_reset_inverted \
-  slot_followed_reset_inverted slot_ready_valid_reset picker_partial_offer
+  slot_followed_reset_inverted slot_ready_valid_reset picker_partial_offer slot_waiting_low
 PROOF_FAULTS_SBY := picker_pick_valid_rule drain_count_without_take drain_word_unmasked
 PROOF_DIFFERENCE_CYCLES ?= 4
 PROOF_SBY_RUN = PYTHON=$(PYTHON) SBY=$(SBY) MUTANT_PROOF_BUDGET_S=$(MUTANT_PROOF_BUDGET_S) tests/cases/proofs/prove.sh
@@ -450,9 +450,10 @@ proofs:
 
 # each must be found unequal: the first bank mutant on all eight group reads, a slot whose valid bit ignores the
 # reset, a slot whose tag clock gate is always open, slots whose full or followed bit loads only in reset, a slot that
-# is ready after a reset edge, the picker's partial offer kept through the reset without the bank's rules, and with
-# them a partial pick kept through the reset, a drain side that counts waves without a take, and the top's drain with
-# the tag macro's write data compared while it is not written
+# is ready after a reset edge, a slot whose wait for its predecessor is never cleared, the picker's partial offer
+# kept through the reset without the bank's rules, and with them a partial pick kept through the reset, a drain side
+# that counts waves without a take, and the top's drain with the tag macro's write data compared while it is not
+# written
 proofs-fault:
 	@failed=""; \
 	for mutant in $(PROOF_FAULTS); do \

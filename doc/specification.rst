@@ -806,88 +806,90 @@ wave report (an OR of 128 wave sets) and the drain read (36 bits chosen from
    * - ``directory_slot``, 128 slots
      - 6,272
      - 256
-     - 12,483
-     - 19,011
+     - 12,440
+     - 18,968
      -
    * - ``line_directory`` outside the slots
      - 152
      - 0
-     - 4,622
-     - 4,774
+     - 4,595
+     - 4,747
      -
    * - shared by the directory, its slots and the merge
      - 0
      - 0
-     - 792
-     - 792
+     - 863
+     - 863
      -
    * - Line directory in all
      - 6,424
      - 256
-     - 17,897
-     - 24,577
+     - 17,898
+     - 24,578
      - 10,500
    * - ``byte_rotator``
      - 0
      - 0
-     - 2,222
-     - 2,222
+     - 2,239
+     - 2,239
      - 2,500
    * - ``bank_input``
      - 333
      - 1
-     - 152
-     - 486
+     - 153
+     - 487
      -
    * - ``line_merge``
      - 665
      - 2
-     - 1,196
-     - 1,863
+     - 1,183
+     - 1,850
      -
    * - ``drain_picker``
-     - 108
+     - 172
      - 0
-     - 2,065
-     - 2,173
+     - 3,352
+     - 3,524
      -
    * - ``drain_path``
      - 749
      - 3
-     - 1,670
-     - 2,422
+     - 1,714
+     - 2,466
      -
    * - ``reset_stage`` and other shared logic
      - 1
      - 0
-     - 49
-     - 50
+     - 51
+     - 52
      -
    * - Bank
-     - 8,280
+     - 8,344
      - 262
-     - 25,251
-     - 33,793
+     - 26,590
+     - 35,196
      - 22,000 as placed
 
 The directory's estimate is the 9,000 above plus the wave sets scaled to
 ``WAVES`` = 4, and the directory has 2.3 times that. The estimate allowed
-about 82 cells a slot (10,500 over 128 slots), and a slot has about 149: 49
-flip-flops, 2 clock gates and about 98 logic cells. The predecessor slot and
+about 82 cells a slot (10,500 over 128 slots), and a slot has about 148: 49
+flip-flops, 2 clock gates and about 97 logic cells. The predecessor slot and
 the waiting and followed bits, with their comparator, keep the order of two
 slots of one tag (see Order of slots with one tag). Of the slots' logic,
-3,620 cells (28 a slot) are exclusive-OR cells, which the two comparators
-use, and 2,967 (23 a slot) are inverters (``--masters
+3,540 cells (28 a slot) are exclusive-OR cells, which the two comparators
+use, and 3,086 (24 a slot) are inverters (``--masters
 u_line_directory.u_slot``). The library's flip-flops have an inverted output
 only (``QN``) and synthesis keeps the polarity of every register, so many of
 these inverters stand at flip-flop outputs. The searches, the encoders, the
-wave report and the drain read outside the slots add 4,774 cells.
+wave report and the drain read outside the slots add 4,747 cells.
 
 The rotator is within its estimate. The estimate left about 7,500 cells of
 the bank for the input register, the merge, the drain and the buffers that
-layout adds. These four units have 6,944 cells at synthesis, and layout adds
-5,237 to the bank in run 27. The picker searches the 128 slots twice, for
-full and for partial lines (see Picker and hold request).
+layout adds. These four units have 8,327 cells at synthesis, and layout adds
+4,855 to the bank in run 36, its 306 spare cells included. The picker
+searches each group of 16 slots twice for full lines and twice for partial
+lines, from slot 0 and from the slot after its last pick there (see Picker
+and hold request).
 
 The first estimate gave the top no split by unit. Its units at synthesis:
 
@@ -1000,7 +1002,7 @@ keep a name from the netlist::
   python3 scripts/cell_counts.py def build/compactor/final.def \
     --netlist build/compactor/synth.v
 
-These figures depend on the layout run, and both columns are from run 27.
+These figures depend on the layout run, and both columns are from run 36.
 ``make hold-classes`` sorts the hold buffers of both levels by path class,
 and the record of run 26 lists them before and after the changes of that
 run.
@@ -1013,45 +1015,49 @@ run.
      - Bank
      - Top
    * - From synthesis
-     - 33,161
-     - 16,405
+     - 34,851
+     - 16,295
    * - Hold buffers
-     - 609
-     - 1,636
+     - 796
+     - 1,812
    * - Timing and electrical repair
-     - 3,067
-     - 4,835
+     - 2,748
+     - 5,278
    * - Clock tree, clock gate copies and macro clock buffers
-     - 775
-     - 405
+     - 563
+     - 479
    * - Port buffers
-     - 723
-     - 550
-   * - Tie cells split by layout
-     - 63
-     - 325
+     - 724
+     - 554
+   * - Tie cells split by layout, the spare groups' ties included
+     - 97
+     - 357
+   * - Spare gates and flip-flops
+     - 272
+     - 224
    * - Routed
-     - 38,398
-     - 24,156
+     - 40,051
+     - 24,999
    * - Taps and row ends
      - 2,982
      - 1,546
 
-Layout removed 632 of the bank's synthesized cells and 263 of the top's.
+Layout removed 345 of the bank's synthesized cells and 441 of the top's.
 The routed count leaves out taps, fillers and macros, and the compactor
-holds 4 x 38,398 + 24,156 = 177,748 routed cells, 4,072 hold buffers among
-them. The bank's layout adds 5,237 cells. The estimate's 7,500 cells were
-to hold these as well as the 6,944 cells of the input register, merge and
-drain units (see Cells by unit), and the two together exceed it by 4,681.
-The top's layout adds 7,751 cells, a fifth of them hold buffers.
+holds 4 x 40,051 + 24,999 = 185,203 routed cells, 5,000 hold buffers among
+them. The bank's layout adds 4,855 cells, 306 spare cells among them. The
+estimate's 7,500 cells were to hold these as well as the 8,327 cells of the
+input register, merge, picker and drain units (see Cells by unit), and the
+two together exceed it by 5,682. The top's layout adds 8,263 cells, a fifth
+of them hold buffers.
 
 Bank size
 ~~~~~~~~~
 
 Utilization counts standard cells, taps and macros over the core of the
-placed bank and is 50%. The floorplan sizes the core from the synthesized
-netlist, with the scan flip-flops costed exactly and an allowance for the
-cells that layout adds. At RTL freeze this gave:
+placed bank and is 50%. At RTL freeze the core was sized from the
+synthesized netlist, with the scan flip-flops costed exactly and an
+allowance for the cells that layout adds. This gave:
 
 .. list-table::
    :header-rows: 1
@@ -1081,6 +1087,13 @@ In the bank's layout of run 22 its cells take 6,072.3 um2 when placed and
 6,363.9 um2 after repair, 9.1% more than the scanned netlist and within the
 15% allowed. With taps and macros that is 47.0% of the core when placed and
 48.5% when routed and after repair.
+
+The core has not changed since. The floorplan takes it from the flow's
+settings and checks each later netlist's estimate against it, and fails
+above 55%. The netlist of run 36, with the rotating pickers, has 35,196
+cells of 5,360.8 um2 (608.3 um2 more as scan flip-flops), whose estimate
+needs 50.8% of the core. Its layout fills 48.3% of the core when placed and
+49.0% when routed and after repair.
 
 The nine macros stand in one row against the north edge, away from the
 ports, in four facing pairs and a single macro. The pins of a pair (left
@@ -2459,6 +2472,12 @@ facts of the design:
   output is gated by ``valid``, and an allocation clears it. The state
   clock gate opens more often, but each register keeps its own load
   condition.
+* Bank 100. ``waiting`` is then also cleared in a slot that is invalid or
+  not waiting. In the first it is read only through ``ready``, which needs
+  ``valid``, and an allocation loads it, and in the second it is already
+  clear. As for bank 104, only the state clock gate opens more often.
+* Bank 105 is the reset hold of ``full`` in another slot, so the proof of
+  bank 98 (seed 2) covers it.
 * Top 11 (seed 2). ``partial_offer`` differs only after a reset edge that
   meets a ready slot. The bank's reset lasts 2 edges or more, and at every
   edge after the first no slot is valid, so the last edge clears the offer

@@ -192,6 +192,21 @@ def valid_and_not_eligible(netlist):
     return [(found[0], "Y", 0, "const1", "'valid & ~eligible' in becomes_eligible")]
 
 
+def valid_and_waiting(netlist):
+    valid = netlist.bits("valid")
+    waiting = netlist.bits("waiting")
+    found = [name for name, cell in netlist.cells.items()
+             if cell["type"] == "$and" and cell["connections"]["A"] == valid and cell["connections"]["B"] == waiting]
+    if len(found) != 1:
+        fail(f"expected one 'valid & waiting', found {len(found)}")
+    return [(found[0], "Y", 0, "const1", "'valid & waiting' in predecessor_gone")]
+
+
+def valid_and_waiting_low(netlist):
+    cell, pin, bit, mode, description = valid_and_waiting(netlist)[0]
+    return [(cell, pin, bit, "const0", "'valid & waiting' at 0 in predecessor_gone, so waiting is never cleared")]
+
+
 def ready_mask(netlist):
     # the wrapper's AND of each ready output with ~reset_seen
     found = []
@@ -218,9 +233,11 @@ MUTANTS = {
                             lambda netlist: reset_hold(netlist, "followed")),
     "slot_eligible": ("directory_slot", "bank 104, bank 18 (seed 2): 'valid & ~eligible' at 1 in becomes_eligible",
                       valid_and_not_eligible),
+    "slot_waiting": ("directory_slot", "bank 100: 'valid & waiting' at 1 in predecessor_gone", valid_and_waiting),
+    "slot_waiting_low": ("directory_slot", "'valid & waiting' at 0 in predecessor_gone", valid_and_waiting_low),
     "bank_waves_reset": ("compactor_bank", "bank 92: reset lost as the condition of slot 125's waves",
                          lambda netlist: reset_hold(netlist, "u_line_directory.g_slot[125].u_slot.waves")),
-    "slot_full_reset": ("directory_slot", "bank 98 (seed 2): reset lost as the condition of full",
+    "slot_full_reset": ("directory_slot", "bank 105, bank 98 (seed 2): reset lost as the condition of full",
                         lambda netlist: reset_hold(netlist, "full")),
     "picker_partial_offer": ("drain_picker", "top 11 (seed 2): reset lost as the condition of partial_offer",
                              lambda netlist: reset_hold(netlist, "partial_offer")),
