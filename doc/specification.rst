@@ -2512,7 +2512,7 @@ that share their power-up state. The mutant also differs on a bank whose
      - Method
      - Result
      - Time (one thread)
-   * - 3, ``drain_picker.sv`` line 107, bit 3 of ``full_offset[group]`` at 0
+   * - 3, ``drain_picker.sv`` line 120, bit 3 of ``full_offset[group]`` at 0
        in the read of the first step
      - ``drain_picker``
      - equivalence checker from reset
@@ -2525,8 +2525,8 @@ that share their power-up state. The mutant also differs on a bank whose
      - equivalence checker from reset
      - proved
      - 1 s
-   * - 98 (seed 2), ``directory_slot.sv`` line 92, the reset lost as the
-       condition of ``full`` in slot 72
+   * - 98 (seed 2) and 105, ``directory_slot.sv`` line 92, the reset lost as
+       the condition of ``full`` in slots 72 and 38
      - ``directory_slot``
      - equivalence checker from reset
      - proved
@@ -2537,6 +2537,12 @@ that share their power-up state. The mutant also differs on a bank whose
      - equivalence checker from reset
      - proved
      - 1 s
+   * - 100, ``directory_slot.sv`` line 66, ``valid & waiting`` at 1 in slot
+       53
+     - ``directory_slot``
+     - equivalence checker from reset
+     - proved
+     - 7 s
    * - top 11 (seed 2), ``drain_picker.sv`` line 82, the reset lost as the
        condition of ``partial_offer`` in bank 1
      - ``drain_picker`` with the bank's reset rules
