@@ -1,44 +1,58 @@
 name,figure,value
 compactor,bench_bytes_out_per_cycle,31.88
+compactor,bench_close_to_retire_cycles,1147
+compactor,bench_close_to_retire_ready_cycles,567
 compactor,bench_latency_bank0_cycles,6
 compactor,bench_latency_bank1_cycles,6
 compactor,bench_latency_bank2_cycles,6
 compactor,bench_latency_bank3_cycles,6
 compactor,bench_one_bank_bytes_out_per_cycle,28.262
 compactor,bench_one_bank_records_per_cycle,1
+compactor,bench_partial_close_to_retire_cycles,101
 compactor,bench_records_per_cycle,1
-compactor,cell_area_um2,3779.21
+compactor,bench_retire_close_to_report_cycles_max,61
+compactor,bench_retire_reports_waited_max,3
+compactor,bench_slow_response_close_to_retire_cycles,5618
+compactor,bench_slow_response_close_to_retire_ready_cycles,5618
+compactor,cell_area_um2,3818.81
 compactor,core_area_um2,20227.7
 compactor,die_area_um2,99893.8
 compactor,excepted_endpoints,118
 compactor,exceptions,3
-compactor,hold_slack_ns,0.011911
+compactor,hold_slack_ns,0.009845
 compactor,period_ns,1
-compactor,power_mw,383.107
-compactor,setup_slack_ns,0.063798
-compactor,synth_cells,16668
-compactor,timed_endpoints,27482
-compactor,wire_length_um,415088
+compactor,power_mw,383.094
+compactor,setup_slack_ns,0.069017
+compactor,synth_cells,16736
+compactor,timed_endpoints,27430
+compactor,wire_length_um,411323
 compactor_bank,bench_bytes_out_per_cycle,31.88
+compactor_bank,bench_close_to_retire_cycles,1147
+compactor_bank,bench_close_to_retire_ready_cycles,567
 compactor_bank,bench_latency_bank0_cycles,6
 compactor_bank,bench_latency_bank1_cycles,6
 compactor_bank,bench_latency_bank2_cycles,6
 compactor_bank,bench_latency_bank3_cycles,6
 compactor_bank,bench_one_bank_bytes_out_per_cycle,28.262
 compactor_bank,bench_one_bank_records_per_cycle,1
+compactor_bank,bench_partial_close_to_retire_cycles,101
 compactor_bank,bench_records_per_cycle,1
-compactor_bank,cell_area_um2,6300.59
+compactor_bank,bench_retire_close_to_report_cycles_max,61
+compactor_bank,bench_retire_reports_waited_max,3
+compactor_bank,bench_slow_response_close_to_retire_cycles,5618
+compactor_bank,bench_slow_response_close_to_retire_ready_cycles,5618
+compactor_bank,cell_area_um2,6450.59
 compactor_bank,core_area_um2,18495.7
 compactor_bank,die_area_um2,19087.9
 compactor_bank,excepted_endpoints,25
 compactor_bank,exceptions,3
-compactor_bank,hold_slack_ns,0.007944
+compactor_bank,hold_slack_ns,0.009991
 compactor_bank,period_ns,1
-compactor_bank,power_mw,81.8568
-compactor_bank,setup_slack_ns,0.062411
-compactor_bank,synth_cells,33793
-compactor_bank,timed_endpoints,36879
-compactor_bank,wire_length_um,422006
+compactor_bank,power_mw,81.7867
+compactor_bank,setup_slack_ns,0.054962
+compactor_bank,synth_cells,35196
+compactor_bank,timed_endpoints,37135
+compactor_bank,wire_length_um,418620
 compactor_bank_hold_gap,bench_bytes_out_per_cycle,31.88
 compactor_bank_hold_gap,bench_latency_bank0_cycles,6
 compactor_bank_hold_gap,bench_latency_bank1_cycles,6
