@@ -491,3 +491,15 @@ typical-only view and are estimates.
      - 0
      - 179,080 routed
      - 6,301 bank, 3,779 top
+   * - 36
+     - both, 7153761
+     - new layout of the rotating pickers and retire choice: SIGNOFF PASS
+       at both levels with the record renewed; project clock check FAIL at
+       SS and FF (runs/36_fair_order.rst)
+     - +55.0 bank, +69.0 top, +58.3 flat
+     - 0
+     - +10.0 bank, +9.8 top, +10.1 flat
+     - n/a
+     - 0
+     - 185,203 routed
+     - 6,451 bank, 3,819 top
