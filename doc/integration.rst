@@ -13,7 +13,11 @@ the top's, for the chip's own checks through the banks.
 
 The figures below are from the layout of release 1.1, run 27, unless the
 text says otherwise. Release 1.3 (run 34) adds spare cells, and the scan
-chains and the section Metal-only ECOs give its figures. The ports and their protocols are specified in *Ray
+chains and the section Metal-only ECOs give its figures. Run 36 lays both
+levels out again for the rotating drain pickers on the same outline, pins
+and floorplan, and the section Flat timing results gives its figures. The
+power, clock-latency and hold-buffer figures of run 27 were not measured
+again for it. The ports and their protocols are specified in *Ray
 write-back compactor: interface*, and the design in *Ray write-back
 compactor: specification*.
 
@@ -644,7 +648,7 @@ Flat timing results
 Flat timing reads the final netlists of both levels with their extracted
 parasitics, the bank's once for each of its four placements, and times the
 top's constraints in one session for each mode and corner, with 5% OCV and
-propagated clocks. Both modes are from the release run (run 27). In
+propagated clocks. Both modes are from run 36, the present layout. In
 ``shift`` the case analysis holds the scan flops' own enables at 1 instead
 of the ``scan_en`` port. Held at the port, it would also hold every clock
 gate's test enable, and the timer would then stop the clock at every gate
@@ -652,7 +656,7 @@ and leave the registers behind the gates untimed. Nothing fails, and the
 figures meet the release's bounds of at least +40 ps of setup in ``func``
 at SS and at least +5 ps of hold in every mode and corner.
 
-.. list-table:: Flat timing, run 27, slack in ps
+.. list-table:: Flat timing, run 36, slack in ps
    :header-rows: 1
    :widths: 12 10 14 14 14 14 22
 
@@ -665,35 +669,40 @@ at SS and at least +5 ps of hold in every mode and corner.
      - Endpoints, setup and hold
    * - ``func``
      - SS
-     - +46.4
+     - +58.3
      - 0
-     - +23.4
+     - +23.7
      - 0
-     - 84,473 and 84,591
+     - 85,130 and 85,248
    * - ``func``
      - FF
-     - +214.7
+     - +222.4
      - 0
-     - +10.0
+     - +10.1
      - 0
-     - 84,473 and 84,591
+     - 85,130 and 85,248
    * - ``shift``
      - SS
-     - +7,580.8
+     - +7,717.3
      - 0
-     - +23.4
+     - +23.7
      - 0
-     - 85,926 and 85,926
+     - 86,564 and 86,564
    * - ``shift``
      - FF
-     - +8,523.4
+     - +8,566.1
      - 0
-     - +10.0
+     - +10.1
      - 0
-     - 85,926 and 85,926
+     - 86,564 and 86,564
 
-The worst path of each class in ``func``, setup at SS and hold at FF,
-follows. A path that starts or ends at an SRAM macro rests on the macro's
+In run 36 the worst setup path is still ``m_axi_bvalid`` into
+``u_response_fifo.occupancy[7]`` (+58.3 ps), the worst inside a bank ends
+in the drain picker's ``full_last_offset`` (+61.9 ps), and the worst hold
+path is a scan link inside each bank, ``u_line_merge.filled_slot[1]`` to
+``filled_slot[2]`` (+10.1 ps). The worst path of each class in ``func``,
+setup at SS and hold at FF, follows as measured in run 27, on the layout
+of release 1.1; the classes were not sorted again for run 36. A path that starts or ends at an SRAM macro rests on the macro's
 typical view and is an estimate.
 
 .. list-table:: Worst path of each class, ``func``, run 27 (ps)
