@@ -395,6 +395,7 @@ module compactor_tb;
   int        partial_last [BANKS][8];
   longint    partial_read_at [BANKS];
   longint    partial_picks_judged;
+  longint    bank_reads;
 
   // retire rotation: one slow wave against the others
   int        slow_wave;
@@ -1366,6 +1367,7 @@ module compactor_tb;
     int open_wave;
     if (slot_state[bank][slot] != SLOT_STAGED)
       return;
+    bank_reads++;
     line = slot_line[bank][slot];
     for (int s = 0; s < SLOTS; s++)
       if (s != slot && slot_state[bank][s] == SLOT_STAGED && slot_line[bank][s] == line &&
@@ -3322,6 +3324,132 @@ module compactor_tb;
     wait_retired(RETIRE_BOUND);
   endtask
 
+  // full lines of wave 0 that give each of the two banks a line for every free slot below the target
+  function automatic int top_up_lines(int first_bank, int target);
+    int next_bank;
+    int lines;
+    next_bank = int'((model.wave_pointer[0] >> 6) & 3);
+    lines = 0;
+    for (int k = 0; k < 2; k++) begin
+      int bank;
+      int missing;
+      bank = (first_bank + k) % BANKS;
+      missing = 0;
+      for (int s = 0; s < target; s++)
+        if (slot_state[bank][s] == SLOT_FREE)
+          missing++;
+      if (missing > 0 && (bank - next_bank + BANKS) % BANKS + BANKS * (missing - 1) + 1 > lines)
+        lines = (bank - next_bank + BANKS) % BANKS + BANKS * (missing - 1) + 1;
+    end
+    return lines;
+  endfunction
+
+  // Wave 0's full lines, held behind a stalled L2, take every slot below the target in two neighbouring banks.
+  // Waves 1 to 3 each stage one byte at the end of a line of the first bank and one at the start of the next
+  // line, so their lines lie in that order above the held ones in both banks. Wave 2 closes and its lines are
+  // loaded alone, waves 1 and 3 close behind it, and when the L2 comes back the next partial read in each bank
+  // must be wave 3's line, not wave 1's lower one.
+  task automatic group_round(int first_bank, int group, int offset);
+    int target;
+    int lines;
+    longint line [4];
+    longint judged_before;
+    target = group * GROUP_SLOTS + offset;
+
+    // Lines pass into the write buffer ring while it has room, so the count is taken again until a wait sees no
+    // bank read. A read with no slot missing means the ring still has room, and one line a bank is added.
+    lines = top_up_lines(first_bank, target);
+    while (lines > 0) begin
+      longint reads;
+      for (int i = 0; i < 2 * lines; i++)
+        push_record(next_data(0, 0));
+      wait_queue_empty();
+      reads = bank_reads;
+      wait_cycles(MERGE_LATENCY + 40);
+      lines = top_up_lines(first_bank, target);
+      if (lines == 0 && bank_reads != reads)
+        lines = BANKS;
+    end
+
+    line[0] = fresh_line(first_bank);
+    for (int w = 1; w < 4; w++) begin
+      line[w] = line[w - 1] + BANKS;
+      push_record(open_record(w, (line[w] << 6) + 63));
+      gen_state[w] = GEN_OPEN;
+    end
+    for (int k = 0; k < 2; k++)
+      for (int w = 1; w < 4; w++)
+        push_record(next_data(w, 1));
+    wait_queue_empty();
+    wait_cycles(MERGE_LATENCY + 2);
+
+    // the three lines in turn inside the group, none of them at its first slot
+    for (int k = 0; k < 2; k++) begin
+      int bank;
+      int lowest;
+      bank = (first_bank + k) % BANKS;
+      lowest = staged_slot(bank, line[1] + k);
+      if (lowest < target || (lowest + 2) / GROUP_SLOTS != group || staged_slot(bank, line[2] + k) != lowest + 1 ||
+          staged_slot(bank, line[3] + k) != lowest + 2)
+        miss($sformatf("bank %0d staged the lines of waves 1 to 3 in slots %0d, %0d and %0d, not in turn from slot %0d of group %0d",
+                       bank, lowest, staged_slot(bank, line[2] + k), staged_slot(bank, line[3] + k), target, group));
+    end
+
+    $display("run %s: group %0d, banks %0d and %0d stage waves 1 to 3 from slots %0d and %0d, %0d and %0d lines held",
+             phase_name, group, first_bank, (first_bank + 1) % BANKS, staged_slot(first_bank, line[1]),
+             staged_slot((first_bank + 1) % BANKS, line[1] + 1), slots_held[first_bank],
+             slots_held[(first_bank + 1) % BANKS]);
+    judged_before = partial_picks_judged;
+    push_record(close_record(2));
+    wait_queue_empty();
+    wait_cycles(CLOSE_TO_PARTIAL_OFFER + 4);
+    push_record(close_record(1));
+    push_record(close_record(3));
+    wait_queue_empty();
+    wait_cycles(CLOSE_TO_PARTIAL_OFFER + 4);
+    aw_ready_percent = 100;
+    w_ready_percent = 100;
+    for (int w = 1; w < 4; w++) begin
+      wait_wave_idle(w);
+      gen_state[w] = GEN_FREE;
+    end
+    aw_ready_percent = 0;
+    w_ready_percent = 0;
+    // the write buffer ring takes lines from the banks until it is full again
+    wait_cycles(60);
+    if (partial_picks_judged - judged_before < 2)
+      miss($sformatf("group %0d of banks %0d and %0d: only %0d partial reads judged against a waiting slot", group,
+                     first_bank, (first_bank + 1) % BANKS, partial_picks_judged - judged_before));
+  endtask
+
+  // Every picker group of every bank in turn, two banks a round. Group 3 places its lines above slot 54, so
+  // that the reads pass a held full line there.
+  task automatic group_rounds();
+    settle();
+    aw_ready_percent = 0;
+    w_ready_percent = 0;
+    b_latency_min = 1;
+    b_latency_max = 4;
+    push_record(open_record(0, take_base(1)));
+    gen_state[0] = GEN_OPEN;
+
+    // wave 0 fills the write buffer ring first
+    for (int i = 0; i < 2 * RING_LINES + 2 * BANKS * 4; i++)
+      push_record(next_data(0, 0));
+    wait_queue_empty();
+    wait_cycles(MERGE_LATENCY + 40);
+    for (int group = 0; group < SLOTS / GROUP_SLOTS; group++)
+      for (int first_bank = 0; first_bank < BANKS; first_bank += 2)
+        group_round(first_bank, group, group == 3 ? 7 : 1);
+    push_record(close_record(0));
+    aw_ready_percent = 100;
+    w_ready_percent = 100;
+    wait_queue_empty();
+    wait_retired(RETIRE_BOUND);
+    b_latency_min = 1;
+    b_latency_max = 40;
+  endtask
+
   // every partial read judged against the slots that wait ready in its group, and each close timed to its retire
   task automatic run_partial_order();
     longint judged_before;
@@ -3339,6 +3467,7 @@ module compactor_tb;
     close_retires = 0;
     for (int b = 0; b < BANKS; b++)
       partial_round(b);
+    group_rounds();
     $display("run %s: %0d partial reads judged against a waiting slot of their group, %0d waves retired from their close, bound %0d cycles",
              phase_name, partial_picks_judged - judged_before, close_retires, close_bound);
     $display("FIGURE partial_close_to_retire_cycles %0d", close_longest);
