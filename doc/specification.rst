@@ -2167,7 +2167,15 @@ runs are selected by plusargs:
        0 to 3, wave 2 closes, then waves 3 and 1, and records of wave 0
        keep the mask port busy. Wave 2's line is picked alone, and the next
        partial read must be wave 3's slot, not the lower slot of wave 1.
-       Each wave must retire within 3,724 cycles of its close.
+       Each wave must retire within 3,724 cycles of its close. The same case
+       then reaches every picker group of every bank in 16 rounds, two
+       neighbouring banks and one group a round. Behind a stalled L2, full
+       lines of wave 0 hold at least every slot below the group's second
+       slot, and waves 1 to 3 each stage a line in both banks in turn above
+       them, inside the group, which the run checks. The stall keeps wave 2's picked lines from the read port
+       until waves 1 and 3 have closed. In group 3 the lines sit from slot
+       55, above a held line in slot 54, so the last of the three reads
+       wraps to the lowest ready slot of the group.
      - D1, D2
 
 The bank's sign-off uses the same bench and runs, with the bank checked at
