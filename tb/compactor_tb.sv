@@ -3358,6 +3358,7 @@ module compactor_tb;
 
     // Lines pass into the write buffer ring while it has room, so the count is taken again until a wait sees no
     // bank read. A read with no slot missing means the ring still has room, and one line a bank is added.
+    wait_cycles(MERGE_LATENCY + 16);
     lines = top_up_lines(first_bank, target);
     while (lines > 0) begin
       longint reads;
@@ -3365,7 +3366,7 @@ module compactor_tb;
         push_record(next_data(0, 0));
       wait_queue_empty();
       reads = bank_reads;
-      wait_cycles(MERGE_LATENCY + 40);
+      wait_cycles(MERGE_LATENCY + 16);
       lines = top_up_lines(first_bank, target);
       if (lines == 0 && bank_reads != reads)
         lines = BANKS;
@@ -3415,8 +3416,6 @@ module compactor_tb;
     end
     aw_ready_percent = 0;
     w_ready_percent = 0;
-    // the write buffer ring takes lines from the banks until it is full again
-    wait_cycles(60);
     if (partial_picks_judged - judged_before < 2)
       miss($sformatf("group %0d of banks %0d and %0d: only %0d partial reads judged against a waiting slot", group,
                      first_bank, (first_bank + 1) % BANKS, partial_picks_judged - judged_before));
@@ -3453,6 +3452,7 @@ module compactor_tb;
   // every partial read judged against the slots that wait ready in its group, and each close timed to its retire
   task automatic run_partial_order();
     longint judged_before;
+    longint round_longest;
     judged_before = partial_picks_judged;
     retire_ready_percent = 100;
     ray_gap_percent = 0;
@@ -3467,10 +3467,12 @@ module compactor_tb;
     close_retires = 0;
     for (int b = 0; b < BANKS; b++)
       partial_round(b);
+    // the figure leaves out the group rounds, whose waves wait behind the stall the bench imposes
+    round_longest = close_longest;
     group_rounds();
     $display("run %s: %0d partial reads judged against a waiting slot of their group, %0d waves retired from their close, bound %0d cycles",
              phase_name, partial_picks_judged - judged_before, close_retires, close_bound);
-    $display("FIGURE partial_close_to_retire_cycles %0d", close_longest);
+    $display("FIGURE partial_close_to_retire_cycles %0d", round_longest);
     if (partial_picks_judged - judged_before < BANKS)
       miss($sformatf("only %0d partial reads judged against a waiting slot", partial_picks_judged - judged_before));
     close_bound = 0;
