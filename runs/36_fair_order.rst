@@ -179,3 +179,13 @@ which the partial order phase exercises only in group 0.
 
 Not run: ``make lvs`` of the flow, which fails as installed, and the seed 2
 mutant draw.
+
+After the run
+-------------
+
+The partial order phase then reached every picker group of every bank and
+a case around slot 54 (commit 5b9a909). CI on commit 5e2f35e, in a clean
+clone, passed all 22 steps in about 21 minutes, with the bench at 43 s.
+Its mutant check kills top 6 and 106 (top 29 of 30 and 20 of 20); bank 26
+still survives (bank 28 of 30 and 14 of 20). The whole runs above judged
+the bench of commit 7153761.
