@@ -2211,6 +2211,18 @@ Measured in run 36 by the sign-off bench on the RTL:
      - ``+test=one_bank``
      - none
      - 28.26
+   * - ``close_to_retire_ready_cycles``, longest
+     - ``+test=fair_order``, first phase
+     - at most 1,340
+     - 567
+   * - ``slow_response_close_to_retire_cycles``, longest
+     - ``+test=fair_order``, second phase
+     - at most 6,105
+     - 5,618
+   * - ``retire_reports_waited_max``
+     - ``+test=fair_order``, third phase
+     - at most ``WAVES`` - 1
+     - 3
 
 The workload's response latency of 256 cycles is one more than the covered
 latency, so the master issues 128 lines in every 257 cycles (Response FIFO).
